@@ -1,0 +1,492 @@
+=====================================
+Penkridge-CFR Block Specification
+=====================================
+
+1 Design
+========
+
+Penkridge-CFR is a sparse-pursuit peak canceller for one transmit path. It takes the
+composite multi-carrier signal at 491.52 Msps, four samples in every seven cycles of the
+860.16 MHz clock, cuts it into windows of 256 samples, finds up to 24 local peaks above a
+threshold in each window, picks at most eight of them by matching pursuit, re-fits their
+amplitudes by least squares, and subtracts a scaled 48-tap cancellation pulse at each
+picked position. The block is hardened flat on ASAP7 as level ``penkridge_cfr`` (top
+module ``penkridge_cfr``) with about 50,000 cells and eight SRAM macros. Sixteen instances,
+one per transmit path, sit ahead of predistortion in the radio unit's front-end ASIC.
+
+The Python reference model in ``model/`` defines every result bit for bit. Where this
+document and the model disagree, the disagreement is a fault in one of them and is fixed
+before either is used for sign-off.
+
+Ports, packet formats and status words are specified in the interface document
+(``doc/interface.rst``). Integration notes are in ``doc/integration.rst``.
+
+2 Window pipeline
+=================
+
+Each window passes through four stages, one slot each. A slot ends, and the next begins,
+in the cycle in which the 256th sample of the filling window is accepted (the boundary).
+At the specified input rate a slot lasts exactly 448 cycles. The overrun rule of section
+4.3 makes every slot at least 448 cycles long. A slot has no upper bound, because the
+boundary follows the input.
+
+The stages are listed below.
+
+===== ============ =============================================== ===================
+Slot  Stage        Units                                           Window RAM use
+===== ============ =============================================== ===================
+N     fill         ``cfr_ingress``                                 written
+N+1   pursuit      ``cfr_loader``, file, pick tree, lanes, solver  read by the loader
+N+2   correction   ``cfr_pulse_adder``                             read and written
+N+3   drain        ``cfr_egress``                                  read
+===== ============ =============================================== ===================
+
+Window N is held in window RAM ``N mod 4``. Each unit selects its RAM by the window
+number that travels with its own pipeline, never by a shared role counter, because the
+ingress and the egress run a few cycles past each boundary. The drain of window N can
+still read the top words of its RAM in the first cycles of slot N+4 while the ingress
+writes window N+4 from word 0 through the write port.
+
+No unit reads a window RAM word, the kernel table or the pulse table within the first 16
+cycles of a slot. A write that is still in a pipeline at a boundary therefore lands
+before any read of the new slot.
+
+After reset the pipeline is empty. Window 0 fills first. A window is drained only once
+the two windows after it have filled, so the last three windows of a stream stay in the
+block until more samples arrive.
+
+3 Number formats
+================
+
+3.1 Formats
+-----------
+
+Every value is a two's-complement or unsigned integer. The scale of each is given below
+as the value of one least significant bit (LSB). Complex values have equal formats for
+the in-phase (I) and quadrature (Q) parts.
+
+=========================== ======= ======== ============= ==========================
+Quantity                    Bits    Signed   Format        Note
+=========================== ======= ======== ============= ==========================
+sample x                    16 + 16 yes      Q1.15         full scale 1.0
+squared magnitude of x      32      no       LSB = 2^-30   I*I + Q*Q, exact
+threshold T                 16      no       Q1.15 units   magnitude, same LSB as x
+correlation c, amplitude a  18 + 18 yes      Q2.16         one sample LSB = 2 LSB
+squared magnitude of c      36      no       LSB = 2^-32   I*I + Q*Q, exact
+kernel entry R[d]           16 + 16 yes      Q2.14         R[0] = 1.0 is 16384
+pulse tap g[t]              14 + 14 yes      Q2.12         center tap 1.0 is 4096
+Cholesky entry L, y, d      18 + 18 yes      Q2.16
+pivot P                     18      no       Q2.16
+inverse root of pivot       18      no       Q3.15         up to 4.0
+ratio T/abs(x)              18      no       Q0.17         clamped to 1.0
+=========================== ======= ======== ============= ==========================
+
+3.2 Rounding and saturation
+---------------------------
+
+Every rounding is to nearest, with ties away from zero. For an integer ``v`` and a shift
+``k`` of at least 1::
+
+    rnd(v, k) = sign(v) * floor((abs(v) + 2^(k-1)) / 2^k)
+
+Saturation to ``n`` bits clamps to the range ``-2^(n-1)`` to ``2^(n-1) - 1``, written
+``satn``. A complex rounding or saturation applies to each part. A complex product is
+formed exactly (``re = aI*bI - aQ*bQ``, ``im = aI*bQ + aQ*bI``) and rounded once per part.
+``conj`` negates the Q part.
+
+4 Ingress
+=========
+
+4.1 Samples and windows
+-----------------------
+
+A beat with TVALID high and TUSER low is a sample. Accepted samples are numbered within
+their window from position 0 to 255 and written to the window RAM. Position ``n`` is held
+in word ``n / 2`` of the window's RAM, bits 31:0 for even ``n`` and bits 63:32 for odd
+``n``, each as ``{Q, I}``. The bit mask writes one sample without touching its neighbour.
+
+4.2 Candidates
+--------------
+
+Let ``m[n] = xI[n]^2 + xQ[n]^2`` and ``m[-1] = m[256] = 0``, so that every window is decided
+alone. Position ``n`` is a candidate when::
+
+    m[n] > T*T    and    m[n] >= m[n-1]    and    m[n] > m[n+1]
+
+Two candidates are never adjacent. Candidates are decided in position order. The ingress
+keeps a list of at most 24 of them. While the list holds fewer than 24, a new candidate
+is added. Once it is full, a new candidate replaces the kept entry with the smallest
+``m`` only when its own ``m`` is strictly larger, and among kept entries of equal smallest
+``m`` the one at the highest position is replaced. The kept set is therefore the first 24
+candidates in the order of ``m`` descending, then position ascending. The status reports
+the candidates found and those not kept (dropped).
+
+The threshold and budget used by a window are those in force at its first sample
+(section 9.2).
+
+4.3 Input rate and overrun
+--------------------------
+
+A sample in cycle ``t`` is accepted only if fewer than four samples were accepted in cycles
+``t-6`` to ``t-1``. Otherwise it is dropped, takes no position, and is counted as an overrun
+in the status of the window that is filling. Cycles before the end of a reset count as
+having no accepted sample.
+
+5 Pursuit
+=========
+
+5.1 Loading
+-----------
+
+At the start of the pursuit slot the loader copies the kept positions, reads each
+candidate's sample from the window RAM, and loads file entries ``0`` to ``L-1``, where
+``L = min(found, 24)``. Entry ``e`` belongs to lane ``e mod LANES``. Each entry holds the
+position, the correlation ``c``, its squared magnitude and a pending bit.
+
+The initial correlation is the candidate's excess over threshold,
+``c = x (1 - T / abs(x))``. It is formed with the inverse square root of section 7::
+
+    (y, e)  = rsqrt(m)
+    ratio   = min(2^17, rnd(T * y * 2^(e/2), 14))
+    c       = sat18(rnd(x * (2^17 - ratio), 16))
+
+With T = 0 the correlation is ``2x``, the sample in the correlation format.
+
+5.2 Picks
+---------
+
+Pick ``k`` (``k`` from 0) selects, among the pending entries, the one with the largest
+``abs(c)^2``, and among equal values the lower position. Picking stops before pick ``k``
+when ``k`` equals the budget ``B``, when no entry is pending, or when the largest pending
+``abs(c)^2`` is zero. The number of picks is ``K``.
+
+The winner at position ``p`` gets the pursuit amplitude ``a = c`` and is no longer pending.
+Then every loaded entry ``q``, picked or not, is updated::
+
+    d  = q - p
+    Rq = R[d]         if d >= 0
+    Rq = conj(R[-d])  if d < 0
+    c  = sat18(c - rnd(a * Rq, 14))
+
+With ``R[0] = 1.0`` the winner's own correlation becomes zero.
+
+5.3 Iteration bound
+-------------------
+
+One pick iteration, from one winner's selection to the next selection or to the stop
+decision, takes at most ``10 + n`` cycles, where ``n = ceil(L / LANES)`` is the number of
+loaded entries of the fullest lane. Each lane streams only its loaded entries. With two
+lanes and a full file the bound is 22 cycles. The pursuit controller asserts the bound in
+the RTL, and the status reports the longest iteration of each window.
+
+6 Least-squares re-fit
+======================
+
+6.1 Gram matrix
+---------------
+
+During pick ``k`` each lane also updates the entries already picked. For an earlier pick
+``j`` at position ``p_j`` the lane uses ``Rq = R(p_j - p_k)``, which is ``G[j][k]``. The solver
+stores its conjugate as ``G[k][j] = conj(Rq)``, so no separate table read is needed. The
+diagonal is ``G[k][k] = Re(R[0])``. Kernel entries are widened to Q2.16 by a left shift of 2.
+
+At the end of pursuit the picked entries hold the residual correlations ``r_k``. The
+least-squares amplitudes are ``a_k + d_k`` with ``G d = r``, which equals the fit to the
+initial correlations.
+
+6.2 Incremental Cholesky
+------------------------
+
+``G = L L^H`` is factored one row per pick. Row ``k`` is computed while pick ``k+1`` runs. All
+sums are exact::
+
+    for j in 0 .. k-1:
+        if excluded[j]:  L[k][j] = 0
+        else:
+            s       = sat18(rnd(G[k][j] * 2^16 - sum(i < j) L[k][i] * conj(L[j][i]), 16))
+            L[k][j] = sat18(rnd(s * inv[j], 15))
+    P = clamp(rnd(G[k][k] * 2^16 - sum(i < k) abs(L[k][i])^2, 16), 0, 2^18 - 1)
+    if P < 4096:  excluded[k] = 1,  L[k][*] = 0,  inv[k] = 0
+    else:         (y, e) = rsqrt(P),  inv[k] = rnd(y * 2^(e/2), 8)
+
+The pivot floor of 4096 is 1/16. A pivot below it would amplify the re-fit more than
+fourfold in amplitude, so that pick is left out of the re-fit. It keeps its pursuit
+amplitude and is flagged in the status.
+
+6.3 Substitution
+----------------
+
+Forward, for ``k`` from 0 to ``K-1``::
+
+    y_k = sat18(rnd(sat18(rnd(r_k * 2^16 - sum(i < k) L[k][i] * y_i, 16)) * inv[k], 15))
+
+Backward, for ``k`` from ``K-1`` to 0::
+
+    d_k = sat18(rnd(sat18(rnd(y_k * 2^16 - sum(i > k) conj(L[i][k]) * d_i, 16)) * inv[k], 15))
+
+The final amplitude is ``A_k = sat18(a_k + d_k)``. An excluded pick has ``d_k = 0``.
+
+6.4 Solver budget
+-----------------
+
+The solver's tail, from the last update to the last result written, takes at most 120
+cycles. The pursuit slot then holds the load (about 38 cycles), eight iterations of 22
+cycles and the tail, 334 cycles of 448 with two lanes.
+
+7 Inverse square root
+=====================
+
+``rsqrt`` serves the loader and the solver. It takes an unsigned 32-bit ``v`` of at least 1
+and returns a 17-bit mantissa ``y`` and an even shift ``e``, with
+``1 / sqrt(v) = y * 2^(e/2 - 31)`` to about 14 bits::
+
+    e  = the even number in 0 .. 30 with 2^30 <= v * 2^e < 2^32
+    m  = v * 2^e
+    i  = floor(m / 2^26)                           16 .. 63
+    y0 = round(2^15 * sqrt(64 / (i + 0.5)))        table of 48 entries
+    q  = floor(m / 2^14)
+    s  = rnd(y0 * y0, 15)
+    u  = rnd(q * s, 17)
+    h  = 3 * 2^16 - u
+    y  = rnd(y0 * h, 17)
+
+The table entries are rounded to nearest, ties up. The last line is one Newton step,
+``y0 (3 - m y0^2) / 2``.
+
+8 Correction and drain
+======================
+
+8.1 Pulse adder
+---------------
+
+In the first cycles of the correction slot the pulse adder copies the window's ``K``
+results into registers. Then, for each pick ``k`` in pick order and each tap ``t`` from 0
+to 47, the sample at ``n = p_k - 24 + t`` is updated when ``0 <= n <= 255``::
+
+    x[n] = sat16(x[n] - rnd(A_k * g[t], 13))
+
+Every sample is rounded and saturated after each pulse, and a pulse is cut at the
+window's edges. Taps of one pulse and of successive pulses can hit one sample a few
+cycles apart, so the read-modify-write pipeline forwards its own results.
+
+8.2 Uncorrected windows
+-----------------------
+
+A window passes uncorrected, with its samples unchanged and its status flags set, when:
+
+- the threshold or the budget was unconfigured at its first sample, or the kernel table
+  was unconfigured at the start of its pursuit slot, or the pulse table was unconfigured
+  at the start of its correction slot (flag UNCONFIGURED);
+- a kernel packet beat arrived during its pursuit slot (flag KERNEL_WRITE);
+- the pulse table was committed in its correction slot (flag PULSE_WRITE).
+
+A window with zero picks is not flagged.
+
+8.3 Drain
+---------
+
+The egress sends sample ``i`` of a window in cycle ``D + 7*(i div 4) + (i mod 4)``, four
+samples in the first four cycles of every seven, and the three status words in cycles
+``D + 445`` to ``D + 447``. ``D`` is a fixed number of cycles after the boundary that starts
+the drain slot (``DRAIN_OFFSET``, section 4 of the interface document). A drain therefore
+ends within 448 cycles of its start, before the next drain can begin.
+
+9 Configuration
+===============
+
+9.1 Items
+---------
+
+Configuration arrives in packets of beats with TUSER high, as the interface document
+gives. The items are the threshold, the budget (1 to 8), the kernel table (256 entries
+written to every kernel copy in the same cycle) and the pulse table (48 taps).
+
+9.2 Threshold and budget
+------------------------
+
+A valid threshold or budget packet takes effect for the next window whose first sample
+follows the packet's last beat. Each window carries its own copy down the pipeline. A
+packet of the wrong length, a budget outside 1 to 8 or an unknown item is ignored and
+flagged (flag PACKET_ERROR) in the status of the window that is filling when its last
+beat arrives.
+
+9.3 Kernel table
+----------------
+
+The kernel table is written straight into the kernel RAMs. It is unconfigured from the
+header of a kernel packet until the last beat of a kernel packet of the right length.
+Words beyond entry 255 of a long packet are not written. A window whose pursuit slot
+sees any beat of a kernel packet passes uncorrected (KERNEL_WRITE), and a window whose
+pursuit slot starts while the table is unconfigured passes uncorrected (UNCONFIGURED).
+A kernel packet can be spread over several slots, so every window in pursuit while it
+is open is flagged.
+
+9.4 Pulse table
+---------------
+
+The pulse taps are collected in staging registers, because the correction writes its
+window in place and cannot be undone once a tap has been added. A pulse packet of the
+right length arms a commit. At the next boundary the staging registers are copied into
+the pulse RAM, one tap a cycle from the first cycle of the slot, and the window that
+starts correction in that slot passes uncorrected (PULSE_WRITE). The pulse table is
+configured from that commit on. The header of a new pulse packet cancels an armed
+commit, and a pulse packet of the wrong length makes the pulse table unconfigured. A
+packet that starts during a commit overwrites each staging word only after the copy has
+read it.
+
+9.5 Reset
+---------
+
+``rst_n`` is synchronous and active low. It passes two registers at the west edge and one
+more in each unit. The stream inputs pass three registers, so that a unit sees a beat in
+the same cycle in which it sees the reset state of that beat's cycle. The minimum
+assertion is 4 cycles. Beats in cycles with ``rst_n`` low are ignored, and a beat in the
+first cycle with ``rst_n`` high is accepted. All control state is reset. The window,
+kernel, active-set and pulse RAMs and the datapath registers are not.
+
+After reset every item is unconfigured and windows pass uncorrected until all four have
+been written. Because a reset can fall inside a packet, the decoder drops configuration
+beats up to and including the first beat with TLAST after reset. The sender therefore
+starts with a one-beat packet (TUSER and TLAST high) or accepts that its first packet is
+lost. The window numbers and every window in the pipeline are cleared, and
+``m_axis_tvalid`` is low from the fourth cycle after ``rst_n`` is first sampled low until
+the first drain after reset.
+
+10 Units
+========
+
+Each unit is one module in one file. Memories, clock gates and the reset pipeline are
+instantiated through wrappers or the top.
+
+========================= ============================================================
+Module                    Function
+========================= ============================================================
+``penkridge_cfr``         top level, port registers, reset pipeline, slot start
+``cfr_config``            packet decoder, configuration registers, table writes
+``cfr_ingress``           squared magnitude, peaks, window RAM writes, 24-entry list
+``cfr_window_bank``       four window RAMs and their port multiplexers
+``cfr_loader``            list copy, sample reads, excess correlation, file loading
+``cfr_candidate_rf``      24 entries of position, correlation, magnitude, pending
+``cfr_pick_tree``         24-input maximum with lower-position tie break
+``cfr_update_lane``       one update lane with its kernel RAM, LANES instances
+``cfr_pursuit_ctrl``      iteration schedule, budget and stop rule, bound assertion
+``cfr_solver``            Gram capture, incremental Cholesky, substitution, results
+``cfr_rsqrt``             table and one Newton step, shared by loader and solver
+``cfr_pulse_adder``       pulse taps times amplitude, window read-modify-write
+``cfr_egress``            drain cadence and status packet
+``cfr_window_ram``        wrapper of ``fakeregfile_128x64``
+``cfr_kernel_ram``        wrapper of ``fakeram7_256x32``
+``cfr_active_ram``        wrapper of ``fakeregfile_64x64``
+``cfr_pulse_ram``         wrapper of ``fakeram7_64x28``
+``cfr_clock_gate``        wrapper of the integrated clock gate, test enable on scan_en
+========================= ============================================================
+
+The parameter ``LANES`` (1 to 3, default 2) sets the number of lanes, of kernel copies and
+of entries per lane (``24 / LANES``). The iteration bound is ``10 + 24 / LANES`` with a full
+file.
+
+11 Memories
+===========
+
+The eight macros are the ASAP7 platform's fake memories. Their read data appears one
+cycle after the address. A read and a write of one address in one cycle return the old
+data. The project has its own simulation model of each, in ``macros/``.
+
+=========== ===== ===================== ======= ============ ============================
+Use         Count Macro                 Ports   Size (um)    Content
+=========== ===== ===================== ======= ============ ============================
+window      4     fakeregfile_128x64    1R1W    8.36 x 33.6  two samples a word
+kernel      2     fakeram7_256x32       1RW     8.36 x 42.0  ``{RQ, RI}`` at address d
+active set  1     fakeregfile_64x64     1R1W    8.36 x 28.0  results and Cholesky scratch
+pulse taps  1     fakeram7_64x28        1RW     14.63 x 6.0  ``{gQ, gI}`` at address t
+=========== ===== ===================== ======= ============ ============================
+
+The active-set RAM holds two result areas of eight entries, written by the solver for
+alternate windows, and a scratch area for the Cholesky rows. Result entry ``k`` of window
+``N`` is at address ``8 * (N mod 2) + k`` and holds ``{position[7:0], AQ[17:0], AI[17:0]}``
+in bits 43:0. The pulse adder copies its eight entries in the first cycles of its slot,
+before the solver's first read. The memory Liberty is a typical view only, so its
+timing is derated by 10%, and every figure that rests on it is an estimate.
+
+12 Clocks, reset and test
+=========================
+
+There is one clock, ``clk``. The modes are ``func`` at 1.1626 ns and ``shift`` at 5.0 ns,
+with ``scan_en`` held at 0 and at 1 by case analysis. Every flip-flop is a scan flip-flop in
+one of eight chains, stitched by placement. Register banks with a common enable (file
+entries per lane, solver rows, the ingress candidate list, the pulse staging registers)
+are clock gated through ``cfr_clock_gate``, whose test enable is ``scan_en``.
+
+13 Unit interfaces
+==================
+
+13.1 Conventions
+----------------
+
+Every unit has ``clk``, ``reset_n`` and, where it has clock gates, ``scan_en``. ``reset_n``
+comes from the second register of the top's reset pipeline, and each unit registers it
+once more before use. The stream inputs reach ``cfr_config`` and ``cfr_ingress`` after three
+registers in the top (``beat_valid``, ``beat_user``, ``beat_last``, ``beat_data``), so a beat
+of port cycle ``t`` is processed in internal cycle ``t + 3``, together with the reset state
+of cycle ``t``.
+
+The ingress raises ``boundary`` for one cycle in the cycle in which it processes the 256th
+accepted sample. The top registers it as ``slot_start``, which every unit takes as cycle 0
+of the new slot. Beats processed in the ``slot_start`` cycle or later belong to the new
+slot.
+
+13.2 Window descriptor
+----------------------
+
+Each stage holds the descriptor of its window in an 80-bit register, stable for the whole
+slot. At ``slot_start`` the next stage copies it while this stage loads its new window. The
+fields are listed below.
+
+======== ===================================================================
+Bits     Field
+======== ===================================================================
+15:0     window number
+23:16    candidates found
+31:24    candidates dropped
+39:32    overrun count, saturating at 255
+45:40    flags, in the order of status word 2 bits 5:0
+49:46    picks K
+57:50    excluded picks
+65:58    longest pick iteration in cycles
+74:66    pursuit cycles
+79:75    zero
+======== ===================================================================
+
+13.3 Unit connections
+---------------------
+
+The main signals between units are listed below. Read data of a RAM port appears in the
+cycle after its request, straight from the macro through the owner's multiplexer.
+
+=========================== ================ ==================================================
+Signal                      From, to         Meaning
+=========================== ================ ==================================================
+threshold, budget           config, ingress  values in force, updated in the cycle after a
+                                             valid packet's last beat is processed
+settings_ready              config, ingress  threshold and budget both configured
+packet_error                config, ingress  one-cycle pulse at an erroneous packet's last beat
+kernel_write_*              config, lanes    enable, address 7:0 and data 31:0, all lanes
+kernel_ready                config, pursuit  kernel table configured and no kernel packet open
+kernel_beat                 config, pursuit  a kernel packet beat is processed in this cycle
+taps_write_*                config, adder    commit writes into the pulse RAM
+taps_ready, taps_armed      config, adder    sampled at slot_start: table configured before
+                                             this slot, and a commit starts in this slot
+fill_descriptor             ingress, loader  descriptor of the window that has just filled
+fill_positions, fill_count  ingress, loader  kept positions (24 x 8 bits) and their count L
+fill_threshold, fill_budget ingress, loader  that window's threshold and budget
+*_read_*, *_write_*         units, bank      window RAM ports with a 2-bit RAM select
+result_read_*               adder, solver    result entry read, address 3:0, data 43:0
+pick_*                      pursuit, solver  one pulse per pick: index, position, amplitude
+gram_*                      lanes, solver    per lane: row k, column j and the value Rq used
+                                             for the entry of pick j during pick k (j <= k)
+residual_*                  pursuit, solver  per lane: index and final correlation of a pick
+pursuit_done, pick_count    pursuit, solver  after the last residual, with K
+pursuit_abort               pursuit, solver  a kernel beat arrived, results are not used
+solver_done, excluded       solver, pursuit  results written, excluded picks mask
+rsqrt_*                     loader, solver   requests to the shared inverse square root
+=========================== ================ ==================================================
