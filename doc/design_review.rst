@@ -1,0 +1,65 @@
+=====================================
+Penkridge-CFR Design Review
+=====================================
+
+1 Plan findings
+===============
+
+The plan was read against the requirements by reviewers who had no part in it. Each
+finding below is a case that broke the plan as first written. The fix is now part of the
+specification, and the last column names the testbench run (``+test=NAME``) or the
+layout run that shows it.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+1  Picks stopped when abs(c)^2 fell below T^2, so peaks    serious  Picks stop at the budget or when no pending       bench ``edges``
+   1 to 5 dB over T = 8192 were never corrected                     correlation is nonzero
+2  With 29 candidates at 1.1T before one at 3T, keeping    serious  The ingress keeps the 24 largest, replacing the   bench ``crowded``
+   the first 24 in position order lost the largest peak             smallest only when strictly larger, and the pick
+                                                                    tree breaks ties by position
+3  A peak at position 255 needed the next window's first   serious  x[-1] and x[256] are taken as zero                bench ``edges``
+   sample, and position 0 the previous window's last
+4  Input faster than four in seven cut the slots short of  serious  Samples beyond the rate are dropped and counted    bench ``overrun``
+   pursuit and correction
+5  A reset inside a kernel packet made the next data word  serious  Beats are dropped up to the first TLAST after     bench ``reset``,
+   a header, and a short packet marked the table written            reset, table packets carry the whole table, and   ``packets``
+                                                                    wrong lengths and budgets 0 or 9 are flagged
+6  Picks two samples apart on a narrow kernel gave a       serious  A pivot below 1/16 leaves the pick out of the     bench ``gram``
+   pivot near 0.02, and a kernel with abs(R[d]) = R[0] a            re-fit with its pursuit amplitude, flagged
+   pivot of zero
+7  Window roles switched on a shared counter while sample  serious  Each unit selects its RAM by its own window       bench ``workload``
+   255 and the last drained words were still in flight              number, and the list is copied at the boundary
+8  The captured Gram entry was the conjugate of the        minor    The solver stores the conjugate as row k          bench ``workload``
+   stated one, hidden by real kernels                               (complex, asymmetric kernel)
+9  A fixed 12-entry stream took 22 cycles where six        minor    Each lane streams only its loaded entries, and    bench pick-cycle check, RTL
+   entries allowed 16                                               the bound is 10 plus the fullest lane's count     assertion
+10 One lane needed 456 cycles of a 448-cycle pursuit       serious  Two lanes, and a solver tail of at most 120       bench status pursuit cycles
+   slot                                                             cycles with two multiply-accumulate units
+11 A 60 x 53.5 um center band held 1,605 um^2 at 50%,      serious  Regions sized from each unit's cell area, a       placement density picture,
+   against about 2,230 um^2 of pick loop                            center of about 85 x 60 um                        register-file distance
+12 Via stacks to M8 missed about 90% of the rails, and the serious  M9 straps with stacks to every rail, M8 between   power grid check,
+   macros' M4 stripes had no path to the grid                       them, via arrays over every macro                 sign-off grid and IR drop
+13 Macro clock pins hung on leaves after the tree added    minor    Macro clock pins are sinks of the register tree   clock tree report, hold at
+   about 65 ps to every flop there                                  on their own leaf buffers                         the fast corner
+== ======================================================= ======== ================================================= ===========================
+
+2 Second reading
+================
+
+A second reading of the plan found the cases below. Each is handled in the specification
+and in the reference model.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+14 A pulse-table write in the middle of a correction slot  serious  Taps are staged in registers and committed at the bench ``tables``
+   left a partly corrected window flagged as uncorrected,           next boundary, and the window that starts
+   because the window is corrected in place                         correction then passes uncorrected
+15 A kernel packet whose beats fell in slots 10 and 12     serious  The kernel table is unconfigured from a header    bench ``tables``
+   left the window in pursuit in slot 11 mixing old and             until the last beat of a packet of the right
+   new entries, with no flag                                        length
+16 With two equal smallest entries in a full list, the     minor    Among equal smallest entries the one at the       bench ``crowded``
+   entry to replace was undefined, so model and RTL could           highest position is replaced
+   keep different candidates
+== ======================================================= ======== ================================================= ===========================

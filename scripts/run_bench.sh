@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh - build the testbench and run every case
+# ============================================================================
+set -euo pipefail
+
+out=${1:-build/sim}
+root=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "$out"
+
+# File lists from the design description
+files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+runs=$(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))')
+
+verilator --binary --timing -Wno-fatal -j 4 --top-module penkridge_cfr_tb \
+    -Mdir "$out/obj" -o penkridge_cfr_tb \
+    macros/*.v $files > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+
+# Every run must end with the pass line
+status=0
+passed=0
+failed=0
+while read -r run; do
+    name=${run#+test=}
+    if (cd "$root" && timeout 120 "$out/obj/penkridge_cfr_tb" $run +period_ns=1.1626) > "$out/$name.log" 2>&1 \
+        && [ "$(tail -1 "$out/$name.log")" = "BENCH PASS" ]; then
+        passed=$((passed + 1))
+        echo "run $name: pass"
+    else
+        failed=$((failed + 1))
+        status=1
+        echo "run $name: FAIL"
+        tail -5 "$out/$name.log"
+    fi
+done <<< "$runs"
+
+echo "$passed passed, $failed failed"
+exit $status

@@ -1,0 +1,44 @@
+# ============================================================================
+# penkridge_cfr.toml - sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/penkridge_cfr.limits.toml"
+design  = "design.json"
+
+# Build results
+[files]
+synth = "build/synth/penkridge_cfr.v"
+def   = "build/place/penkridge_cfr.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/penkridge_cfr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/penkridge_cfr.shift.sdc"]
+
+# Macros with the project's own simulation models
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+# Scan, added after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
