@@ -42,7 +42,7 @@ and Q in bits 31:16, and its TLAST is ignored. A beat with TUSER high is a confi
 word. The sender puts configuration beats in the cycles that carry no sample.
 
 The sender keeps to at most four samples in any seven consecutive cycles. A sample that
-breaks this rule is dropped and counted (section 4 of the specification, overrun).
+breaks this rule is dropped and counted (Penkridge-CFR Block Specification, section 4.3).
 
 2.2 Configuration packets
 -------------------------

@@ -14,12 +14,12 @@ picked position. The block is hardened flat on ASAP7 as level ``penkridge_cfr`` 
 module ``penkridge_cfr``) with about 50,000 cells and eight SRAM macros. Sixteen instances,
 one per transmit path, sit ahead of predistortion in the radio unit's front-end ASIC.
 
-The Python reference model in ``model/`` defines every result bit for bit. Where this
+The Python reference model (the package ``cfr_model``) defines every result bit for bit. Where this
 document and the model disagree, the disagreement is a fault in one of them and is fixed
 before either is used for sign-off.
 
-Ports, packet formats and status words are specified in the interface document
-(``doc/interface.rst``). Integration notes are in ``doc/integration.rst``.
+Ports, packet formats and status words are specified in Penkridge-CFR Interface.
+Penkridge-CFR Integration Notes give the views and settings for the ASIC's top level.
 
 2 Window pipeline
 =================
@@ -288,7 +288,7 @@ A window with zero picks is not flagged.
 The egress sends sample ``i`` of a window in cycle ``D + 7*(i div 4) + (i mod 4)``, four
 samples in the first four cycles of every seven, and the three status words in cycles
 ``D + 445`` to ``D + 447``. ``D`` is a fixed number of cycles after the boundary that starts
-the drain slot (``DRAIN_OFFSET``, section 4 of the interface document). A drain therefore
+the drain slot (``DRAIN_OFFSET``, Penkridge-CFR Interface, section 3). A drain therefore
 ends within 448 cycles of its start, before the next drain can begin.
 
 9 Configuration
@@ -297,8 +297,8 @@ ends within 448 cycles of its start, before the next drain can begin.
 9.1 Items
 ---------
 
-Configuration arrives in packets of beats with TUSER high, as the interface document
-gives. The items are the threshold, the budget (1 to 8), the kernel table (256 entries
+Configuration arrives in packets of beats with TUSER high, as Penkridge-CFR Interface,
+section 2 gives. The items are the threshold, the budget (1 to 8), the kernel table (256 entries
 written to every kernel copy in the same cycle) and the pulse table (48 taps).
 
 9.2 Threshold and budget
