@@ -341,3 +341,361 @@ def process_window(samples, threshold, budget, kernel, taps):
             "amplitudes": solution["amplitudes"], "L": solution["L"],
             "inv": solution["inv"], "y": solution["y"], "d": solution["d"],
             "pivots": solution["pivots"], "samples": corrected}
+
+
+# ============================================================================
+# Stream words
+# ============================================================================
+
+ITEM_THRESHOLD = 0x01
+ITEM_BUDGET = 0x02
+ITEM_KERNEL = 0x03
+ITEM_PULSE = 0x04
+
+FLAG_UNCORRECTED = 1 << 0
+FLAG_UNCONFIGURED = 1 << 1
+FLAG_KERNEL_WRITE = 1 << 2
+FLAG_PULSE_WRITE = 1 << 3
+FLAG_PACKET_ERROR = 1 << 4
+FLAG_OVERRUN = 1 << 5
+
+DRAIN_OFFSET = 24
+RESET_MINIMUM = 4
+OUTPUT_STOP = 4
+FULL_MASK = 0xFFFFFFFF
+
+# word 1 without the longest iteration (19:12) and pursuit cycles (28:20)
+CYCLE_FIELDS_MASK = 0xE0000FFF
+
+
+def sample_word(sample):
+    return ((sample[1] & 0xFFFF) << 16) | (sample[0] & 0xFFFF)
+
+
+def word_sample(word):
+    return (signed(word, 16), signed(word >> 16, 16))
+
+
+def kernel_word(entry):
+    return ((entry[1] & 0xFFFF) << 16) | (entry[0] & 0xFFFF)
+
+
+def word_kernel(word):
+    return (signed(word, 16), signed(word >> 16, 16))
+
+
+def pulse_word(tap):
+    return ((tap[1] & 0x3FFF) << 14) | (tap[0] & 0x3FFF)
+
+
+def word_pulse(word):
+    return (signed(word, 14), signed(word >> 14, 14))
+
+
+def drain_cycle(start, index):
+    return start + 7 * (index // 4) + index % 4
+
+
+def status_words(window):
+    found = window["found"]
+    dropped = found - min(found, FILE_SIZE)
+    word0 = (window["number"] & 0xFFFF) | (found << 16) | (dropped << 24)
+
+    word1 = 0
+    if not window["flags"] & FLAG_UNCORRECTED:
+        word1 = window["count"] | (window["excluded_mask"] << 4)
+
+    word2 = window["flags"] | (min(window["overrun"], 255) << 8)
+    return [word0, word1, word2]
+
+
+def status_masks(window):
+    if window["flags"] & FLAG_UNCORRECTED:
+        return [FULL_MASK, FULL_MASK, FULL_MASK]
+    return [FULL_MASK, CYCLE_FIELDS_MASK, FULL_MASK]
+
+
+# ============================================================================
+# Stream model
+# ============================================================================
+
+class StreamModel:
+    """Port-level model of the block, stepped once per clock cycle."""
+
+    def __init__(self):
+        self.cycle = 0
+        self.epoch = -1
+        self.in_reset = True
+        self.reset_length = None
+        self.outputs = []
+        self.windows = []
+
+        # RAMs and datapath registers keep their contents through a reset
+        self.kernel = [(0, 0)] * KERNEL_SIZE
+        self.staging = [(0, 0)] * TAPS
+        self.pulse = [(0, 0)] * TAPS
+
+    # ------------------------------------------------------------------
+    # reset
+    # ------------------------------------------------------------------
+
+    def start_epoch(self):
+        self.epoch += 1
+        self.accepted = []
+
+        self.dropping = True
+        self.packet = None
+        self.threshold = 0
+        self.threshold_ready = False
+        self.budget = 0
+        self.budget_ready = False
+        self.kernel_ready = False
+        self.kernel_open = False
+        self.kernel_beat = False
+        self.pulse_ready = False
+        self.armed = False
+
+        self.in_pursuit = None
+        self.in_correction = None
+        self.filling = self.new_window(0)
+
+    def assert_reset(self, cycle):
+        # the egress stops four cycles after the reset is first sampled
+        stop = cycle + OUTPUT_STOP
+        self.outputs = [beat for beat in self.outputs
+                        if beat["epoch"] != self.epoch or beat["out_cycle"] < stop]
+        for window in self.windows:
+            if window["epoch"] == self.epoch and window["drain_start"] is not None \
+                    and window["drain_start"] + 447 >= stop:
+                window["cut"] = True
+
+    # ------------------------------------------------------------------
+    # windows
+    # ------------------------------------------------------------------
+
+    def new_window(self, number):
+        return {"epoch": self.epoch, "number": number, "in_samples": [],
+                "in_cycles": [], "threshold": 0, "budget": 0,
+                "settings_ready": False, "packet_error": False, "overrun": 0,
+                "boundary": None, "kernel_ready": False, "kernel_write": False,
+                "taps_ready": False, "pulse_write": False, "flags": 0,
+                "found": 0, "count": 0, "excluded_mask": 0, "result": None,
+                "samples": None, "drain_start": None, "cut": False}
+
+    def accept_sample(self, cycle, sample):
+        window = self.filling
+        if not window["in_samples"]:
+            window["threshold"] = self.threshold
+            window["budget"] = self.budget
+            window["settings_ready"] = self.threshold_ready and self.budget_ready
+        window["in_samples"].append(sample)
+        window["in_cycles"].append(cycle)
+        if len(window["in_samples"]) == WINDOW:
+            self.boundary(cycle)
+
+    def boundary(self, cycle):
+        filled = self.filling
+        filled["boundary"] = cycle
+        self.windows.append(filled)
+
+        # drain slot of the window leaving correction
+        if self.in_correction is not None:
+            self.drain(self.in_correction, cycle + DRAIN_OFFSET)
+
+        # correction slot of the window leaving pursuit
+        leaving = self.in_pursuit
+        if leaving is not None:
+            leaving["kernel_write"] = self.kernel_beat
+            leaving["taps_ready"] = self.pulse_ready
+            leaving["pulse_write"] = self.armed
+        self.commit_pulse()
+        if leaving is not None:
+            self.finish_window(leaving)
+        self.in_correction = leaving
+
+        # pursuit slot of the window just filled
+        filled["kernel_ready"] = self.kernel_ready and not self.kernel_open
+        filled["kernel"] = list(self.kernel)
+        self.in_pursuit = filled
+        self.kernel_beat = False
+
+        self.filling = self.new_window(filled["number"] + 1)
+
+    def commit_pulse(self):
+        if self.armed:
+            self.pulse = list(self.staging)
+            self.pulse_ready = True
+            self.armed = False
+
+    def finish_window(self, window):
+        flags = 0
+        if not window["settings_ready"] or not window["kernel_ready"] \
+                or not window["taps_ready"]:
+            flags |= FLAG_UNCONFIGURED
+        if window["kernel_write"]:
+            flags |= FLAG_KERNEL_WRITE
+        if window["pulse_write"]:
+            flags |= FLAG_PULSE_WRITE
+        if flags:
+            flags |= FLAG_UNCORRECTED
+        if window["packet_error"]:
+            flags |= FLAG_PACKET_ERROR
+        if window["overrun"]:
+            flags |= FLAG_OVERRUN
+        window["flags"] = flags
+        window["taps"] = list(self.pulse)
+
+        if flags & FLAG_UNCORRECTED:
+            window["found"], _ = find_candidates(window["in_samples"], window["threshold"])
+            window["samples"] = list(window["in_samples"])
+            return
+
+        result = process_window(window["in_samples"], window["threshold"],
+                                window["budget"], window["kernel"], window["taps"])
+        window["result"] = result
+        window["found"] = result["found"]
+        window["count"] = result["count"]
+        window["excluded_mask"] = result["excluded_mask"]
+        window["samples"] = result["samples"]
+
+    def drain(self, window, start):
+        window["drain_start"] = start
+        for i, sample in enumerate(window["samples"]):
+            self.outputs.append({"epoch": self.epoch, "in_cycle": window["in_cycles"][i],
+                                 "user": 0, "last": int(i == WINDOW - 1),
+                                 "mask": FULL_MASK, "data": sample_word(sample),
+                                 "out_cycle": drain_cycle(start, i),
+                                 "window": window["number"]})
+        words = status_words(window)
+        masks = status_masks(window)
+        for w in range(3):
+            self.outputs.append({"epoch": self.epoch, "in_cycle": 0, "user": 1,
+                                 "last": int(w == 2), "mask": masks[w], "data": words[w],
+                                 "out_cycle": start + 445 + w,
+                                 "window": window["number"]})
+
+    # ------------------------------------------------------------------
+    # configuration decoder
+    # ------------------------------------------------------------------
+
+    def config_beat(self, data, last):
+        if self.dropping:
+            if last:
+                self.dropping = False
+            return
+
+        if self.packet is None:
+            item = data & 0xFF
+            self.packet = {"item": item, "words": 0, "value": 0}
+            if item == ITEM_KERNEL:
+                self.kernel_ready = False
+                self.kernel_open = True
+            elif item == ITEM_PULSE:
+                self.armed = False
+        else:
+            index = self.packet["words"]
+            self.packet["words"] += 1
+            item = self.packet["item"]
+            if item == ITEM_KERNEL and index < KERNEL_SIZE:
+                self.kernel[index] = word_kernel(data)
+            elif item == ITEM_PULSE and index < TAPS:
+                self.staging[index] = word_pulse(data)
+            elif index == 0:
+                self.packet["value"] = data
+
+        if self.packet["item"] == ITEM_KERNEL:
+            self.kernel_beat = True
+        if last:
+            self.end_packet()
+
+    def end_packet(self):
+        item = self.packet["item"]
+        words = self.packet["words"]
+        value = self.packet["value"]
+        self.packet = None
+
+        error = False
+        if item == ITEM_THRESHOLD:
+            if words == 1:
+                self.threshold = value & 0xFFFF
+                self.threshold_ready = True
+            else:
+                error = True
+        elif item == ITEM_BUDGET:
+            if words == 1 and 1 <= value <= MAX_PICKS:
+                self.budget = value
+                self.budget_ready = True
+            else:
+                error = True
+        elif item == ITEM_KERNEL:
+            self.kernel_open = False
+            if words == KERNEL_SIZE:
+                self.kernel_ready = True
+            else:
+                error = True
+        elif item == ITEM_PULSE:
+            if words == TAPS:
+                self.armed = True
+            else:
+                self.pulse_ready = False
+                self.armed = False
+                error = True
+        else:
+            error = True
+
+        if error:
+            self.filling["packet_error"] = True
+
+    # ------------------------------------------------------------------
+    # cycle
+    # ------------------------------------------------------------------
+
+    def step(self, rst_n, valid, user, last, data):
+        cycle = self.cycle
+        self.cycle += 1
+
+        if not rst_n:
+            if not self.in_reset:
+                self.assert_reset(cycle)
+                self.in_reset = True
+            if self.reset_length is None:
+                self.reset_length = 0
+            self.reset_length += 1
+            return
+
+        if self.in_reset:
+            if self.reset_length is not None and self.reset_length < RESET_MINIMUM:
+                raise ValueError("reset shorter than %d cycles before cycle %d"
+                                 % (RESET_MINIMUM, cycle))
+            self.in_reset = False
+            self.reset_length = None
+            self.start_epoch()
+
+        if not valid:
+            return
+        if user:
+            self.config_beat(data, last)
+            return
+
+        # overrun rule
+        recent = [c for c in self.accepted if c >= cycle - 6]
+        if len(recent) >= 4:
+            self.filling["overrun"] += 1
+            return
+        self.accepted = recent + [cycle]
+        self.accept_sample(cycle, word_sample(data))
+
+    def finish(self):
+        end = self.cycle
+        for window in self.windows:
+            if window["drain_start"] is not None and window["drain_start"] + 447 >= end:
+                window["cut"] = True
+        outputs = [beat for beat in self.outputs if beat["out_cycle"] < end]
+        return outputs, self.windows
+
+
+def run_stream(cycles):
+    model = StreamModel()
+    for rst_n, valid, user, last, data in cycles:
+        model.step(rst_n, valid, user, last, data)
+    return model.finish()
