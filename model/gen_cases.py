@@ -660,6 +660,11 @@ def summary(name, cycles, outputs, windows):
         name, len(cycles), len(outputs), len(drained), flagged, full, epochs)
 
 
+def read_text(path):
+    with open(path) as handle:
+        return handle.read()
+
+
 def build(name):
     stimulus = RUNS[name]()
     outputs, windows = model.run_stream(stimulus.cycles)
@@ -687,7 +692,7 @@ def main():
             path = os.path.join(args.out, file_name)
             text = "\n".join(lines) + "\n"
             if args.check:
-                if not os.path.exists(path) or open(path).read() != text:
+                if not os.path.exists(path) or read_text(path) != text:
                     stale.append(file_name)
             else:
                 with open(path, "w") as handle:

@@ -1,0 +1,703 @@
+# ============================================================================
+# test_cfr_model.py - unit tests of the reference model
+# ============================================================================
+
+import math
+import os
+import random
+import shutil
+import sys
+import tempfile
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cfr_model as model
+import gen_cases
+
+
+def window_with(peaks, level=40):
+    samples = [(level, 0)] * model.WINDOW
+    for position, value in peaks.items():
+        samples[position] = value
+    return samples
+
+
+def identity_kernel():
+    return [(16384, 0)] + [(0, 0)] * (model.KERNEL_SIZE - 1)
+
+
+def float_solution(result):
+    """Solve G d = r in floating point from the Gram entries of a pursuit."""
+    count = result["count"]
+    matrix = np.zeros((count, count), complex)
+    for k, j, rq_i, rq_q in result["gram"]:
+        if j == k:
+            matrix[k][k] = rq_i / 16384
+        else:
+            matrix[k][j] = complex(rq_i, -rq_q) / 16384
+            matrix[j][k] = complex(rq_i, rq_q) / 16384
+    residual = np.zeros(count, complex)
+    for j, r_i, r_q in result["residuals"]:
+        residual[j] = complex(r_i, r_q)
+    return np.linalg.solve(matrix, residual)
+
+
+def solution_error(result, exact):
+    fixed = np.array([complex(*d) for d in result["d"]])
+    return np.max(np.abs(fixed - exact)), np.max(np.abs(exact))
+
+
+def within_tolerance(error, scale):
+    return error <= 0.02 * scale + 16
+
+
+class Stream:
+    """Small stimulus builder for stream-level tests."""
+
+    def __init__(self):
+        self.stimulus = gen_cases.Stimulus()
+        self.stimulus.start()
+
+    def configure(self, threshold=7000, budget=8, kernel=None, taps=None):
+        gen_cases.configure(self.stimulus, threshold, budget,
+                            kernel or gen_cases.STANDARD_KERNEL,
+                            taps or gen_cases.STANDARD_TAPS)
+
+    def run(self, padding=3):
+        self.stimulus.stream(gen_cases.flat(padding * model.WINDOW, 20))
+        self.stimulus.finish(idle=500)
+        return model.run_stream(self.stimulus.cycles)
+
+
+def drained(windows, epoch=0):
+    return {w["number"]: w for w in windows if w["epoch"] == epoch and w["drain_start"] is not None}
+
+
+# ============================================================================
+# Number formats
+# ============================================================================
+
+class RoundingTest(unittest.TestCase):
+
+    def test_ties_away_from_zero(self):
+        self.assertEqual(model.rnd(1, 1), 1)
+        self.assertEqual(model.rnd(-1, 1), -1)
+        self.assertEqual(model.rnd(3, 1), 2)
+        self.assertEqual(model.rnd(-3, 1), -2)
+        self.assertEqual(model.rnd(6, 2), 2)
+        self.assertEqual(model.rnd(-6, 2), -2)
+        self.assertEqual(model.rnd(5, 2), 1)
+        self.assertEqual(model.rnd(-5, 2), -1)
+        self.assertEqual(model.rnd(7, 2), 2)
+        self.assertEqual(model.rnd(-7, 2), -2)
+
+    def test_against_formula(self):
+        for k in (1, 2, 8, 13, 14, 15, 16, 17):
+            for v in list(range(-300, 301)) + [(2 * n + 1) << (k - 1) for n in range(-5, 5)]:
+                exact = math.copysign(math.floor((abs(v) + 2 ** (k - 1)) / 2 ** k), v)
+                self.assertEqual(model.rnd(v, k), int(exact), (v, k))
+
+    def test_shift_of_zero_is_refused(self):
+        with self.assertRaises(ValueError):
+            model.rnd(5, 0)
+
+    def test_saturation(self):
+        self.assertEqual(model.sat(131072, 18), 131071)
+        self.assertEqual(model.sat(-131073, 18), -131072)
+        self.assertEqual(model.sat(-131072, 18), -131072)
+        self.assertEqual(model.sat16(40000), 32767)
+        self.assertEqual(model.sat16(-40000), -32768)
+        self.assertEqual(model.csat((200000, -200000), 18), (131071, -131072))
+
+    def test_complex_product_rounded_once(self):
+        a = (3, 5)
+        b = (7, -2)
+        self.assertEqual(model.cmul(a, b), (3 * 7 + 5 * 2, 3 * -2 + 5 * 7))
+        self.assertEqual(model.crnd(model.cmul((1, 1), (1, 1)), 1), (0, 1))
+
+    def test_stream_words(self):
+        self.assertEqual(model.word_sample(model.sample_word((-1, 32767))), (-1, 32767))
+        self.assertEqual(model.word_pulse(model.pulse_word((-8192, 8191))), (-8192, 8191))
+        self.assertEqual(model.word_kernel(model.kernel_word((-32768, 5))), (-32768, 5))
+
+
+# ============================================================================
+# Inverse square root
+# ============================================================================
+
+class RsqrtTest(unittest.TestCase):
+
+    def test_table(self):
+        self.assertEqual(len(model.RSQRT_TABLE), 48)
+        for i in range(16, 64):
+            expected = math.floor(2 ** 15 * math.sqrt(64 / (i + 0.5)) + 0.5)
+            self.assertEqual(model.RSQRT_TABLE[i - 16], expected)
+
+    def test_against_floating_point(self):
+        rng = random.Random(3)
+        values = list(range(1, 20000)) + [rng.randrange(1, 1 << 32) for _ in range(100000)]
+        values += [(1 << n) + delta for n in range(1, 32) for delta in (-1, 0, 1)]
+        values += [(1 << 32) - 1]
+        worst = 0.0
+        worst_value = None
+        for v in values:
+            y, e = model.rsqrt(v)
+            self.assertEqual(e % 2, 0)
+            self.assertTrue(0 <= e <= 30)
+            self.assertTrue(0 < y < 1 << 17)
+            error = abs(y * 2.0 ** (e / 2 - 31) * math.sqrt(v) - 1)
+            if error > worst:
+                worst, worst_value = error, v
+        print("\nrsqrt worst relative error %.3e (2^%.2f) at v = %d"
+              % (worst, math.log2(worst), worst_value))
+        self.assertLess(worst, 2 ** -11)
+
+    def test_range(self):
+        with self.assertRaises(ValueError):
+            model.rsqrt(0)
+        with self.assertRaises(ValueError):
+            model.rsqrt(1 << 32)
+
+
+# ============================================================================
+# Candidates
+# ============================================================================
+
+class CandidateTest(unittest.TestCase):
+
+    def test_local_maximum_rules(self):
+        samples = window_with({0: (9000, 0), 10: (9000, 0), 11: (9000, 0),
+                               20: (0, 9000), 21: (8000, 0), 255: (0, -9000)})
+        found, kept = model.find_candidates(samples, 8000)
+        # a plateau gives its right-hand end, the window edges count as zero
+        self.assertEqual([p for p, _ in kept], [0, 11, 20, 255])
+        self.assertEqual(found, 4)
+
+    def test_threshold_is_strict(self):
+        samples = window_with({50: (8000, 0), 150: (8000, 1)})
+        found, kept = model.find_candidates(samples, 8000)
+        self.assertEqual([p for p, _ in kept], [150])
+
+    def test_never_adjacent(self):
+        rng = np.random.default_rng(4)
+        for _ in range(50):
+            samples = gen_cases.noise(rng, model.WINDOW, 8000)
+            _, kept = model.find_candidates(samples, 0)
+            positions = [p for p, _ in kept]
+            self.assertTrue(all(b - a >= 2 for a, b in zip(positions, positions[1:])))
+
+    def test_kept_set_is_top_24(self):
+        rng = np.random.default_rng(5)
+        for _ in range(100):
+            samples = gen_cases.noise(rng, model.WINDOW, 5000)
+            # coarse levels make equal magnitudes common
+            samples = [(int(i) // 2000 * 2000, 0) for i, _ in samples]
+            found, kept = model.find_candidates(samples, 1000)
+            magnitudes = [model.squared_magnitude(x) for x in samples]
+            every = [n for n in range(model.WINDOW) if model.is_candidate(magnitudes, n, 1000)]
+            best = sorted(every, key=lambda n: (-magnitudes[n], n))[:24]
+            self.assertEqual(found, len(every))
+            self.assertEqual([p for p, _ in kept], sorted(best))
+
+    def test_strict_replacement(self):
+        kept = [(2 * n, 100 + n) for n in range(24)]
+        model.keep_candidate(kept, 60, 100)
+        self.assertNotIn((60, 100), kept)
+        model.keep_candidate(kept, 62, 101)
+        self.assertIn((62, 101), kept)
+        self.assertNotIn((0, 100), kept)
+
+    def test_equal_smallest_highest_position_replaced(self):
+        kept = [(2 * n, 500) for n in range(22)] + [(50, 100), (54, 100)]
+        model.keep_candidate(kept, 60, 200)
+        self.assertIn((50, 100), kept)
+        self.assertNotIn((54, 100), kept)
+        self.assertEqual(kept[23], (60, 200))
+
+    def test_largest_last_is_kept(self):
+        peaks = {position: (7000 + 10 * position, 0) for position in range(2, 240, 6)}
+        peaks[250] = (30000, 0)
+        found, kept = model.find_candidates(window_with(peaks), 6000)
+        self.assertEqual(found, len(peaks))
+        self.assertIn(250, [p for p, _ in kept])
+        self.assertEqual(len(kept), 24)
+
+
+# ============================================================================
+# Pursuit
+# ============================================================================
+
+class ExcessTest(unittest.TestCase):
+
+    def test_zero_threshold_doubles(self):
+        for x in [(1, 0), (-32768, 32767), (1234, -4321), (0, -5)]:
+            self.assertEqual(model.excess_correlation(x, 0), (2 * x[0], 2 * x[1]))
+
+    def test_against_floating_point(self):
+        rng = random.Random(6)
+        for _ in range(5000):
+            x = (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+            magnitude = math.hypot(*x)
+            threshold = rng.randrange(0, int(magnitude)) if magnitude >= 1 else 0
+            if model.squared_magnitude(x) <= threshold * threshold:
+                continue
+            c = model.excess_correlation(x, threshold)
+            scale = 2 * (1 - threshold / magnitude)
+            for part in range(2):
+                # ratio error is below 2^-11 of the ratio, times 2|x| at most
+                self.assertLessEqual(abs(c[part] - x[part] * scale),
+                                     2 * abs(x[part]) * 2 ** -11 + 2)
+
+    def test_far_below_threshold_still_nonzero(self):
+        c = model.excess_correlation((12600, 0), 10000)
+        self.assertGreater(c[0], 4000)
+        self.assertLess(c[0], 10000)
+
+
+class PursuitTest(unittest.TestCase):
+
+    def test_pick_tie_lower_position(self):
+        entries = [(60, 15000, 8000), (120, -8000, 15000), (200, 100, 0)]
+        result = model.pursue(entries, 1, identity_kernel())
+        self.assertEqual(result["picks"], [(60, 15000, 8000)])
+        result = model.pursue(list(reversed(entries)), 1, identity_kernel())
+        self.assertEqual(result["picks"], [(60, 15000, 8000)])
+
+    def test_stop_on_budget(self):
+        entries = [(10 * n, 1000 + n, 0) for n in range(1, 12)]
+        for budget in range(1, 9):
+            self.assertEqual(model.pursue(entries, budget, identity_kernel())["count"], budget)
+
+    def test_stop_when_none_pending(self):
+        entries = [(10, 500, 0), (30, 0, 700)]
+        self.assertEqual(model.pursue(entries, 8, identity_kernel())["count"], 2)
+
+    def test_stop_on_zero_correlation(self):
+        entries = [(10, 500, 0), (30, 0, 0), (50, 0, 0)]
+        result = model.pursue(entries, 8, identity_kernel())
+        self.assertEqual(result["count"], 1)
+        self.assertEqual(model.pursue([(5, 0, 0)], 8, identity_kernel())["count"], 0)
+
+    def test_update_and_gram(self):
+        kernel = identity_kernel()
+        kernel[3] = (4000, 3000)
+        entries = [(10, 20000, 0), (13, 10000, 0), (7, 8000, 0)]
+
+        # after pick 0, entry 13 sees R[3] and entry 7 sees conj(R[3])
+        first = model.pursue(entries, 1, kernel)
+        self.assertEqual(first["correlations"][0], (0, 0))
+        self.assertEqual(first["correlations"][1],
+                         (10000 - model.rnd(20000 * 4000, 14), -model.rnd(20000 * 3000, 14)))
+        self.assertEqual(first["correlations"][2],
+                         (8000 - model.rnd(20000 * 4000, 14), model.rnd(20000 * 3000, 14)))
+
+        result = model.pursue(entries, 3, kernel)
+        gram = {(k, j): (i, q) for k, j, i, q in result["gram"]}
+        self.assertEqual(len(gram), 6)
+        positions = [pick[0] for pick in result["picks"]]
+        for k in range(3):
+            for j in range(k + 1):
+                expected = model.kernel_value(kernel, positions[j] - positions[k])
+                self.assertEqual(gram[(k, j)], expected)
+        self.assertEqual([r[0] for r in result["residuals"]], [0, 1, 2])
+
+        # the solver stores the conjugate below the diagonal
+        matrix = model.gram_matrix(3, result["gram"])
+        self.assertEqual(matrix[0][0], (16384 << 2, 0))
+        self.assertEqual(matrix[1][0], model.cscale(model.conj(gram[(1, 0)]), 4))
+
+    def test_winner_correlation_cleared(self):
+        rng = np.random.default_rng(7)
+        samples = gen_cases.quantize(gen_cases.multicarrier(rng, 256, [(0.0, 0.5)], 6000), 16, 1)
+        result = model.process_window(samples, 7000, 8, gen_cases.STANDARD_KERNEL,
+                                      gen_cases.STANDARD_TAPS)
+        self.assertEqual(result["count"], 8)
+        magnitudes = [model.power(c) for c in model.pursue(result["entries"], 8,
+                      gen_cases.STANDARD_KERNEL)["correlations"]]
+        self.assertEqual(len(magnitudes), 24)
+
+
+# ============================================================================
+# Least-squares re-fit
+# ============================================================================
+
+class SolverTest(unittest.TestCase):
+
+    def test_against_floating_point(self):
+        rng = np.random.default_rng(8)
+        worst = 0.0
+        tested = 0
+        for _ in range(150):
+            samples = gen_cases.quantize(
+                gen_cases.multicarrier(rng, 256, [(0.0, float(rng.uniform(0.2, 0.9)))], 6000),
+                16, 1)
+            result = model.process_window(samples, 7000, 8, gen_cases.STANDARD_KERNEL,
+                                          gen_cases.STANDARD_TAPS)
+            if result["count"] < 2 or any(result["excluded"]):
+                continue
+            error, scale = solution_error(result, float_solution(result))
+            worst = max(worst, error / max(scale, 1))
+            self.assertTrue(within_tolerance(error, scale), (error, scale))
+            tested += 1
+        print("\nleast squares: %d windows, worst error %.4f of the largest d" % (tested, worst))
+        self.assertGreater(tested, 100)
+
+    def test_wrong_solution_is_caught(self):
+        rng = np.random.default_rng(9)
+        samples = gen_cases.quantize(gen_cases.multicarrier(rng, 256, [(0.0, 0.5)], 6000), 16, 1)
+        result = model.process_window(samples, 7000, 8, gen_cases.STANDARD_KERNEL,
+                                      gen_cases.STANDARD_TAPS)
+        exact = float_solution(result)
+        error, scale = solution_error(result, exact)
+        self.assertTrue(within_tolerance(error, scale))
+
+        # one amplitude off by a tenth must fail the comparison
+        bad = dict(result)
+        bad["d"] = list(result["d"])
+        bad["d"][3] = (result["d"][3][0] + int(0.1 * scale) + 20, result["d"][3][1])
+        error, scale = solution_error(bad, exact)
+        self.assertFalse(within_tolerance(error, scale))
+
+    def test_single_pick_identity(self):
+        result = model.solve([(40, 1000, -2000)], [(0, 0, 16384, 0)], [(0, 0, 0)])
+        self.assertEqual(result["amplitudes"], [(1000, -2000)])
+        self.assertEqual(result["excluded"], [False])
+        # the inverse root of a unit pivot carries the rsqrt error
+        y, e = model.rsqrt(1 << 16)
+        self.assertEqual(result["inv"], [model.rnd(y << (e // 2), 8)])
+        self.assertAlmostEqual(result["inv"][0] / 32768, 1.0, delta=2 ** -11)
+
+    def test_degenerate_kernel_excludes(self):
+        kernel = identity_kernel()
+        kernel[2] = (0, 16384)
+        samples = window_with({60: (15000, 0), 62: (15000, 0), 200: (9000, 9000)})
+        result = model.process_window(samples, 6000, 8, kernel, gen_cases.STANDARD_TAPS)
+        self.assertEqual(result["count"], 3)
+        self.assertEqual(result["excluded"], [False, True, False])
+        self.assertEqual(result["d"][1], (0, 0))
+        self.assertEqual(result["amplitudes"][1], result["picks"][1][1:])
+
+    def test_pivot_floor(self):
+        # |R[2]|^2 just above 15/16 puts the second pivot under 4096
+        for value, excluded in ((16000, True), (15700, False)):
+            kernel = identity_kernel()
+            kernel[2] = (value, 0)
+            samples = window_with({40: (16000, 0), 42: (-15800, 200)})
+            result = model.process_window(samples, 6000, 8, kernel, gen_cases.STANDARD_TAPS)
+            self.assertEqual(result["count"], 2)
+            self.assertEqual(result["excluded"][1], excluded, result["pivots"])
+            self.assertEqual(result["pivots"][1] < model.PIVOT_FLOOR, excluded)
+
+    def test_excluded_row_left_out_of_later_rows(self):
+        kernel = gen_cases.smooth_kernel(0.9925)
+        samples = window_with({100: (0, 14000), 102: (0, -14000), 104: (0, 13900),
+                               106: (200, -13800)})
+        result = model.process_window(samples, 6000, 8, kernel, gen_cases.STANDARD_TAPS)
+        for k, is_excluded in enumerate(result["excluded"]):
+            if is_excluded:
+                self.assertEqual(result["inv"][k], 0)
+                self.assertTrue(all(v == (0, 0) for v in result["L"][k]))
+                for row in result["L"][k + 1:]:
+                    self.assertEqual(row[k], (0, 0))
+        self.assertTrue(any(result["excluded"]))
+
+
+# ============================================================================
+# Correction
+# ============================================================================
+
+class CorrectionTest(unittest.TestCase):
+
+    def test_pulse_cut_at_edges(self):
+        taps = [(t + 1, -t) for t in range(model.TAPS)]
+        samples = [(0, 0)] * model.WINDOW
+        amplitude = (1 << 16, 0)
+        for position in (0, 1, 254, 255):
+            out = model.correct(samples, [position], [amplitude], taps)
+            for n in range(model.WINDOW):
+                t = n - position + 24
+                expected = (0, 0)
+                if 0 <= t < model.TAPS:
+                    expected = model.csat(model.csub((0, 0), model.crnd(
+                        model.cmul(amplitude, taps[t]), 13)), 16)
+                self.assertEqual(out[n], expected, (position, n))
+
+    def test_saturates_after_each_pulse(self):
+        taps = [(0, 0)] * model.TAPS
+        taps[24] = (8191, 0)
+        samples = [(0, 0)] * model.WINDOW
+        samples[100] = (-30000, 0)
+        amplitude = (131071, 0)
+        out = model.correct(samples, [100, 100], [amplitude, (-131072, 0)], taps)
+        # the first pulse clips at -32768, the second then adds back
+        first = model.sat16(-30000 - model.rnd(131071 * 8191, 13))
+        self.assertEqual(first, -32768)
+        self.assertEqual(out[100], (model.sat16(first + model.rnd(131072 * 8191, 13)), 0))
+
+    def test_peak_brought_to_threshold(self):
+        samples = window_with({128: (20000, 0)}, level=0)
+        result = model.process_window(samples, 10000, 8, identity_kernel(),
+                                      [(4096 if t == 24 else 0, 0) for t in range(model.TAPS)])
+        self.assertAlmostEqual(result["samples"][128][0], 10000, delta=8)
+
+
+# ============================================================================
+# Stream model
+# ============================================================================
+
+class StreamTest(unittest.TestCase):
+
+    def test_output_layout(self):
+        rng = np.random.default_rng(10)
+        stream = Stream()
+        stream.configure()
+        signal = gen_cases.quantize(gen_cases.multicarrier(rng, 3 * 256, [(0.0, 0.4)], 6000), 16, 1)
+        stream.stimulus.stream(signal)
+        outputs, windows = stream.run()
+        self.assertEqual(len(outputs) % 259, 0)
+        first = windows[0]
+        beats = [beat for beat in outputs if beat["window"] == 0]
+        self.assertEqual(len(beats), 259)
+        self.assertEqual(beats[255]["last"], 1)
+        self.assertEqual([beat["user"] for beat in beats[256:]], [1, 1, 1])
+        self.assertEqual([beat["last"] for beat in beats[256:]], [0, 0, 1])
+        self.assertEqual(beats[256]["data"] & 0xFFFF, 0)
+        self.assertEqual(beats[257]["mask"], model.CYCLE_FIELDS_MASK)
+        self.assertEqual(beats[257]["data"] & 0xF, first["count"])
+        self.assertEqual(beats[0]["out_cycle"], windows[2]["boundary"] + model.DRAIN_OFFSET)
+        self.assertEqual(beats[258]["out_cycle"], beats[0]["out_cycle"] + 447)
+        self.assertEqual(beats[0]["in_cycle"], first["in_cycles"][0])
+
+    def test_unconfigured_after_reset(self):
+        stream = Stream()
+        stream.stimulus.stream(gen_cases.flat(256, 9000))
+        outputs, windows = stream.run()
+        window = drained(windows)[0]
+        self.assertEqual(window["flags"] & 0x3, 0x3)
+        words = [beat for beat in outputs if beat["window"] == 0 and beat["user"]]
+        self.assertEqual(words[1]["data"], 0)
+        self.assertEqual(words[1]["mask"], model.FULL_MASK)
+
+    def test_overrun_rule(self):
+        stream = Stream()
+        stream.configure()
+        # samples in cycles 0-3 and 6 of a frame: the one in cycle 6 sees four
+        # in cycles 0-5 and is dropped, the next frame starts clean
+        stream.stimulus.stream(gen_cases.flat(256 * 5 // 4, 30),
+                               pattern=(1, 1, 1, 1, 0, 0, 1), overrun=True)
+        outputs, windows = stream.run()
+        # the drop after the boundary belongs to window 1
+        self.assertEqual(windows[0]["overrun"], 63)
+        self.assertEqual(windows[1]["overrun"], 1)
+        self.assertEqual(windows[0]["flags"] & model.FLAG_OVERRUN, model.FLAG_OVERRUN)
+        self.assertEqual(windows[0]["flags"] & model.FLAG_UNCORRECTED, 0)
+
+        stream = Stream()
+        stream.configure()
+        # a sample seven cycles after four accepted ones is within the rate
+        stream.stimulus.stream(gen_cases.flat(256, 30), pattern=(1, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 0),
+                               overrun=True)
+        _, windows = stream.run()
+        self.assertEqual(windows[0]["overrun"], 0)
+
+        stream = Stream()
+        stream.configure()
+        stream.stimulus.stream(gen_cases.flat(700, 30), pattern=(1,), overrun=True)
+        _, windows = stream.run()
+        self.assertEqual(windows[0]["overrun"], 189)
+        self.assertEqual(windows[0]["boundary"] - windows[0]["in_cycles"][0], 444)
+
+    def test_packet_errors(self):
+        cases = [
+            (gen_cases.packet(model.ITEM_THRESHOLD, []), True),
+            (gen_cases.packet(model.ITEM_THRESHOLD, [1, 2]), True),
+            (gen_cases.budget_packet(0), True),
+            (gen_cases.budget_packet(9), True),
+            (gen_cases.budget_packet(8), False),
+            (gen_cases.packet(0x07, [1, 2]), True),
+            (gen_cases.packet(0x00, []), True),
+            (gen_cases.packet(0x301, [5000]), False),
+        ]
+        for beats, error in cases:
+            stream = Stream()
+            stream.configure(threshold=7000, budget=5)
+            stream.stimulus.stream(gen_cases.flat(100, 20))
+            stream.stimulus.send(beats)
+            stream.stimulus.stream(gen_cases.flat(156 + 256, 20))
+            _, windows = stream.run()
+            self.assertEqual(bool(windows[0]["flags"] & model.FLAG_PACKET_ERROR), error, beats)
+            self.assertEqual(windows[0]["flags"] & model.FLAG_UNCORRECTED, 0)
+            expected_budget = 8 if beats == gen_cases.budget_packet(8) else 5
+            expected_threshold = 5000 if beats[0][1] == 0x301 else 7000
+            self.assertEqual(windows[1]["budget"], expected_budget)
+            self.assertEqual(windows[1]["threshold"], expected_threshold)
+
+    def test_settings_taken_at_first_sample(self):
+        stream = Stream()
+        stream.configure(threshold=7000, budget=5)
+        stream.stimulus.stream(gen_cases.flat(10, 20))
+        stream.stimulus.send(gen_cases.threshold_packet(3000))
+        stream.stimulus.stream(gen_cases.flat(246 + 256, 20))
+        _, windows = stream.run()
+        self.assertEqual(windows[0]["threshold"], 7000)
+        self.assertEqual(windows[1]["threshold"], 3000)
+
+    def test_kernel_table_rules(self):
+        stream = Stream()
+        stream.configure()
+        kernel = gen_cases.kernel_packet(gen_cases.STANDARD_KERNEL)
+        inserts = {256 * 2 + 10: [kernel[:100]], 256 * 4 + 10: [kernel[100:]]}
+        stream.stimulus.stream(gen_cases.flat(256 * 6, 20), inserts=inserts)
+        _, windows = stream.run()
+        flags = [w["flags"] & 0x7 for w in windows[:6]]
+        # 1: beats in its pursuit slot, 2: open at the start of a silent slot,
+        # 3: open at the start and beats, 4: configured again
+        self.assertEqual(flags, [0, 0x5, 0x3, 0x7, 0, 0])
+
+    def test_kernel_wrong_length(self):
+        for length in (255, 257, 0):
+            stream = Stream()
+            stream.configure()
+            stream.stimulus.stream(gen_cases.flat(20, 20))
+            stream.stimulus.send(gen_cases.kernel_packet(gen_cases.STANDARD_KERNEL, length))
+            stream.stimulus.flush()
+            stream.stimulus.stream(gen_cases.flat(236 + 256 * 3, 20))
+            _, windows = stream.run()
+            self.assertTrue(windows[0]["flags"] & model.FLAG_PACKET_ERROR)
+            for window in windows[:3]:
+                self.assertTrue(window["flags"] & model.FLAG_UNCONFIGURED, length)
+
+    def test_pulse_table_rules(self):
+        narrow = gen_cases.pulse_taps(gen_cases.asymmetric_pulse(width=1.6))
+        stream = Stream()
+        stream.configure()
+        inserts = {
+            256 * 2 + 10: [gen_cases.pulse_packet(narrow)],
+            # a header cancels the armed commit, the short packet unconfigures
+            256 * 4 + 10: [gen_cases.pulse_packet(narrow)],
+            256 * 4 + 100: [gen_cases.pulse_packet(narrow, 47)],
+            256 * 6 + 10: [gen_cases.pulse_packet(gen_cases.STANDARD_TAPS),
+                           gen_cases.pulse_packet(narrow)],
+        }
+        stream.stimulus.stream(gen_cases.flat(256 * 9, 20), inserts=inserts)
+        _, windows = stream.run()
+        flags = [w["flags"] & 0xF for w in windows[:9]]
+        self.assertEqual(flags, [0, 0x9, 0, 0x3, 0x3, 0xB, 0, 0, 0])
+        self.assertEqual(windows[2]["taps"], narrow)
+        self.assertEqual(windows[6]["taps"], narrow)
+
+    def test_reset_rules(self):
+        stream = Stream()
+        stream.configure()
+        stream.stimulus.stream(gen_cases.flat(256 * 3 + 100, 20))
+        with self.assertRaises(ValueError):
+            cycles = stream.stimulus.cycles + [(0, 0, 0, 0, 0)] * 3 + [(1, 0, 0, 0, 0)]
+            model.run_stream(cycles)
+
+        # beats during reset are ignored, the first one after it is accepted
+        stream.stimulus.reset(4, junk=[(0, 0, 0x7FFF), (1, 1, 1)])
+        stream.stimulus.sample((1234, 0))
+        stream.stimulus.config(0, model.ITEM_THRESHOLD)
+        stream.stimulus.config(1, 100)
+        stream.configure(threshold=5000, budget=3)
+        stream.stimulus.stream(gen_cases.flat(255 + 256 * 2, 20))
+        outputs, windows = stream.run()
+        second = [w for w in windows if w["epoch"] == 1]
+        self.assertEqual(second[0]["number"], 0)
+        self.assertEqual(second[0]["in_samples"][0], (1234, 0))
+        self.assertTrue(second[0]["flags"] & model.FLAG_UNCONFIGURED)
+        self.assertEqual(second[1]["threshold"], 5000)
+        self.assertFalse(second[0]["flags"] & model.FLAG_PACKET_ERROR)
+        epoch_windows = {(b["epoch"], b["window"]) for b in outputs}
+        self.assertIn((1, 0), epoch_windows)
+        self.assertIn((0, 0), epoch_windows)
+        self.assertNotIn((0, 1), epoch_windows)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+class CaseTest(unittest.TestCase):
+
+    def test_workload_is_full(self):
+        stimulus, outputs, windows = gen_cases.build("workload")
+        drained_windows = [w for w in windows if w["drain_start"] is not None]
+        self.assertGreaterEqual(len(drained_windows), 16)
+        for window in drained_windows:
+            self.assertGreaterEqual(window["found"], 24)
+            self.assertEqual(window["count"], 8)
+            self.assertEqual(window["flags"], 0)
+        samples = [c for c in stimulus.cycles if c[1] and not c[2]]
+        first = next(i for i, c in enumerate(stimulus.cycles) if c[1] and not c[2] and c[0])
+        span = stimulus.cycles[first:first + 7 * (len(samples) // 4)]
+        for frame in range(0, len(span), 7):
+            flags = [c[1] and not c[2] for c in span[frame:frame + 7]]
+            self.assertEqual(flags, [True] * 4 + [False] * 3)
+
+    def test_tie_rule_is_observable(self):
+        # with the lower of two equal smallest replaced, crowded window 1 changes
+        stimulus, outputs, windows = gen_cases.build("crowded")
+        original = model.keep_candidate
+
+        def lower_replaced(kept, position, m):
+            if len(kept) < model.FILE_SIZE:
+                kept.append((position, m))
+                return
+            smallest = min(entry[1] for entry in kept)
+            if m > smallest:
+                ties = [slot for slot, entry in enumerate(kept) if entry[1] == smallest]
+                victim = min(ties, key=lambda slot: kept[slot][0])
+                kept[victim] = (position, m)
+
+        model.keep_candidate = lower_replaced
+        try:
+            wrong, _ = model.run_stream(stimulus.cycles)
+        finally:
+            model.keep_candidate = original
+        self.assertEqual(len(wrong), len(outputs))
+        window_one = [i for i, beat in enumerate(outputs) if beat["window"] == 1]
+        self.assertTrue(any(outputs[i]["data"] != wrong[i]["data"] for i in window_one))
+
+    def test_cases_are_current(self):
+        folder = tempfile.mkdtemp(dir="/tmp")
+        try:
+            for name in gen_cases.RUNS:
+                for suffix in (".stim", ".exp"):
+                    shutil.copy(os.path.join(gen_cases.CASES, name + suffix), folder)
+            argv = sys.argv
+            sys.argv = ["gen_cases.py", "--check", "--out", folder]
+            try:
+                self.assertEqual(gen_cases.main(), 0)
+
+                # a corrupted expected file must be reported
+                path = os.path.join(folder, "edges.exp")
+                lines = gen_cases.read_text(path).splitlines()
+                lines[10] = "%024x" % (int(lines[10], 16) ^ 1)
+                with open(path, "w") as handle:
+                    handle.write("\n".join(lines) + "\n")
+                sys.argv = ["gen_cases.py", "--check", "--out", folder, "edges"]
+                self.assertEqual(gen_cases.main(), 1)
+            finally:
+                sys.argv = argv
+        finally:
+            shutil.rmtree(folder)
+
+    def test_file_format(self):
+        lines = gen_cases.read_text(os.path.join(gen_cases.CASES, "edges.stim")).splitlines()
+        self.assertTrue(lines[0].startswith("//"))
+        self.assertEqual(int(lines[1], 16), len(lines) - 2)
+        self.assertTrue(all(len(line) == 9 for line in lines[1:]))
+        first = [int(line, 16) for line in lines[2:7]]
+        self.assertEqual([word >> 35 for word in first], [0, 0, 0, 0, 1])
+        self.assertEqual((first[4] >> 32) & 0x7, 0x7)
+        lines = gen_cases.read_text(os.path.join(gen_cases.CASES, "edges.exp")).splitlines()
+        self.assertEqual(int(lines[1], 16), len(lines) - 2)
+        self.assertTrue(all(len(line) == 24 for line in lines[1:]))
+
+
+if __name__ == "__main__":
+    unittest.main()
