@@ -296,7 +296,7 @@ def run_crowded():
     windows = [flat(model.WINDOW, 50) for _ in range(5)]
 
     # 40 candidates, the largest last
-    for index, position in enumerate(range(3, 243, 6)):
+    for position in range(3, 243, 6):
         level = 7000 + int(rng.integers(0, 9000))
         windows[0][position] = (level, int(rng.integers(-2000, 2000)))
     windows[0][249] = (30000, 5000)

@@ -314,10 +314,12 @@ class PursuitTest(unittest.TestCase):
         samples = gen_cases.quantize(gen_cases.multicarrier(rng, 256, [(0.0, 0.5)], 6000), 16, 1)
         result = model.process_window(samples, 7000, 8, gen_cases.STANDARD_KERNEL,
                                       gen_cases.STANDARD_TAPS)
-        self.assertEqual(result["count"], 8)
-        magnitudes = [model.power(c) for c in model.pursue(result["entries"], 8,
-                      gen_cases.STANDARD_KERNEL)["correlations"]]
-        self.assertEqual(len(magnitudes), 24)
+        self.assertEqual(len(result["entries"]), 24)
+        positions = [entry[0] for entry in result["entries"]]
+        for budget in range(1, 9):
+            pursuit = model.pursue(result["entries"], budget, gen_cases.STANDARD_KERNEL)
+            last = positions.index(pursuit["picks"][-1][0])
+            self.assertEqual(pursuit["correlations"][last], (0, 0))
 
 
 # ============================================================================
