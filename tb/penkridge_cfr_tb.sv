@@ -116,9 +116,11 @@ module penkridge_cfr_tb;
         printed++;
     endfunction
 
+    // A figure with nothing to measure is left out rather than printed as a
+    // number, because a reader of the figures would take any number as real.
     function automatic void print_figure(input string name, input int value);
         if (value < 0) begin
-            $display("FIGURE %s unmeasured", name);
+            $display("NOTE figure %s not measured in this run", name);
         end else begin
             $display("FIGURE %s %0d", name, value);
         end
