@@ -22,10 +22,7 @@ cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 cases-check:
-	rm -rf $(BUILD)/cases
-	mkdir -p $(BUILD)/cases
-	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q tests/cases $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --check
 
 # Testbench in the simulator, every run
 sim:
@@ -39,6 +36,6 @@ signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
-	rm -rf $(BUILD)/cases $(BUILD)/sim
+	rm -rf $(BUILD)/sim
 
 -include flow/flow.mk

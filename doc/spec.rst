@@ -92,7 +92,8 @@ Every rounding is to nearest, with ties away from zero. For an integer ``v`` and
 Saturation to ``n`` bits clamps to the range ``-2^(n-1)`` to ``2^(n-1) - 1``, written
 ``satn``. A complex rounding or saturation applies to each part. A complex product is
 formed exactly (``re = aI*bI - aQ*bQ``, ``im = aI*bQ + aQ*bI``) and rounded once per part.
-``conj`` negates the Q part.
+``conj`` negates the Q part. The conjugate of a kernel entry saturates the negated Q
+part to 16 bits, so that -32768 becomes 32767, both in the lanes and in the solver.
 
 4 Ingress
 =========
@@ -165,7 +166,7 @@ Then every loaded entry ``q``, picked or not, is updated::
 
     d  = q - p
     Rq = R[d]         if d >= 0
-    Rq = conj(R[-d])  if d < 0
+    Rq = conj(R[-d])  if d < 0, conjugate of a kernel entry
     c  = sat18(c - rnd(a * Rq, 14))
 
 With ``R[0] = 1.0`` the winner's own correlation becomes zero.
@@ -238,7 +239,7 @@ cycles and the tail, 334 cycles of 448 with two lanes.
 
 ``rsqrt`` serves the loader and the solver. It takes an unsigned 32-bit ``v`` of at least 1
 and returns a 17-bit mantissa ``y`` and an even shift ``e``, with
-``1 / sqrt(v) = y * 2^(e/2 - 31)`` to about 14 bits::
+``1 / sqrt(v) = y * 2^(e/2 - 31)``, with a worst relative error of about 3.5e-4::
 
     e  = the even number in 0 .. 30 with 2^30 <= v * 2^e < 2^32
     m  = v * 2^e
@@ -345,7 +346,8 @@ first cycle with ``rst_n`` high is accepted. All control state is reset. The win
 kernel, active-set and pulse RAMs and the datapath registers are not.
 
 After reset every item is unconfigured and windows pass uncorrected until all four have
-been written. Because a reset can fall inside a packet, the decoder drops configuration
+been written. The threshold register resets to 0, so the
+status of an uncorrected window still counts the candidates found above a threshold of 0. Because a reset can fall inside a packet, the decoder drops configuration
 beats up to and including the first beat with TLAST after reset. The sender therefore
 starts with a one-beat packet (TUSER and TLAST high) or accepts that its first packet is
 lost. The window numbers and every window in the pipeline are cleared, and

@@ -160,10 +160,15 @@ def excess_correlation(sample, threshold):
     return csat(crnd(cscale(sample, (1 << 17) - ratio), 16), 18)
 
 
+def kernel_conj(z):
+    # the negated Q part saturates, so that -32768 stays within 16 bits
+    return (z[0], sat(-z[1], 16))
+
+
 def kernel_value(kernel, d):
     if d >= 0:
         return tuple(kernel[d])
-    return conj(kernel[-d])
+    return kernel_conj(kernel[-d])
 
 
 def select_winner(correlations, pending, positions):
@@ -229,7 +234,8 @@ def gram_matrix(count, gram):
         if j == k:
             matrix[k][k] = (rq_i << 2, 0)
         else:
-            matrix[k][j] = (rq_i << 2, -rq_q << 2)
+            g_i, g_q = kernel_conj((rq_i, rq_q))
+            matrix[k][j] = (g_i << 2, g_q << 2)
     return matrix
 
 
