@@ -2,7 +2,9 @@
 // cfr_egress.sv - window drain and status packet
 // ============================================================================
 
-module cfr_egress (
+module cfr_egress #(
+    parameter int DRAIN_DELAY = 16
+) (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        slot_start,
@@ -44,13 +46,11 @@ module cfr_egress (
     // Pending window
     // ========================================================================
 
-    // The previous drain sends its status words in cycles 13 to 15 of the new
-    // slot, so the new descriptor waits here until its own drain begins.
+    // The previous drain can still send its status words in the first cycles
+    // of the new slot, so the new descriptor waits here until its own drain
+    // begins.
     logic [74:0] pending_descriptor;
     logic        pending_valid;
-    logic        lead_active;
-    logic [3:0]  lead_cycle;
-    logic        drain_begin;
 
     always_ff @(posedge clk) begin
         if (slot_start) begin
@@ -66,27 +66,39 @@ module cfr_egress (
         end
     end
 
-    // lead_cycle is the slot cycle number from cycle 1 to 15
+    // Drain cycle 0 is slot cycle DRAIN_DELAY - 3, so that sample 0 leaves the
+    // port registers DRAIN_DELAY cycles after slot_start.
+    localparam int BEGIN_CYCLE = DRAIN_DELAY - 4;
+
+    if (BEGIN_CYCLE < 1 || BEGIN_CYCLE > 31) begin : g_delay_check
+        $error("DRAIN_DELAY must lie between 5 and 35");
+    end
+
+    // lead_cycle is the slot cycle number from cycle 1 to BEGIN_CYCLE
+    logic       lead_active;
+    logic [4:0] lead_cycle;
+    logic       drain_begin;
+
     always_ff @(posedge clk) begin
         if (!reset_local_n) begin
             lead_active <= 1'b0;
-            lead_cycle  <= 4'd0;
+            lead_cycle  <= 5'd0;
         end else if (slot_start) begin
             lead_active <= 1'b1;
-            lead_cycle  <= 4'd1;
+            lead_cycle  <= 5'd1;
         end else if (lead_active) begin
-            lead_active <= (lead_cycle != 4'd15);
-            lead_cycle  <= lead_cycle + 4'd1;
+            lead_active <= (lead_cycle != 5'(BEGIN_CYCLE));
+            lead_cycle  <= lead_cycle + 5'd1;
         end
     end
 
-    assign drain_begin = lead_active & (lead_cycle == 4'd15);
+    assign drain_begin = lead_active & (lead_cycle == 5'(BEGIN_CYCLE));
 
     // ========================================================================
     // Drain sequencer
     // ========================================================================
 
-    // Drain cycle c runs from 0 in slot cycle 16 to 447. Sample i is issued in
+    // Drain cycle c runs from 0 to 447. Sample i is issued in
     // c = 7 * (i div 4) + (i mod 4) and status word w in c = 445 + w, and each
     // reaches the port three cycles later.
     logic [74:0] drain_descriptor;
