@@ -90,11 +90,11 @@ module cfr_pulse_adder (
     // Slot lead-in and result copy
     // ========================================================================
 
-    logic       lead_active;
-    logic [3:0] lead_cycle;
-    logic       capture_valid;
-    logic [2:0] capture_index;
-    logic [7:0] pick_position    [8];
+    logic        lead_active;
+    logic [3:0]  lead_cycle;
+    logic        capture_valid;
+    logic [2:0]  capture_index;
+    logic [7:0]  pick_position    [8];
     logic [17:0] pick_amplitude_i [8];
     logic [17:0] pick_amplitude_q [8];
 
