@@ -16,14 +16,14 @@ verilator --binary --timing -Wno-fatal -j 4 --top-module penkridge_cfr_tb \
     -Mdir "$out/obj" -o penkridge_cfr_tb \
     macros/*.v $files > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
-# Every run must end with the pass line
+# Every run must end with the pass line, ahead of the simulator's own trailer
 status=0
 passed=0
 failed=0
 while read -r run; do
     name=${run#+test=}
     if (cd "$root" && timeout 120 "$out/obj/penkridge_cfr_tb" $run +period_ns=1.1626) > "$out/$name.log" 2>&1 \
-        && [ "$(tail -1 "$out/$name.log")" = "BENCH PASS" ]; then
+        && [ "$(grep -v '^- ' "$out/$name.log" | tail -1)" = "BENCH PASS" ]; then
         passed=$((passed + 1))
         echo "run $name: pass"
     else
