@@ -1,0 +1,51 @@
+# ============================================================================
+# ci_break.tcl - inputs broken on purpose for the ci_checks self-test
+# ============================================================================
+
+# Writes FAULT.odb and FAULT.sdc into BREAK_DIR, one fault each: a query that
+# matches nothing, an output left without delay, a supply pin taken off its
+# net and two overlapping macros.
+
+set folder $::env(BREAK_DIR)
+file mkdir $folder
+
+proc write_extra_sdc {name text} {
+    set handle [open $::folder/$name.sdc w]
+    puts $handle $text
+    close $handle
+}
+
+read_db $::env(BREAK_ODB)
+set block [ord::get_db_block]
+
+# Constraints
+write_db $folder/sdc.odb
+write_extra_sdc sdc "set_false_path -to \[get_ports no_such_port\]"
+write_db $folder/unconstrained.odb
+write_extra_sdc unconstrained "unset_output_delay -clock clk \[get_ports m_axis_tvalid\]"
+
+# A loose supply pin on the first macro
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach iterm [[lindex $macros 0] getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+        set supply [$iterm getNet]
+        $iterm disconnect
+        write_db $folder/supply.odb
+        $iterm connect $supply
+        break
+    }
+}
+write_extra_sdc supply ""
+
+# Overlapping macros
+set target [[lindex $macros 0] getBBox]
+set moved [lindex $macros 1]
+set status [$moved getPlacementStatus]
+$moved setPlacementStatus PLACED
+$moved setLocation [$target xMin] [$target yMin]
+$moved setPlacementStatus $status
+write_db $folder/macro.odb
+write_extra_sdc macro ""

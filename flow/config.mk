@@ -1,0 +1,95 @@
+# ============================================================================
+# config.mk - flow configuration of the flat block
+# ============================================================================
+
+DESIGN_HOME     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export DESIGN_HOME
+
+export DESIGN_NAME     = penkridge_cfr
+export DESIGN_NICKNAME = penkridge_cfr
+export PLATFORM        = asap7
+
+# Place-and-route program and other tool settings
+include $(DESIGN_HOME)/tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Build folders, threads and seed
+# ----------------------------------------------------------------------------
+
+export WORK_HOME       ?= $(DESIGN_HOME)/build/flow
+export NUM_CORES        = 4
+export OR_SEED          = 7
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT is the base flavour. SLVT is loaded for timing repair only.
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+
+MACROS                  = fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64 fakeram7_64x28
+MACRO_LEFS              = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+MACRO_LIBS              = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS  = $(MACRO_LEFS)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+
+# Slow and fast corners, each with the memories' typical view
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform assigns this list after reading the design, so the setting
+# must override it. Flops without a scan twin stay out, so that every flop
+# can become an SDFH. SDFH itself may be sized.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+                                 SDFL* DFFHQx4_* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL*
+
+# fakeregfile has no layout of its own
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The netlist comes from tools/synth.tcl, and the flow only copies it.
+SYNTH_RESULTS          ?= $(DESIGN_HOME)/build/synth
+export SYNTH_NETLIST_FILES = $(SYNTH_RESULTS)/penkridge_cfr.v
+
+# Mission-mode constraints with scan_en left free, see constraints/.
+export SDC_FILE         = $(DESIGN_HOME)/constraints/penkridge_cfr.flow.sdc
+export FLOW_SDC_FILE    = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins, macros, power grid and placement density
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_MK           ?= $(DESIGN_HOME)/flow/floorplan.mk
+include $(FLOORPLAN_MK)
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Signals stay on M7 and below. M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# The port budgets follow the tree, so the constraints are read again after
+# it and timing is repaired there (post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(DESIGN_HOME)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/layer_rc.tcl

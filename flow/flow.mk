@@ -1,0 +1,168 @@
+# ============================================================================
+# flow.mk - synthesis, floorplan, placement and their checks
+# ============================================================================
+
+PROJECT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME      ?= /opt/orfs/flow
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+RTL_PATHS       = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))
+SDC_FILES       = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+
+# ----------------------------------------------------------------------------
+# Build folders
+# ----------------------------------------------------------------------------
+
+FLOW_BUILD     ?= $(PROJECT_ROOT)/build
+SYNTH_RESULTS   = $(FLOW_BUILD)/synth
+PLACE_RESULTS   = $(FLOW_BUILD)/place
+TRIAL_RESULTS   = $(FLOW_BUILD)/trial
+EQCHECK_WORK    = $(FLOW_BUILD)/eqcheck
+ORFS_WORK       = $(FLOW_BUILD)/flow
+ORFS_STAGE      = asap7/penkridge_cfr/base
+ORFS_RESULTS    = $(ORFS_WORK)/results/$(ORFS_STAGE)
+ORFS_LOGS       = $(ORFS_WORK)/logs/$(ORFS_STAGE)
+ORFS_REPORTS    = $(ORFS_WORK)/reports/$(ORFS_STAGE)
+
+NETLIST         = $(SYNTH_RESULTS)/penkridge_cfr.v
+GP_ODB          = $(ORFS_RESULTS)/3_3_place_gp.odb
+PLACED_ODB      = $(ORFS_RESULTS)/3_place.odb
+GP_DEF          = $(PLACE_RESULTS)/penkridge_cfr.gp.def
+PLACED_DEF      = $(PLACE_RESULTS)/penkridge_cfr.def
+
+# The layout flow, run on this design. The copied netlist and constraints are
+# marked old, or every call would synthesize again.
+ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+                  WORK_HOME=$(ORFS_WORK) SYNTH_RESULTS=$(SYNTH_RESULTS)
+ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# Everything the floorplan reads, but the checking scripts of this file
+FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl flow.mk
+FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)), \
+                      $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk)) \
+                  $(SDC_FILES)
+
+SIGNOFF_CONFIG  = $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
+
+.PHONY: synth floorplan global-place place export-gp export-place \
+        ci-checks ci-checks-selftest eqcheck eqcheck-gp eqcheck-place \
+        signoff-early timing-report trial-size flow-ci
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_PATHS) $(SDC_FILES) $(PROJECT_ROOT)/tools/synth.tcl
+	$(call synthesize,$(SYNTH_RESULTS),)
+	$(synthesis_summary) $(SYNTH_RESULTS)
+
+# Lane count against cell count, for the size estimate of the plan
+trial-size: $(RTL_PATHS) $(SDC_FILES) $(PROJECT_ROOT)/tools/synth.tcl
+	$(call synthesize,$(TRIAL_RESULTS)/lanes_1,1)
+	$(call synthesize,$(TRIAL_RESULTS)/lanes_2,2)
+	$(call synthesize,$(TRIAL_RESULTS)/lanes_3,3)
+	$(synthesis_summary) $(TRIAL_RESULTS)/lanes_1 $(TRIAL_RESULTS)/lanes_2 \
+	    $(TRIAL_RESULTS)/lanes_3 | tee $(TRIAL_RESULTS)/trial_size.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# A new netlist or floorplan setting starts the layout afresh.
+$(ORFS_RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
+	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
+	$(ORFS) do-yosys
+	$(ORFS) $(ORFS_KEEP) floorplan
+
+global-place: $(GP_ODB)
+
+$(GP_ODB): $(ORFS_RESULTS)/2_floorplan.odb
+	$(ORFS) $(ORFS_KEEP) 3_3_place_gp
+
+place: $(PLACED_DEF) timing-report
+
+$(PLACED_ODB): $(GP_ODB)
+	$(ORFS) $(ORFS_KEEP) place
+
+# Sign-off reads DEF, and eqcheck a netlist
+export-gp: $(GP_DEF)
+export-place: $(PLACED_DEF)
+
+$(GP_DEF): $(GP_ODB)
+	mkdir -p $(PLACE_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/export.tcl RUN_LOG_NAME_STEM=export_gp \
+	    EXPORT_ODB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(@:.def=.v)
+
+$(PLACED_DEF): $(PLACED_ODB)
+	mkdir -p $(PLACE_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/export.tcl RUN_LOG_NAME_STEM=export_place \
+	    EXPORT_ODB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(@:.def=.v)
+
+# Worst setup paths at the slow corner in func, with the committed constraints
+timing-report: $(PLACED_ODB)
+	mkdir -p $(PLACE_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_report \
+	    REPORT_ODB=$< REPORT_SDC=$(PROJECT_ROOT)/constraints/penkridge_cfr.func.sdc \
+	    REPORT_FILE=$(PLACE_RESULTS)/penkridge_cfr.func.slow.rpt
+
+# ----------------------------------------------------------------------------
+# Checks on the globally placed database
+# ----------------------------------------------------------------------------
+
+# $(call ci_check,ODB,MODE): fails on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal or overlapping macro or a loose supply pin
+define ci_check
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$(2) \
+	    CI_ODB=$(1) CI_MODE=$(2) CI_SDC=$(PROJECT_ROOT)/constraints/penkridge_cfr.$(2).sdc \
+	    CI_REPORT=$(PLACE_RESULTS)/ci_checks.$(2).rpt
+endef
+
+ci-checks: $(GP_ODB)
+	mkdir -p $(PLACE_RESULTS)
+	$(call ci_check,$(GP_ODB),func)
+	$(call ci_check,$(GP_ODB),shift)
+
+# Each check must fail once on a database or constraints broken on purpose.
+ci-checks-selftest: $(GP_ODB)
+	mkdir -p $(PLACE_RESULTS)/selftest
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_break.tcl RUN_LOG_NAME_STEM=ci_break \
+	    BREAK_ODB=$(GP_ODB) BREAK_DIR=$(PLACE_RESULTS)/selftest
+	for fault in sdc unconstrained supply macro; do \
+	    if $(call ci_check,$(PLACE_RESULTS)/selftest/$$fault.odb,func) \
+	        CI_SDC_EXTRA=$(PLACE_RESULTS)/selftest/$$fault.sdc \
+	        CI_REPORT=$(PLACE_RESULTS)/selftest/$$fault.rpt > $(PLACE_RESULTS)/selftest/$$fault.log 2>&1; \
+	    then echo "ci_checks passed a broken $$fault"; exit 1; \
+	    else echo "ci_checks failed on a broken $$fault, as it should"; fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+eqcheck: $(NETLIST)
+	$(call check_equivalence,$(EQCHECK_WORK)/synth,$(NETLIST),$(SYNTH_RESULTS))
+
+# The placed netlists hold scan flops and chains
+eqcheck-gp: $(GP_DEF)
+	$(call check_equivalence,$(EQCHECK_WORK)/gp,$(GP_DEF:.def=.v),$(SYNTH_RESULTS),scan)
+
+eqcheck-place: $(PLACED_DEF)
+	$(call check_equivalence,$(EQCHECK_WORK)/place,$(PLACED_DEF:.def=.v),$(SYNTH_RESULTS),scan)
+
+# ----------------------------------------------------------------------------
+# Sign-off before routing, and the CI sequence
+# ----------------------------------------------------------------------------
+
+SIGNOFF_EARLY_DEF ?= $(GP_DEF)
+
+signoff-early: $(SIGNOFF_EARLY_DEF)
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(SIGNOFF_EARLY_DEF)
+
+flow-ci: synth global-place export-gp ci-checks eqcheck eqcheck-gp signoff-early

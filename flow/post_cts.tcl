@@ -1,0 +1,23 @@
+# ============================================================================
+# post_cts.tcl - constraints again after the clock tree, then repair
+# ============================================================================
+
+# The port delays count from the mean arrival at the registers, which only
+# exists once the tree is built. SDC_FILE is unset at this stage, so the
+# flow passes the path as FLOW_SDC_FILE.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing_helper
+
+set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
