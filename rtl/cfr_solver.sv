@@ -100,6 +100,14 @@ module cfr_solver #(
         return row_base + {2'b00, column};
     endfunction
 
+    function automatic logic [ACC-1:0] widen_high(input logic [26:0] half);
+        return {{(ACC-36){half[26]}}, half, 9'd0};
+    endfunction
+
+    function automatic logic [ACC-1:0] widen_low(input logic [26:0] half);
+        return {{(ACC-27){half[26]}}, half};
+    endfunction
+
     function automatic logic signed [17:0] saturate18(input logic signed [24:0] value);
         if (value > 25'sd131071) begin
             return 18'sd131071;
@@ -225,6 +233,20 @@ module cfr_solver #(
     logic        start_row;
     logic        enter_backward;
 
+    // fetch stage
+    logic        fetch_valid;
+    op_t         fetch_op;
+    logic        fetch_lane0;
+    logic        fetch_lane1;
+    logic        fetch_b0_vector;
+    logic        fetch_b1_vector;
+    logic [4:0]  fetch_a0;
+    logic [4:0]  fetch_b0;
+    logic [4:0]  fetch_a1;
+    logic [4:0]  fetch_b1;
+    logic [1:0]  fetch_base_kind;
+    logic [4:0]  fetch_base_index;
+
     // operand stage
     logic        operand_valid;
     op_t         operand_op;
@@ -247,10 +269,11 @@ module cfr_solver #(
     logic [35:0] product_base;
     logic        product_base_vector;
 
-    logic signed [35:0]    lane_ii [2];
-    logic signed [35:0]    lane_qq [2];
-    logic signed [35:0]    lane_iq [2];
-    logic signed [35:0]    lane_qi [2];
+    logic                  subtract_qq;
+    logic                  subtract_iq;
+    logic                  subtract_qi;
+    logic [ACC-1:0]        correction_re;
+    logic [ACC-1:0]        correction_im;
     logic signed [ACC-1:0] start_re;
     logic signed [ACC-1:0] start_im;
     logic signed [ACC-1:0] total_re;
@@ -440,12 +463,21 @@ module cfr_solver #(
         end
     end
 
-    // Results still in the last stage count as present, because the issue
-    // stage takes them from the bypass.
+    // Results in the last two stages count as present, because the operand
+    // stage, a cycle after issue, takes the last one from the bypass.
     always_comb begin
         entry_now    = entry_valid;
         forward_now  = forward_valid;
         backward_now = backward_valid;
+        if (scale_valid && scale_kind == KIND_ROW) begin
+            entry_now[scale_target] = 1'b1;
+        end
+        if (scale_valid && scale_kind == KIND_FORWARD) begin
+            forward_now[scale_target[2:0]] = 1'b1;
+        end
+        if (scale_valid && scale_kind == KIND_BACKWARD) begin
+            backward_now[scale_target[2:0]] = 1'b1;
+        end
         if (result_valid && result_kind == KIND_ROW) begin
             entry_now[result_target] = 1'b1;
         end
@@ -458,10 +490,10 @@ module cfr_solver #(
     end
 
     // An inverse root is usable by an op issued now once the pivot request is
-    // four cycles old, because the op reads it three stages later.
+    // three cycles old, because the op reads it four stages later.
     always_comb begin
         inverse_soon = inverse_valid;
-        if (pivot_state == PIVOT_WAIT && pivot_age >= 3'd4) begin
+        if (pivot_state == PIVOT_WAIT && pivot_age >= 3'd3) begin
             inverse_soon[pivot_row] = 1'b1;
         end
     end
@@ -855,55 +887,81 @@ module cfr_solver #(
     end
 
     // ------------------------------------------------------------------------
+    // Fetch stage
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            fetch_valid <= 1'b0;
+        end else begin
+            fetch_valid <= issue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fetch_op         <= issue_op;
+        fetch_lane0      <= issue_lane0;
+        fetch_lane1      <= issue_lane1;
+        fetch_b0_vector  <= issue_b0_vector;
+        fetch_b1_vector  <= issue_b1_vector;
+        fetch_a0         <= issue_a0;
+        fetch_b0         <= issue_b0;
+        fetch_a1         <= issue_a1;
+        fetch_b1         <= issue_b1;
+        fetch_base_kind  <= issue_base_kind;
+        fetch_base_index <= issue_base_index;
+    end
+
+    // ------------------------------------------------------------------------
     // Operand stage
     // ------------------------------------------------------------------------
 
-    assign forward_a0 = result_valid && result_kind == KIND_ROW && result_target == issue_a0;
-    assign forward_b0 = result_valid && (issue_b0_vector ? result_kind[1] && result_target[2:0] == issue_b0[2:0] : result_kind == KIND_ROW && result_target == issue_b0);
+    assign forward_a0 = result_valid && result_kind == KIND_ROW && result_target == fetch_a0;
+    assign forward_b0 = result_valid && (fetch_b0_vector ? result_kind[1] && result_target[2:0] == fetch_b0[2:0] : result_kind == KIND_ROW && result_target == fetch_b0);
 
     always_ff @(posedge clk) begin
         if (clear) begin
             operand_valid <= 1'b0;
         end else begin
-            operand_valid <= issue;
+            operand_valid <= fetch_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        operand_op <= issue_op;
+        operand_op <= fetch_op;
 
-        if (!issue_lane0) begin
+        if (!fetch_lane0) begin
             operand_a[0] <= 36'd0;
         end else if (forward_a0) begin
             operand_a[0] <= result_value;
         end else begin
-            operand_a[0] <= entry_value[issue_a0];
+            operand_a[0] <= entry_value[fetch_a0];
         end
 
-        if (!issue_lane0) begin
+        if (!fetch_lane0) begin
             operand_b[0] <= 36'd0;
         end else if (forward_b0) begin
             operand_b[0] <= result_value;
-        end else if (issue_b0_vector) begin
-            operand_b[0] <= vector_value[issue_b0[2:0]];
+        end else if (fetch_b0_vector) begin
+            operand_b[0] <= vector_value[fetch_b0[2:0]];
         end else begin
-            operand_b[0] <= entry_value[issue_b0];
+            operand_b[0] <= entry_value[fetch_b0];
         end
 
-        if (!issue_lane1) begin
+        if (!fetch_lane1) begin
             operand_a[1] <= 36'd0;
             operand_b[1] <= 36'd0;
         end else begin
-            operand_a[1] <= entry_value[issue_a1];
-            operand_b[1] <= issue_b1_vector ? vector_value[issue_b1[2:0]] : entry_value[issue_b1];
+            operand_a[1] <= entry_value[fetch_a1];
+            operand_b[1] <= fetch_b1_vector ? vector_value[fetch_b1[2:0]] : entry_value[fetch_b1];
         end
 
-        case (issue_base_kind)
-            BASE_DIAGONAL: operand_base <= {18'd0, inverse_value[issue_base_index[2:0]]};
-            BASE_VECTOR:   operand_base <= vector_value[issue_base_index[2:0]];
-            default:       operand_base <= entry_value[issue_base_index];
+        case (fetch_base_kind)
+            BASE_DIAGONAL: operand_base <= {18'd0, inverse_value[fetch_base_index[2:0]]};
+            BASE_VECTOR:   operand_base <= vector_value[fetch_base_index[2:0]];
+            default:       operand_base <= entry_value[fetch_base_index];
         endcase
-        operand_base_vector <= issue_base_kind == BASE_VECTOR;
+        operand_base_vector <= fetch_base_kind == BASE_VECTOR;
     end
 
     // ------------------------------------------------------------------------
@@ -920,6 +978,9 @@ module cfr_solver #(
 
     always_ff @(posedge clk) begin
         product_op          <= operand_op;
+        subtract_qq         <= operand_op.kind != KIND_FORWARD;
+        subtract_iq         <= operand_op.kind == KIND_FORWARD || operand_op.kind == KIND_BACKWARD;
+        subtract_qi         <= operand_op.kind != KIND_BACKWARD;
         product_base        <= operand_base;
         product_base_vector <= operand_base_vector;
         for (int lane = 0; lane < 2; lane++) begin
@@ -938,16 +999,14 @@ module cfr_solver #(
     // Accumulate stage
     // ------------------------------------------------------------------------
 
-    // Row and pivot steps use a * conj(b), forward steps a * b and backward
-    // steps conj(a) * b, so only the signs of the cross products change.
-    always_comb begin
-        for (int lane = 0; lane < 2; lane++) begin
-            lane_ii[lane] = {product_ii_high[lane], 9'd0} + 36'($signed(product_ii_low[lane]));
-            lane_qq[lane] = {product_qq_high[lane], 9'd0} + 36'($signed(product_qq_low[lane]));
-            lane_iq[lane] = {product_iq_high[lane], 9'd0} + 36'($signed(product_iq_low[lane]));
-            lane_qi[lane] = {product_qi_high[lane], 9'd0} + 36'($signed(product_qi_low[lane]));
-        end
+    assign correction_re = ACC'(4) + (subtract_qq ? ACC'(4) : ACC'(0));
+    assign correction_im = (subtract_iq ? ACC'(4) : ACC'(0)) + (subtract_qi ? ACC'(4) : ACC'(0));
 
+    // Row and pivot steps use a * conj(b), forward steps a * b and backward
+    // steps conj(a) * b, so only the signs of the cross products change. A
+    // subtracted half product enters the sum inverted, and the ones that this
+    // leaves out come back in one constant.
+    always_comb begin
         if (product_op.open) begin
             start_re = context_acc[product_op.context_id][ACC-1:0];
             start_im = context_acc[product_op.context_id][2*ACC-1:ACC];
@@ -959,22 +1018,14 @@ module cfr_solver #(
             start_im = {{4{product_base[35]}}, product_base[35:18], 18'd0};
         end
 
-        total_re = start_re - ACC'(lane_ii[0]) - ACC'(lane_ii[1]);
-        total_im = start_im;
-        case (product_op.kind)
-            KIND_FORWARD: begin
-                total_re = total_re + ACC'(lane_qq[0]) + ACC'(lane_qq[1]);
-                total_im = total_im - ACC'(lane_iq[0]) - ACC'(lane_iq[1]) - ACC'(lane_qi[0]) - ACC'(lane_qi[1]);
-            end
-            KIND_BACKWARD: begin
-                total_re = total_re - ACC'(lane_qq[0]) - ACC'(lane_qq[1]);
-                total_im = total_im - ACC'(lane_iq[0]) - ACC'(lane_iq[1]) + ACC'(lane_qi[0]) + ACC'(lane_qi[1]);
-            end
-            default: begin
-                total_re = total_re - ACC'(lane_qq[0]) - ACC'(lane_qq[1]);
-                total_im = total_im + ACC'(lane_iq[0]) + ACC'(lane_iq[1]) - ACC'(lane_qi[0]) - ACC'(lane_qi[1]);
-            end
-        endcase
+        total_re = start_re + correction_re;
+        total_im = start_im + correction_im;
+        for (int lane = 0; lane < 2; lane++) begin
+            total_re = total_re + ~widen_high(product_ii_high[lane]) + ~widen_low(product_ii_low[lane]);
+            total_re = total_re + (widen_high(product_qq_high[lane]) ^ {ACC{subtract_qq}}) + (widen_low(product_qq_low[lane]) ^ {ACC{subtract_qq}});
+            total_im = total_im + (widen_high(product_iq_high[lane]) ^ {ACC{subtract_iq}}) + (widen_low(product_iq_low[lane]) ^ {ACC{subtract_iq}});
+            total_im = total_im + (widen_high(product_qi_high[lane]) ^ {ACC{subtract_qi}}) + (widen_low(product_qi_low[lane]) ^ {ACC{subtract_qi}});
+        end
     end
 
     always_ff @(posedge clk) begin
