@@ -65,6 +65,8 @@ export FLOW_SDC_FILE    = $(SDC_FILE)
 # Floorplan, pins, macros, power grid and placement density
 # ----------------------------------------------------------------------------
 
+export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/pre_floorplan.tcl
+
 FLOORPLAN_MK           ?= $(DESIGN_HOME)/flow/floorplan.mk
 include $(FLOORPLAN_MK)
 
