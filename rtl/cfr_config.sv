@@ -90,6 +90,8 @@ module cfr_config (
         end
     end
 
+    // the word count stops at 511, so a very long packet never wraps to a
+    // valid length
     always_ff @(posedge clk) begin
         if (!reset_local_n) begin
             packet_open    <= 1'b0;
@@ -107,9 +109,7 @@ module cfr_config (
             word_count     <= 9'd0;
         end else if (data_beat) begin
             packet_open <= ~beat_last;
-            if (word_count != 9'd511) begin
-                word_count <= word_count + 9'd1;
-            end
+            word_count  <= word_count + {8'd0, word_count != 9'd511};
         end
     end
 

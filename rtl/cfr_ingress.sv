@@ -115,7 +115,9 @@ module cfr_ingress (
         end
     end
 
-    // a packet error pulse follows its last beat by one cycle
+    // A packet error pulse follows its last beat by one cycle. The overrun
+    // count needs no saturation, because at most three samples are dropped
+    // for every four accepted, which keeps it below 200 in a window.
     always_ff @(posedge clk) begin
         if (!reset_local_n) begin
             window_error   <= 1'b0;
@@ -124,10 +126,8 @@ module cfr_ingress (
             window_error   <= 1'b0;
             window_overrun <= 8'd0;
         end else begin
-            window_error <= window_error | packet_error;
-            if (sample_overrun && window_overrun != 8'd255) begin
-                window_overrun <= window_overrun + 8'd1;
-            end
+            window_error   <= window_error | packet_error;
+            window_overrun <= window_overrun + {7'd0, sample_overrun};
         end
     end
 
