@@ -272,18 +272,33 @@ def run_edges():
     spike(windows[5], 255, (-32768, -32768), shoulder=0.9)
     spike(windows[6], 128, (-32768, 32767), shoulder=0.95)
 
+    # a budget packet between samples 0 and 1 of window 7 is left for window 8
+    windows.append(flat(model.WINDOW, 100))
+    for index, position in enumerate(range(30, 250, 30)):
+        spike(windows[7], position, (over + 900 * index, -1500 + 400 * index))
+
     samples = [x for window in windows for x in window] + padding(rng)
     inserts = {before_window(2): [budget_packet(1)],
                before_window(3): [budget_packet(8)],
                before_window(4): [threshold_packet(8000)],
                before_window(5): [threshold_packet(threshold)]}
-    stimulus.stream(samples, inserts=inserts)
+    split = window_start(7) + 1
+    stimulus.stream(samples[:split], inserts=inserts)
+    assert not stimulus.queue
+    for last, data in budget_packet(2):
+        stimulus.config(last, data)
+    stimulus.idle(1)
+    stimulus.stream(samples[split:])
     stimulus.finish()
     return stimulus
 
 
 CROWDED_KERNEL = [(16384, 0), (0, 0), (-8192, 0), (0, 0), (2048, -1024)] \
     + [(0, 0)] * (model.KERNEL_SIZE - 5)
+
+# R[d] = 1.0 for even d up to 14, so one pick clears a group of equal peaks
+GROUP_KERNEL = [(16384, 0) if d % 2 == 0 and d <= 14 else (0, 0)
+                for d in range(model.KERNEL_SIZE)]
 
 
 def run_crowded():
@@ -322,10 +337,43 @@ def run_crowded():
     # dense peaks from a wide signal
     windows[4] = quantize(multicarrier(rng, model.WINDOW, [(0.0, 0.7)], 7000), 16, 1)
 
+    # Winners with an odd positive Q part two places from the second and
+    # fourth entries, so that the update of an entry in the second lane
+    # rounds a negative tie in its Q part.
+    windows.append(flat(model.WINDOW, 50))
+    windows[5][100] = (20000, 4035)
+    windows[5][102] = (15000, -3000)
+    windows[5][180] = (14000, 2039)
+    windows[5][182] = (9000, -2000)
+
+    # a re-fit that ends 17 LSB above negative full scale
+    windows.append(flat(model.WINDOW, 50))
+    windows[6][128] = (-26840, 0)
+    windows[6][130] = (-23700, 0)
+    windows[6][132] = (-26840, 0)
+
+    # Window 7 is in pursuit while the group kernel is loaded. In window 8,
+    # two groups of eight large peaks, a small one at 80 and a larger one at
+    # 100 fill the list to entry 17, six more fill it, and the peak at 170
+    # then replaces the small one. One pick clears each group, so the picks
+    # reach the peak at 170.
+    windows.append(flat(model.WINDOW, 50))
+    windows.append(flat(model.WINDOW, 50))
+    for position in list(range(10, 26, 2)) + list(range(40, 56, 2)):
+        windows[8][position] = (20000, 0)
+    windows[8][80] = (8000, 0)
+    windows[8][100] = (15000, 0)
+    for position in list(range(120, 132, 2)) + [170]:
+        windows[8][position] = (12000, 0)
+
     samples = [x for window in windows for x in window] + padding(rng)
     inserts = {before_window(2): [budget_packet(1)],
                before_window(3): [budget_packet(8)]}
-    stimulus.stream(samples, inserts=inserts)
+    split = window_start(8) + 60
+    stimulus.stream(samples[:split], inserts=inserts)
+    stimulus.send(kernel_packet(GROUP_KERNEL))
+    stimulus.flush()
+    stimulus.stream(samples[split:])
     stimulus.finish()
     return stimulus
 
@@ -485,15 +533,43 @@ def run_gram():
     windows[5][200] = (9000, 9000)
     windows[6] = quantize(multicarrier(rng, model.WINDOW, [(0.0, 0.9)], 8000), 16, 1)
 
+    # Window 7 is in pursuit while a short kernel with R[0] below 1.0 is
+    # loaded, so every winner keeps a residual.
+    windows.extend(flat(model.WINDOW, 30) for _ in range(4))
+
+    # Eight picks. The peaks at 200 and 120 have equal correlations but not
+    # equal magnitudes, so the last pick falls on an entry of the first lane.
+    for index, position in enumerate((20, 40, 60, 80, 100, 160)):
+        windows[8][position] = (16000 - 1000 * index, 2000)
+    windows[8][200] = (7600, 1)
+    windows[8][120] = (7600, 0)
+
+    # Pick 3 lies three places from pick 0 in window 9 and two in window 10.
+    # Pick 0 is entry 0 in window 9 and, by the same tie, entry 1 in window 10.
+    windows[9][100] = (7800, 0)
+    windows[9][200] = (7600, 0)
+    windows[9][150] = (7400, 0)
+    windows[9][103] = (7000, 600)
+    windows[10][100] = (7800, 0)
+    windows[10][200] = (7800, 1)
+    windows[10][150] = (7400, 0)
+    windows[10][102] = (7000, -600)
+
     degenerate = [(16384, 0), (8000, 0), (0, 16384)] + smooth_kernel(0.7)[3:]
+    short = [(12800, 0), (5200, 1400), (-2300, 900), (700, -400)] \
+        + [(0, 0)] * (model.KERNEL_SIZE - 4)
     samples = [x for window in windows for x in window] + padding(rng)
 
-    # the input pauses in window 4 while the kernel is reloaded
+    # the input pauses in windows 4 and 8 while the kernel is reloaded
     split = window_start(4) + 100
     stimulus.stream(samples[:split])
     stimulus.send(kernel_packet(degenerate))
     stimulus.flush()
-    stimulus.stream(samples[split:])
+    resume = window_start(8) + 100
+    stimulus.stream(samples[split:resume])
+    stimulus.send(kernel_packet(short))
+    stimulus.flush()
+    stimulus.stream(samples[resume:])
     stimulus.finish()
     return stimulus
 
