@@ -503,6 +503,9 @@ module cfr_ingress (
         end
     end
 
+    // Boundary is raised four cycles after the 256th sample is on the beat
+    // inputs, once its list is complete. cfr_config holds table beats back by
+    // the same four cycles to keep their order with slot_start.
     always_ff @(posedge clk) begin
         if (!reset_local_n) begin
             boundary <= 1'b0;
