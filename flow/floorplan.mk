@@ -8,11 +8,11 @@ FLOORPLAN_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Die and core
 # ----------------------------------------------------------------------------
 
-# Eighteen periods of the M7 reservation wide, 1.5 times as wide as tall, and
-# a core of whole sites and rows 2.16 um inside the die. The floorplan
+# 23 periods of the M7 reservation wide, 1.5 times as wide as tall, and a
+# core of whole sites and rows about 2.16 um inside the die. The floorplan
 # document derives the size from the cell and macro area.
-export DIE_AREA                = 0 0 165.888 110.700
-export CORE_AREA               = 2.160 2.160 163.728 108.540
+export DIE_AREA                = 0 0 211.968 141.210
+export CORE_AREA               = 2.160 2.160 209.790 139.050
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -60,5 +60,7 @@ export SCAN_BUFFER_MASTER      = $(HOLD_BUF_CELL)
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.60
+export PRE_GLOBAL_PLACE_TCL    = $(FLOORPLAN_HOME)/rf_placement.tcl
+export RF_NET_WEIGHT           = 4
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

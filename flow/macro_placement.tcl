@@ -19,10 +19,10 @@ set m4_pitch   [expr {[lindex $m4_tracks 1] - $m4_origin}]
 # ----------------------------------------------------------------------------
 
 # The sizes behind these figures are derived in the floorplan document.
-set window_pair_west  30.0
+set window_pair_west  32.0
 set window_pair_east  [expr {$core_x2 - $core_x1 - 34.0}]
-set lanes_west        30.0
-set lanes_east        115.0
+set lanes_west        32.0
+set lanes_east        133.0
 
 # ----------------------------------------------------------------------------
 # Grid helpers
@@ -89,11 +89,14 @@ proc under_m9_pair {x1 x2} {
 # Moves a row of macros, west edge at x, by the least number of sites that
 # puts every one of them under an M9 pair. Each macro starts on the first
 # site at or after the east edge of the one before, since the macro widths
-# are no whole number of sites.
-proc onto_m9_pairs {x widths} {
+# are no whole number of sites. Moves go east only, west only or both ways
+# (towards 1, -1 or 0), so that the logic in front of the pins keeps its
+# planned width.
+proc onto_m9_pairs {x widths {towards 0}} {
     global site_width
+    set signs [expr {$towards == 0 ? {1 -1} : $towards}]
     for {set steps 0} {$steps < 400} {incr steps} {
-        foreach sign {1 -1} {
+        foreach sign $signs {
             set start [snap_x [expr {$x + $sign * $steps * $site_width}]]
             set left  $start
             set fits  1
@@ -150,12 +153,12 @@ set window_master [[lindex $window_rams 0] getMaster]
 set window_y [snap_y $window_master $core_y1 1]
 
 set pair_west [onto_m9_pairs [expr {$core_x1 + $window_pair_west}] \
-    [list $window_width $window_width]]
+    [list $window_width $window_width] 1]
 place [lindex $window_rams 0] $pair_west $window_y R0
 place [lindex $window_rams 1] [next_site [expr {$pair_west + $window_width}]] $window_y MY
 
-set pair_east [onto_m9_pairs [expr {$core_x1 + $window_pair_east - 2 * $window_width}] \
-    [list $window_width $window_width]]
+set pair_east [onto_m9_pairs [expr {$core_x1 + $window_pair_east - 2 * $window_width - $site_width}] \
+    [list $window_width $window_width] -1]
 place [lindex $window_rams 2] $pair_east $window_y R0
 place [lindex $window_rams 3] [next_site [expr {$pair_east + $window_width}]] $window_y MY
 
@@ -185,10 +188,7 @@ foreach inst $kernel_rams lane_slot {west east middle} {
 
 set active [lindex $active_rams 0]
 lassign [macro_size $active] width height
-set x [onto_m9_pairs [expr {$core_x2 - $width - 0.6}] [list $width]]
-if {$x + $width > $core_x2} {
-    set x [onto_m9_pairs [expr {$core_x2 - $width - 4.0}] [list $width]]
-}
+set x [onto_m9_pairs [expr {$core_x2 - $width}] [list $width] -1]
 place $active $x [snap_y [$active getMaster] [expr {$core_y2 - $height}] -1] R0
 
 # ----------------------------------------------------------------------------

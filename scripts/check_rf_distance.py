@@ -113,17 +113,30 @@ def main():
         print(f"FAIL found {len(files)} file registers under {args.file} and {len(pairs)} lane registers fed by them")
         return 1
 
+    # A read-port register feeds one lane only. Registers that reach every
+    # lane, such as the winner's correlation, are broadcasts, not read ports.
+    lanes_fed = {}
+    for _, lane, bits in pairs:
+        index = 0
+        while bits:
+            if bits & 1:
+                lanes_fed.setdefault(index, set()).add(lane)
+            bits >>= 1
+            index += 1
+    read_ports = {index for index, fed in lanes_fed.items() if len(fed) == 1 or len(lanes) == 1}
+    broadcasts = len(lanes_fed) - len(read_ports)
+
     worst = (-1.0, None, None)
     over = 0
-    feeding = set()
+    targets = set()
     per_lane = {}
     for inst, lane, bits in pairs:
         x, y = centre(inst)
         index = 0
         while bits:
-            if bits & 1:
+            if bits & 1 and index in read_ports:
                 source = files[index]
-                feeding.add(index)
+                targets.add(inst.getName())
                 sx, sy = centre(source)
                 distance = (abs(x - sx) + abs(y - sy)) / dbu
                 per_lane[lane] = max(per_lane.get(lane, 0.0), distance)
@@ -133,9 +146,13 @@ def main():
                     worst = (distance, source, inst)
             bits >>= 1
             index += 1
+    if not read_ports:
+        print("FAIL no file register feeds a single lane")
+        return 1
 
     print(f"lanes: {', '.join(f'{prefix[:-1]} (lane {index})' for prefix, index in sorted(lanes.items()))}")
-    print(f"{len(feeding)} of {len(files)} file registers feed {len(pairs)} lane registers")
+    print(f"{len(read_ports)} of {len(files)} file registers are read ports and feed {len(targets)} lane registers; "
+          f"{broadcasts} more reach every lane and are left out")
     for lane, distance in sorted(per_lane.items()):
         print(f"  {lane[:-1]:30s} worst {distance:7.2f} um")
     distance, source, target = worst
