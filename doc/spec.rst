@@ -47,13 +47,15 @@ ingress and the egress run a few cycles past each boundary. The drain of window 
 still read the top words of its RAM in the first cycles of slot N+4 while the ingress
 writes window N+4 from word 0 through the write port.
 
-No unit reads a window RAM word, the kernel table or the pulse table within the first 16
-cycles of a slot. A write that is still in a pipeline at a boundary therefore lands
-before any read of the new slot.
+The loader and the pulse adder read no window RAM word, kernel entry or pulse tap within
+the first 16 cycles of a slot, so a write that is still in a pipeline at a boundary
+lands before any read of the new slot. The egress starts to read its window at cycle 13
+of the drain slot, to keep ``DRAIN_OFFSET`` at 24 cycles. That window was last written
+by the pulse adder by cycle 406 of the previous slot, which is at least 448 cycles long.
 
 After reset the pipeline is empty. Window 0 fills first. A window is drained only once
-the two windows after it have filled, so the last three windows of a stream stay in the
-block until more samples arrive.
+the two windows after it have filled, so the last two filled windows of a stream, and
+the one still filling, stay in the block until more samples arrive.
 
 3 Number formats
 ================
