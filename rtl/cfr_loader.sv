@@ -62,6 +62,14 @@ module cfr_loader (
     logic [23:0][7:0] positions;
     logic [15:0]      threshold;
 
+    // AND-OR select, zero for an index past the list
+    function automatic logic [7:0] position_of(input logic [23:0][7:0] list, input logic [4:0] index);
+        position_of = '0;
+        for (int entry = 0; entry < 24; entry++) begin
+            position_of = position_of | ({8{index == 5'(entry)}} & list[entry]);
+        end
+    endfunction
+
     always_ff @(posedge clk) begin
         if (slot_start) begin
             positions   <= fill_positions;
@@ -107,11 +115,15 @@ module cfr_loader (
         end
     end
 
+    logic [7:0] next_position;
+
+    assign next_position = position_of(positions, next_entry);
+
     always_ff @(posedge clk) begin
-        if (start || loader_read_enable) begin
+        if (next_read) begin
             read_entry          <= next_entry;
-            loader_read_address <= positions[next_entry][7:1];
-            read_half           <= positions[next_entry][0];
+            loader_read_address <= next_position[7:1];
+            read_half           <= next_position[0];
         end
         loader_read_ram <= window_ram;
     end
@@ -367,7 +379,7 @@ module cfr_loader (
 
     always_ff @(posedge clk) begin
         load_index     <= stage_index[LAST-1];
-        load_position  <= positions[stage_index[LAST-1]];
+        load_position  <= position_of(positions, stage_index[LAST-1]);
         load_c_i       <= square_c_i;
         load_c_q       <= square_c_q;
         load_magnitude <= (36'(square_i_high) <<< 18) + (36'(square_i_cross) <<< 10) + 36'(square_i_low)

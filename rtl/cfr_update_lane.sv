@@ -80,6 +80,13 @@ module cfr_update_lane #(
     logic signed [8:0] distance;
     logic              winner_entry;
 
+    logic [4:0]         operand_index;
+    logic [7:0]         operand_position;
+    logic signed [17:0] operand_c_i;
+    logic signed [17:0] operand_c_q;
+    logic               operand_pending;
+    logic [2:0]         operand_pick;
+
     always_ff @(posedge clk) begin
         if (!reset_local_n || stream_abort) begin
             operand_valid <= 1'b0;
@@ -107,13 +114,6 @@ module cfr_update_lane #(
     // ------------------------------------------------------------------------
     // Operand registers
     // ------------------------------------------------------------------------
-
-    logic [4:0]         operand_index;
-    logic [7:0]         operand_position;
-    logic signed [17:0] operand_c_i;
-    logic signed [17:0] operand_c_q;
-    logic               operand_pending;
-    logic [2:0]         operand_pick;
 
     always_ff @(posedge clk) begin
         operand_index    <= stream_index;
@@ -201,6 +201,22 @@ module cfr_update_lane #(
     // Complex product, split kernel halves
     // ------------------------------------------------------------------------
 
+    // Local copies of the amplitude, one for the high and one for the low
+    // halves. The winner register in the file would otherwise drive every
+    // multiplier of every lane. The copies settle two cycles after the winner
+    // is read and are first used a cycle later.
+    logic signed [17:0] amplitude_high_i;
+    logic signed [17:0] amplitude_high_q;
+    logic signed [17:0] amplitude_low_i;
+    logic signed [17:0] amplitude_low_q;
+
+    always_ff @(posedge clk) begin
+        amplitude_high_i <= winner_c_i;
+        amplitude_high_q <= winner_c_q;
+        amplitude_low_i  <= winner_c_i;
+        amplitude_low_q  <= winner_c_q;
+    end
+
     logic signed [8:0] kernel_i_high;
     logic signed [8:0] kernel_i_low;
     logic signed [8:0] kernel_q_high;
@@ -227,14 +243,14 @@ module cfr_update_lane #(
         product_index   <= kernel_index;
         product_c_i     <= kernel_c_i;
         product_c_q     <= kernel_c_q;
-        product_ii_high <= 27'(winner_c_i) * 27'(kernel_i_high);
-        product_ii_low  <= 27'(winner_c_i) * 27'(kernel_i_low);
-        product_qq_high <= 27'(winner_c_q) * 27'(kernel_q_high);
-        product_qq_low  <= 27'(winner_c_q) * 27'(kernel_q_low);
-        product_iq_high <= 27'(winner_c_i) * 27'(kernel_q_high);
-        product_iq_low  <= 27'(winner_c_i) * 27'(kernel_q_low);
-        product_qi_high <= 27'(winner_c_q) * 27'(kernel_i_high);
-        product_qi_low  <= 27'(winner_c_q) * 27'(kernel_i_low);
+        product_ii_high <= 27'(amplitude_high_i) * 27'(kernel_i_high);
+        product_ii_low  <= 27'(amplitude_low_i) * 27'(kernel_i_low);
+        product_qq_high <= 27'(amplitude_high_q) * 27'(kernel_q_high);
+        product_qq_low  <= 27'(amplitude_low_q) * 27'(kernel_q_low);
+        product_iq_high <= 27'(amplitude_high_i) * 27'(kernel_q_high);
+        product_iq_low  <= 27'(amplitude_low_i) * 27'(kernel_q_low);
+        product_qi_high <= 27'(amplitude_high_q) * 27'(kernel_i_high);
+        product_qi_low  <= 27'(amplitude_low_q) * 27'(kernel_i_low);
     end
 
     // ------------------------------------------------------------------------
@@ -271,8 +287,14 @@ module cfr_update_lane #(
     // Correlation update and saturation
     // ------------------------------------------------------------------------
 
+    // Both candidate differences are formed at once, so the tie correction
+    // only selects between them and stays off the carry chain.
     logic               real_correction;
     logic               imag_correction;
+    logic signed [22:0] real_plain;
+    logic signed [22:0] imag_plain;
+    logic signed [22:0] real_raised;
+    logic signed [22:0] imag_raised;
     logic signed [22:0] real_difference;
     logic signed [22:0] imag_difference;
     logic [17:0]        real_saturated;
@@ -281,8 +303,13 @@ module cfr_update_lane #(
     assign real_correction = rounded_i_tie && (rounded_i[21] || (rounded_i == 22'sd0));
     assign imag_correction = rounded_q_tie && (rounded_q[21] || (rounded_q == 22'sd0));
 
-    assign real_difference = 23'(rounded_c_i) - 23'(rounded_i) + 23'(real_correction);
-    assign imag_difference = 23'(rounded_c_q) - 23'(rounded_q) + 23'(imag_correction);
+    assign real_plain  = 23'(rounded_c_i) - 23'(rounded_i);
+    assign imag_plain  = 23'(rounded_c_q) - 23'(rounded_q);
+    assign real_raised = 23'(rounded_c_i) - 23'(rounded_i) + 23'sd1;
+    assign imag_raised = 23'(rounded_c_q) - 23'(rounded_q) + 23'sd1;
+
+    assign real_difference = real_correction ? real_raised : real_plain;
+    assign imag_difference = imag_correction ? imag_raised : imag_plain;
 
     always_comb begin
         real_saturated = real_difference[17:0];
