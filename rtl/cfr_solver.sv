@@ -50,10 +50,10 @@ module cfr_solver #(
     // Types and constants
     // ------------------------------------------------------------------------
 
-    localparam int ENTRIES  = 28;
-    localparam int CONTEXTS = 5;
-    localparam int SUBST    = 4;
-    localparam int ACC      = 40;
+    localparam int ENTRIES      = 28;
+    localparam int CONTEXTS     = 5;
+    localparam int SUBSTITUTION = 4;
+    localparam int SUM_WIDTH    = 40;
 
     localparam logic [1:0] KIND_ROW      = 2'd0;
     localparam logic [1:0] KIND_PIVOT    = 2'd1;
@@ -100,12 +100,12 @@ module cfr_solver #(
         return row_base + {2'b00, column};
     endfunction
 
-    function automatic logic [ACC-1:0] widen_high(input logic [26:0] half);
-        return {{(ACC-36){half[26]}}, half, 9'd0};
+    function automatic logic [SUM_WIDTH-1:0] widen_high(input logic [26:0] half);
+        return {{(SUM_WIDTH-36){half[26]}}, half, 9'd0};
     endfunction
 
-    function automatic logic [ACC-1:0] widen_low(input logic [26:0] half);
-        return {{(ACC-27){half[26]}}, half};
+    function automatic logic [SUM_WIDTH-1:0] widen_low(input logic [26:0] half);
+        return {{(SUM_WIDTH-27){half[26]}}, half};
     endfunction
 
     function automatic logic signed [17:0] saturate18(input logic signed [24:0] value);
@@ -147,15 +147,15 @@ module cfr_solver #(
     logic [7:0]         backward_now;
     logic [7:0]         inverse_soon;
 
-    logic [3:0] row_active;
-    logic [2:0] row_index [4];
-    logic [2:0] row_step  [4];
-    logic [3:0] row_term  [4];
+    logic [3:0]          row_active;
+    logic [2:0]          row_index [4];
+    logic [2:0]          row_step  [4];
+    logic [3:0]          row_term  [4];
     logic [CONTEXTS-1:0] context_open;
 
-    logic [1:0] subst_phase;
-    logic [3:0] subst_step;
-    logic [3:0] subst_term;
+    logic [1:0] substitution_phase;
+    logic [3:0] substitution_step;
+    logic [3:0] substitution_term;
 
     logic [1:0]  pivot_state;
     logic [2:0]  pivot_row;
@@ -164,28 +164,28 @@ module cfr_solver #(
     logic [2:0]  pivot_age;
 
     // storage
-    logic [35:0] entry_value    [ENTRIES];
-    logic [35:0] entry_next     [ENTRIES];
-    logic [ENTRIES-1:0] entry_write;
-    logic [ENTRIES-1:0] entry_clock;
+    logic [35:0]            entry_value [ENTRIES];
+    logic [35:0]            entry_next  [ENTRIES];
+    logic [ENTRIES-1:0]     entry_write;
+    logic [ENTRIES-1:0]     entry_clock;
 
-    logic [17:0] inverse_value  [8];
-    logic [17:0] inverse_next   [8];
-    logic [7:0]  inverse_write;
-    logic [7:0]  inverse_clock;
+    logic [17:0]            inverse_value [8];
+    logic [17:0]            inverse_next  [8];
+    logic [7:0]             inverse_write;
+    logic [7:0]             inverse_clock;
 
-    logic [35:0] vector_value   [8];
-    logic [35:0] vector_next    [8];
-    logic [7:0]  vector_write;
-    logic [7:0]  vector_clock;
+    logic [35:0]            vector_value [8];
+    logic [35:0]            vector_next  [8];
+    logic [7:0]             vector_write;
+    logic [7:0]             vector_clock;
 
-    logic [43:0] pick_value     [8];
-    logic [7:0]  pick_write;
-    logic [7:0]  pick_clock;
+    logic [43:0]            pick_value [8];
+    logic [7:0]             pick_write;
+    logic [7:0]             pick_clock;
 
-    logic [2*ACC-1:0]    context_acc [CONTEXTS];
-    logic [CONTEXTS-1:0] context_write;
-    logic [CONTEXTS-1:0] context_clock;
+    logic [2*SUM_WIDTH-1:0] context_sum [CONTEXTS];
+    logic [CONTEXTS-1:0]    context_write;
+    logic [CONTEXTS-1:0]    context_clock;
 
     // lane capture
     logic [4:0]  gram_entry    [LANES];
@@ -197,19 +197,19 @@ module cfr_solver #(
     logic [35:0] residual_data [LANES];
 
     // issue candidates
-    logic [CONTEXTS-1:0] cand_ready;
-    logic [CONTEXTS-1:0] cand_final;
-    logic [CONTEXTS-1:0] cand_lane0;
-    logic [CONTEXTS-1:0] cand_lane1;
-    logic [CONTEXTS-1:0] cand_b0_vector;
-    logic [CONTEXTS-1:0] cand_b1_vector;
-    logic [4:0]          cand_a0         [CONTEXTS];
-    logic [4:0]          cand_b0         [CONTEXTS];
-    logic [4:0]          cand_a1         [CONTEXTS];
-    logic [4:0]          cand_b1         [CONTEXTS];
-    logic [1:0]          cand_base_kind  [CONTEXTS];
-    logic [4:0]          cand_base_index [CONTEXTS];
-    op_t                 cand_op         [CONTEXTS];
+    logic [CONTEXTS-1:0] candidate_ready;
+    logic [CONTEXTS-1:0] candidate_final;
+    logic [CONTEXTS-1:0] candidate_lane0;
+    logic [CONTEXTS-1:0] candidate_lane1;
+    logic [CONTEXTS-1:0] candidate_b0_vector;
+    logic [CONTEXTS-1:0] candidate_b1_vector;
+    logic [4:0]          candidate_a0         [CONTEXTS];
+    logic [4:0]          candidate_b0         [CONTEXTS];
+    logic [4:0]          candidate_a1         [CONTEXTS];
+    logic [4:0]          candidate_b1         [CONTEXTS];
+    logic [1:0]          candidate_base_kind  [CONTEXTS];
+    logic [4:0]          candidate_base_index [CONTEXTS];
+    op_t                 candidate_op         [CONTEXTS];
 
     logic [2:0] priority_order [CONTEXTS];
     logic       grant_valid;
@@ -269,23 +269,23 @@ module cfr_solver #(
     logic [35:0] product_base;
     logic        product_base_vector;
 
-    logic                  subtract_qq;
-    logic                  subtract_iq;
-    logic                  subtract_qi;
-    logic [ACC-1:0]        correction_re;
-    logic [ACC-1:0]        correction_im;
-    logic signed [ACC-1:0] start_re;
-    logic signed [ACC-1:0] start_im;
-    logic signed [ACC-1:0] total_re;
-    logic signed [ACC-1:0] total_im;
+    logic                        subtract_qq;
+    logic                        subtract_iq;
+    logic                        subtract_qi;
+    logic [SUM_WIDTH-1:0]        correction_re;
+    logic [SUM_WIDTH-1:0]        correction_im;
+    logic signed [SUM_WIDTH-1:0] start_re;
+    logic signed [SUM_WIDTH-1:0] start_im;
+    logic signed [SUM_WIDTH-1:0] total_re;
+    logic signed [SUM_WIDTH-1:0] total_im;
 
     // sum stage
-    logic        sum_valid;
-    logic [1:0]  sum_kind;
-    logic [4:0]  sum_target;
-    logic [2:0]  sum_scale;
-    logic [ACC-1:0] sum_re;
-    logic [ACC-1:0] sum_im;
+    logic                 sum_valid;
+    logic [1:0]           sum_kind;
+    logic [4:0]           sum_target;
+    logic [2:0]           sum_scale;
+    logic [SUM_WIDTH-1:0] sum_re;
+    logic [SUM_WIDTH-1:0] sum_im;
 
     logic signed [24:0] rounded_re;
     logic signed [24:0] rounded_im;
@@ -317,17 +317,17 @@ module cfr_solver #(
     logic [35:0]        result_value;
 
     // amplitude and write stages
-    logic        amplitude_valid;
-    logic [2:0]  amplitude_index;
-    logic [35:0] amplitude_correction;
+    logic               amplitude_valid;
+    logic [2:0]         amplitude_index;
+    logic [35:0]        amplitude_correction;
     logic signed [18:0] amplitude_i_sum;
     logic signed [18:0] amplitude_q_sum;
-    logic [43:0] amplitude_word;
+    logic [43:0]        amplitude_word;
 
-    logic        write_valid;
-    logic        write_last;
-    logic [5:0]  write_address;
-    logic [63:0] write_data;
+    logic               write_valid;
+    logic               write_last;
+    logic [5:0]         write_address;
+    logic [63:0]        write_data;
 
     // inverse square root
     logic        root_request;
@@ -638,13 +638,13 @@ module cfr_solver #(
             .gated_clk (context_clock[c])
         );
 
-        logic [2*ACC-1:0] stored;
+        logic [2*SUM_WIDTH-1:0] stored;
 
         always_ff @(posedge context_clock[c]) begin
             stored <= {total_im, total_re};
         end
 
-        assign context_acc[c] = stored;
+        assign context_sum[c] = stored;
     end
 
     // ------------------------------------------------------------------------
@@ -669,103 +669,103 @@ module cfr_solver #(
             terms_left = term + 4'd1 < {1'b0, j};
             base_ready = pivot ? diagonal_present[k] : gram_present[entry_index(k, j)];
 
-            cand_final[c] = !terms_left;
+            candidate_final[c] = !terms_left;
             if (terms_left) begin
-                cand_ready[c] = row_active[c] && base_ready && entry_valid[entry_index(k, j - 3'd2)] && entry_valid[entry_index(j, j - 3'd2)];
+                candidate_ready[c] = row_active[c] && base_ready && entry_valid[entry_index(k, j - 3'd2)] && entry_valid[entry_index(j, j - 3'd2)];
             end else begin
-                cand_ready[c] = row_active[c] && (j >= 3'd2 || base_ready) && (j == 3'd0 || entry_now[entry_index(k, j - 3'd1)]) && (pivot ? pivot_state == PIVOT_IDLE : inverse_soon[j]);
+                candidate_ready[c] = row_active[c] && (j >= 3'd2 || base_ready) && (j == 3'd0 || entry_now[entry_index(k, j - 3'd1)]) && (pivot ? pivot_state == PIVOT_IDLE : inverse_soon[j]);
             end
 
-            cand_b0_vector[c] = 1'b0;
-            cand_b1_vector[c] = 1'b0;
+            candidate_b0_vector[c] = 1'b0;
+            candidate_b1_vector[c] = 1'b0;
             if (terms_left) begin
-                cand_lane0[c] = 1'b1;
-                cand_lane1[c] = term + 4'd2 < {1'b0, j};
-                cand_a0[c]    = entry_index(k, term[2:0]);
-                cand_b0[c]    = entry_index(pivot ? k : j, term[2:0]);
-                cand_a1[c]    = entry_index(k, term[2:0] + 3'd1);
-                cand_b1[c]    = entry_index(pivot ? k : j, term[2:0] + 3'd1);
+                candidate_lane0[c] = 1'b1;
+                candidate_lane1[c] = term + 4'd2 < {1'b0, j};
+                candidate_a0[c]    = entry_index(k, term[2:0]);
+                candidate_b0[c]    = entry_index(pivot ? k : j, term[2:0]);
+                candidate_a1[c]    = entry_index(k, term[2:0] + 3'd1);
+                candidate_b1[c]    = entry_index(pivot ? k : j, term[2:0] + 3'd1);
             end else begin
-                cand_lane0[c] = j != 3'd0;
-                cand_lane1[c] = 1'b0;
-                cand_a0[c]    = entry_index(k, j - 3'd1);
-                cand_b0[c]    = entry_index(pivot ? k : j, j - 3'd1);
-                cand_a1[c]    = cand_a0[c];
-                cand_b1[c]    = cand_b0[c];
+                candidate_lane0[c] = j != 3'd0;
+                candidate_lane1[c] = 1'b0;
+                candidate_a0[c]    = entry_index(k, j - 3'd1);
+                candidate_b0[c]    = entry_index(pivot ? k : j, j - 3'd1);
+                candidate_a1[c]    = candidate_a0[c];
+                candidate_b1[c]    = candidate_b0[c];
             end
 
-            cand_base_kind[c]       = pivot ? BASE_DIAGONAL : BASE_ENTRY;
-            cand_base_index[c]      = pivot ? {2'b00, k} : entry_index(k, j);
-            cand_op[c].final_term   = !terms_left;
-            cand_op[c].open         = context_open[c];
-            cand_op[c].context_id   = 3'(c);
-            cand_op[c].kind         = pivot ? KIND_PIVOT : KIND_ROW;
-            cand_op[c].target       = pivot ? {2'b00, k} : entry_index(k, j);
-            cand_op[c].scale        = j;
+            candidate_base_kind[c]     = pivot ? BASE_DIAGONAL : BASE_ENTRY;
+            candidate_base_index[c]    = pivot ? {2'b00, k} : entry_index(k, j);
+            candidate_op[c].final_term = !terms_left;
+            candidate_op[c].open       = context_open[c];
+            candidate_op[c].context_id = 3'(c);
+            candidate_op[c].kind       = pivot ? KIND_PIVOT : KIND_ROW;
+            candidate_op[c].target     = pivot ? {2'b00, k} : entry_index(k, j);
+            candidate_op[c].scale      = j;
         end
 
-        k    = subst_step[2:0];
-        term = subst_term;
+        k    = substitution_step[2:0];
+        term = substitution_term;
 
-        cand_b0_vector[SUBST] = 1'b1;
-        cand_b1_vector[SUBST] = 1'b1;
-        cand_base_kind[SUBST]  = BASE_VECTOR;
-        cand_base_index[SUBST] = {2'b00, k};
-        cand_op[SUBST].open       = context_open[SUBST];
-        cand_op[SUBST].context_id = 3'(SUBST);
-        cand_op[SUBST].target     = {2'b00, k};
-        cand_op[SUBST].scale      = k;
+        candidate_b0_vector[SUBSTITUTION]     = 1'b1;
+        candidate_b1_vector[SUBSTITUTION]     = 1'b1;
+        candidate_base_kind[SUBSTITUTION]     = BASE_VECTOR;
+        candidate_base_index[SUBSTITUTION]    = {2'b00, k};
+        candidate_op[SUBSTITUTION].open       = context_open[SUBSTITUTION];
+        candidate_op[SUBSTITUTION].context_id = 3'(SUBSTITUTION);
+        candidate_op[SUBSTITUTION].target     = {2'b00, k};
+        candidate_op[SUBSTITUTION].scale      = k;
 
-        if (subst_phase == PHASE_BACKWARD) begin
+        if (substitution_phase == PHASE_BACKWARD) begin
             terms_left = term < pick_total;
-            cand_final[SUBST] = !terms_left;
+            candidate_final[SUBSTITUTION] = !terms_left;
             if (terms_left) begin
-                cand_ready[SUBST] = forward_valid[k];
+                candidate_ready[SUBSTITUTION] = forward_valid[k];
             end else begin
-                cand_ready[SUBST] = forward_valid[k] && ({1'b0, k} + 4'd1 >= pick_total || backward_now[k + 3'd1]);
+                candidate_ready[SUBSTITUTION] = forward_valid[k] && ({1'b0, k} + 4'd1 >= pick_total || backward_now[k + 3'd1]);
             end
             if (terms_left) begin
-                cand_lane0[SUBST] = 1'b1;
-                cand_lane1[SUBST] = term + 4'd1 < pick_total;
-                cand_a0[SUBST]    = entry_index(term[2:0], k);
-                cand_b0[SUBST]    = {1'b0, term};
-                cand_a1[SUBST]    = entry_index(term[2:0] + 3'd1, k);
-                cand_b1[SUBST]    = {1'b0, term + 4'd1};
+                candidate_lane0[SUBSTITUTION] = 1'b1;
+                candidate_lane1[SUBSTITUTION] = term + 4'd1 < pick_total;
+                candidate_a0[SUBSTITUTION]    = entry_index(term[2:0], k);
+                candidate_b0[SUBSTITUTION]    = {1'b0, term};
+                candidate_a1[SUBSTITUTION]    = entry_index(term[2:0] + 3'd1, k);
+                candidate_b1[SUBSTITUTION]    = {1'b0, term + 4'd1};
             end else begin
-                cand_lane0[SUBST] = {1'b0, k} + 4'd1 < pick_total;
-                cand_lane1[SUBST] = 1'b0;
-                cand_a0[SUBST]    = entry_index(k + 3'd1, k);
-                cand_b0[SUBST]    = {2'b00, k + 3'd1};
-                cand_a1[SUBST]    = cand_a0[SUBST];
-                cand_b1[SUBST]    = cand_b0[SUBST];
+                candidate_lane0[SUBSTITUTION] = {1'b0, k} + 4'd1 < pick_total;
+                candidate_lane1[SUBSTITUTION] = 1'b0;
+                candidate_a0[SUBSTITUTION]    = entry_index(k + 3'd1, k);
+                candidate_b0[SUBSTITUTION]    = {2'b00, k + 3'd1};
+                candidate_a1[SUBSTITUTION]    = candidate_a0[SUBSTITUTION];
+                candidate_b1[SUBSTITUTION]    = candidate_b0[SUBSTITUTION];
             end
-            cand_op[SUBST].kind       = KIND_BACKWARD;
-            cand_op[SUBST].final_term = !terms_left;
+            candidate_op[SUBSTITUTION].kind       = KIND_BACKWARD;
+            candidate_op[SUBSTITUTION].final_term = !terms_left;
         end else begin
-            terms_left = term + 4'd1 < subst_step;
-            cand_final[SUBST] = !terms_left;
+            terms_left = term + 4'd1 < substitution_step;
+            candidate_final[SUBSTITUTION] = !terms_left;
             if (terms_left) begin
-                cand_ready[SUBST] = subst_phase == PHASE_FORWARD && !subst_step[3] && residual_present[k] && entry_valid[entry_index(k, k - 3'd2)];
+                candidate_ready[SUBSTITUTION] = substitution_phase == PHASE_FORWARD && !substitution_step[3] && residual_present[k] && entry_valid[entry_index(k, k - 3'd2)];
             end else begin
-                cand_ready[SUBST] = subst_phase == PHASE_FORWARD && !subst_step[3] && (k >= 3'd2 || residual_present[k]) && inverse_soon[k] && (k == 3'd0 || forward_now[k - 3'd1]);
+                candidate_ready[SUBSTITUTION] = substitution_phase == PHASE_FORWARD && !substitution_step[3] && (k >= 3'd2 || residual_present[k]) && inverse_soon[k] && (k == 3'd0 || forward_now[k - 3'd1]);
             end
             if (terms_left) begin
-                cand_lane0[SUBST] = 1'b1;
-                cand_lane1[SUBST] = term + 4'd2 < subst_step;
-                cand_a0[SUBST]    = entry_index(k, term[2:0]);
-                cand_b0[SUBST]    = {1'b0, term};
-                cand_a1[SUBST]    = entry_index(k, term[2:0] + 3'd1);
-                cand_b1[SUBST]    = {1'b0, term + 4'd1};
+                candidate_lane0[SUBSTITUTION] = 1'b1;
+                candidate_lane1[SUBSTITUTION] = term + 4'd2 < substitution_step;
+                candidate_a0[SUBSTITUTION]    = entry_index(k, term[2:0]);
+                candidate_b0[SUBSTITUTION]    = {1'b0, term};
+                candidate_a1[SUBSTITUTION]    = entry_index(k, term[2:0] + 3'd1);
+                candidate_b1[SUBSTITUTION]    = {1'b0, term + 4'd1};
             end else begin
-                cand_lane0[SUBST] = k != 3'd0;
-                cand_lane1[SUBST] = 1'b0;
-                cand_a0[SUBST]    = entry_index(k, k - 3'd1);
-                cand_b0[SUBST]    = {2'b00, k - 3'd1};
-                cand_a1[SUBST]    = cand_a0[SUBST];
-                cand_b1[SUBST]    = cand_b0[SUBST];
+                candidate_lane0[SUBSTITUTION] = k != 3'd0;
+                candidate_lane1[SUBSTITUTION] = 1'b0;
+                candidate_a0[SUBSTITUTION]    = entry_index(k, k - 3'd1);
+                candidate_b0[SUBSTITUTION]    = {2'b00, k - 3'd1};
+                candidate_a1[SUBSTITUTION]    = candidate_a0[SUBSTITUTION];
+                candidate_b1[SUBSTITUTION]    = candidate_b0[SUBSTITUTION];
             end
-            cand_op[SUBST].kind       = KIND_FORWARD;
-            cand_op[SUBST].final_term = !terms_left;
+            candidate_op[SUBSTITUTION].kind       = KIND_FORWARD;
+            candidate_op[SUBSTITUTION].final_term = !terms_left;
         end
     end
 
@@ -779,18 +779,18 @@ module cfr_solver #(
         for (int n = 0; n < 4; n++) begin
             priority_order[n] = {1'b0, rows_retired[1:0] + 2'(n)};
         end
-        priority_order[SUBST] = 3'(SUBST);
+        priority_order[SUBSTITUTION] = 3'(SUBSTITUTION);
 
         grant_valid = 1'b0;
         grant_id    = 3'd0;
         for (int n = CONTEXTS - 1; n >= 0; n--) begin
-            if (cand_ready[priority_order[n]] && !cand_final[priority_order[n]]) begin
+            if (candidate_ready[priority_order[n]] && !candidate_final[priority_order[n]]) begin
                 grant_valid = 1'b1;
                 grant_id    = priority_order[n];
             end
         end
         for (int n = CONTEXTS - 1; n >= 0; n--) begin
-            if (cand_ready[priority_order[n]] && cand_final[priority_order[n]]) begin
+            if (candidate_ready[priority_order[n]] && candidate_final[priority_order[n]]) begin
                 grant_valid = 1'b1;
                 grant_id    = priority_order[n];
             end
@@ -800,17 +800,17 @@ module cfr_solver #(
     assign issue = running && grant_valid;
 
     always_comb begin
-        issue_lane0      = cand_lane0[grant_id];
-        issue_lane1      = cand_lane1[grant_id];
-        issue_b0_vector  = cand_b0_vector[grant_id];
-        issue_b1_vector  = cand_b1_vector[grant_id];
-        issue_a0         = cand_a0[grant_id];
-        issue_b0         = cand_b0[grant_id];
-        issue_a1         = cand_a1[grant_id];
-        issue_b1         = cand_b1[grant_id];
-        issue_base_kind  = cand_base_kind[grant_id];
-        issue_base_index = cand_base_index[grant_id];
-        issue_op         = cand_op[grant_id];
+        issue_lane0      = candidate_lane0[grant_id];
+        issue_lane1      = candidate_lane1[grant_id];
+        issue_b0_vector  = candidate_b0_vector[grant_id];
+        issue_b1_vector  = candidate_b1_vector[grant_id];
+        issue_a0         = candidate_a0[grant_id];
+        issue_b0         = candidate_b0[grant_id];
+        issue_a1         = candidate_a1[grant_id];
+        issue_b1         = candidate_b1[grant_id];
+        issue_base_kind  = candidate_base_kind[grant_id];
+        issue_base_index = candidate_base_index[grant_id];
+        issue_op         = candidate_op[grant_id];
     end
 
     // ------------------------------------------------------------------------
@@ -818,25 +818,25 @@ module cfr_solver #(
     // ------------------------------------------------------------------------
 
     assign start_row      = running && rows_started < picks_seen && !row_active[rows_started[1:0]];
-    assign enter_backward = subst_phase == PHASE_FORWARD && pursuit_seen && subst_step == pick_total;
+    assign enter_backward = substitution_phase == PHASE_FORWARD && pursuit_seen && substitution_step == pick_total;
 
     always_ff @(posedge clk) begin
         if (clear) begin
-            rows_started <= 4'd0;
-            rows_retired <= 4'd0;
-            row_active   <= '0;
-            context_open <= '0;
-            subst_phase  <= PHASE_IDLE;
-            subst_step   <= 4'd0;
-            subst_term   <= 4'd0;
+            rows_started       <= 4'd0;
+            rows_retired       <= 4'd0;
+            row_active         <= '0;
+            context_open       <= '0;
+            substitution_phase <= PHASE_IDLE;
+            substitution_step  <= 4'd0;
+            substitution_term  <= 4'd0;
             for (int c = 0; c < 4; c++) begin
                 row_index[c] <= 3'd0;
                 row_step[c]  <= 3'd0;
                 row_term[c]  <= 4'd0;
             end
         end else begin
-            if (running && subst_phase == PHASE_IDLE) begin
-                subst_phase <= PHASE_FORWARD;
+            if (running && substitution_phase == PHASE_IDLE) begin
+                substitution_phase <= PHASE_FORWARD;
             end
 
             if (start_row) begin
@@ -847,41 +847,41 @@ module cfr_solver #(
                 rows_started                  <= rows_started + 4'd1;
             end
 
-            if (issue && grant_id != 3'(SUBST)) begin
-                if (!cand_final[grant_id]) begin
-                    row_term[grant_id[1:0]]      <= row_term[grant_id[1:0]] + 4'd2;
-                    context_open[grant_id]       <= 1'b1;
+            if (issue && grant_id != 3'(SUBSTITUTION)) begin
+                if (!candidate_final[grant_id]) begin
+                    row_term[grant_id[1:0]]   <= row_term[grant_id[1:0]] + 4'd2;
+                    context_open[grant_id]    <= 1'b1;
                 end else if (issue_op.kind == KIND_PIVOT) begin
-                    row_active[grant_id[1:0]]    <= 1'b0;
-                    context_open[grant_id]       <= 1'b0;
-                    rows_retired                 <= rows_retired + 4'd1;
+                    row_active[grant_id[1:0]] <= 1'b0;
+                    context_open[grant_id]    <= 1'b0;
+                    rows_retired              <= rows_retired + 4'd1;
                 end else begin
-                    row_step[grant_id[1:0]]      <= row_step[grant_id[1:0]] + 3'd1;
-                    row_term[grant_id[1:0]]      <= 4'd0;
-                    context_open[grant_id]       <= 1'b0;
+                    row_step[grant_id[1:0]]   <= row_step[grant_id[1:0]] + 3'd1;
+                    row_term[grant_id[1:0]]   <= 4'd0;
+                    context_open[grant_id]    <= 1'b0;
                 end
             end
 
-            if (issue && grant_id == 3'(SUBST)) begin
-                if (!cand_final[SUBST]) begin
-                    subst_term          <= subst_term + 4'd2;
-                    context_open[SUBST] <= 1'b1;
-                end else if (subst_phase == PHASE_FORWARD) begin
-                    subst_step          <= subst_step + 4'd1;
-                    subst_term          <= 4'd0;
-                    context_open[SUBST] <= 1'b0;
-                end else if (subst_step == 4'd0) begin
-                    subst_phase         <= PHASE_FINISHED;
-                    context_open[SUBST] <= 1'b0;
+            if (issue && grant_id == 3'(SUBSTITUTION)) begin
+                if (!candidate_final[SUBSTITUTION]) begin
+                    substitution_term          <= substitution_term + 4'd2;
+                    context_open[SUBSTITUTION] <= 1'b1;
+                end else if (substitution_phase == PHASE_FORWARD) begin
+                    substitution_step          <= substitution_step + 4'd1;
+                    substitution_term          <= 4'd0;
+                    context_open[SUBSTITUTION] <= 1'b0;
+                end else if (substitution_step == 4'd0) begin
+                    substitution_phase         <= PHASE_FINISHED;
+                    context_open[SUBSTITUTION] <= 1'b0;
                 end else begin
-                    subst_step          <= subst_step - 4'd1;
-                    subst_term          <= subst_step + 4'd1;
-                    context_open[SUBST] <= 1'b0;
+                    substitution_step          <= substitution_step - 4'd1;
+                    substitution_term          <= substitution_step + 4'd1;
+                    context_open[SUBSTITUTION] <= 1'b0;
                 end
             end else if (enter_backward && pick_total != 4'd0) begin
-                subst_phase <= PHASE_BACKWARD;
-                subst_step  <= pick_total - 4'd1;
-                subst_term  <= pick_total + 4'd1;
+                substitution_phase <= PHASE_BACKWARD;
+                substitution_step  <= pick_total - 4'd1;
+                substitution_term  <= pick_total + 4'd1;
             end
         end
     end
@@ -999,8 +999,8 @@ module cfr_solver #(
     // Accumulate stage
     // ------------------------------------------------------------------------
 
-    assign correction_re = ACC'(4) + (subtract_qq ? ACC'(4) : ACC'(0));
-    assign correction_im = (subtract_iq ? ACC'(4) : ACC'(0)) + (subtract_qi ? ACC'(4) : ACC'(0));
+    assign correction_re = SUM_WIDTH'(4) + (subtract_qq ? SUM_WIDTH'(4) : SUM_WIDTH'(0));
+    assign correction_im = (subtract_iq ? SUM_WIDTH'(4) : SUM_WIDTH'(0)) + (subtract_qi ? SUM_WIDTH'(4) : SUM_WIDTH'(0));
 
     // Row and pivot steps use a * conj(b), forward steps a * b and backward
     // steps conj(a) * b, so only the signs of the cross products change. A
@@ -1008,8 +1008,8 @@ module cfr_solver #(
     // leaves out come back in one constant.
     always_comb begin
         if (product_op.open) begin
-            start_re = context_acc[product_op.context_id][ACC-1:0];
-            start_im = context_acc[product_op.context_id][2*ACC-1:ACC];
+            start_re = context_sum[product_op.context_id][SUM_WIDTH-1:0];
+            start_im = context_sum[product_op.context_id][2*SUM_WIDTH-1:SUM_WIDTH];
         end else if (product_base_vector) begin
             start_re = {{6{product_base[17]}}, product_base[17:0], 16'd0};
             start_im = {{6{product_base[35]}}, product_base[35:18], 16'd0};
@@ -1022,9 +1022,9 @@ module cfr_solver #(
         total_im = start_im + correction_im;
         for (int lane = 0; lane < 2; lane++) begin
             total_re = total_re + ~widen_high(product_ii_high[lane]) + ~widen_low(product_ii_low[lane]);
-            total_re = total_re + (widen_high(product_qq_high[lane]) ^ {ACC{subtract_qq}}) + (widen_low(product_qq_low[lane]) ^ {ACC{subtract_qq}});
-            total_im = total_im + (widen_high(product_iq_high[lane]) ^ {ACC{subtract_iq}}) + (widen_low(product_iq_low[lane]) ^ {ACC{subtract_iq}});
-            total_im = total_im + (widen_high(product_qi_high[lane]) ^ {ACC{subtract_qi}}) + (widen_low(product_qi_low[lane]) ^ {ACC{subtract_qi}});
+            total_re = total_re + (widen_high(product_qq_high[lane]) ^ {SUM_WIDTH{subtract_qq}}) + (widen_low(product_qq_low[lane]) ^ {SUM_WIDTH{subtract_qq}});
+            total_im = total_im + (widen_high(product_iq_high[lane]) ^ {SUM_WIDTH{subtract_iq}}) + (widen_low(product_iq_low[lane]) ^ {SUM_WIDTH{subtract_iq}});
+            total_im = total_im + (widen_high(product_qi_high[lane]) ^ {SUM_WIDTH{subtract_qi}}) + (widen_low(product_qi_low[lane]) ^ {SUM_WIDTH{subtract_qi}});
         end
     end
 
@@ -1049,8 +1049,8 @@ module cfr_solver #(
     // ------------------------------------------------------------------------
 
     // rnd(v, 16): add half, minus one ulp below it for a negative v
-    assign rounded_re = {sum_re[ACC-1], sum_re[ACC-1:16]} + 25'(sum_re[15] && (!sum_re[ACC-1] || sum_re[14:0] != 15'd0));
-    assign rounded_im = {sum_im[ACC-1], sum_im[ACC-1:16]} + 25'(sum_im[15] && (!sum_im[ACC-1] || sum_im[14:0] != 15'd0));
+    assign rounded_re = {sum_re[SUM_WIDTH-1], sum_re[SUM_WIDTH-1:16]} + 25'(sum_re[15] && (!sum_re[SUM_WIDTH-1] || sum_re[14:0] != 15'd0));
+    assign rounded_im = {sum_im[SUM_WIDTH-1], sum_im[SUM_WIDTH-1:16]} + 25'(sum_im[15] && (!sum_im[SUM_WIDTH-1] || sum_im[14:0] != 15'd0));
 
     always_comb begin
         if (rounded_re < 25'sd0) begin
@@ -1221,7 +1221,10 @@ module cfr_solver #(
     // Active-set RAM
     // ------------------------------------------------------------------------
 
-    // Only bits 43:0 of a result word are defined.
+    // Words 0 to 15 hold the two result areas. The Cholesky scratch stays in
+    // the register banks above, because the chains read four operands a
+    // cycle, so words 16 to 63 are left unused. Only bits 43:0 of a result
+    // word are defined.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] result_word;
     /* verilator lint_on UNUSEDSIGNAL */
