@@ -434,10 +434,13 @@ registers in the top (``beat_valid``, ``beat_user``, ``beat_last``, ``beat_data`
 of port cycle ``t`` is processed in internal cycle ``t + 3``, together with the reset state
 of cycle ``t``.
 
-The ingress raises ``boundary`` for one cycle in the cycle in which it processes the 256th
-accepted sample. The top registers it as ``slot_start``, which every unit takes as cycle 0
-of the new slot. Beats processed in the ``slot_start`` cycle or later belong to the new
-slot.
+The ingress raises ``boundary`` for one cycle, four cycles after it processes the 256th
+accepted sample, when the candidate list is complete. The top registers it as
+``slot_start``, eight cycles after the port cycle of that sample, and every unit takes
+``slot_start`` as cycle 0 of the new slot. ``cfr_config`` delays its kernel and pulse-tap
+events by the same four cycles, so that a table beat keeps its order against
+``slot_start``. Threshold, budget and packet errors act at once, because the ingress uses
+them as the samples arrive.
 
 13.2 Window descriptor
 ----------------------
