@@ -405,6 +405,9 @@ module cfr_pursuit_ctrl #(
         if (reset_local_n && select_now) begin
             selection_after_write: assert (write_history == 3'b000 && !load_write && lane_write_enable == '0);
         end
+        if (reset_local_n && slot_start) begin
+            pursuit_within_slot: assert (!busy);
+        end
     end
 
 endmodule
