@@ -28,7 +28,7 @@ rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
 # Inputs
-cp "$synth/reference.v" "$synth/reference.v.boxes" "$work/in/"
+cp "$synth/reference.v" "$synth/reference.v.boxes" "$synth/reference.findings" "$work/in/"
 cp -r "$synth/stages" "$work/in/stages"
 cp "$netlist" "$work/in/netlist.v"
 hints="'in/stages'"
@@ -40,8 +40,18 @@ if [ "$scan" = scan ]; then
         $(for lib in "$libs"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_LVT_SS_nldm_* \
                      "$libs"/fake{regfile_128x64,ram7_256x32,regfile_64x64,ram7_64x28}.lib; do
               echo --lib "$lib"; done) \
-        -o "$work/in/reference.v" "${sources[@]}"
+        --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${sources[@]}"
     python3 "$here/drop_port.py" scan_out "$work/in/netlist.v"
+fi
+
+# Where the RTL leaves a value open (x, undriven, full_case or parallel_case),
+# the netlist may take any value there.
+golden_x=free
+open=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" || true)
+if [ -n "$open" ]; then
+    golden_x=dont_care
+    echo "eqcheck.sh: the RTL leaves values open, so golden_x is dont_care:"
+    echo "$open" | sed 's/^/    /'
 fi
 
 # Libraries: every flavour that repair may bring, then the memories
@@ -54,6 +64,7 @@ done
 sed -e "s|@LIBERTY@|$liberty|" \
     -e "s|@IGNORED@|'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL'|" \
     -e "s|@HINTS@|$hints|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" \
     "$here/eqcheck.yaml.in" > "$work/job.yaml"
