@@ -555,6 +555,13 @@ def run_gram():
     windows[10][150] = (7400, 0)
     windows[10][102] = (7000, -600)
 
+    # two picks whose forward and backward steps end just off a rounding tie
+    windows.extend(flat(model.WINDOW, 30) for _ in range(2))
+    windows[11][120] = (7435, -721)
+    windows[11][123] = (7989, -12871)
+    windows[12][120] = (11484, 8783)
+    windows[12][122] = (19379, -18587)
+
     degenerate = [(16384, 0), (8000, 0), (0, 16384)] + smooth_kernel(0.7)[3:]
     short = [(12800, 0), (5200, 1400), (-2300, 900), (700, -400)] \
         + [(0, 0)] * (model.KERNEL_SIZE - 4)
