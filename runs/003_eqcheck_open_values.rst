@@ -1,0 +1,46 @@
+=====================================
+Run 003: Equivalence with Open Values in the RTL
+=====================================
+
+1 Cause
+=======
+
+The first check of the full synthesized netlist against the RTL ended with exit 2
+(no answer) after 264 s. The report read::
+
+    ladder: budget-exhausted: 87380 compare points are not decided
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The reference findings name values that the RTL leaves open: ``x`` constants in
+the solver's issue logic, and reads past the end of arrays (``positions`` in the
+loader, ``gram_present``, ``entry_valid``, ``entry_now``, ``entry_value`` and
+``context_acc`` in the solver). Under ``golden_x: free`` the netlist has to match
+the RTL whatever such an ``x`` holds, which it cannot and need not do.
+
+2 Fix
+=====
+
+``tools/eqcheck.sh`` now reads the findings and sets ``golden_x: dont_care`` when
+they name ``x``, undriven nets, ``full_case`` or ``parallel_case``, and prints them
+(commit 8151f3d). A job with a named reset (``rst_n`` held 8 cycles) and
+``golden_x: free`` was still open after 780 s and was stopped.
+
+3 Figures
+=========
+
+The results are listed below.
+
+================= ================= =========== ==================================
+Netlist           golden_x          Time        Verdict
+================= ================= =========== ==================================
+synthesized       free              264 s       INCONCLUSIVE, exit 2
+synthesized       dont_care         46 s        EQUIVALENT, exit 0
+synthesized       (8151f3d)         45 s        EQUIVALENT, exit 0
+globally placed   (8151f3d)         45 s        EQUIVALENT, exit 0, scan_out off
+================= ================= =========== ==================================
+
+4 Not checked
+=============
+
+Under ``dont_care`` the netlist is not compared where the RTL gives ``x``. The RTL
+would need no such setting if those reads and constants were made defined.
