@@ -23,7 +23,8 @@ synthesis             done         70,566 cells, estimate +23 ps
 floorplan, placement  done         73 s from synthesis to global placement
 ci_checks func        FAIL         16 supply pins of ``scan_out_buffer_0..7``
                                    have no net
-ci_checks shift       not run      make stopped at func
+ci_checks shift       FAIL         the same 16 pins, run by hand after make
+                                   stopped at func; check_setup clean
 eqcheck, synthesized  pass         45 s
 eqcheck, placed       pass         45 s, scan_out taken off both sides
 signoff --early       PARTIAL      sdc 20/20, constrained 19/19, exceptions 3/3,
@@ -73,5 +74,4 @@ scaling and the pulse adder's products.
 4 Not checked
 =============
 
-No clock tree, routing or hold repair was run. ci_checks in shift was not reached
-in this run, and has so far passed only on a small test design.
+No routing was run. The clock tree and hold repair are in run 005.
