@@ -143,6 +143,9 @@ module cfr_solver #(
     logic [7:0]         excluded_mask;
 
     logic [ENTRIES-1:0] entry_now;
+    logic [31:0]        gram_present_table;
+    logic [31:0]        entry_valid_table;
+    logic [31:0]        entry_now_table;
     logic [7:0]         forward_now;
     logic [7:0]         backward_now;
     logic [7:0]         inverse_soon;
@@ -165,6 +168,7 @@ module cfr_solver #(
 
     // storage
     logic [35:0]            entry_value [ENTRIES];
+    logic [35:0]            entry_table [32];
     logic [35:0]            entry_next  [ENTRIES];
     logic [ENTRIES-1:0]     entry_write;
     logic [ENTRIES-1:0]     entry_clock;
@@ -183,7 +187,8 @@ module cfr_solver #(
     logic [7:0]             pick_write;
     logic [7:0]             pick_clock;
 
-    logic [2*SUM_WIDTH-1:0] context_sum [CONTEXTS];
+    logic [2*SUM_WIDTH-1:0] context_sum   [CONTEXTS];
+    logic [2*SUM_WIDTH-1:0] context_table [8];
     logic [CONTEXTS-1:0]    context_write;
     logic [CONTEXTS-1:0]    context_clock;
 
@@ -647,6 +652,28 @@ module cfr_solver #(
         assign context_sum[c] = stored;
     end
 
+    // Views padded to a power of two, so that every index reads a defined
+    // value
+    assign gram_present_table = {{(32-ENTRIES){1'b0}}, gram_present};
+    assign entry_valid_table  = {{(32-ENTRIES){1'b0}}, entry_valid};
+    assign entry_now_table    = {{(32-ENTRIES){1'b0}}, entry_now};
+
+    for (genvar e = 0; e < 32; e++) begin : g_entry_table
+        if (e < ENTRIES) begin : g_used
+            assign entry_table[e] = entry_value[e];
+        end else begin : g_spare
+            assign entry_table[e] = 36'd0;
+        end
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : g_context_table
+        if (c < CONTEXTS) begin : g_used
+            assign context_table[c] = context_sum[c];
+        end else begin : g_spare
+            assign context_table[c] = '0;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Issue candidates
     // ------------------------------------------------------------------------
@@ -667,13 +694,13 @@ module cfr_solver #(
             term       = row_term[c];
             pivot      = j == k;
             terms_left = term + 4'd1 < {1'b0, j};
-            base_ready = pivot ? diagonal_present[k] : gram_present[entry_index(k, j)];
+            base_ready = pivot ? diagonal_present[k] : gram_present_table[entry_index(k, j)];
 
             candidate_final[c] = !terms_left;
             if (terms_left) begin
-                candidate_ready[c] = row_active[c] && base_ready && entry_valid[entry_index(k, j - 3'd2)] && entry_valid[entry_index(j, j - 3'd2)];
+                candidate_ready[c] = row_active[c] && base_ready && entry_valid_table[entry_index(k, j - 3'd2)] && entry_valid_table[entry_index(j, j - 3'd2)];
             end else begin
-                candidate_ready[c] = row_active[c] && (j >= 3'd2 || base_ready) && (j == 3'd0 || entry_now[entry_index(k, j - 3'd1)]) && (pivot ? pivot_state == PIVOT_IDLE : inverse_soon[j]);
+                candidate_ready[c] = row_active[c] && (j >= 3'd2 || base_ready) && (j == 3'd0 || entry_now_table[entry_index(k, j - 3'd1)]) && (pivot ? pivot_state == PIVOT_IDLE : inverse_soon[j]);
             end
 
             candidate_b0_vector[c] = 1'b0;
@@ -745,7 +772,7 @@ module cfr_solver #(
             terms_left = term + 4'd1 < substitution_step;
             candidate_final[SUBSTITUTION] = !terms_left;
             if (terms_left) begin
-                candidate_ready[SUBSTITUTION] = substitution_phase == PHASE_FORWARD && !substitution_step[3] && residual_present[k] && entry_valid[entry_index(k, k - 3'd2)];
+                candidate_ready[SUBSTITUTION] = substitution_phase == PHASE_FORWARD && !substitution_step[3] && residual_present[k] && entry_valid_table[entry_index(k, k - 3'd2)];
             end else begin
                 candidate_ready[SUBSTITUTION] = substitution_phase == PHASE_FORWARD && !substitution_step[3] && (k >= 3'd2 || residual_present[k]) && inverse_soon[k] && (k == 3'd0 || forward_now[k - 3'd1]);
             end
@@ -935,7 +962,7 @@ module cfr_solver #(
         end else if (forward_a0) begin
             operand_a[0] <= result_value;
         end else begin
-            operand_a[0] <= entry_value[fetch_a0];
+            operand_a[0] <= entry_table[fetch_a0];
         end
 
         if (!fetch_lane0) begin
@@ -945,21 +972,21 @@ module cfr_solver #(
         end else if (fetch_b0_vector) begin
             operand_b[0] <= vector_value[fetch_b0[2:0]];
         end else begin
-            operand_b[0] <= entry_value[fetch_b0];
+            operand_b[0] <= entry_table[fetch_b0];
         end
 
         if (!fetch_lane1) begin
             operand_a[1] <= 36'd0;
             operand_b[1] <= 36'd0;
         end else begin
-            operand_a[1] <= entry_value[fetch_a1];
-            operand_b[1] <= fetch_b1_vector ? vector_value[fetch_b1[2:0]] : entry_value[fetch_b1];
+            operand_a[1] <= entry_table[fetch_a1];
+            operand_b[1] <= fetch_b1_vector ? vector_value[fetch_b1[2:0]] : entry_table[fetch_b1];
         end
 
         case (fetch_base_kind)
             BASE_DIAGONAL: operand_base <= {18'd0, inverse_value[fetch_base_index[2:0]]};
             BASE_VECTOR:   operand_base <= vector_value[fetch_base_index[2:0]];
-            default:       operand_base <= entry_value[fetch_base_index];
+            default:       operand_base <= entry_table[fetch_base_index];
         endcase
         operand_base_vector <= fetch_base_kind == BASE_VECTOR;
     end
@@ -1008,8 +1035,8 @@ module cfr_solver #(
     // leaves out come back in one constant.
     always_comb begin
         if (product_op.open) begin
-            start_re = context_sum[product_op.context_id][SUM_WIDTH-1:0];
-            start_im = context_sum[product_op.context_id][2*SUM_WIDTH-1:SUM_WIDTH];
+            start_re = context_table[product_op.context_id][SUM_WIDTH-1:0];
+            start_im = context_table[product_op.context_id][2*SUM_WIDTH-1:SUM_WIDTH];
         end else if (product_base_vector) begin
             start_re = {{6{product_base[17]}}, product_base[17:0], 16'd0};
             start_im = {{6{product_base[35]}}, product_base[35:18], 16'd0};
