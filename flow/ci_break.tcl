@@ -4,7 +4,7 @@
 
 # Writes FAULT.odb and FAULT.sdc into BREAK_DIR, one fault each: a query that
 # matches nothing, an output left without delay, a supply pin taken off its
-# net and two overlapping macros.
+# net, two overlapping macros and a third of the cells turned to SLVT.
 
 set folder $::env(BREAK_DIR)
 file mkdir $folder
@@ -44,8 +44,24 @@ write_extra_sdc supply ""
 set target [[lindex $macros 0] getBBox]
 set moved [lindex $macros 1]
 set status [$moved getPlacementStatus]
+set home_x [[$moved getBBox] xMin]
+set home_y [[$moved getBBox] yMin]
 $moved setPlacementStatus PLACED
 $moved setLocation [$target xMin] [$target yMin]
-$moved setPlacementStatus $status
 write_db $folder/macro.odb
 write_extra_sdc macro ""
+$moved setLocation $home_x $home_y
+$moved setPlacementStatus $status
+
+# SLVT beyond its share
+set db [ord::get_db]
+set turned 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $name] || [incr seen] % 3} continue
+    set twin [$db findMaster [string range $name 0 end-1]SL]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr turned }
+}
+puts "ci_break: $turned cells turned to SLVT"
+write_db $folder/slvt.odb
+write_extra_sdc slvt ""

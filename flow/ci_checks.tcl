@@ -4,7 +4,8 @@
 
 # One mode a run. Fails on an unconstrained endpoint, a query of the
 # constraints that matches nothing, a macro that is unplaced, outside the
-# core, off the grid or overlapping another, or a supply pin left unconnected.
+# core, off the grid or overlapping another, a supply pin left unconnected,
+# or SLVT cells above a quarter of the core cells.
 
 set mode    $::env(CI_MODE)
 set report  $::env(CI_REPORT)
@@ -155,6 +156,11 @@ report_worst_slack -max -digits 1                                   > $report
 report_tns -digits 1                                               >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 \
     -fields {slew capacitance fanout} -digits 1                    >> $report
+
+# SLVT enters only through repair in layout, and stays at most a quarter
+if {$cells && $slvt > 0.25 * $cells} {
+    fault "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]]% of the core cells, above 25%"
+}
 
 set summary "ci_checks $mode: [llength $macros] macros, $cells core cells, $slvt SLVT, [llength $faults] faults"
 set handle [open $report a]

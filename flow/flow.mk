@@ -129,17 +129,25 @@ ci-checks: $(GP_ODB)
 	$(call ci_check,$(GP_ODB),func)
 	$(call ci_check,$(GP_ODB),shift)
 
-# Each check must fail once on a database or constraints broken on purpose.
+# Each check must fail once on a database or constraints broken on purpose,
+# and say why: FAULT:MESSAGE pairs.
+CI_FAULTS = sdc:"matches nothing" unconstrained:"check_setup in" supply:"supply pin" \
+            macro:"overlap" slvt:"SLVT cells are"
+
 ci-checks-selftest: $(GP_ODB)
 	mkdir -p $(PLACE_RESULTS)/selftest
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_break.tcl RUN_LOG_NAME_STEM=ci_break \
 	    BREAK_ODB=$(GP_ODB) BREAK_DIR=$(PLACE_RESULTS)/selftest
-	for fault in sdc unconstrained supply macro; do \
+	for pair in $(CI_FAULTS); do \
+	    fault=$${pair%%:*}; message=$${pair#*:}; \
+	    log=$(PLACE_RESULTS)/selftest/$$fault.log; \
 	    if $(call ci_check,$(PLACE_RESULTS)/selftest/$$fault.odb,func) \
 	        CI_SDC_EXTRA=$(PLACE_RESULTS)/selftest/$$fault.sdc \
-	        CI_REPORT=$(PLACE_RESULTS)/selftest/$$fault.rpt > $(PLACE_RESULTS)/selftest/$$fault.log 2>&1; \
-	    then echo "ci_checks passed a broken $$fault"; exit 1; \
-	    else echo "ci_checks failed on a broken $$fault, as it should"; fi; \
+	        CI_REPORT=$(PLACE_RESULTS)/selftest/$$fault.rpt > $$log 2>&1; \
+	    then echo "ci_checks passed a broken $$fault"; exit 1; fi; \
+	    grep -q "ci_checks: .*$$message" $$log \
+	        || { echo "ci_checks failed on $$fault without naming it"; exit 1; }; \
+	    echo "ci_checks failed on a broken $$fault, as it should"; \
 	done
 
 # ----------------------------------------------------------------------------
