@@ -173,4 +173,5 @@ SIGNOFF_EARLY_DEF ?= $(GP_DEF)
 signoff-early: $(SIGNOFF_EARLY_DEF)
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(SIGNOFF_EARLY_DEF)
 
-flow-ci: synth global-place export-gp ci-checks eqcheck eqcheck-gp signoff-early
+flow-ci: synth global-place export-gp ci-checks ci-checks-selftest eqcheck eqcheck-gp \
+         signoff-early

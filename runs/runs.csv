@@ -5,3 +5,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 004,2026-12-23,8151f3d,global_place,-0.7,-0.7,,0.0995,,12077.2,74350,ci_checks failed on 16 loose supply pins of scan_out buffers
 004,2026-12-23,8151f3d,place,15.7,0,-12.9,,,12077.6,74362,worst path u_solver.u_rsqrt.h_4 to newton_low_5 with 28 cells; hold not yet repaired
 005,2026-12-23,8151f3d,cts,41.3,0,10.0,,,12545.2,78596,constraints read again after the tree with a reference pin; 3839 hold buffers
+006,2026-12-23,6bfee9c,global_place,,,,,,,1931,placement checks failed on each of five broken inputs; small test design
