@@ -29,10 +29,9 @@ File                             Content
 2.1 Periods
 -----------
 
-The functional clock runs at 860.16 MHz, twice the 430.08 MHz that carries four
-samples of 491.52 Msps in every seven cycles. Its period is 1/860.16 MHz =
-1162.6 ps. The shift clock is 200 MHz (5000 ps), slow enough that the scan chains
-need no timing work beyond hold.
+The functional clock runs at 860.16 MHz, which carries the 491.52 Msps input as
+four samples in every seven cycles. Its period is 1/860.16 MHz = 1162.6 ps. The
+shift clock is 200 MHz (5000 ps).
 
 The clock figures are listed below.
 
@@ -48,11 +47,10 @@ scan_en                  0            1
 2.2 Uncertainty
 ---------------
 
-The uncertainty covers jitter and the margin that the specification keeps for
-the clock tree's spread across corners. It is the same in both modes, because the
-limits give one value for each check. Before the clock tree is built, the clock is
-ideal, and the uncertainty is the only allowance for skew. Once the tree exists,
-the flow propagates the clock and reads the constraints again (section 5).
+The uncertainty values are the limits of the specification, the same in both
+modes. Before the clock tree is built the clock is ideal, and the uncertainty is
+the only allowance for skew and jitter. Once the tree exists, the flow propagates
+the clock and reads the constraints again (section 5).
 
 3 On-chip variation
 ===================
@@ -90,8 +88,8 @@ The budgets are the specification's (interface document, section 4). They count
 from the mean clock arrival at the registers, which the sign-off helper
 ``at_mean_arrival`` finds: before the tree it gives ``-clock clk``, and after it
 adds the register nearest the mean arrival as ``-reference_pin``. Every port except
-``clk`` gets a maximum and a minimum delay. The shift budgets are the same shares
-of the shift period as the functional ones would be of theirs (45% and 40%).
+``clk`` gets a maximum and a minimum delay. The func budgets are 45% (input) and
+40% (output) of the period, and the shift budgets keep the same shares of theirs.
 
 The budgets are listed below.
 
