@@ -28,9 +28,9 @@ cases-check:
 sim:
 	scripts/run_bench.sh $(BUILD)/sim
 
-# Sign-off groups that need only the sources
+# Sign-off checks that need only the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
