@@ -69,7 +69,7 @@ module cfr_rsqrt (
     assign valid_tag = stage_tag[5];
 
     // ------------------------------------------------------------------------
-    // Stage 1: even normalisation into 2^30 .. 2^32
+    // Even normalization into 2^30 to 2^32
     // ------------------------------------------------------------------------
 
     always_comb begin
@@ -88,12 +88,13 @@ module cfr_rsqrt (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: seed table
+    // Seed table
     // ------------------------------------------------------------------------
 
     // Entry i holds y0 = round(2^18 / sqrt(i + 0.5)), ties up, and its square
-    // rnd(y0 * y0, 15), both computed once in exact integer arithmetic by a
-    // short Python loop and typed in. Storing the square saves a multiplier.
+    // rnd(y0 * y0, 15). Both were computed once by a short Python loop in
+    // integers, y0 = (isqrt(2^39 // (2i + 1)) + 1) // 2, and typed in. Storing
+    // the square saves a multiplier.
     always_comb begin
         case (q_1[17:12])
             6'd16: estimate = {16'd64535, 17'd127099};
@@ -156,7 +157,7 @@ module cfr_rsqrt (
     end
 
     // ------------------------------------------------------------------------
-    // Stages 3 and 4: u = rnd(q * s, 17), h = 3 - u
+    // Newton step, u = rnd(q * s, 17) and h = 3 - u
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
@@ -176,7 +177,7 @@ module cfr_rsqrt (
     end
 
     // ------------------------------------------------------------------------
-    // Stages 5 and 6: y = rnd(y0 * h, 17)
+    // Newton step, y = rnd(y0 * h, 17)
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin

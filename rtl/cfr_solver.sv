@@ -652,8 +652,7 @@ module cfr_solver #(
         assign context_sum[c] = stored;
     end
 
-    // Views padded to a power of two, so that every index reads a defined
-    // value
+    // Views padded to a power of two, so that every index has a defined value
     assign gram_present_table = {{(32-ENTRIES){1'b0}}, gram_present};
     assign entry_valid_table  = {{(32-ENTRIES){1'b0}}, entry_valid};
     assign entry_now_table    = {{(32-ENTRIES){1'b0}}, entry_now};
@@ -1075,7 +1074,8 @@ module cfr_solver #(
     // Round stage
     // ------------------------------------------------------------------------
 
-    // rnd(v, 16): add half, minus one ulp below it for a negative v
+    // rnd(v, 16) as truncation plus a round-up bit, which a negative tie
+    // does not get
     assign rounded_re = {sum_re[SUM_WIDTH-1], sum_re[SUM_WIDTH-1:16]} + 25'(sum_re[15] && (!sum_re[SUM_WIDTH-1] || sum_re[14:0] != 15'd0));
     assign rounded_im = {sum_im[SUM_WIDTH-1], sum_im[SUM_WIDTH-1:16]} + 25'(sum_im[15] && (!sum_im[SUM_WIDTH-1] || sum_im[14:0] != 15'd0));
 
@@ -1239,7 +1239,9 @@ module cfr_solver #(
     assign rsqrt_mantissa = root_mantissa;
     assign rsqrt_shift    = root_shift;
 
-    // inv = rnd(y * 2^(e/2), 8)
+    // inv = rnd(y * 2^(e/2), 8). An excluded pick gets zero and keeps the L
+    // entries of its row, because a zero inverse root removes every later use
+    // of them from the results.
     assign inverse_scaled       = ({9'd0, root_mantissa} << root_shift[4:1]) + 26'd128;
     assign inverse_result       = pivot_low ? 18'd0 : 18'(inverse_scaled >> 8);
     assign inverse_write_enable = pivot_state == PIVOT_WAIT && pivot_age == 3'd6;
