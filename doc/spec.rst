@@ -401,12 +401,14 @@ Use         Count Macro                 Ports   Size (um)    Content
 =========== ===== ===================== ======= ============ ============================
 window      4     fakeregfile_128x64    1R1W    8.36 x 33.6  two samples a word
 kernel      2     fakeram7_256x32       1RW     8.36 x 42.0  ``{RQ, RI}`` at address d
-active set  1     fakeregfile_64x64     1R1W    8.36 x 28.0  results and Cholesky scratch
+active set  1     fakeregfile_64x64     1R1W    8.36 x 28.0  results of two windows     
 pulse taps  1     fakeram7_64x28        1RW     14.63 x 6.0  ``{gQ, gI}`` at address t
 =========== ===== ===================== ======= ============ ============================
 
 The active-set RAM holds two result areas of eight entries, written by the solver for
-alternate windows, and a scratch area for the Cholesky rows. Result entry ``k`` of window
+alternate windows, in words 0 to 15. The Cholesky scratch is held in clock-gated
+registers in the solver, because its two multiply lanes need four operands a cycle and
+the RAM has one read port. Words 16 to 63 are unused. Result entry ``k`` of window
 ``N`` is at address ``8 * (N mod 2) + k`` and holds ``{position[7:0], AQ[17:0], AI[17:0]}``
 in bits 43:0. The pulse adder copies its eight entries in the first cycles of its slot,
 before the solver's first read. The memory Liberty is a typical view only, so its
