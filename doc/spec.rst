@@ -401,7 +401,7 @@ Use         Count Macro                 Ports   Size (um)    Content
 =========== ===== ===================== ======= ============ ============================
 window      4     fakeregfile_128x64    1R1W    8.36 x 33.6  two samples a word
 kernel      2     fakeram7_256x32       1RW     8.36 x 42.0  ``{RQ, RI}`` at address d
-active set  1     fakeregfile_64x64     1R1W    8.36 x 28.0  results of two windows     
+active set  1     fakeregfile_64x64     1R1W    8.36 x 28.0  results of two windows
 pulse taps  1     fakeram7_64x28        1RW     14.63 x 6.0  ``{gQ, gI}`` at address t
 =========== ===== ===================== ======= ============ ============================
 
