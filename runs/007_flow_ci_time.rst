@@ -29,6 +29,12 @@ The worst setup slack at global placement was +10.7 ps (func, slow corner, ideal
 clock). The only fault is the one of run 004: the scan output buffers that the
 stitch hook inserts have no supply net.
 
+After ``make place eqcheck-place`` on the same copy (77 s), the worst setup slack
+was +23.3 ps, from ``lane[0].u_lane.square_q_cross[14]`` to
+``u_candidate_rf.g_lane[0].magnitude[34]`` (the lane's squared magnitude written
+back into the candidate file), and hold before repair -14.0 ps. The placed
+netlist (74,067 cells, 5,951 SLVT, 12,045.9 um2) was EQUIVALENT to the RTL.
+
 3 Not checked
 =============
 

@@ -7,3 +7,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 005,2026-12-23,8151f3d,cts,41.3,0,10.0,,,12545.2,78596,constraints read again after the tree with a reference pin; 3839 hold buffers
 006,2026-12-23,6bfee9c,global_place,,,,,,,1931,placement checks failed on each of five broken inputs; small test design
 007,2026-12-23,d9b13a0,global_place,10.7,0,,,,,,flow-ci in 9 min 44 s; only the loose supply pins of the scan output buffers fail
+007,2026-12-23,d9b13a0,place,23.3,0,-14.0,,,12045.9,74067,placed netlist equivalent; worst path lane square_q_cross to candidate file magnitude
