@@ -85,7 +85,7 @@ output drives 10 fF. These stand for the neighbouring blocks of the front-end AS
 ----------------
 
 The budgets are the specification's (interface document, section 4). They count
-from the mean clock arrival at the registers, which the sign-off helper
+from the mean clock arrival at the registers, which the sign-off procedure
 ``at_mean_arrival`` finds: before the tree it gives ``-clock clk``, and after it
 adds the register nearest the mean arrival as ``-reference_pin``. Every port except
 ``clk`` gets a maximum and a minimum delay. The func budgets are 45% (input) and

@@ -10,7 +10,8 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 
 set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -12,7 +12,7 @@ The first check of the full synthesized netlist against the RTL ended with exit 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
 The reference findings name values that the RTL leaves open: ``x`` constants in
-the solver's issue logic, and reads past the end of arrays (``positions`` in the
+the solver's operand selection, and reads past the end of arrays (``positions`` in the
 loader, ``gram_present``, ``entry_valid``, ``entry_now``, ``entry_value`` and
 ``context_acc`` in the solver). Under ``golden_x: free`` the netlist has to match
 the RTL whatever such an ``x`` holds, which it cannot and need not do.
