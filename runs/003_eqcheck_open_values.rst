@@ -39,6 +39,10 @@ synthesized       (8151f3d)         45 s        EQUIVALENT, exit 0
 globally placed   (8151f3d)         45 s        EQUIVALENT, exit 0, scan_out off
 ================= ================= =========== ==================================
 
+The job was also seen to fail: on the small test design of the script's
+development, a copy of the synthesized netlist with one ``NOR2x1`` changed to an
+``OR2x2`` ended NOT-EQUIVALENT (exit 1) in 17 s.
+
 4 Not checked
 =============
 
