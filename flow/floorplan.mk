@@ -8,7 +8,7 @@ FLOORPLAN_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Die and core
 # ----------------------------------------------------------------------------
 
-# 23 periods of the M7 reservation wide, 1.5 times as wide as tall, and a
+# 46 periods of the M7 reservation wide, 1.5 times as wide as tall, and a
 # core of whole sites and rows about 2.16 um inside the die. The floorplan
 # document derives the size from the cell and macro area.
 export DIE_AREA                = 0 0 211.968 141.210
@@ -38,10 +38,10 @@ export PRE_RESIZE_TCL          = $(FLOORPLAN_HOME)/hold_buffer_room.tcl
 # ----------------------------------------------------------------------------
 
 export PDN_TCL                 = $(FLOORPLAN_HOME)/pdn.tcl
-export M7_BAND_TRACKS          = 48
-export M7_BAND_PERIOD_TRACKS   = 144
+export M7_BAND_TRACKS          = 24
+export M7_BAND_PERIOD_TRACKS   = 72
 export M9_STRAP_WIDTH          = 0.64
-export M9_STRAP_SPACING        = 1.0
+export M9_STRAP_SPACING        = 0.56
 export M8_STRAP_WIDTH          = 0.12
 export M8_STRAP_SPACING        = 0.42
 export M8_STRAP_PITCH          = 10.8

@@ -2,9 +2,10 @@
 # layout_picture.tcl - PNG pictures of a placed layout
 # ============================================================================
 
-# Run as: LAYOUT_DEF=placed.def LAYOUT_PNG=out.png \
-#   QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_picture.tcl
-# LAYOUT_DENSITY_PNG, if set, also gets the placement density map.
+# Run as: LAYOUT_DEF=placed.def LAYOUT_PNG=units.png \
+#   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+# LAYOUT_DENSITY_PNG, if set, also gets the placement density map, and
+# LAYOUT_WIDTH sets the width in pixels (default 640).
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
                                                       : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -18,38 +19,58 @@ foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64 fakeram7_64x
 }
 read_def $::env(LAYOUT_DEF)
 
+# Highlight groups 0 to 7 draw green, yellow, cyan, magenta, red, dark green,
+# purple and blue. Only registers keep their unit's name in the netlist, so
+# the colours show where each unit's registers are.
+set ::unit_colours {
+    0 {u_solver*}
+    1 {lane*}
+    2 {u_candidate_rf*}
+    3 {u_pick_tree* u_pursuit_ctrl*}
+    4 {u_ingress* u_config*}
+    5 {u_loader*}
+    6 {u_pulse_adder*}
+    7 {u_egress*}
+}
+
 # The pictures are drawn in the GUI, which gui::show opens and closes.
 proc draw_pictures {} {
+    set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 640}]
     gui::fit
-    # ----------------------------------------------------------------------------
-    # Cells, macros, pins and the M7 reservation
-    # ----------------------------------------------------------------------------
+
+    # ------------------------------------------------------------------------
+    # Units, macros, pins and the M7 reservation
+    # ------------------------------------------------------------------------
 
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Nets/*" visible true
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Blockages/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 1200 $::env(LAYOUT_PNG)
+    foreach {group patterns} $::unit_colours {
+        foreach pattern $patterns {
+            select -type Inst -name $pattern -highlight $group
+        }
+    }
+    gui::clear_selections
+    save_image -width $width $::env(LAYOUT_PNG)
+    gui::clear_highlights -1
 
-    # ----------------------------------------------------------------------------
+    # ------------------------------------------------------------------------
     # Placement density
-    # ----------------------------------------------------------------------------
+    # ------------------------------------------------------------------------
 
     if {[info exists ::env(LAYOUT_DENSITY_PNG)]} {
-        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Layers/*" visible false
         gui::set_display_controls "Blockages/*" visible false
         gui::set_heatmap Placement rebuild
         gui::set_display_controls "Heat Maps/Placement Density" visible true
-        save_image -width 1200 $::env(LAYOUT_DENSITY_PNG)
+        save_image -width $width $::env(LAYOUT_DENSITY_PNG)
     }
 }
 
