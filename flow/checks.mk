@@ -1,0 +1,205 @@
+# ============================================================================
+# checks.mk - own checks of the block and its hand-off views
+# ============================================================================
+
+CHECKS_HOME    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+ifndef PROJECT_ROOT
+include $(CHECKS_HOME)/flow.mk
+endif
+include $(PROJECT_ROOT)/tools/simulation.mk
+
+# ----------------------------------------------------------------------------
+# Inputs and build folders
+# ----------------------------------------------------------------------------
+
+CHECKS_BUILD    = $(FLOW_BUILD)/checks
+HANDOFF_BUILD   = $(FLOW_BUILD)/handoff
+ROUTED          = $(FLOW_BUILD)/final/penkridge_cfr
+ROUTED_DEF      = $(ROUTED).def
+ROUTED_GDS      = $(ROUTED).gds
+ROUTED_NETLIST  = $(ROUTED).v
+
+CELL_MODELS     = $(CHECKS_BUILD)/cells/cells.f
+MACRO_MODELS    = $(addprefix $(PROJECT_ROOT)/macros/, \
+                      fakeregfile_128x64.v fakeram7_256x32.v fakeregfile_64x64.v fakeram7_64x28.v)
+RTL_MODELS      = $(MACRO_MODELS) $(PROJECT_ROOT)/macros/ICGx1_ASAP7_75t_L.v
+
+XCHECK_TB       = $(PROJECT_ROOT)/tb/xcheck_tb.sv
+SCAN_TB         = $(PROJECT_ROOT)/tb/scan_shift_tb.sv
+SCAN_NETLIST   ?= $(ROUTED_NETLIST)
+SCAN_REPORT    ?= $(ORFS_REPORTS)/scan_chains.txt
+TECH_LEF        = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-selftest \
+        scan-check scan-check-selftest handoff lef-check lef-check-selftest \
+        views-check views-check-selftest layout-checks checks-selftest \
+        signoff-checks
+
+# $(call expect_pass,WORK,LINE): follows a run, which must exit 0 and print LINE
+expect_pass = || { grep -v '^SUMMARY' $(1)/sim.log | tail -n 20; echo "failed, see $(1)/sim.log"; exit 1; }; \
+              grep -qx '$(2)' $(1)/sim.log || { echo "no '$(2)' in $(1)/sim.log"; exit 1; }; \
+              grep '^SUMMARY' $(1)/sim.log
+
+# $(call expect_fail,WORK,MESSAGE): follows a run on a broken input, which
+# must fail and say MESSAGE
+expect_fail = && { echo "passed a broken input, see $(1)/sim.log"; exit 1; }; \
+              grep -q '$(2)' $(1)/sim.log || { echo "failed without '$(2)', see $(1)/sim.log"; exit 1; }; \
+              echo "failed on the broken input, as it should: $$(grep -m1 '$(2)' $(1)/sim.log)"
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+$(CELL_MODELS): $(PROJECT_ROOT)/scripts/cell_models.py
+	python3 $< $(dir $@) --flow-home $(FLOW_HOME)
+
+# ----------------------------------------------------------------------------
+# Control outputs from an unknown start
+# ----------------------------------------------------------------------------
+
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-rtl: $(RTL_PATHS) $(XCHECK_TB)
+	$(call four_state_run,$(CHECKS_BUILD)/xcheck/rtl,xcheck_tb,$(RTL_MODELS) $(RTL_PATHS) $(XCHECK_TB)) \
+	$(call expect_pass,$(CHECKS_BUILD)/xcheck/rtl,XCHECK PASS)
+
+xcheck-synth: $(NETLIST) $(CELL_MODELS) $(XCHECK_TB)
+	$(call four_state_run,$(CHECKS_BUILD)/xcheck/synth,xcheck_tb,-f $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST) $(XCHECK_TB)) \
+	$(call expect_pass,$(CHECKS_BUILD)/xcheck/synth,XCHECK PASS)
+
+xcheck-final: $(ROUTED_NETLIST) $(CELL_MODELS) $(XCHECK_TB)
+	$(call four_state_run,$(CHECKS_BUILD)/xcheck/final,xcheck_tb,-f $(CELL_MODELS) $(MACRO_MODELS) $(ROUTED_NETLIST) $(XCHECK_TB)) \
+	$(call expect_pass,$(CHECKS_BUILD)/xcheck/final,XCHECK PASS)
+
+# The egress's port register of m_axis_tvalid loses its reset in a copy.
+XCHECK_FAULT    = $(CHECKS_BUILD)/xcheck/selftest
+
+xcheck-selftest: $(RTL_PATHS) $(XCHECK_TB)
+	mkdir -p $(XCHECK_FAULT)
+	sed "/m_axis_tvalid <= 1'b0;/d" $(PROJECT_ROOT)/rtl/cfr_egress.sv > $(XCHECK_FAULT)/cfr_egress.sv
+	! cmp -s $(PROJECT_ROOT)/rtl/cfr_egress.sv $(XCHECK_FAULT)/cfr_egress.sv
+	$(call four_state_run,$(XCHECK_FAULT),xcheck_tb,$(RTL_MODELS) \
+	    $(filter-out %/cfr_egress.sv,$(RTL_PATHS)) $(XCHECK_FAULT)/cfr_egress.sv $(XCHECK_TB)) \
+	$(call expect_fail,$(XCHECK_FAULT),tvalid x)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+scan-check: $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_TB)
+	mkdir -p $(CHECKS_BUILD)/scan
+	python3 $(PROJECT_ROOT)/scripts/check_scan_shift.py $(SCAN_NETLIST) $(SCAN_REPORT) \
+	    $(CHECKS_BUILD)/scan/chains.f
+	$(call four_state_run,$(CHECKS_BUILD)/scan,scan_shift_tb,-f $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(SCAN_NETLIST) $(SCAN_TB) -f $(CHECKS_BUILD)/scan/chains.f) \
+	$(call expect_pass,$(CHECKS_BUILD)/scan,SCAN PASS)
+
+# The middle flop of chain 3 takes a constant on its scan input in a copy.
+SCAN_FAULT      = $(CHECKS_BUILD)/scan/selftest
+
+scan-check-selftest: $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_TB)
+	mkdir -p $(SCAN_FAULT)
+	python3 $(PROJECT_ROOT)/scripts/check_scan_shift.py $(SCAN_NETLIST) $(SCAN_REPORT) \
+	    $(SCAN_FAULT)/chains.f --cut 3 --cut-out $(SCAN_FAULT)/cut.v
+	$(call four_state_run,$(SCAN_FAULT),scan_shift_tb,-f $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(SCAN_FAULT)/cut.v $(SCAN_TB) -f $(SCAN_FAULT)/chains.f) \
+	$(call expect_fail,$(SCAN_FAULT),SCAN chain 3)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_THREADS ?= 4
+HANDOFF_DESIGN  ?= $(ROUTED_DEF)
+HANDOFF_VIEWS    = $(addprefix $(HANDOFF_BUILD)/penkridge_cfr., \
+                       lef slow.lib fast.lib slow.spef fast.spef func.sdc shift.sdc v gds)
+
+# $(call handoff_step,STEP): one session of flow/handoff.tcl. The flow's
+# run target keeps no exit code, so the closing line of the log decides.
+define handoff_step
+	mkdir -p $(HANDOFF_BUILD)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1) \
+	    NUM_CORES=$(HANDOFF_THREADS) HANDOFF_STEP=$(1) HANDOFF_DESIGN=$(HANDOFF_DESIGN) \
+	    HANDOFF_DIR=$(HANDOFF_BUILD) > $(HANDOFF_BUILD)/handoff_$(1).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_BUILD)/handoff_$(1).log; exit 1; }
+	grep -q '^handoff: $(1) written' $(HANDOFF_BUILD)/handoff_$(1).log \
+	    || { tail -n 20 $(HANDOFF_BUILD)/handoff_$(1).log; exit 1; }
+endef
+
+handoff: $(HANDOFF_VIEWS) lef-check views-check
+
+# One corner a session, and the mode constraints after the slow parasitics
+$(HANDOFF_BUILD)/penkridge_cfr.slow.lib $(HANDOFF_BUILD)/penkridge_cfr.slow.spef &: \
+        $(HANDOFF_DESIGN) $(PROJECT_ROOT)/flow/handoff.tcl $(SDC_FILES)
+	$(call handoff_step,slow)
+
+$(HANDOFF_BUILD)/penkridge_cfr.fast.lib $(HANDOFF_BUILD)/penkridge_cfr.fast.spef &: \
+        $(HANDOFF_DESIGN) $(PROJECT_ROOT)/flow/handoff.tcl $(SDC_FILES) \
+        | $(HANDOFF_BUILD)/penkridge_cfr.slow.lib
+	$(call handoff_step,fast)
+
+$(HANDOFF_BUILD)/penkridge_cfr.%.sdc: $(HANDOFF_BUILD)/penkridge_cfr.slow.spef $(SDC_FILES) \
+        | $(HANDOFF_BUILD)/penkridge_cfr.fast.lib
+	$(call handoff_step,$*)
+
+$(HANDOFF_BUILD)/penkridge_cfr.lef: $(HANDOFF_DESIGN) $(PROJECT_ROOT)/flow/handoff.tcl \
+        $(PROJECT_ROOT)/flow/floorplan.tcl
+	$(call handoff_step,lef)
+
+$(HANDOFF_BUILD)/penkridge_cfr.v: $(ROUTED_NETLIST)
+	mkdir -p $(HANDOFF_BUILD)
+	cp $< $@
+
+$(HANDOFF_BUILD)/penkridge_cfr.gds: $(ROUTED_GDS)
+	mkdir -p $(HANDOFF_BUILD)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+LEF_CHECK       = python3 $(PROJECT_ROOT)/scripts/check_lef_bands.py --config $(PROJECT_ROOT)/flow/config.mk
+VIEWS_CHECK     = python3 $(PROJECT_ROOT)/scripts/check_views.py
+
+lef-check: $(HANDOFF_BUILD)/penkridge_cfr.lef $(ROUTED_DEF)
+	$(LEF_CHECK) $< $(ROUTED_DEF) $(TECH_LEF)
+
+# The abstract as written, before M7 is opened, must fail.
+lef-check-selftest: $(HANDOFF_BUILD)/penkridge_cfr.lef $(ROUTED_DEF)
+	if $(LEF_CHECK) $(HANDOFF_BUILD)/work/penkridge_cfr.closed.lef $(ROUTED_DEF) $(TECH_LEF) \
+	        > $(HANDOFF_BUILD)/work/lef_selftest.log 2>&1; \
+	then echo "the band check passed a closed abstract"; exit 1; fi
+	grep 'FAIL bands open' $(HANDOFF_BUILD)/work/lef_selftest.log
+
+views-check: $(HANDOFF_VIEWS)
+	$(VIEWS_CHECK) $(HANDOFF_BUILD) $(PROJECT_ROOT)/design.json
+
+# A fast view that is a copy of the slow one must fail.
+views-check-selftest: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_BUILD)/work/same_corner
+	mkdir -p $(HANDOFF_BUILD)/work/same_corner
+	cp $(HANDOFF_VIEWS) $(HANDOFF_BUILD)/work/same_corner
+	sed 's/penkridge_cfr_slow/penkridge_cfr_fast/' $(HANDOFF_BUILD)/penkridge_cfr.slow.lib \
+	    > $(HANDOFF_BUILD)/work/same_corner/penkridge_cfr.fast.lib
+	if $(VIEWS_CHECK) $(HANDOFF_BUILD)/work/same_corner $(PROJECT_ROOT)/design.json \
+	        > $(HANDOFF_BUILD)/work/views_selftest.log 2>&1; \
+	then echo "the views check passed a fast view equal to the slow one"; exit 1; fi
+	grep 'FAIL corners' $(HANDOFF_BUILD)/work/views_selftest.log
+
+# ----------------------------------------------------------------------------
+# Layout checks of the routed block
+# ----------------------------------------------------------------------------
+
+layout-checks: $(ROUTED_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(ROUTED_DEF) --config $(PROJECT_ROOT)/flow/config.mk
+	python3 $(PROJECT_ROOT)/scripts/check_rf_distance.py $(ROUTED_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_vt_mix.py $(ROUTED_DEF)
+
+# ----------------------------------------------------------------------------
+# Every own check after sign-off
+# ----------------------------------------------------------------------------
+
+checks-selftest: xcheck-selftest scan-check-selftest lef-check-selftest views-check-selftest
+
+signoff-checks: xcheck xcheck-final scan-check layout-checks handoff checks-selftest

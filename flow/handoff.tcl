@@ -1,0 +1,149 @@
+# ============================================================================
+# handoff.tcl - abstract, timing views, parasitics and mode constraints
+# ============================================================================
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+set step   $::env(HANDOFF_STEP)
+set design $::env(HANDOFF_DESIGN)
+set out    $::env(HANDOFF_DIR)
+set work   [file join $out work]
+set name   $::env(DESIGN_NAME)
+file mkdir $out $work
+
+# ----------------------------------------------------------------------------
+# Libraries and layout
+# ----------------------------------------------------------------------------
+
+# Each corner's views are written in a session with that corner alone.
+# With several loaded, a fast view takes the slow clock-to-output delays.
+set corner [expr {$step in {slow fast} ? $step : "slow"}]
+if {$step ne "lef"} {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty $library
+    }
+}
+
+if {[file extension $design] eq ".odb"} {
+    read_db $design
+} else {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    read_def $design
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The timing views are written from the constraint files less their
+# set_driving_cell lines, because the model would otherwise count the clock
+# port's driver into every arc. scan_en is left free there, so that the
+# model holds the shift arcs as well as the functional ones.
+proc read_mode_constraints {mode folder drivers} {
+    file mkdir $folder
+    foreach source [glob [file join $::env(DESIGN_HOME) constraints penkridge_cfr.*.sdc]] {
+        set handle [open $source]
+        set text [read $handle]
+        close $handle
+        if {!$drivers} {
+            regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+        }
+        set handle [open [file join $folder [file tail $source]] w]
+        puts -nonewline $handle $text
+        close $handle
+    }
+    set ::clock_tree_built 1
+    source [file join $folder penkridge_cfr.$mode.sdc]
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Corner: parasitics and timing view
+# ----------------------------------------------------------------------------
+
+if {$step in {slow fast}} {
+    # The kit's extraction rules hold one process corner, so both corners
+    # get the same parasitics.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $out $name.$corner.spef]
+    write_spef $spef
+    read_spef $spef
+
+    set ::scan_en_free 1
+    read_mode_constraints func [file join $work views_sdc] 0
+
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # The clock's source latency belongs to the top, so the model starts
+    # at the clock port.
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name ${name}_$corner [file join $out $name.$corner.lib]
+}
+
+# ----------------------------------------------------------------------------
+# Mode: constraints as one file
+# ----------------------------------------------------------------------------
+
+if {$step in {func shift}} {
+    read_spef [file join $out $name.slow.spef]
+    read_mode_constraints $step [file join $work mode_sdc] 1
+    write_sdc -no_timestamp [file join $out $name.$step.sdc]
+}
+
+# ----------------------------------------------------------------------------
+# Abstract with the M7 bands left open
+# ----------------------------------------------------------------------------
+
+# Every used layer is closed over the die, then M7 is written again as the
+# strips between the reserved bands. Each strip keeps the wide-metal
+# spacing from its bands, so that a wire of the top on a band's edge track
+# stays legal against the strip.
+if {$step eq "lef"} {
+    set raw [file join $work $name.closed.lef]
+    write_abstract_lef -bloat_occupied_layers $raw
+
+    set m7      [[ord::get_db_tech] findLayer M7]
+    set margin  [fp_um [$m7 getSpacing [fp_to_dbu 1.0] [fp_to_dbu 1.0]]]
+    lassign [fp_rect_um [[fp_block] getDieArea]] die_x1 die_y1 die_x2 die_y2
+    set strips {}
+    set left $die_x1
+    foreach band [fp_m7_bands] {
+        lassign $band x1 x2
+        if {$x1 - $margin > $left} {
+            lappend strips [list $left [expr {$x1 - $margin}]]
+        }
+        set left [expr {$x2 + $margin}]
+    }
+    if {$left < $die_x2} {
+        lappend strips [list $left $die_x2]
+    }
+
+    set handle [open $raw]
+    set text [read $handle]
+    close $handle
+    set obs [string first "\n  OBS\n" $text]
+    if {$obs < 0} {
+        error "handoff: the closed abstract has no obstructions"
+    }
+    set head [string range $text 0 $obs]
+    set tail [string range $text [expr {$obs + 1}] end]
+    set rects [join [lmap strip $strips {
+        format "     RECT  %.3f %.3f %.3f %.3f ;" [lindex $strip 0] $die_y1 [lindex $strip 1] $die_y2
+    }] "\n"]
+    set count [regsub {(\n\s*LAYER M7 ;\n)(\s*RECT[^\n]*\n)+} $tail "\\1$rects\n" tail]
+    if {$count != 1} {
+        error "handoff: the closed abstract has no single M7 obstruction to open"
+    }
+    set handle [open [file join $out $name.lef] w]
+    puts -nonewline $handle $head$tail
+    close $handle
+    puts [format "handoff: M7 obstruction as %d strips around %d bands, %.3f um from each" \
+        [llength $strips] [llength [fp_m7_bands]] $margin]
+}
+
+puts "handoff: $step written"
