@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/penkridge_cfr.toml
 BUILD   := build
 
-.PHONY: all test model-test cases cases-check sim bench signoff-early signoff clean
+.PHONY: all test model-test cases cases-check sim bench signoff-early signoff signoff-run clean
 
 all: test
 
@@ -32,10 +32,22 @@ sim:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench
 
-signoff:
+# Sign-off command alone, on what the build holds
+signoff-run:
 	$(SIGNOFF) run $(CONFIG)
+
+# From the sources to GDS, then the sign-off command and the own checks of
+# flow/checks.mk. Both parts run even when the first fails, so that one run
+# shows every fault, and the target fails if either did.
+signoff:
+	$(MAKE) --no-print-directory $(FINAL_BLOCK_GDS) $(FINAL_BLOCK_DEF) $(FINAL_BLOCK_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim
 
 -include flow/flow.mk
+-include flow/checks.mk

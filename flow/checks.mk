@@ -2,7 +2,7 @@
 # checks.mk - own checks of the block and its hand-off views
 # ============================================================================
 
-CHECKS_HOME    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_HOME        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 ifndef PROJECT_ROOT
 include $(CHECKS_HOME)/flow.mk
@@ -13,23 +13,23 @@ include $(PROJECT_ROOT)/tools/simulation.mk
 # Inputs and build folders
 # ----------------------------------------------------------------------------
 
-CHECKS_BUILD    = $(FLOW_BUILD)/checks
-HANDOFF_BUILD   = $(FLOW_BUILD)/handoff
-ROUTED          = $(FLOW_BUILD)/final/penkridge_cfr
-ROUTED_DEF      = $(ROUTED).def
-ROUTED_GDS      = $(ROUTED).gds
-ROUTED_NETLIST  = $(ROUTED).v
+CHECKS_BUILD        = $(FLOW_BUILD)/checks
+HANDOFF_BUILD       = $(FLOW_BUILD)/handoff
+FINAL_BLOCK         = $(FLOW_BUILD)/final/penkridge_cfr
+FINAL_BLOCK_DEF     = $(FINAL_BLOCK).def
+FINAL_BLOCK_GDS     = $(FINAL_BLOCK).gds
+FINAL_BLOCK_NETLIST = $(FINAL_BLOCK).v
 
-CELL_MODELS     = $(CHECKS_BUILD)/cells/cells.f
-MACRO_MODELS    = $(addprefix $(PROJECT_ROOT)/macros/, \
-                      fakeregfile_128x64.v fakeram7_256x32.v fakeregfile_64x64.v fakeram7_64x28.v)
-RTL_MODELS      = $(MACRO_MODELS) $(PROJECT_ROOT)/macros/ICGx1_ASAP7_75t_L.v
+CELL_MODELS         = $(CHECKS_BUILD)/cells/cells.f
+MACRO_MODELS        = $(addprefix $(PROJECT_ROOT)/macros/, \
+                          fakeregfile_128x64.v fakeram7_256x32.v fakeregfile_64x64.v fakeram7_64x28.v)
+RTL_MODELS          = $(MACRO_MODELS) $(PROJECT_ROOT)/macros/ICGx1_ASAP7_75t_L.v
 
-XCHECK_TB       = $(PROJECT_ROOT)/tb/xcheck_tb.sv
-SCAN_TB         = $(PROJECT_ROOT)/tb/scan_shift_tb.sv
-SCAN_NETLIST   ?= $(ROUTED_NETLIST)
-SCAN_REPORT    ?= $(ORFS_REPORTS)/scan_chains.txt
-TECH_LEF        = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+XCHECK_TB           = $(PROJECT_ROOT)/tb/xcheck_tb.sv
+SCAN_TB             = $(PROJECT_ROOT)/tb/scan_shift_tb.sv
+SCAN_NETLIST       ?= $(FINAL_BLOCK_NETLIST)
+SCAN_REPORT        ?= $(ORFS_REPORTS)/scan_chains.txt
+TECH_LEF            = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-selftest \
         scan-check scan-check-selftest handoff lef-check lef-check-selftest \
@@ -68,12 +68,12 @@ xcheck-synth: $(NETLIST) $(CELL_MODELS) $(XCHECK_TB)
 	$(call four_state_run,$(CHECKS_BUILD)/xcheck/synth,xcheck_tb,-f $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST) $(XCHECK_TB)) \
 	$(call expect_pass,$(CHECKS_BUILD)/xcheck/synth,XCHECK PASS)
 
-xcheck-final: $(ROUTED_NETLIST) $(CELL_MODELS) $(XCHECK_TB)
-	$(call four_state_run,$(CHECKS_BUILD)/xcheck/final,xcheck_tb,-f $(CELL_MODELS) $(MACRO_MODELS) $(ROUTED_NETLIST) $(XCHECK_TB)) \
+xcheck-final: $(FINAL_BLOCK_NETLIST) $(CELL_MODELS) $(XCHECK_TB)
+	$(call four_state_run,$(CHECKS_BUILD)/xcheck/final,xcheck_tb,-f $(CELL_MODELS) $(MACRO_MODELS) $(FINAL_BLOCK_NETLIST) $(XCHECK_TB)) \
 	$(call expect_pass,$(CHECKS_BUILD)/xcheck/final,XCHECK PASS)
 
 # The egress's port register of m_axis_tvalid loses its reset in a copy.
-XCHECK_FAULT    = $(CHECKS_BUILD)/xcheck/selftest
+XCHECK_FAULT        = $(CHECKS_BUILD)/xcheck/selftest
 
 xcheck-selftest: $(RTL_PATHS) $(XCHECK_TB)
 	mkdir -p $(XCHECK_FAULT)
@@ -96,7 +96,7 @@ scan-check: $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_TB)
 	$(call expect_pass,$(CHECKS_BUILD)/scan,SCAN PASS)
 
 # The middle flop of chain 3 takes a constant on its scan input in a copy.
-SCAN_FAULT      = $(CHECKS_BUILD)/scan/selftest
+SCAN_FAULT          = $(CHECKS_BUILD)/scan/selftest
 
 scan-check-selftest: $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_TB)
 	mkdir -p $(SCAN_FAULT)
@@ -110,16 +110,17 @@ scan-check-selftest: $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_TB)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_THREADS ?= 4
-HANDOFF_DESIGN  ?= $(ROUTED_DEF)
-HANDOFF_VIEWS    = $(addprefix $(HANDOFF_BUILD)/penkridge_cfr., \
-                       lef slow.lib fast.lib slow.spef fast.spef func.sdc shift.sdc v gds)
+HANDOFF_THREADS    ?= 4
+HANDOFF_DESIGN     ?= $(FINAL_BLOCK_DEF)
+HANDOFF_SCRIPT     ?= $(PROJECT_ROOT)/flow/handoff.tcl
+HANDOFF_VIEWS       = $(addprefix $(HANDOFF_BUILD)/penkridge_cfr., \
+                          lef slow.lib fast.lib slow.spef fast.spef func.sdc shift.sdc v gds)
 
 # $(call handoff_step,STEP): one session of flow/handoff.tcl. The flow's
 # run target keeps no exit code, so the closing line of the log decides.
 define handoff_step
 	mkdir -p $(HANDOFF_BUILD)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1) \
+	$(ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$(1) \
 	    NUM_CORES=$(HANDOFF_THREADS) HANDOFF_STEP=$(1) HANDOFF_DESIGN=$(HANDOFF_DESIGN) \
 	    HANDOFF_DIR=$(HANDOFF_BUILD) > $(HANDOFF_BUILD)/handoff_$(1).log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_BUILD)/handoff_$(1).log; exit 1; }
@@ -131,11 +132,11 @@ handoff: $(HANDOFF_VIEWS) lef-check views-check
 
 # One corner a session, and the mode constraints after the slow parasitics
 $(HANDOFF_BUILD)/penkridge_cfr.slow.lib $(HANDOFF_BUILD)/penkridge_cfr.slow.spef &: \
-        $(HANDOFF_DESIGN) $(PROJECT_ROOT)/flow/handoff.tcl $(SDC_FILES)
+        $(HANDOFF_DESIGN) $(HANDOFF_SCRIPT) $(SDC_FILES)
 	$(call handoff_step,slow)
 
 $(HANDOFF_BUILD)/penkridge_cfr.fast.lib $(HANDOFF_BUILD)/penkridge_cfr.fast.spef &: \
-        $(HANDOFF_DESIGN) $(PROJECT_ROOT)/flow/handoff.tcl $(SDC_FILES) \
+        $(HANDOFF_DESIGN) $(HANDOFF_SCRIPT) $(SDC_FILES) \
         | $(HANDOFF_BUILD)/penkridge_cfr.slow.lib
 	$(call handoff_step,fast)
 
@@ -143,15 +144,15 @@ $(HANDOFF_BUILD)/penkridge_cfr.%.sdc: $(HANDOFF_BUILD)/penkridge_cfr.slow.spef $
         | $(HANDOFF_BUILD)/penkridge_cfr.fast.lib
 	$(call handoff_step,$*)
 
-$(HANDOFF_BUILD)/penkridge_cfr.lef: $(HANDOFF_DESIGN) $(PROJECT_ROOT)/flow/handoff.tcl \
+$(HANDOFF_BUILD)/penkridge_cfr.lef: $(HANDOFF_DESIGN) $(HANDOFF_SCRIPT) \
         $(PROJECT_ROOT)/flow/floorplan.tcl
 	$(call handoff_step,lef)
 
-$(HANDOFF_BUILD)/penkridge_cfr.v: $(ROUTED_NETLIST)
+$(HANDOFF_BUILD)/penkridge_cfr.v: $(FINAL_BLOCK_NETLIST)
 	mkdir -p $(HANDOFF_BUILD)
 	cp $< $@
 
-$(HANDOFF_BUILD)/penkridge_cfr.gds: $(ROUTED_GDS)
+$(HANDOFF_BUILD)/penkridge_cfr.gds: $(FINAL_BLOCK_GDS)
 	mkdir -p $(HANDOFF_BUILD)
 	cp $< $@
 
@@ -159,15 +160,15 @@ $(HANDOFF_BUILD)/penkridge_cfr.gds: $(ROUTED_GDS)
 # Checks of the views
 # ----------------------------------------------------------------------------
 
-LEF_CHECK       = python3 $(PROJECT_ROOT)/scripts/check_lef_bands.py --config $(PROJECT_ROOT)/flow/config.mk
-VIEWS_CHECK     = python3 $(PROJECT_ROOT)/scripts/check_views.py
+LEF_CHECK           = python3 $(PROJECT_ROOT)/scripts/check_lef_bands.py --config $(PROJECT_ROOT)/flow/config.mk
+VIEWS_CHECK         = python3 $(PROJECT_ROOT)/scripts/check_views.py
 
-lef-check: $(HANDOFF_BUILD)/penkridge_cfr.lef $(ROUTED_DEF)
-	$(LEF_CHECK) $< $(ROUTED_DEF) $(TECH_LEF)
+lef-check: $(HANDOFF_BUILD)/penkridge_cfr.lef $(FINAL_BLOCK_DEF)
+	$(LEF_CHECK) $< $(FINAL_BLOCK_DEF) $(TECH_LEF)
 
 # The abstract as written, before M7 is opened, must fail.
-lef-check-selftest: $(HANDOFF_BUILD)/penkridge_cfr.lef $(ROUTED_DEF)
-	if $(LEF_CHECK) $(HANDOFF_BUILD)/work/penkridge_cfr.closed.lef $(ROUTED_DEF) $(TECH_LEF) \
+lef-check-selftest: $(HANDOFF_BUILD)/penkridge_cfr.lef $(FINAL_BLOCK_DEF)
+	if $(LEF_CHECK) $(HANDOFF_BUILD)/work/penkridge_cfr.closed.lef $(FINAL_BLOCK_DEF) $(TECH_LEF) \
 	        > $(HANDOFF_BUILD)/work/lef_selftest.log 2>&1; \
 	then echo "the band check passed a closed abstract"; exit 1; fi
 	grep 'FAIL bands open' $(HANDOFF_BUILD)/work/lef_selftest.log
@@ -179,7 +180,8 @@ views-check: $(HANDOFF_VIEWS)
 views-check-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_BUILD)/work/same_corner
 	mkdir -p $(HANDOFF_BUILD)/work/same_corner
-	cp $(HANDOFF_VIEWS) $(HANDOFF_BUILD)/work/same_corner
+	ln -s $(HANDOFF_VIEWS) $(HANDOFF_BUILD)/work/same_corner
+	rm $(HANDOFF_BUILD)/work/same_corner/penkridge_cfr.fast.lib
 	sed 's/penkridge_cfr_slow/penkridge_cfr_fast/' $(HANDOFF_BUILD)/penkridge_cfr.slow.lib \
 	    > $(HANDOFF_BUILD)/work/same_corner/penkridge_cfr.fast.lib
 	if $(VIEWS_CHECK) $(HANDOFF_BUILD)/work/same_corner $(PROJECT_ROOT)/design.json \
@@ -191,10 +193,10 @@ views-check-selftest: $(HANDOFF_VIEWS)
 # Layout checks of the routed block
 # ----------------------------------------------------------------------------
 
-layout-checks: $(ROUTED_DEF)
-	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(ROUTED_DEF) --config $(PROJECT_ROOT)/flow/config.mk
-	python3 $(PROJECT_ROOT)/scripts/check_rf_distance.py $(ROUTED_DEF)
-	python3 $(PROJECT_ROOT)/scripts/check_vt_mix.py $(ROUTED_DEF)
+layout-checks: $(FINAL_BLOCK_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(FINAL_BLOCK_DEF) --config $(PROJECT_ROOT)/flow/config.mk
+	python3 $(PROJECT_ROOT)/scripts/check_rf_distance.py $(FINAL_BLOCK_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_vt_mix.py $(FINAL_BLOCK_DEF)
 
 # ----------------------------------------------------------------------------
 # Every own check after sign-off
