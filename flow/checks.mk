@@ -166,12 +166,21 @@ VIEWS_CHECK         = python3 $(PROJECT_ROOT)/scripts/check_views.py
 lef-check: $(HANDOFF_BUILD)/penkridge_cfr.lef $(FINAL_BLOCK_DEF)
 	$(LEF_CHECK) $< $(FINAL_BLOCK_DEF) $(TECH_LEF)
 
-# The abstract as written, before M7 is opened, must fail.
+# The abstract as written, before M7 is opened, must fail on the bands, and
+# one without its M7 obstruction on the block's own wires.
+LEF_FAULTS          = $(HANDOFF_BUILD)/work/lef_selftest
+
 lef-check-selftest: $(HANDOFF_BUILD)/penkridge_cfr.lef $(FINAL_BLOCK_DEF)
-	if $(LEF_CHECK) $(HANDOFF_BUILD)/work/penkridge_cfr.closed.lef $(FINAL_BLOCK_DEF) $(TECH_LEF) \
-	        > $(HANDOFF_BUILD)/work/lef_selftest.log 2>&1; \
-	then echo "the band check passed a closed abstract"; exit 1; fi
-	grep 'FAIL bands open' $(HANDOFF_BUILD)/work/lef_selftest.log
+	mkdir -p $(LEF_FAULTS)
+	awk '/^ *OBS/ {obs = 1} obs && /LAYER M7 ;/ {skip = 1; next} skip && /LAYER/ {skip = 0} !skip' \
+	    $(HANDOFF_BUILD)/penkridge_cfr.lef > $(LEF_FAULTS)/open.lef
+	cp $(HANDOFF_BUILD)/work/penkridge_cfr.closed.lef $(LEF_FAULTS)/closed.lef
+	for fault in closed:"FAIL bands open" open:"FAIL wires covered"; do \
+	    lef=$(LEF_FAULTS)/$${fault%%:*}.lef; log=$${lef%.lef}.log; \
+	    if $(LEF_CHECK) $$lef $(FINAL_BLOCK_DEF) $(TECH_LEF) > $$log 2>&1; \
+	    then echo "the band check passed $$lef"; exit 1; fi; \
+	    grep "$${fault#*:}" $$log || { echo "the band check failed on $$lef without naming it"; exit 1; }; \
+	done
 
 views-check: $(HANDOFF_VIEWS)
 	$(VIEWS_CHECK) $(HANDOFF_BUILD) $(PROJECT_ROOT)/design.json

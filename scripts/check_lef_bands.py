@@ -32,7 +32,7 @@ def read_technology(path):
 
 
 def read_def(path):
-    """Die and the layer's vertical tracks, in um."""
+    """Die, the layer's vertical tracks and the x of its routed wires, in um."""
     text = open(path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
     die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
@@ -42,7 +42,14 @@ def read_def(path):
     scale = float(units.group(1))
     die = [int(value) / scale for value in die.groups()]
     start, count, step = (int(value) for value in tracks.groups())
-    return die, [(start + index * step) / scale for index in range(count)]
+
+    # x of every routed segment on the layer, from the signal nets
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
+    wires = set()
+    for match in re.finditer(rf"(?:NEW|ROUTED|FIXED)\s+{LAYER}\s+{point}", nets.group(1) if nets else ""):
+        wires.add(int(match.group(1)) / scale)
+    return die, [(start + index * step) / scale for index in range(count)], sorted(wires)
 
 
 def read_lef(path):
@@ -103,7 +110,7 @@ def main():
 
     try:
         width, spacing = read_technology(args.tech_lef)
-        die, tracks = read_def(args.def_file)
+        die, tracks, wires = read_def(args.def_file)
         size, obstructions, pins = read_lef(args.lef)
     except (OSError, ValueError) as error:
         print(f"FAIL bands: {error}")
@@ -149,6 +156,13 @@ def main():
     item(not open_gaps, "rest closed",
          f"{len(gaps) - len(open_gaps)} of {len(gaps)} strips between bands covered over the die height"
          + (f", first open at x {open_gaps[0][0]:.3f} um" if open_gaps else ""))
+
+    # the block's own wires on the layer lie under the obstruction
+    bare = [x for x in wires if not any(r[0] <= x - width / 2 + tolerance and x + width / 2 <= r[2] + tolerance
+                                        and r[1] <= die[1] + tolerance and r[3] >= die[3] - tolerance
+                                        for r in obstructions)]
+    item(wires and not bare, "wires covered", f"{len(wires) - len(bare)} of {len(wires)} {LAYER} wire columns of the "
+         f"routed block under the obstruction" + (f", first bare at x {bare[0]:.3f} um" if bare else ""))
 
     print(f"{'FAIL' if failures else 'PASS'} bands: {failures} failed")
     return 1 if failures else 0
