@@ -35,10 +35,12 @@ MACRO_LIBS              = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7
 export ADDITIONAL_LEFS  = $(MACRO_LEFS)
 export ADDITIONAL_LIBS  = $(MACRO_LIBS)
 
-# Slow and fast corners, each with the memories' typical view
+# Slow and fast corners, each with the memories' typical view. The typical
+# corner serves the routed timing reports alone.
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # The platform assigns this list after reading the design, so the setting
 # must override it. Flops without a scan twin stay out, so that every flop
@@ -79,7 +81,27 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ----------------------------------------------------------------------------
-# Clock tree and timing repair
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires from M5 up, at 12 to 19 ohm/um against 20 to 46 on M2 to M4.
+# The pre-tree hook sets the clock wire estimate to M5 and takes the macro
+# clock pins off the net, and post_cts.tcl hangs them on leaves of the
+# register tree.
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_CTS_TCL       = $(DESIGN_HOME)/flow/cts_macro_clocks.tcl
+
+# Buffers only, so that a leaf's parent net carries the clock unturned for
+# the macro leaves. The skew bound keeps every register within the port
+# skew limit of the mean arrival (5% of the period), and the sink slew aim
+# keeps the typical corner under 60 ps at the clock pins.
+CTS_BUFFERS              = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS          = -buf_list "$(CTS_BUFFERS)" -root_buf BUFx16f_ASAP7_75t_L \
+                           -no_inverters -max_skew 25 -max_sink_slew 80 \
+                           -sink_clustering_size 24 -apply_ndr half
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
 # ----------------------------------------------------------------------------
 
 # The port budgets follow the tree, so the constraints are read again after
@@ -88,6 +110,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(DESIGN_HOME)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/route_pin_access.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

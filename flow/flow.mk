@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk - synthesis, floorplan, placement and their checks
+# flow.mk - synthesis to routed layout, with the checks of each stage
 # ============================================================================
 
 PROJECT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -39,15 +39,19 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   WORK_HOME=$(ORFS_WORK) SYNTH_RESULTS=$(SYNTH_RESULTS)
 ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# Everything the floorplan reads, but the checking scripts of this file
+# Everything the floorplan reads, but the checking scripts of this file and
+# the hooks of the later stages, which their own stages list
 FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl flow.mk
-FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)), \
+STAGE_HOOKS     = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl \
+                      $(PROJECT_ROOT)/flow/route_*.tcl $(PROJECT_ROOT)/flow/finish_*.tcl)
+FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)) $(STAGE_HOOKS), \
                       $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk)) \
                   $(SDC_FILES)
 
 SIGNOFF_CONFIG  = $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
 
-.PHONY: synth floorplan global-place place export-gp export-place \
+.PHONY: synth floorplan global-place place export-gp export-place cts global-route route \
+        route-check-selftest finish gds routed-timing final \
         ci-checks ci-checks-selftest eqcheck eqcheck-gp eqcheck-place \
         signoff-early timing-report trial-size flow-ci
 
@@ -111,6 +115,112 @@ timing-report: $(PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_report \
 	    REPORT_ODB=$< REPORT_SDC=$(PROJECT_ROOT)/constraints/penkridge_cfr.func.sdc \
 	    REPORT_FILE=$(PLACE_RESULTS)/penkridge_cfr.func.slow.rpt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_ODB         = $(ORFS_RESULTS)/4_cts.odb
+CTS_HOOKS       = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl)
+
+# Each stage runs again when its own hooks change, from the database of the
+# stage before, which is kept.
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACED_ODB) $(CTS_HOOKS)
+	$(ORFS) $(ORFS_KEEP) do-cts
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+GRT_ODB         = $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_ODB      = $(ORFS_RESULTS)/5_route.odb
+ROUTE_HOOKS     = $(wildcard $(PROJECT_ROOT)/flow/route_*.tcl)
+
+# The router stops with an error on overflow, as the flow does not allow
+# congestion, so detailed routing never starts from an overfull route.
+global-route: $(GRT_ODB)
+
+$(GRT_ODB): $(CTS_ODB) $(ROUTE_HOOKS)
+	$(ORFS) $(ORFS_KEEP) do-5_1_grt
+
+# Detailed routing and filler, then the check that the M7 bands stayed empty
+ROUTE_CHECK     = $(ORFS_REPORTS)/route_check.log
+
+route: $(ROUTE_CHECK)
+
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS) $(ORFS_KEEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ROUTE_CHECK): $(ROUTED_ODB) $(PROJECT_ROOT)/flow/route_check.tcl
+	$(call route_check,$<,$@)
+
+# $(call route_check,ODB,LOG): fails on M7 metal in a reserved band
+ROUTE_CHECK_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_check.tcl \
+                  RUN_LOG_NAME_STEM=route_check
+
+define route_check
+	$(ROUTE_CHECK_RUN) CHECK_ODB=$(1) > $(2).part 2>&1 || { grep 'route check' $(2).part; exit 1; }
+	mv $(2).part $(2)
+	grep 'route check' $(2)
+endef
+
+# The check must fail once on a layout with a strap drawn into a band.
+route-check-selftest: $(ROUTED_ODB)
+	if $(ROUTE_CHECK_RUN) CHECK_ODB=$< CHECK_BREAK=1 > $(ORFS_REPORTS)/route_check_break.log 2>&1; \
+	then echo "route check passed a strap in a band"; exit 1; fi
+	grep 'route check' $(ORFS_REPORTS)/route_check_break.log
+	grep -q 'route check: supply net VDD has M7 metal in the band' $(ORFS_REPORTS)/route_check_break.log
+	echo "route check failed on a strap in a band, as it should"
+
+# ----------------------------------------------------------------------------
+# Finish: final database, DEF, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_RESULTS   = $(FLOW_BUILD)/final
+FINAL_ODB       = $(ORFS_RESULTS)/6_final.odb
+FINAL_GDS       = $(ORFS_RESULTS)/6_final.gds
+FINISH_HOOKS    = $(wildcard $(PROJECT_ROOT)/flow/finish_*.tcl) $(PROJECT_ROOT)/flow/layer_rc.tcl
+REPORT_MODES    = func shift
+REPORT_CORNERS  = slow fast typical
+
+finish: $(FINAL_ODB)
+
+$(FINAL_ODB): $(ROUTED_ODB)
+	$(ORFS) $(ORFS_KEEP) do-finish
+
+# The fake macros have no layout, which GDS_ALLOW_EMPTY lets pass.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) $(ORFS_KEEP) do-gds
+
+# Routed timing, one session for each mode and corner, on the extracted
+# parasitics of the final report
+routed-timing: $(FINAL_ODB) $(FINISH_HOOKS) $(SDC_FILES)
+	mkdir -p $(FINAL_RESULTS)/timing
+	rm -f $(FINAL_RESULTS)/timing/summary.txt
+	for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
+	    report=$(FINAL_RESULTS)/timing/penkridge_cfr.$$mode.$$corner.rpt; \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/finish_timing.tcl \
+	        RUN_LOG_NAME_STEM=timing_$$mode.$$corner REPORT_ODB=$(FINAL_ODB) \
+	        REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef REPORT_MODE=$$mode \
+	        REPORT_CORNER=$$corner REPORT_FILE=$$report > /dev/null || exit 1; \
+	    head -n 1 $$report >> $(FINAL_RESULTS)/timing/summary.txt; \
+	done; done
+	cat $(FINAL_RESULTS)/timing/summary.txt
+
+# Hand-off files for sign-off: DEF, GDS and the final netlist with scan
+final: $(FINAL_GDS) routed-timing
+	mkdir -p $(FINAL_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.def  $(FINAL_RESULTS)/penkridge_cfr.def
+	cp $(FINAL_GDS)                 $(FINAL_RESULTS)/penkridge_cfr.gds
+	cp $(ORFS_RESULTS)/6_final.v    $(FINAL_RESULTS)/penkridge_cfr.v
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_RESULTS)/penkridge_cfr.spef
+	cp $(ORFS_RESULTS)/6_final.sdc  $(FINAL_RESULTS)/penkridge_cfr.sdc
+	$(call route_check,$(FINAL_ODB),$(FINAL_RESULTS)/route_check.log)
+	ls -l $(FINAL_RESULTS)
 
 # ----------------------------------------------------------------------------
 # Checks on the globally placed database

@@ -1,6 +1,8 @@
 # ============================================================================
-# post_cts.tcl - constraints again after the clock tree, then repair
+# post_cts.tcl - macro clocks, constraints again, then repair
 # ============================================================================
+
+source [file join [file dirname [info script]] cts_macro_leaves.tcl]
 
 # The port delays count from the mean arrival at the registers, which only
 # exists once the tree is built. SDC_FILE is unset at this stage, so the
@@ -9,7 +11,18 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------------
+# Tree figures
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 
@@ -22,3 +35,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns

@@ -1,0 +1,39 @@
+# ============================================================================
+# cts_macro_clocks.tcl - clock wire values, macro clock pins held out
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, a lower layer's value.
+# The tree is routed from MIN_CLK_ROUTING_LAYER up, so it is estimated there.
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the memories on a tree of their own and clock
+# them well ahead of the registers. Their clock pins leave the clock net
+# here, and post_cts.tcl hangs each one on the register tree.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+puts "macro clocks: [llength $::macro_clock_pins] pins taken off the clock net"
+if {![llength $::macro_clock_pins]} {
+    error "macro clocks: no macro clock pin found"
+}
