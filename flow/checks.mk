@@ -33,7 +33,8 @@ TECH_LEF            = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-selftest \
         scan-check scan-check-selftest handoff lef-check lef-check-selftest \
-        views-check views-check-selftest layout-checks checks-selftest \
+        views-check views-check-selftest layout-checks layout-floorplan layout-rf-distance \
+        layout-slvt checks-selftest \
         signoff-checks
 
 # $(call expect_pass,WORK,LINE): follows a run, which must exit 0 and print LINE
@@ -202,10 +203,16 @@ views-check-selftest: $(HANDOFF_VIEWS)
 # Layout checks of the routed block
 # ----------------------------------------------------------------------------
 
-layout-checks: $(FINAL_BLOCK_DEF)
-	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(FINAL_BLOCK_DEF) --config $(PROJECT_ROOT)/flow/config.mk
-	python3 $(PROJECT_ROOT)/scripts/check_rf_distance.py $(FINAL_BLOCK_DEF)
-	python3 $(PROJECT_ROOT)/scripts/check_vt_mix.py $(FINAL_BLOCK_DEF)
+layout-checks: layout-floorplan layout-rf-distance layout-slvt
+
+layout-floorplan: $(FINAL_BLOCK_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $< --config $(PROJECT_ROOT)/flow/config.mk
+
+layout-rf-distance: $(FINAL_BLOCK_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_rf_distance.py $<
+
+layout-slvt: $(FINAL_BLOCK_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_vt_mix.py $<
 
 # ----------------------------------------------------------------------------
 # Every own check after sign-off
