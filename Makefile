@@ -40,7 +40,7 @@ signoff-run:
 # flow/checks.mk. Both parts run even when the first fails, so that one run
 # shows every fault, and the target fails if either did.
 signoff:
-	$(MAKE) --no-print-directory $(FINAL_BLOCK_GDS) $(FINAL_BLOCK_DEF) $(FINAL_BLOCK_NETLIST)
+	$(MAKE) --no-print-directory final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \

@@ -20,6 +20,11 @@ FINAL_BLOCK_DEF     = $(FINAL_BLOCK).def
 FINAL_BLOCK_GDS     = $(FINAL_BLOCK).gds
 FINAL_BLOCK_NETLIST = $(FINAL_BLOCK).v
 
+# The routing stage writes the final block with its target final. Here that
+# runs only when a file is missing, and make signoff runs it every time.
+$(FINAL_BLOCK_DEF) $(FINAL_BLOCK_GDS) $(FINAL_BLOCK_NETLIST) &:
+	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) final
+
 CELL_MODELS         = $(CHECKS_BUILD)/cells/cells.f
 MACRO_MODELS        = $(addprefix $(PROJECT_ROOT)/macros/, \
                           fakeregfile_128x64.v fakeram7_256x32.v fakeregfile_64x64.v fakeram7_64x28.v)
