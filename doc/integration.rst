@@ -73,3 +73,155 @@ packet first.
 The block has one supply, VDD, and one ground, VSS, on M9 straps that the top's bumps or
 grid reach. The static drop limit of 2% per rail is the block's share, and the top's own
 drop comes on top of it.
+
+7 Hand-off views
+================
+
+The views of the routed block are written by ``make handoff`` into ``build/handoff/``,
+from the final DEF, netlist and GDS that the routing stage leaves in ``build/final/``.
+Every file is named after the block, and the files are listed below.
+
+=========================== ===================== ==============================================
+File                        View                  Written from
+=========================== ===================== ==============================================
+``penkridge_cfr.gds``       layout                copy of the routing stage's GDS
+``penkridge_cfr.lef``       LEF abstract          routed layout
+``penkridge_cfr.v``         netlist               copy of the final netlist, with scan
+``penkridge_cfr.slow.lib``  Liberty, slow corner  routed layout and ``slow.spef``, slow
+                                                  libraries alone
+``penkridge_cfr.fast.lib``  Liberty, fast corner  routed layout and ``fast.spef``, fast
+                                                  libraries alone
+``penkridge_cfr.slow.spef`` parasitics            extraction in the slow session
+``penkridge_cfr.fast.spef`` parasitics            extraction in the fast session
+``penkridge_cfr.func.sdc``  constraints, func     ``constraints/`` read on the routed layout
+``penkridge_cfr.shift.sdc`` constraints, shift    ``constraints/`` read on the routed layout
+=========================== ===================== ==============================================
+
+The memory macros are instances of the kit's fake memories, which have no layout of
+their own, so the GDS holds them as empty cells.
+
+7.1 LEF abstract
+----------------
+
+The abstract has the size of the die. Signal pins stand on M4 at the west and east
+edges and on M5 at the south edge. VDD and VSS are pins on their M8 and M9 straps.
+Every layer from M1 to M9 is obstructed over the whole die, except M7, which is
+obstructed only in strips between the reserved bands. Each strip stops 0.072 um short
+of its bands, the spacing of wide M7 metal, so that a wire of the top on the outer
+track of a band keeps the spacing rule against the strip. The block's own M7 wires lie
+under the strips.
+
+The bands of the abstract are listed below. Band ``n`` (``n`` from 0) starts at the
+first band's edge plus ``n`` pitches.
+
+================================== ===================================
+Figure                             Value
+================================== ===================================
+bands                              46, north to south over the die
+width                              1.504 um, 24 tracks of 64 nm pitch
+pitch                              4.608 um, 72 tracks
+first band                         x from 1.536 to 3.040 um
+free M7 tracks                     1,104 of 3,312 (one third)
+================================== ===================================
+
+7.2 Timing views
+----------------
+
+The block is one cell, ``penkridge_cfr``, in a library of its own for each corner
+(``penkridge_cfr_slow`` and ``penkridge_cfr_fast``), in ps and fF. Each view is written
+in a session that has loaded its own corner's libraries alone, because with both
+loaded the fast view takes the slow clock-to-output delays and hides hold misses at the
+top. The corners are listed below.
+
+======== ============================ ========= ============= ======================
+Corner   Cell libraries               Voltage   Temperature   Memories
+======== ============================ ========= ============= ======================
+slow     ASAP7 SS, LVT and SLVT       0.63 V    100 C         typical view
+fast     ASAP7 FF, LVT and SLVT       0.77 V    0 C           typical view
+======== ============================ ========= ============= ======================
+
+The views are written from the ``func`` constraints with ``scan_en`` left free, so that
+they hold the arcs of ``scan_en``, ``scan_in`` and ``scan_out`` as well as the
+functional ones. The ``set_driving_cell`` lines are left out, because the model would
+otherwise count the driver of ``clk`` into every arc. The block's derates stay in the
+arcs (5% on cells and nets, 10% on the memories' delays), so the top must not derate
+the block's cell again. The clock's source latency is zero, and the delay of the
+block's own clock tree is given as the minimum and maximum clock tree path of ``clk``,
+which the top's tree builder balances.
+
+The main figures of the views of run 203 are listed below. Clock-to-output delays are
+read at zero input slew and a 10 fF load, and checks at zero slew on both pins.
+
+================================== ================== ==================
+Figure                             slow               fast
+================================== ================== ==================
+clock tree path, min to max        217.9 to 263.2 ps  132.8 to 163.8 ps
+minimum period                     1114.8 ps          640.1 ps
+clock to output, early to late     335.8 to 429.9 ps  196.9 to 242.7 ps
+largest setup (``scan_en``)        221.1 ps           129.6 ps
+largest hold (``s_axis_tdata``)    189.9 ps           122.0 ps
+================================== ================== ==================
+
+The hold values at the inputs are large because the clock reaches the registers only
+after the block's tree. A top that clocks the block early by the tree's delay, so that
+the mean arrival at the block's registers meets its own, sees the port budgets of
+section 5.
+
+The Liberty ``area`` is the area of the block's cells. The footprint is the size of the
+LEF abstract.
+
+7.3 Parasitics and constraints
+------------------------------
+
+The kit's extraction rules hold one process corner, so the two SPEF files hold the
+same parasitics, up to the rounding of the last digit. Their units are ns, pF and ohm,
+and their names are those of the netlist.
+
+Each mode's SDC is the block's constraint files read on the routed layout with a
+propagated clock and written again as one file, in ps and fF. It holds the clock, its
+uncertainty, the case analysis on ``scan_en``, drivers, loads, derates and port
+delays. The port delays refer to the clock pin of the register nearest the mean clock
+arrival (``-reference_pin``), as the sign-off procedure picks it, so the files fit this
+layout only.
+
+7.4 Scan chains
+---------------
+
+The netlist holds eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift
+while ``scan_en`` is high. Every scan flop passes its scan input to its inverted output,
+so a chain of odd length delivers the complement of what was shifted in. The chains of
+run 203 are listed below.
+
+============ ============ =========================
+Chains       Flops each   ``scan_out`` gives
+============ ============ =========================
+0 to 3       1,814        the bits as shifted in
+4 to 7       1,813        the bits inverted
+============ ============ =========================
+
+7.5 Checks of the views
+-----------------------
+
+``make handoff`` ends with the two checks below, and ``make signoff`` runs them after
+the sign-off command, together with the reset and scan simulations and the layout
+checks.
+
+==================== =====================================================================
+Target               Fails when
+==================== =====================================================================
+``lef-check``        an M7 obstruction comes within the wide-metal spacing of a band, an
+                     M7 pin stands in a band, a strip between bands is left open, an M7
+                     wire of the routed block lies outside the strips, or the abstract's
+                     size differs from the die
+``views-check``      a view is missing or empty, the pins of the abstract or of either
+                     Liberty view differ from the netlist's ports, an input other than
+                     ``clk`` lacks a setup or hold check, an output lacks an arc from
+                     ``clk``, a fast clock-to-output exceeds 0.9 of the slow one, a SPEF
+                     names another design, a mode's SDC has the wrong period or
+                     ``scan_en`` value, or the GDS's top cell differs from the abstract
+==================== =====================================================================
+
+``make checks-selftest`` runs each own check on a broken input and fails unless the check
+fails and names the fault: a closed abstract and one without an M7 obstruction, a fast
+view copied from the slow one, the RTL with the reset of ``m_axis_tvalid`` removed and a
+netlist with one scan chain cut.

@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 006,2026-12-23,6bfee9c,global_place,,,,,,,1931,placement checks failed on each of five broken inputs; small test design
 007,2026-12-23,d9b13a0,global_place,10.7,0,,,,,,flow-ci in 9 min 44 s; only the loose supply pins of the scan output buffers fail
 007,2026-12-23,d9b13a0,place,23.3,0,-14.0,,,12045.9,74067,placed netlist equivalent; worst path lane square_q_cross to candidate file magnitude
+203,2026-12-24,3f147dc,final,47.8,,3.5,,,,,hand-off view sessions of the routing stage's scratch layout; slow setup and fast hold with scan_en free and no driving cell
