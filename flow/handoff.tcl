@@ -74,7 +74,7 @@ if {$step in {slow fast}} {
     read_spef $spef
 
     set ::scan_en_free 1
-    read_mode_constraints func [file join $work views_sdc] 0
+    read_mode_constraints func [file join $work ${corner}_sdc] 0
 
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
@@ -91,7 +91,7 @@ if {$step in {slow fast}} {
 
 if {$step in {func shift}} {
     read_spef [file join $out $name.slow.spef]
-    read_mode_constraints $step [file join $work mode_sdc] 1
+    read_mode_constraints $step [file join $work ${step}_sdc] 1
     write_sdc -no_timestamp [file join $out $name.$step.sdc]
 }
 
