@@ -9,3 +9,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 007,2026-12-23,d9b13a0,global_place,10.7,0,,,,,,flow-ci in 9 min 44 s; only the loose supply pins of the scan output buffers fail
 007,2026-12-23,d9b13a0,place,23.3,0,-14.0,,,12045.9,74067,placed netlist equivalent; worst path lane square_q_cross to candidate file magnitude
 203,2026-12-24,3f147dc,final,47.8,,3.5,,,,,hand-off view sessions of the routing stage's scratch layout; slow setup and fast hold with scan_en free and no driving cell
+101,2026-12-24,838a35b,cts,46.6,0,10.0,,,12676.6,79483,memory clock pins on leaves within -3.6 and +5.0 ps of their registers; 1307 tree buffers and 11.8 ps skew; 4406 hold buffers
+102,2026-12-24,838a35b,global_route,42.1,0,10.0,126,,12775.5,80641,126 tracks over the adjusted capacity on 126 edges and none short of tracks; tightest area 105% in the solver select logic
+103,2026-12-24,838a35b,route,,,,,0,12775.5,80641,M5 over the memory pin columns and the window RAM gap took the route from 648 violations to none; M7 bands empty
