@@ -149,18 +149,19 @@ the block's cell again. The clock's source latency is zero, and the delay of the
 block's own clock tree is given as the minimum and maximum clock tree path of ``clk``,
 which the top's tree builder balances.
 
-The main figures of the views of run 203 are listed below. Clock-to-output delays are
+The main figures of the views of run 204 are listed below. Clock-to-output delays are
 read at zero input slew and a 10 fF load, and checks at zero slew on both pins.
 
-================================== ================== ==================
-Figure                             slow               fast
-================================== ================== ==================
-clock tree path, min to max        217.9 to 263.2 ps  132.8 to 163.8 ps
-minimum period                     1114.8 ps          640.1 ps
-clock to output, early to late     335.8 to 429.9 ps  196.9 to 242.7 ps
-largest setup (``scan_en``)        221.1 ps           129.6 ps
-largest hold (``s_axis_tdata``)    189.9 ps           122.0 ps
-================================== ================== ==================
+================================== ======================== ========================
+Figure                             slow                     fast
+================================== ======================== ========================
+clock tree path, min to max        229.9 to 273.9 ps        143.2 to 174.1 ps
+minimum period                     1117.2 ps                630.4 ps
+clock to output, early to late     340.7 to 461.7 ps        201.4 to 259.8 ps
+largest setup at an input          155.3 ps (``scan_en``)   96.6 ps (``scan_en``)
+largest hold at an input           194.6 ps (``scan_in``)   132.3 ps
+                                                            (``s_axis_tdata``)
+================================== ======================== ========================
 
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that
@@ -190,7 +191,7 @@ layout only.
 The netlist holds eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift
 while ``scan_en`` is high. Every scan flop passes its scan input to its inverted output,
 so a chain of odd length delivers the complement of what was shifted in. The chains of
-run 203 are listed below.
+run 204 are listed below.
 
 ============ ============ =========================
 Chains       Flops each   ``scan_out`` gives
