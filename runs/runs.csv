@@ -12,4 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 101,2026-12-24,838a35b,cts,46.6,0,10.0,,,12676.6,79483,memory clock pins on leaves within -3.6 and +5.0 ps of their registers; 1307 tree buffers and 11.8 ps skew; 4406 hold buffers
 102,2026-12-24,838a35b,global_route,42.1,0,10.0,126,,12775.5,80641,126 tracks over the adjusted capacity on 126 edges and none short of tracks; tightest area 105% in the solver select logic
 103,2026-12-24,838a35b,route,,,,,0,12775.5,80641,M5 over the memory pin columns and the window RAM gap took the route from 648 violations to none; M7 bands empty
-204,2026-12-24,9d2f5f4,final,45.4,,1.8,,,,80770,hand-off view sessions of the layout of 838a35b; every own check passed but the floorplan check, which crashed on the routed DEF
+204,2026-12-24,9d2f5f4,final,45.4,,1.8,,,,,hand-off view sessions of the layout of 838a35b; every own check passed but the floorplan check, which crashed on the routed DEF
