@@ -1,6 +1,6 @@
-=====================================
+==============================================
 Run 201: Control Outputs from an Unknown Start
-=====================================
+==============================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 202: Scan Shift through Every Chain
-=====================================
+=======================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-=====================================
+===========================================
 Run 203: Hand-off Views of the Routed Block
-=====================================
+===========================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-=====================================
+==============================================================
 Run 204: Own Checks and Hand-off Views of the Committed Layout
-=====================================
+==============================================================
 
 1 Cause
 =======
