@@ -32,6 +32,7 @@ RTL_MODELS          = $(MACRO_MODELS) $(PROJECT_ROOT)/macros/ICGx1_ASAP7_75t_L.v
 
 XCHECK_TB           = $(PROJECT_ROOT)/tb/xcheck_tb.sv
 SCAN_TB             = $(PROJECT_ROOT)/tb/scan_shift_tb.sv
+# Any stitched netlist serves, from global placement on
 SCAN_NETLIST       ?= $(FINAL_BLOCK_NETLIST)
 SCAN_REPORT        ?= $(ORFS_REPORTS)/scan_chains.txt
 TECH_LEF            = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

@@ -42,6 +42,10 @@ The broken copy failed as it should::
     XCHECK cycle 4: tvalid x tuser 0 tlast 0
     XCHECK FAIL
 
+The testbench then also failed on unknown data in any beat with TVALID. The RTL,
+synthesized and final netlist runs were repeated with it and found none. A copy of
+the RTL whose egress takes unknown read data failed with 1,024 such beats.
+
 As a probe, the netlist run was also made with ``rst_n`` low for one cycle
 only. It then failed in 1,297 cycles, which shows that unknown values do travel
 through the cell models rather than being settled by them. The testbench also

@@ -230,6 +230,10 @@ module xcheck_tb;
             fail($sformatf("%0d beats, %0d status and %0d last, expected %0d windows", beats,
                            status_beats, last_beats, DRAINED));
         end
+        if (unknown_data > 0) begin
+            fail($sformatf("%0d beats with unknown data", unknown_data));
+        end
+
         // traffic that never reaches the pursuit would leave the datapath idle
         if (corrected == 0) begin
             fail("no window was corrected with picks");
