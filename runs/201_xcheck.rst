@@ -42,7 +42,7 @@ The broken copy failed as it should::
     XCHECK cycle 4: tvalid x tuser 0 tlast 0
     XCHECK FAIL
 
-The testbench then also failed on unknown data in any beat with TVALID. The RTL,
+The testbench was then made to fail also on unknown data in a beat with TVALID. The RTL,
 synthesized and final netlist runs were repeated with it and found none. A copy of
 the RTL whose egress takes unknown read data failed with 1,024 such beats.
 
