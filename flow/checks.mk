@@ -39,9 +39,8 @@ TECH_LEF            = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-selftest \
         scan-check scan-check-selftest handoff lef-check lef-check-selftest \
-        views-check views-check-selftest layout-checks layout-floorplan layout-rf-distance \
-        layout-slvt checks-selftest \
-        signoff-checks
+        views-check views-check-selftest layout-checks layout-floorplan \
+        layout-rf-distance layout-slvt checks-selftest signoff-checks
 
 # $(call expect_pass,WORK,LINE): follows a run, which must exit 0 and print LINE
 expect_pass = || { grep -v '^SUMMARY' $(1)/sim.log | tail -n 20; echo "failed, see $(1)/sim.log"; exit 1; }; \
@@ -123,8 +122,9 @@ HANDOFF_SCRIPT     ?= $(PROJECT_ROOT)/flow/handoff.tcl
 HANDOFF_VIEWS       = $(addprefix $(HANDOFF_BUILD)/penkridge_cfr., \
                           lef slow.lib fast.lib slow.spef fast.spef func.sdc shift.sdc v gds)
 
-# $(call handoff_step,STEP): one session of flow/handoff.tcl. The flow's
-# run target keeps no exit code, so the closing line of the log decides.
+# $(call handoff_step,STEP): one session of flow/handoff.tcl, which must exit
+# 0 and close its log with the step's line, so that a session cut short
+# without an error still fails.
 define handoff_step
 	mkdir -p $(HANDOFF_BUILD)
 	$(ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$(1) \
