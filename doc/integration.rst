@@ -12,23 +12,9 @@ predistortion of its path. All instances are identical and take no parameter at 
 2 Views
 =======
 
-The hand-off views are built by ``make`` from the repository. The table below lists each
-view and its state in this release.
-
-======================= ========================================= =========================
-View                    Content                                   State
-======================= ========================================= =========================
-GDS                     the routed block, fake macros as cells    not built yet
-LEF abstract            pins, obstructions, M7 bands left free    not built yet
-Liberty                 one view per corner, written one corner   not built yet
-                        per session
-Netlist                 the final netlist with scan               not built yet
-SPEF                    extracted parasitics per corner           not built yet
-SDC                     ``func`` and ``shift`` modes              in ``constraints/``
-======================= ========================================= =========================
-
-A view that is not built yet is produced by the routing stage, which follows the placed
-database of this release.
+The hand-off views are built by ``make handoff`` from the routed block, and section 7
+lists them with their content. The constraints of both modes are kept in
+``constraints/``.
 
 3 Pins
 ======

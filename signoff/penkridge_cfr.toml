@@ -8,7 +8,8 @@ design  = "design.json"
 # Build results
 [files]
 synth = "build/synth/penkridge_cfr.v"
-def   = "build/place/penkridge_cfr.def"
+def   = "build/final/penkridge_cfr.def"
+gds   = "build/final/penkridge_cfr.gds"
 
 # Modes
 [[mode]]
