@@ -124,7 +124,10 @@ CTS_ODB         = $(ORFS_RESULTS)/4_cts.odb
 CTS_HOOKS       = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl)
 
 # Each stage runs again when its own hooks change, from the database of the
-# stage before, which is kept.
+# stage before, which is kept. Their settings stand in config.mk, which the
+# floorplan lists too, so after a change there the databases to keep are
+# given to make with -o and their full paths, the placed one to restart at
+# the tree, for example.
 cts: $(CTS_ODB)
 
 $(CTS_ODB): $(PLACED_ODB) $(CTS_HOOKS)

@@ -1,6 +1,6 @@
-=====================================
+==========================================================
 Run 101: Clock Tree with the Memories on the Register Tree
-=====================================
+==========================================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-=====================================
+====================================================
 Run 102: Global Route Judged before Detailed Routing
-=====================================
+====================================================
 
 1 Cause
 =======

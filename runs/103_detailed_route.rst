@@ -1,6 +1,6 @@
-=====================================
+============================================
 Run 103: Detailed Routing at the Memory Pins
-=====================================
+============================================
 
 1 Cause
 =======

@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 102,2026-12-24,838a35b,global_route,42.1,0,10.0,126,,12775.5,80641,126 tracks over the adjusted capacity on 126 edges and none short of tracks; tightest area 105% in the solver select logic
 103,2026-12-24,838a35b,route,,,,,0,12775.5,80641,M5 over the memory pin columns and the window RAM gap took the route from 648 violations to none; M7 bands empty
 204,2026-12-24,9d2f5f4,final,45.4,,1.8,,,,,hand-off view sessions of the layout of 838a35b; every own check passed but the floorplan check, which crashed on the routed DEF
+104,2026-12-24,838a35b,final,47.1,0,8.0,,0,12775.5,80641,routed timing of func and shift at SS FF and TT; sign-off slack clocks electrical and routing pass with setup +56.3 and hold +7.5 ps
