@@ -52,7 +52,7 @@ SIGNOFF_CONFIG  = $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
 
 .PHONY: synth floorplan global-place place export-gp export-place cts global-route route \
         route-check-selftest finish gds routed-timing final \
-        ci-checks ci-checks-selftest eqcheck eqcheck-gp eqcheck-place \
+        ci-checks ci-checks-selftest eqcheck eqcheck-gp eqcheck-place eqcheck-final \
         signoff-early timing-report trial-size flow-ci
 
 # ----------------------------------------------------------------------------
@@ -276,6 +276,10 @@ eqcheck-gp: $(GP_DEF)
 
 eqcheck-place: $(PLACED_DEF)
 	$(call check_equivalence,$(EQCHECK_WORK)/place,$(PLACED_DEF:.def=.v),$(SYNTH_RESULTS),scan)
+
+# The routed netlist, with the tree, the memory leaves and the repairs
+eqcheck-final: $(FINAL_ODB)
+	$(call check_equivalence,$(EQCHECK_WORK)/final,$(ORFS_RESULTS)/6_final.v,$(SYNTH_RESULTS),scan)
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing, and the CI sequence

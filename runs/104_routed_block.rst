@@ -93,6 +93,12 @@ All four passed::
     PASS  routing      6 of 6 items passed, 1298 s
     PASS  clocks       10 of 10 items passed, 1877 s
 
+``make eqcheck-final`` proved the final netlist equal to the RTL in 52 s, with
+``scan_en`` held at 0, the scan outputs taken off both sides and the memories
+compared at their pins::
+
+    [info] [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
+
 5 Pictures
 ==========
 
@@ -103,8 +109,8 @@ empty. Both were drawn by ``flow/finish_picture.tcl`` from the final DEF.
 6 Not checked
 =============
 
-The DRC and LVS decks, the power, drop and equivalence checks of sign-off were
-not run in this task. Hold at the fast corner keeps 7.5 ps at sign-off against
+The DRC and LVS decks, the power and drop checks and the equivalence check of
+sign-off were not run in this task. Hold at the fast corner keeps 7.5 ps at sign-off against
 a repair margin of 10 ps. The flow's static drop (7.2 mV on VDD, 10.3 mV on VSS)
 is fed over every strap, not from the top's bumps, and is not the sign-off
 figure. Global routing still ends over its adjusted capacity (run 102).
