@@ -113,7 +113,8 @@ proc connect_input {iterm net} {
 # The RTL ties scan_out low. Walking back from the port through buffers and
 # inverters to the tie cell, the input nearest the tie is moved onto the
 # chain's last net, and the tie goes. Without a buffer on the way one is
-# added, so the flop's own net keeps its loads.
+# added, so the flop's own net keeps its loads. Its supply pins are joined
+# here, since the grid's global connections ran before it existed.
 proc drive_scan_out {bterm chain_net index} {
     set block [ord::get_db_block]
     set net   [$bterm getNet]
@@ -161,6 +162,9 @@ proc drive_scan_out {bterm chain_net index} {
     $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin]))}] \
                         [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
     $buffer setPlacementStatus PLACED
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
     return 0
 }
 

@@ -162,6 +162,15 @@ def check_area(report, block, dbu):
                 f"core {core_area:.0f} um2; plan {UTILIZATION_PCT[0]:g} to {UTILIZATION_PCT[1]:g}%)")
 
 
+def check_supplies(report, block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                loose.append(f"{plain(inst.getName())}/{iterm.getMTerm().getName()}")
+    report.item(not loose, "supply pins", f"{len(loose)} on no net" + (f", such as {loose[0]}" if loose else ""))
+
+
 def check_pins(report, block, dbu):
     die = block.getDieArea()
     sides = {}
@@ -302,24 +311,74 @@ def check_macros(report, block, dbu, settings):
                     ", ".join(f"{count} {net} vias on its M4 stripes" for net, count in reached.items()))
 
 
-def check_layers(report, block, dbu, settings):
+def routed_shapes(def_file, block):
+    """Shapes of the routed signal nets, read from the NETS section of the DEF.
+
+    Each is (metal layers, x1, x2), in database units: a wire segment with its
+    width, or a via with the layers it joins. The odb Python interface has no
+    reader for wires, so the DEF text is walked.
+    """
+    tech = block.getTech()
+    half = {layer.getName(): layer.getWidth() // 2 for layer in tech.getLayers() if layer.getType() == "ROUTING"}
+    vias = {}
+    for via in list(tech.getVias()) + list(block.getVias()):
+        vias[via.getName()] = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+    with open(def_file) as stream:
+        text = stream.read()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise RuntimeError(f"{def_file} has no NETS section")
+    shapes = []
+    for statement in section.group(1).split(";"):
+        tokens = re.findall(r"\(|\)|[^\s()]+", statement)
+        layer = None
+        point = None
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "FIXED", "COVER", "NEW") and index + 1 < len(tokens):
+                layer = tokens[index + 1]
+                point = None
+                index += 2
+                continue
+            if token == "MASK":
+                index += 2
+                continue
+            if token in ("RECT", "VIRTUAL") and index + 1 < len(tokens) and tokens[index + 1] == "(":
+                close = tokens.index(")", index)
+                values = [int(value) for value in tokens[index + 2:close]]
+                if token == "RECT" and point is not None and layer in half:
+                    shapes.append(({layer}, point[0] + values[0], point[0] + values[2]))
+                elif token == "VIRTUAL":
+                    point = (values[0], values[1])
+                index = close + 1
+                continue
+            if token == "(" and layer is not None:
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                index = close + 1
+                if len(values) < 2 or (point is None and "*" in values[:2]):
+                    continue
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                if point is not None and layer in half:
+                    shapes.append(({layer}, min(point[0], x) - half[layer], max(point[0], x) + half[layer]))
+                point = (x, y)
+                continue
+            if token in vias and point is not None:
+                shapes.append((vias[token], point[0] - 40, point[0] + 40))
+            index += 1
+    return shapes
+
+
+def check_layers(report, block, dbu, settings, wiring):
     top = settings.get("MAX_ROUTING_LAYER")
     report.item(top == "M7", "routing layers", f"MAX_ROUTING_LAYER {top} (plan M7)")
-    above = 0
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        for shape in wire.getShapes():
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getName() in ("M8", "M9", "Pad"):
-                above += 1
-    report.item(above == 0, "signal wires above M7", f"{above} shapes")
+    above = sum(1 for layers, _, _ in wiring if layers & {"M8", "M9", "Pad"})
+    report.item(above == 0, "signal wires above M7", f"{above} of {len(wiring)} wire and via shapes")
 
 
-def check_reservation(report, block, dbu, settings):
+def check_reservation(report, block, dbu, settings, wiring):
     die = block.getDieArea()
     tech = block.getTech()
     m7 = tech.findLayer("M7")
@@ -328,6 +387,16 @@ def check_reservation(report, block, dbu, settings):
                    (obstruction.getBBox() for obstruction in block.getObstructions())
                    if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7"
                    and box.yMin() <= die.yMin() and box.yMax() >= die.yMax())
+    if not bands and wiring and "M7_BAND_TRACKS" in settings and "M7_BAND_PERIOD_TRACKS" in settings:
+        # The flow's final step removes every routing obstruction, so on a
+        # routed layout the bands are laid out again from the settings, as
+        # the reservation hook lays them out.
+        band = int(settings["M7_BAND_TRACKS"])
+        period = int(settings["M7_BAND_PERIOD_TRACKS"])
+        half = m7.getWidth() // 2
+        bands = [(tracks[start] - half, tracks[start + band - 1] + half)
+                 for start in range((period - band) // 2, len(tracks) - band + 1, period)]
+        print(f"NOTE the DEF holds no M7 obstruction; {len(bands)} bands laid out from the settings")
     if not bands:
         report.item(False, "M7 reservation", "no M7 obstruction spans the die")
         return
@@ -357,13 +426,12 @@ def check_reservation(report, block, dbu, settings):
                         shapes.append(wire)
                 elif wire.getTechLayer() is not None and wire.getTechLayer().getName() == "M7":
                     shapes.append(wire)
-        wire = net.getWire()
-        if wire is not None:
-            shapes += [shape for shape in wire.getShapes()
-                       if shape.getTechLayer() is not None and shape.getTechLayer().getName() == "M7"]
         for shape in shapes:
             if any(shape.xMax() > x1 and shape.xMin() < x2 for x1, x2 in bands):
                 inside += 1
+    for layers, left, right in wiring:
+        if "M7" in layers and any(right > x1 and left < x2 for x1, x2 in bands):
+            inside += 1
     report.item(inside == 0, "M7 reservation free", f"{inside} M7 shapes of the design inside the bands")
 
 
@@ -460,6 +528,68 @@ def check_scan(report, block):
                 + (f", such as {loose[0]}" if loose else ""))
 
 
+def unit_of(inst):
+    name = plain(inst.getName())
+    return name.split(".")[0] if "." in name else "(top)"
+
+
+def report_units(block, dbu):
+    """Each unit's cell area and where its registers stand.
+
+    Only registers and macros keep their unit's name in the netlist. Every
+    other cell counts to the unit whose registers it feeds most, found by a
+    walk forward through combinational cells.
+    """
+    owner = {}
+    for inst in block.getInsts():
+        if is_register(inst) or inst.getMaster().isBlock():
+            owner[inst.getName()] = unit_of(inst)
+    area = {}
+    for inst in block.getInsts():
+        if is_physical(inst):
+            continue
+        unit = owner.get(inst.getName())
+        if unit is None:
+            votes = {}
+            frontier = [inst]
+            seen = {inst.getName()}
+            while frontier and sum(votes.values()) < 8 and len(seen) < 2000:
+                following = []
+                for current in frontier:
+                    for output in current.getITerms():
+                        if not output.isOutputSignal() or output.getNet() is None:
+                            continue
+                        for load in output.getNet().getITerms():
+                            target = load.getInst()
+                            if not load.isInputSignal() or target.getName() in seen:
+                                continue
+                            seen.add(target.getName())
+                            if target.getName() in owner:
+                                votes[owner[target.getName()]] = votes.get(owner[target.getName()], 0) + 1
+                            else:
+                                following.append(target)
+                frontier = following
+            unit = max(votes, key=votes.get) if votes else "(top)"
+        master = inst.getMaster()
+        kind = "macros" if master.isBlock() else "cells"
+        entry = area.setdefault(unit, {"cells": 0.0, "macros": 0.0, "registers": []})
+        entry[kind] += master.getWidth() * master.getHeight() / dbu ** 2
+        if is_register(inst):
+            entry["registers"].append(centre(inst))
+
+    print(f"{'unit':18s} {'cells um2':>10s} {'macros um2':>10s} {'registers':>9s}   registers x and y, "
+          f"10th to 90th percentile")
+    for unit, entry in sorted(area.items(), key=lambda item: -item[1]["cells"]):
+        places = entry["registers"]
+        spans = ""
+        if places:
+            xs = sorted(x / dbu for x, _ in places)
+            ys = sorted(y / dbu for _, y in places)
+            low, high = len(xs) // 10, (9 * len(xs)) // 10
+            spans = f"x {xs[low]:6.1f} to {xs[high]:6.1f}, y {ys[low]:6.1f} to {ys[high]:6.1f}"
+        print(f"{unit:18s} {entry['cells']:10.1f} {entry['macros']:10.1f} {len(places):9d}   {spans}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets on a placed layout")
     parser.add_argument("def_file", help="placed or routed DEF")
@@ -468,6 +598,7 @@ def main():
                         help="a setting as the flow has it, instead of asking make")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--skip-scan", action="store_true", help="for a layout before the stitch")
+    parser.add_argument("--units", action="store_true", help="also report each unit's area and place")
     args = parser.parse_args()
 
     given = dict(item.split("=", 1) for item in args.set)
@@ -485,14 +616,23 @@ def main():
     dbu = block.getDbUnitsPerMicron()
 
     check_area(report, block, dbu)
+    check_supplies(report, block)
     check_pins(report, block, dbu)
     check_macros(report, block, dbu, settings)
-    check_layers(report, block, dbu, settings)
-    check_reservation(report, block, dbu, settings)
+    try:
+        wiring = routed_shapes(args.def_file, block)
+    except RuntimeError as error:
+        report.item(False, "signal wiring", str(error))
+        wiring = []
+    check_layers(report, block, dbu, settings, wiring)
+    check_reservation(report, block, dbu, settings, wiring)
     if args.skip_scan:
         print("NOTE scan chains not checked (--skip-scan)")
     else:
         check_scan(report, block)
+
+    if args.units:
+        report_units(block, dbu)
 
     print(f"{'FAIL' if report.failures else 'PASS'} floorplan: {report.failures} failed")
     return 1 if report.failures else 0
