@@ -14,3 +14,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 103,2026-12-24,838a35b,route,,,,,0,12775.5,80641,M5 over the memory pin columns and the window RAM gap took the route from 648 violations to none; M7 bands empty
 204,2026-12-24,9d2f5f4,final,45.4,,1.8,,,,,hand-off view sessions of the layout of 838a35b; every own check passed but the floorplan check, which crashed on the routed DEF
 104,2026-12-24,838a35b,final,47.1,0,8.0,,0,12775.5,80641,routed timing of func and shift at SS FF and TT; sign-off slack clocks electrical and routing pass with setup +56.3 and hold +7.5 ps
+301,2026-12-23,c30ce3a,place,23.3,0,-13.8,,,,,candidate file net weight 1: worst file-to-lane pair 79.6 um with 7 pairs over 60 um
+301,2026-12-23,c30ce3a,place,36.1,0,-14.2,,,,,candidate file net weight 4: worst file-to-lane pair 40.6 um with none over 60 um
+302,2026-12-23,c3dd5b8,place,,,,,,,,drop estimate at 68 mW with 48-track M7 bands: VDD 17.2 mV (2.46%) at the active-set RAM
+302,2026-12-23,c30ce3a,place,,,,,,,,drop estimate at 68 mW with 24-track M7 bands: 13.1 mV at a clock gate and 8.3 mV (1.18%) elsewhere
+303,2026-12-24,2c56ad2,place,,,,,,,,layout checks failed on each broken copy of the placed and the routed DEF
+304,2026-12-24,2c56ad2,place,30.8,0,-13.2,0.1000,,12171.0,74144,floorplan of the 23:24 netlist at 50.4% utilization; worst file-to-lane pair 37.2 um; every floorplan and scan item passes
