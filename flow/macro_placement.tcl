@@ -25,7 +25,7 @@ set lanes_west        32.0
 set lanes_east        133.0
 
 # ----------------------------------------------------------------------------
-# Grid helpers
+# Grid and snapping
 # ----------------------------------------------------------------------------
 
 proc snap_x {x} {
@@ -166,18 +166,23 @@ place [lindex $window_rams 3] [next_site [expr {$pair_east + $window_width}]] $w
 # North edge: kernel RAMs flanking the lanes
 # ----------------------------------------------------------------------------
 
-# With one lane its RAM stands at the west flank; with three the middle one
-# stands against the west flank's back.
-foreach inst $kernel_rams lane_slot {west east middle} {
+# With one lane its RAM stands at the west flank. The plan has no place for
+# a third kernel RAM.
+if {[llength $kernel_rams] > 2} {
+    error "the floorplan places two kernel RAMs, the netlist has [llength $kernel_rams]"
+}
+foreach inst $kernel_rams flank {west east} {
     if {$inst eq ""} {
         continue
     }
     lassign [macro_size $inst] width height
     set y [snap_y [$inst getMaster] [expr {$core_y2 - $height}] -1]
-    switch $lane_slot {
-        west   {set x [onto_m9_pairs [expr {$core_x1 + $lanes_west}] [list $width]]; set orientation MY}
-        east   {set x [onto_m9_pairs [expr {$core_x1 + $lanes_east - $width}] [list $width]]; set orientation R0}
-        middle {set x [onto_m9_pairs [expr {$core_x1 + $lanes_west - $width}] [list $width]]; set orientation MY}
+    if {$flank eq "west"} {
+        set x [onto_m9_pairs [expr {$core_x1 + $lanes_west}] [list $width]]
+        set orientation MY
+    } else {
+        set x [onto_m9_pairs [expr {$core_x1 + $lanes_east - $width}] [list $width]]
+        set orientation R0
     }
     place $inst $x $y $orientation
 }
