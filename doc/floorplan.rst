@@ -19,8 +19,8 @@ the M9 straps feed the M1 and M2 rails through via stacks that pass M7 between t
 bands. After the floorplan every flop becomes a scan flop, and after global placement
 the flops are stitched into eight chains by their places.
 
-The figures in this document are those of run 304 (``runs/304_floorplan_current.rst``
-names the netlist) unless another run is named.
+The figures in this document are those of run 304, whose record names the netlist,
+unless another run is named.
 
 The flow reads the floorplan through the settings and hooks listed below, all in
 ``flow/floorplan.mk``.
