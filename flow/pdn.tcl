@@ -38,10 +38,11 @@ add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::en
 add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing $::env(M9_STRAP_SPACING) \
     -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 
-# The default via arrays between M8 and M9 break the cut spacing rule, so
-# their cut pitch is set wider.
+# The default via arrays of the stacks break the V6 and V8 cut spacing rules
+# (34 nm against 45 nm on V6), so their cut pitch is set wider. The wider
+# pitch leaves the other cut layers at their own minimum.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -54,4 +55,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps over the edge of the other. The rows already end short of them.
 set masters [lsort -unique [lmap inst [fp_macros] {[$inst getMaster] getName}]]
 define_pdn_grid -name macros -macro -cells $masters -voltage_domains CORE -halo 0
-add_pdn_connect -grid macros -layers {M4 M9}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078}
