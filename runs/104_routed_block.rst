@@ -99,6 +99,17 @@ compared at their pins::
 
     [info] [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
 
+A whole sign-off of the same files, started outside this task with the
+project's configuration (``build/signoff/lead_full/report.json``), passed every
+check but two. ``drc`` failed on one rule alone, in the power grid's via
+arrays, and ``record`` has no row yet in ``runs/signoff.csv``::
+
+    rule/V6.S.1-2-3  fail  37339 of 'Min. spacing between V6 : 45nm' at (151.35, 89.37) ...;
+                           stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+
+The grid's stacks from the M2 rails to M9 use V6 arrays of nine cuts 34 nm
+apart. Run 105 tries a wider cut pitch.
+
 5 Pictures
 ==========
 
@@ -106,11 +117,19 @@ compared at their pins::
 ``runs/104_m7_wires.png`` the M7 wires alone, which leave the reserved bands
 empty. Both were drawn by ``flow/finish_picture.tcl`` from the final DEF.
 
-6 Not checked
+6 Hold margin
+=============
+
+A repair margin of 15 ps in place of 10 was tried from the same placement. It
+added 2,008 hold buffers (7,572 against 5,564) and 16 tracks of overflow at
+global routing, and raised the extracted hold at the fast corner from +8.0 to
++8.4 ps only, so the margin stays at 10 ps.
+
+7 Not checked
 =============
 
 The DRC and LVS decks, the power and drop checks and the equivalence check of
-sign-off were not run in this task. Hold at the fast corner keeps 7.5 ps at sign-off against
+sign-off were not run in this task, only read from the whole run above. Hold at the fast corner keeps 7.5 ps at sign-off against
 a repair margin of 10 ps. The flow's static drop (7.2 mV on VDD, 10.3 mV on VSS)
 is fed over every strap, not from the top's bumps, and is not the sign-off
 figure. Global routing still ends over its adjusted capacity (run 102).
