@@ -30,7 +30,7 @@ sim:
 
 # Sign-off checks that need only the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench
 
 # Sign-off command alone, on what the build holds
 signoff-run:
