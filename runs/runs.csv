@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 304,2026-12-24,2c56ad2,place,30.8,0,-13.2,0.1000,,12171.0,74144,floorplan of the 23:24 netlist at 50.4% utilization; worst file-to-lane pair 37.2 um; every floorplan and scan item passes
 401,2026-12-24,838a35b,signoff,56.3,0,7.5,,37339,12781,70325,whole sign-off: drc failed on V6 cut spacing in the grid's via stacks; record had no row
 105,2026-12-24,75b5308,final,38.9,0,7.2,80,0,12778.7,80809,rebuilt with the grid's stack cut pitch of 78 nm; overflow against the adjusted capacity 80 tracks on 77 edges; M7 bands empty
+402,2026-12-24,32f5c6b,signoff,49.5,0,5.1,0,0,12784,70325,SIGNOFF PASS: 28 checks passed; own checks pass on the same build
