@@ -9,35 +9,42 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Placed block](runs/layout.png)
 
-**State: not signed off.** The RTL, the reference model and the testbench are complete
-and pass; the block is placed with positive setup slack at the slow corner. Routing,
-the full sign-off and the hand-off views are in progress (see the table below and
-`signoff/pending`).
+**State: signed off.** One whole sign-off run gave `SIGNOFF PASS` on the block rebuilt
+from a clean checkout of commit 32f5c6b (run 402), and the project's own checks passed on
+the same build. The RTL is frozen at commit f5c8e13. The die outline is
+211.968 x 141.210 um (29,932 um2), 1.5 to 1 at 50% utilization of the first placement.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`).
+Each figure names the run that gave it (records in `runs/`). Figures that rest on the
+memories' typical-only views (timing, power and drop through the macros) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit for bit against the model | all runs pass | 9 of 9 runs pass | sign-off `bench`, commit 6b16e7a |
-| Pick iteration | at most 22 cycles | 22 | sign-off `bench` (`bench_pick_cycles`) |
-| Input to output latency | at most 1,850 cycles | 1,364 | sign-off `bench` (`bench_latency_cycles`) |
-| Slot length at the input rate | at most 448 cycles | 448 | sign-off `bench` (`bench_window_cycles`) |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | sign-off `mutants`, `build/signoff/mutants_check` |
-| RTL coverage | 90% lines and branches | pass | sign-off `coverage` |
-| Setup, SS, func, after placement | slack >= 0 | +23.3 ps | run 007, commit d9b13a0 |
-| Setup and hold after the clock tree (flow timer) | >= 0 | +37.3 ps, +10 ps | run 005 |
-| Cells | about 50,000 (ceiling 100,000) | 70,566 synthesized, 74,067 placed | runs 001, 007 |
-| SLVT share | at most 25% of cells | 7.8% | run 004 |
-| Outline | 1.5:1 at 50% utilization | 211.968 x 141.210 um die | floorplan, `flow/floorplan.mk` |
-| Routed timing, both corners and modes | slack >= 0 | not routed yet | |
-| Static IR drop | at most 2% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Function, bit for bit against the model | every run passes | 9 of 9 runs, RTL and both netlists | 402 (`bench`, `gatesim`) |
+| Pick iteration | at most 22 cycles | 22 | 402 (`bench_pick_cycles`) |
+| Input to output latency | at most 1,850 cycles | 1,364 | 402 (`bench_latency_cycles`) |
+| Slot length at the input rate | at most 448 cycles | 448 | 402 (`bench_window_cycles`) |
+| Setup, SS, func and shift | slack >= 0 | +49.5 ps, +2,505 ps | 402 |
+| Hold, FF and SS | slack >= 0 | +5.1 ps, +24.7 ps | 402 |
+| Uncertainty, derates, port budgets | 35/8 ps, 5% and 10%, 523/465 ps | as the limits | 402 (`sdc`) |
+| Clock | built tree, slew at most 60 ps | skew 25.5 ps, slew 22.8 ps | 402 (`clocks`) |
+| Static IR drop | at most 2% per rail | 1.21% | 402 (`ir`) |
+| Power on the workload | (recorded) | 62.6 mW | 402 (`power`) |
+| DRC, LVS, routing | clean | 0 markers, pass | 402 |
+| SLVT share | at most 25% of cells | 1.06% | 402 own checks |
+| Register-file distance | at most 60 um | 36.2 um | 402 own checks |
+| Utilization | 50% at first placement | 50.4% placed, 52.9% routed | 304, 402 |
+| M7 reservation | a third of the tracks | 1,104 of 3,312 tracks, bands empty | 304, 402 |
+| Scan | eight chains, every flop | 8 chains of 1,813 and 1,814 flops, shift passes | 402 own checks |
+| Cells | about 50,000, ceiling 100,000 | 70,325 synthesized | 402 (`size`) |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 402 (`mutants`) |
+| RTL coverage | 90% lines and branches | 99.5%, 97.4% | 402 (`coverage`) |
 
 The lane count was chosen by trial synthesis (run 001): one lane gives 65,190 cells,
 two 70,566 and three 78,297. One lane is nearest the estimate but overruns the
-448-cycle pursuit slot (design review, finding 10), so `LANES` stays 2.
+448-cycle pursuit slot (design review, finding 10), so `LANES` stays 2. The block is
+about 40% larger than the plan's estimate, mostly in the least-squares solver.
 
 ## Layout of the repository
 
@@ -48,7 +55,7 @@ two 70,566 and three 78,297. One lane is nearest the estimate but overruns the
 | `rtl/`, `macros/` | SystemVerilog RTL, one module per file; simulation models of the macros |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `scripts/` | floorplan, power grid, scan, placement and check scripts |
+| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and check scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence programs |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table and a record of each run that decided something |
@@ -65,6 +72,10 @@ programs listed with their versions in `tools/README.rst`.
     make test        # model unit tests, case check, sign-off lock, design, bench and mutants
     make flow-ci     # synthesis, floorplan, global placement, checks, equivalence, early sign-off
     make place       # detailed placement and its timing report
+    make final       # clock tree, routing, filler and GDS into build/final
+    make handoff     # LEF, Liberty per corner, netlist, SPEF, SDC and GDS into build/handoff
+    make signoff     # everything from the sources to GDS, the sign-off command and the own checks
     make sim         # every testbench run in the simulator, without the sign-off command
 
-`make test` is the test command that CI runs, followed by `make flow-ci`.
+`make test` is the test command that CI runs, followed by `make flow-ci`. The
+programs of each step are listed in `tools/README.rst`.
