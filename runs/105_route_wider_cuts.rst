@@ -57,9 +57,19 @@ arrival at the slow corner. The tree and repairs added 4,502 hold buffers after
 the tree and 1,138 at global routing. The route check found the 46 M7 bands
 empty, with 30,745 um of M7 signal wire between them.
 
-4 Not checked
+4 Sign-off
+==========
+
+The same flow, run from commit 32f5c6b in another checkout, passed the whole
+sign-off (``SIGNOFF PASS``, every check passed or not applicable): setup +49.5
+ps, hold +5.1 ps, clock skew 25.5 ps, port skew 6.0 ps, clock slew 22.8 ps at
+the typical corner and no DRC violation. The DEF and the final netlist of this
+build are byte for byte those of that run (``cmp``). The GDS files differ in
+their bytes, which were not compared shape by shape.
+
+5 Not checked
 =============
 
-Sign-off was not run on this build in this task. The figures above are the
-flow's own. The setup slack at the slow corner is 8 ps lower than in run 104
+Sign-off was not run on this build itself in this task. Hold keeps 5.1 ps at
+sign-off, less than in run 104. The setup slack at the slow corner is 8 ps lower than in run 104
 from a new floorplan of the same netlist, with no other change in this stage.
