@@ -46,6 +46,19 @@ two 70,566 and three 78,297. One lane is nearest the estimate but overruns the
 448-cycle pursuit slot (design review, finding 10), so `LANES` stays 2. The block is
 about 40% larger than the plan's estimate, mostly in the least-squares solver.
 
+## Known weaknesses
+
+- Global routing ends 80 tracks over its derated capacity on 77 edges, around the
+  solver's select logic (run 105). No edge is short of real tracks and detailed routing
+  is clean, but a density screen over that logic in global placement is still to do.
+- Hold at the fast corner is +5.1 ps (run 402), a thin margin.
+- Six mutants survive the testbench; each is explained in the record of the cases as
+  showing no difference at any valid output beat.
+- The unit regions of the plan are not fenced. The placer puts the solver in the east
+  half and the egress south of the center (floorplan document, run 304).
+- The drop is computed with ideal supplies at the M9 pins, and the memories' timing,
+  power and drop rest on typical-only views, so those figures are estimates.
+
 ## Layout of the repository
 
 | Folder | Content |
