@@ -52,7 +52,7 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
   solver's select logic (run 105). No edge is short of real tracks and detailed routing
   is clean, but a density screen over that logic in global placement is still to do.
 - Hold at the fast corner is +5.1 ps (run 402), a thin margin.
-- Six mutants survive the testbench; each is explained in the record of the cases as
+- Six mutants survive the testbench; each is explained in run 403 as
   showing no difference at any valid output beat.
 - The unit regions of the plan are not fenced. The placer puts the solver in the east
   half and the egress south of the center (floorplan document, run 304).
