@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# about 50,000 cells estimated; the ceiling is twice that
+# about 50,000 cells estimated; the ceiling is twice that (70,325 at RTL freeze)
 cells = 100000
 
 # functional clock 860.16 MHz, scan shift 200 MHz
@@ -63,3 +63,15 @@ max    = 1850
 [[goal]]
 figure = "bench_window_cycles"
 max    = 448
+
+# outline at RTL freeze: 211.968 x 141.210 um, 1.5:1 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 29930
+max    = 29934
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.49
+max    = 1.51
