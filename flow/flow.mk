@@ -19,7 +19,7 @@ FLOW_BUILD     ?= $(PROJECT_ROOT)/build
 SYNTH_RESULTS   = $(FLOW_BUILD)/synth
 PLACE_RESULTS   = $(FLOW_BUILD)/place
 TRIAL_RESULTS   = $(FLOW_BUILD)/trial
-EQCHECK_WORK    = $(FLOW_BUILD)/eqcheck
+EQUIVALENCE_WORK    = $(FLOW_BUILD)/equivalence
 ORFS_WORK       = $(FLOW_BUILD)/flow
 ORFS_STAGE      = asap7/penkridge_cfr/base
 ORFS_RESULTS    = $(ORFS_WORK)/results/$(ORFS_STAGE)
@@ -52,7 +52,7 @@ SIGNOFF_CONFIG  = $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
 
 .PHONY: synth floorplan global-place place export-gp export-place cts global-route route \
         route-check-selftest finish gds routed-timing final \
-        ci-checks ci-checks-selftest eqcheck eqcheck-gp eqcheck-place eqcheck-final \
+        ci-checks ci-checks-selftest equivalence equivalence-gp equivalence-place equivalence-final \
         signoff-early timing-report trial-size flow-ci
 
 # ----------------------------------------------------------------------------
@@ -95,7 +95,7 @@ place: $(PLACED_DEF) timing-report
 $(PLACED_ODB): $(GP_ODB)
 	$(ORFS) $(ORFS_KEEP) place
 
-# Sign-off reads DEF, and eqcheck a netlist
+# Sign-off reads DEF, and the equivalence check a netlist
 export-gp: $(GP_DEF)
 export-place: $(PLACED_DEF)
 
@@ -267,19 +267,19 @@ ci-checks-selftest: $(GP_ODB)
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
-eqcheck: $(NETLIST)
-	$(call check_equivalence,$(EQCHECK_WORK)/synth,$(NETLIST),$(SYNTH_RESULTS))
+equivalence: $(NETLIST)
+	$(call check_equivalence,$(EQUIVALENCE_WORK)/synth,$(NETLIST),$(SYNTH_RESULTS))
 
 # The placed netlists hold scan flops and chains
-eqcheck-gp: $(GP_DEF)
-	$(call check_equivalence,$(EQCHECK_WORK)/gp,$(GP_DEF:.def=.v),$(SYNTH_RESULTS),scan)
+equivalence-gp: $(GP_DEF)
+	$(call check_equivalence,$(EQUIVALENCE_WORK)/gp,$(GP_DEF:.def=.v),$(SYNTH_RESULTS),scan)
 
-eqcheck-place: $(PLACED_DEF)
-	$(call check_equivalence,$(EQCHECK_WORK)/place,$(PLACED_DEF:.def=.v),$(SYNTH_RESULTS),scan)
+equivalence-place: $(PLACED_DEF)
+	$(call check_equivalence,$(EQUIVALENCE_WORK)/place,$(PLACED_DEF:.def=.v),$(SYNTH_RESULTS),scan)
 
 # The routed netlist, with the tree, the memory leaves and the repairs
-eqcheck-final: $(FINAL_ODB)
-	$(call check_equivalence,$(EQCHECK_WORK)/final,$(ORFS_RESULTS)/6_final.v,$(SYNTH_RESULTS),scan)
+equivalence-final: $(FINAL_ODB)
+	$(call check_equivalence,$(EQUIVALENCE_WORK)/final,$(ORFS_RESULTS)/6_final.v,$(SYNTH_RESULTS),scan)
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing, and the CI sequence
@@ -290,5 +290,5 @@ SIGNOFF_EARLY_DEF ?= $(GP_DEF)
 signoff-early: $(SIGNOFF_EARLY_DEF)
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(SIGNOFF_EARLY_DEF)
 
-flow-ci: synth global-place export-gp ci-checks ci-checks-selftest eqcheck eqcheck-gp \
+flow-ci: synth global-place export-gp ci-checks ci-checks-selftest equivalence equivalence-gp \
          signoff-early

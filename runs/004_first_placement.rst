@@ -25,8 +25,8 @@ ci_checks func        FAIL         16 supply pins of ``scan_out_buffer_0..7``
                                    have no net
 ci_checks shift       FAIL         the same 16 pins, run by hand after make
                                    stopped at func; check_setup clean
-eqcheck, synthesized  pass         45 s
-eqcheck, placed       pass         45 s, scan_out taken off both sides
+equivalence, synth.   pass         45 s
+equivalence, placed   pass         45 s, scan_out taken off both sides
 signoff --early       PARTIAL      sdc 20/20, constrained 19/19, exceptions 3/3,
                                    placement 2/2, 7 min
 ===================== ============ ===========================================

@@ -21,7 +21,7 @@ Step                                      Time        Result
 synthesis to global placement             about 75 s  70,333 cells synthesized
 ci_checks func                            about 20 s  FAIL, 16 loose supply pins
 ci-checks-selftest (five broken inputs)   about 60 s  each failed with its own fault
-eqcheck, synthesized and placed netlists  about 90 s  both EQUIVALENT
+equivalence, synthesized and placed       about 90 s  both EQUIVALENT
 signoff --early                           about 6 min PARTIAL, 4 passed
 ========================================= =========== ==============================
 
@@ -29,7 +29,7 @@ The worst setup slack at global placement was +10.7 ps (func, slow corner, ideal
 clock). The only fault is the one of run 004: the scan output buffers that the
 stitch hook inserts have no supply net.
 
-After ``make place eqcheck-place`` on the same copy (77 s), the worst setup slack
+After ``make place equivalence-place`` on the same copy (77 s), the worst setup slack
 was +23.3 ps, from ``lane[0].u_lane.square_q_cross[14]`` to
 ``u_candidate_rf.g_lane[0].magnitude[34]`` (the lane's squared magnitude written
 back into the candidate file), and hold before repair -14.0 ps. The placed

@@ -93,15 +93,13 @@ All four passed::
     PASS  routing      6 of 6 items passed, 1298 s
     PASS  clocks       10 of 10 items passed, 1877 s
 
-``make eqcheck-final`` proved the final netlist equal to the RTL in 52 s, with
+``make equivalence-final`` proved the final netlist equal to the RTL in 52 s, with
 ``scan_en`` held at 0, the scan outputs taken off both sides and the memories
-compared at their pins::
+compared at their pins (the equivalence checker's verdict line stands in the log
+excerpts of the tools README).
 
-    [info] [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
-
-A whole sign-off of the same files, started outside this task with the
-project's configuration (``build/signoff/lead_full/report.json``), passed every
-check but two. ``drc`` failed on one rule alone, in the power grid's via
+A whole sign-off of the same files with the project's configuration passed
+every check but two. ``drc`` failed on one rule alone, in the power grid's via
 arrays, and ``record`` has no row yet in ``runs/signoff.csv``::
 
     rule/V6.S.1-2-3  fail  37339 of 'Min. spacing between V6 : 45nm' at (151.35, 89.37) ...;

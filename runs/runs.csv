@@ -1,7 +1,7 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 001,2026-12-23,8151f3d,synth,23,,,,,12792.0,70566,LANES=2 synthesis estimate; LANES=1 65190 cells and LANES=3 78297
 002,2026-12-23,8151f3d,floorplan,,,,,,,70690,0 barred xp cells after the floorplan repair against 13869 before the fix
-003,2026-12-23,8151f3d,synth,,,,,,,70566,eqcheck EQUIVALENT in 45 s with golden_x dont_care; INCONCLUSIVE at 264 s with free
+003,2026-12-23,8151f3d,synth,,,,,,,70566,equivalence checker EQUIVALENT in 45 s with golden_x dont_care; INCONCLUSIVE at 264 s with free
 004,2026-12-23,8151f3d,global_place,-0.7,-0.7,,0.0995,,12077.2,74350,ci_checks failed on 16 loose supply pins of scan_out buffers
 004,2026-12-23,8151f3d,place,15.7,0,-12.9,,,12077.6,74362,worst path u_solver.u_rsqrt.h_4 to newton_low_5 with 28 cells; hold not yet repaired
 005,2026-12-23,8151f3d,cts,41.3,0,10.0,,,12545.2,78596,constraints read again after the tree with a reference pin; 3839 hold buffers

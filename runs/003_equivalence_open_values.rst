@@ -6,10 +6,9 @@ Run 003: Equivalence with Open Values in the RTL
 =======
 
 The first check of the full synthesized netlist against the RTL ended with exit 2
-(no answer) after 264 s. The report read::
-
-    ladder: budget-exhausted: 87380 compare points are not decided
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+(no answer) after 264 s, with 87,380 compare points undecided and no relation
+found between the registers (the log lines stand in the log excerpts of the tools
+README).
 
 The reference findings name values that the RTL leaves open: ``x`` constants in
 the solver's operand selection, and reads past the end of arrays (``positions`` in the
@@ -20,7 +19,7 @@ the RTL whatever such an ``x`` holds, which it cannot and need not do.
 2 Fix
 =====
 
-``tools/eqcheck.sh`` now reads the findings and sets ``golden_x: dont_care`` when
+The equivalence script in ``tools/`` now reads the findings and sets ``golden_x: dont_care`` when
 they name ``x``, undriven nets, ``full_case`` or ``parallel_case``, and prints them
 (commit 8151f3d). A job with a named reset (``rst_n`` held 8 cycles) and
 ``golden_x: free`` was still open after 780 s and was stopped.
