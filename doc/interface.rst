@@ -110,6 +110,9 @@ threshold or budget packet during a fill         the filling window keeps the va
 sample above the rate                            dropped and counted as overrun
 reset in mid-traffic                             every window in the pipeline is lost, window
                                                  numbers restart at 0
+reset during a window's drain                    beats due up to the third cycle after ``rst_n``
+                                                 is first sampled low are sent, the rest of the
+                                                 window and its status packet are not
 beat in the first cycle after reset ends         accepted
 ================================================ ==============================================
 
@@ -175,3 +178,9 @@ load                         10 fF                       10 fF
 high is the first cycle in which a beat is accepted. ``m_axis_tvalid`` is low from the
 fourth cycle after ``rst_n`` is first sampled low, and stays low until the first window
 after reset drains.
+
+Output beats due in the cycle in which ``rst_n`` is first sampled low and in the three
+cycles after it are sent as scheduled, because the drain runs on until the reset reaches
+the egress. No beat due later is sent. A reset can therefore end a window part way
+through its samples or its status packet, with no TLAST to close it. The receiver must
+discard a window whose third status word has not arrived when the output stops.

@@ -354,7 +354,8 @@ beats up to and including the first beat with TLAST after reset. The sender ther
 starts with a one-beat packet (TUSER and TLAST high) or accepts that its first packet is
 lost. The window numbers and every window in the pipeline are cleared, and
 ``m_axis_tvalid`` is low from the fourth cycle after ``rst_n`` is first sampled low until
-the first drain after reset.
+the first drain after reset. Beats due before that cycle are still sent, so a reset can
+cut a window or its status packet short (Penkridge-CFR Interface, section 5).
 
 10 Units
 ========

@@ -618,6 +618,26 @@ class StreamTest(unittest.TestCase):
         self.assertIn((0, 0), epoch_windows)
         self.assertNotIn((0, 1), epoch_windows)
 
+    def test_reset_cuts_output(self):
+        # Status word 1 of window 0 is due in the third cycle after rst_n is
+        # first sampled low, so it is sent and word 2 is not.
+        stream = Stream()
+        stream.configure()
+        stream.stimulus.stream(gen_cases.flat(3 * model.WINDOW, 20))
+        drain = len(stream.stimulus.cycles) - 1 + model.DRAIN_OFFSET
+        first_low = drain + 443
+        stream.stimulus.idle(first_low - len(stream.stimulus.cycles))
+        stream.stimulus.reset()
+        outputs, windows = stream.run()
+
+        cut = [beat for beat in outputs if beat["epoch"] == 0]
+        self.assertEqual(len(cut), 258)
+        self.assertEqual(cut[-1]["out_cycle"], first_low + 3)
+        self.assertEqual([beat["user"] for beat in cut[-3:]], [0, 1, 1])
+        self.assertEqual(cut[-1]["last"], 0)
+        self.assertTrue(windows[0]["cut"])
+        self.assertEqual(windows[0]["drain_start"], drain)
+
 
 # ============================================================================
 # Cases

@@ -381,7 +381,6 @@ module penkridge_cfr_tb;
     // ------------------------------------------------------------------------
 
     int          live_epoch     = -1;
-    bit          live_cut       = 1'b0;
     bit          stimulus_over  = 1'b0;
     int          beat_index     = 0;
     int          window_start   = 0;
@@ -407,7 +406,6 @@ module penkridge_cfr_tb;
 
     function automatic void open_epoch(input int epoch);
         live_epoch = epoch;
-        live_cut = 1'b0;
         beat_index = 0;
         previous_start = -1;
         overdue_index = -1;
@@ -486,7 +484,6 @@ module penkridge_cfr_tb;
         int  position;
         int  due;
         bit  beat;
-        bit  reset_seen;
 
         beat = m_axis_tvalid;
 
@@ -520,29 +517,25 @@ module penkridge_cfr_tb;
             open_epoch(epoch);
         end
 
-        // a beat missing after rst_n was sampled low only cuts the epoch short
-        reset_seen = cycle > 0 && low_run[cycle - 1] > 0;
-
+        // The drain runs on until the reset reaches the egress, so a beat due
+        // before the fourth cycle after rst_n is first sampled low is never
+        // excused. Later beats are cut where the epoch is closed above.
         window = beat_index / WINDOW_BEATS;
         position = beat_index % WINDOW_BEATS;
         due = -1;
-        if (!live_cut && beat_index < record_count[epoch]) begin
+        if (beat_index < record_count[epoch]) begin
             due = position == 0 ? drain_start(epoch, window) : window_start + beat_offset(position);
         end
 
         if (!beat) begin
             if (due == cycle && overdue_index != beat_index) begin
-                if (reset_seen) begin
-                    live_cut = 1'b1;
-                end else begin
-                    overdue_index = beat_index;
-                    fail($sformatf("epoch %0d window %0d beat %0d missing in cycle %0d", epoch, window, position, cycle));
-                end
+                overdue_index = beat_index;
+                fail($sformatf("epoch %0d window %0d beat %0d missing in cycle %0d", epoch, window, position, cycle));
             end
             return;
         end
 
-        if (live_cut || beat_index >= record_count[epoch]) begin
+        if (beat_index >= record_count[epoch]) begin
             fail($sformatf("epoch %0d: unexpected beat %h user %b last %b in cycle %0d after %0d beats",
                            epoch, m_axis_tdata, m_axis_tuser, m_axis_tlast, cycle, beat_index));
             return;
