@@ -38,7 +38,9 @@
       "+test=packets",
       "+test=gram",
       "+test=tables",
-      "+test=random"
+      "+test=random",
+      "+test=reset_sweep",
+      "+test=reset_kernel"
     ]
   },
   "spec": "doc/spec.rst",

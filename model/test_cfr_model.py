@@ -684,6 +684,28 @@ class CaseTest(unittest.TestCase):
         window_one = [i for i, beat in enumerate(outputs) if beat["window"] == 1]
         self.assertTrue(any(outputs[i]["data"] != wrong[i]["data"] for i in window_one))
 
+    def test_reset_points(self):
+        stimulus, outputs, windows = gen_cases.build("reset_sweep")
+        kernel, _, _ = gen_cases.build("reset_kernel")
+        labels = [label for label, _ in kernel.points + stimulus.points]
+        for index in range(model.KERNEL_SIZE + 2):
+            self.assertIn("kernel beat %d" % index, labels)
+        for index in range(model.TAPS + 2):
+            self.assertIn("pulse beat %d" % index, labels)
+
+        # First cycle of the reset from sample 252 of window 0 to sample 3 of
+        # window 1, counted from the drain start of window 0. The epoch number
+        # is the index of the reset that ends it.
+        offsets = set()
+        for epoch, (label, first_low) in enumerate(stimulus.points):
+            if label.startswith("boundary"):
+                drain = next(w["drain_start"] for w in windows
+                             if w["epoch"] == epoch and w["number"] == 0)
+                offsets.add(first_low - drain)
+                last = max(beat["out_cycle"] for beat in outputs if beat["epoch"] == epoch)
+                self.assertLess(last, first_low + 4)
+        self.assertTrue(set(range(437, 452)) <= offsets)
+
     def test_cases_are_current(self):
         folder = tempfile.mkdtemp(dir="/tmp")
         try:
