@@ -7,12 +7,13 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/penkridge_cfr.toml
 BUILD   := build
 
-.PHONY: all test model-test cases cases-check sim bench signoff-early signoff signoff-run clean
+.PHONY: all test model-test cases cases-check sim reset-random bench signoff-early signoff \
+        signoff-run clean
 
 all: test
 
 # Tests run by CI
-test: model-test cases-check bench
+test: model-test cases-check reset-random bench
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -v
@@ -27,6 +28,33 @@ cases-check:
 # Testbench in the simulator, every run
 sim:
 	scripts/run_bench.sh $(BUILD)/sim
+
+# Reset cases from random start states, each run in two states with every
+# register and memory of the block drawn from its seed. A run passes only on
+# exit status 0 with the pass line last.
+RANDOM_SEEDS := 1 2 3 4 5 6
+RANDOM_RUNS  := reset reset_sweep reset_kernel
+RANDOM_BUILD := $(BUILD)/reset-random
+BENCH_FILES   = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+reset-random:
+	mkdir -p $(RANDOM_BUILD)
+	@passed=0; failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	    for run in $(RANDOM_RUNS); do \
+	        log=$(RANDOM_BUILD)/$$run.seed$$seed.log; \
+	        if $(call two_state_run,$$log,$$seed,penkridge_cfr,penkridge_cfr_tb, \
+	               macros/*.v $(BENCH_FILES) +test=$$run +period_ns=1.1626) \
+	           && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	            passed=$$((passed + 1)); echo "seed $$seed $$run: pass"; \
+	        else \
+	            failed=$$((failed + 1)); echo "seed $$seed $$run: FAIL, see $$log"; \
+	            grep -m 5 -E 'MISMATCH|BENCH|rror' $$log; \
+	        fi; \
+	    done; \
+	done; \
+	echo "reset-random: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Sign-off checks that need only the sources
 bench:
@@ -49,5 +77,6 @@ signoff:
 clean:
 	rm -rf $(BUILD)/sim
 
+include tools/simulation.mk
 -include flow/flow.mk
 -include flow/checks.mk

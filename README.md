@@ -82,13 +82,15 @@ programs listed with their versions in `tools/README.rst`.
 
 ## Use
 
-    make test        # model unit tests, case check, sign-off lock, design, bench and mutants
-    make flow-ci     # synthesis, floorplan, global placement, checks, equivalence, early sign-off
-    make place       # detailed placement and its timing report
-    make final       # clock tree, routing, filler and GDS into build/final
-    make handoff     # LEF, Liberty per corner, netlist, SPEF, SDC and GDS into build/handoff
-    make signoff     # everything from the sources to GDS, the sign-off command and the own checks
-    make sim         # every testbench run in the simulator, without the sign-off command
+    make test          # model unit tests, case check, reset runs from random states,
+                       # sign-off lock, design, bench and mutants
+    make reset-random  # the three reset cases from random register and memory values, six seeds
+    make flow-ci       # synthesis, floorplan, global placement, checks, equivalence, early sign-off
+    make place         # detailed placement and its timing report
+    make final         # clock tree, routing, filler and GDS into build/final
+    make handoff       # LEF, Liberty per corner, netlist, SPEF, SDC and GDS into build/handoff
+    make signoff       # everything from the sources to GDS, the sign-off command and the own checks
+    make sim           # every testbench run in the simulator, without the sign-off command
 
 `make test` is the test command that CI runs, followed by `make flow-ci`. The
 programs of each step are listed in `tools/README.rst`.
