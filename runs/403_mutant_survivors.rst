@@ -37,8 +37,10 @@ legal stimulus shows them at an output.
 =============================================== ============================================
 Mutant                                          Reason
 =============================================== ============================================
-pursuit controller never reset                  every register is reloaded at the next slot
-                                                start, at least 445 cycles after reset ends
+pursuit controller never reset                  until the next slot start it drives only
+                                                units that are reset or idle, and then every
+                                                register is loaded again; 339 minimum resets
+                                                of run 405 showed no difference
 ``rows_retired + 1`` constant bit inverted      changes only the solver's issue priority, so
                                                 only the pursuit-cycle field, held to a bound
 ``scale_valid`` also set for pivot sums         every user also checks the kind of the sum
@@ -55,4 +57,6 @@ egress second read stuck at 1                   the same word is read again, and
 =============
 
 Resets at 36 points across a pursuit slot were tried in scratch cases against the
-first survivor and did not expose it. They are not committed.
+first survivor and did not expose it. They were not committed. The ``reset_sweep`` and
+``reset_kernel`` cases of run 405 now hold minimum resets around a slot boundary, on
+every output beat around a window's end and on every beat of both table packets.

@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 105,2026-12-24,75b5308,final,38.9,0,7.2,80,0,12778.7,80809,rebuilt with the grid's stack cut pitch of 78 nm; overflow against the adjusted capacity 80 tracks on 77 edges; M7 bands empty
 402,2026-12-24,32f5c6b,signoff,49.5,0,5.1,0,0,12784,70325,SIGNOFF PASS: 28 checks passed; own checks pass on the same build
 403,2026-12-24,fcf9501,mutants,,,,,,,,mutants caught 29 of 30 all and 15 of 20 control after the added windows
+405,2026-12-24,b6f3948,mutants,,,,,,,,reset_sweep and reset_kernel pass on the RTL and at random-start seeds 1-6; mutants caught 29 of 30 all and 15 of 20 control; reset survivor stands

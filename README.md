@@ -38,7 +38,7 @@ memories' typical-only views (timing, power and drop through the macros) are est
 | M7 reservation | a third of the tracks | 1,104 of 3,312 tracks, bands empty | 304, 402 |
 | Scan | eight chains, every flop | 8 chains of 1,813 and 1,814 flops, shift passes | 402 own checks |
 | Cells | about 50,000, ceiling 100,000 | 70,325 synthesized | 402 (`size`) |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 402 (`mutants`) |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 402, 405 (`mutants`) |
 | RTL coverage | 90% lines and branches | 99.5%, 97.4% | 402 (`coverage`) |
 
 The lane count was chosen by trial synthesis (run 001): one lane gives 65,190 cells,
@@ -53,7 +53,10 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
   is clean, but a density screen over that logic in global placement is still to do.
 - Hold at the fast corner is +5.1 ps (run 402), a thin margin.
 - Six mutants survive the testbench; each is explained in run 403 as
-  showing no difference at any valid output beat.
+  showing no difference at any valid output beat. The reset survivor also outlived
+  339 minimum resets on output, boundary and packet beats (run 405).
+- The two reset runs added in run 405 have run on the RTL only, not yet on the
+  netlists, and the RTL's assertions are dropped in the random-start reset runs.
 - The unit regions of the plan are not fenced. The placer puts the solver in the east
   half and the egress south of the center (floorplan document, run 304).
 - The drop is computed with ideal supplies at the M9 pins, and the memories' timing,
