@@ -60,7 +60,14 @@ export SCAN_BUFFER_MASTER      = $(HOLD_BUF_CELL)
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.60
-export PRE_GLOBAL_PLACE_TCL    = $(FLOORPLAN_HOME)/rf_placement.tcl
+export PRE_GLOBAL_PLACE_TCL    = $(FLOORPLAN_HOME)/pre_global_place.tcl
 export RF_NET_WEIGHT           = 4
+
+# Padding of pin-dense logic for global placement, see placement_padding.tcl
+export SOLVER_PAD_REGISTERS    = ^u_solver\.operand_
+export SOLVER_PAD_SITES        = 4
+export ADDER_PAD_MASTERS       = FAx1_ASAP7_75t_*
+export ADDER_PAD_SITES         = 1
+
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

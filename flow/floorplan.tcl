@@ -116,3 +116,49 @@ proc fp_m9_pair_straps {centre} {
     set vss_x1  [expr {$centre + $spacing / 2.0}]
     return [list [list [expr {$vdd_x2 - $width}] $vdd_x2] [list $vss_x1 [expr {$vss_x1 + $width}]]]
 }
+
+# ----------------------------------------------------------------------------
+# Logic cones
+# ----------------------------------------------------------------------------
+
+proc fp_is_register {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 1
+    }
+    return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+# Combinational cells in the fan-in of the D pins of registers, back to the
+# first registers or macros, each visited once
+proc fp_fanin_cells {registers} {
+    array set seen {}
+    set cone {}
+    set pending $registers
+    while {[llength $pending] > 0} {
+        set next {}
+        foreach inst $pending {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[fp_is_register $inst] && [[$iterm getMTerm] getName] ne "D"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set source [$driver getInst]
+                    if {![$driver isOutputSignal] || [info exists seen([$source getName])]} {
+                        continue
+                    }
+                    set seen([$source getName]) 1
+                    if {![fp_is_register $source]} {
+                        lappend cone $source
+                        lappend next $source
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+    return $cone
+}

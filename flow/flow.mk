@@ -41,7 +41,7 @@ ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sd
 
 # Everything the floorplan reads, but the checking scripts of this file and
 # the hooks of the later stages, which their own stages list
-FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl flow.mk
+FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl congestion_cells.tcl flow.mk
 STAGE_HOOKS     = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl \
                       $(PROJECT_ROOT)/flow/route_*.tcl $(PROJECT_ROOT)/flow/finish_*.tcl)
 FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)) $(STAGE_HOOKS), \
@@ -51,7 +51,7 @@ FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS
 SIGNOFF_CONFIG  = $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
 
 .PHONY: synth floorplan global-place place export-gp export-place cts global-route route \
-        route-check-selftest finish gds routed-timing final \
+        route-check-selftest finish gds routed-timing final congestion-report \
         ci-checks ci-checks-selftest equivalence equivalence-gp equivalence-place equivalence-final \
         signoff-early timing-report trial-size flow-ci
 
@@ -147,6 +147,26 @@ global-route: $(GRT_ODB)
 
 $(GRT_ODB): $(CTS_ODB) $(ROUTE_HOOKS)
 	$(ORFS) $(ORFS_KEEP) do-5_1_grt
+
+# Cells and register groups under the global route's hot spot, and a
+# picture of the edges over the adjusted capacity with the solver's operand
+# multiplexers, table registers and full adders marked
+CONGESTION_RESULTS = $(FLOW_BUILD)/congestion
+CONGESTION_BOX    ?= 143 62 156 74
+DIE_SIZE           = $(shell sed -n 's/^export DIE_AREA *= *0 0 //p' $(PROJECT_ROOT)/flow/floorplan.mk)
+
+congestion-report: $(GRT_ODB)
+	mkdir -p $(CONGESTION_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/congestion_cells.tcl RUN_LOG_NAME_STEM=congestion_cells \
+	    CONGESTION_ODB=$(GRT_ODB) CONGESTION_BOX="$(CONGESTION_BOX)" \
+	    CONGESTION_CSV=$(CONGESTION_RESULTS)/cells.csv > $(CONGESTION_RESULTS)/cells.log 2>&1 \
+	    || { tail -n 20 $(CONGESTION_RESULTS)/cells.log; exit 1; }
+	grep -A 60 '^congestion: [0-9]' $(CONGESTION_RESULTS)/cells.log
+	grep -E 'GRT-90(10|11)' $(ORFS_LOGS)/5_1_grt.log
+	python3 $(PROJECT_ROOT)/scripts/congestion_picture.py \
+	    --report $(ORFS_REPORTS)/congestion_post_recover_power.rpt \
+	    --cells $(CONGESTION_RESULTS)/cells.csv --die $(DIE_SIZE) \
+	    --out $(CONGESTION_RESULTS)/congestion.png
 
 # Detailed routing and filler, then the check that the M7 bands stayed empty
 ROUTE_CHECK     = $(ORFS_REPORTS)/route_check.log
