@@ -117,6 +117,12 @@ export SETUP_SLACK_MARGIN = 0
 
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/route_pin_access.tcl
 
+# Cells under edges left over the adjusted capacity are spread and their nets
+# routed again, in up to twelve rounds of two sites more padding each.
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/route_congestion_repair.tcl
+export CONGESTION_REPAIR_ROUNDS = 12
+export CONGESTION_REPAIR_REACH  = 1.2
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

@@ -162,9 +162,9 @@ congestion-report: $(GRT_ODB)
 	    CONGESTION_CSV=$(CONGESTION_RESULTS)/cells.csv > $(CONGESTION_RESULTS)/cells.log 2>&1 \
 	    || { tail -n 20 $(CONGESTION_RESULTS)/cells.log; exit 1; }
 	grep -A 60 '^congestion: [0-9]' $(CONGESTION_RESULTS)/cells.log
-	grep -E 'GRT-90(10|11)' $(ORFS_LOGS)/5_1_grt.log
+	grep "congestion repair" $(ORFS_LOGS)/5_1_grt.log
 	python3 $(PROJECT_ROOT)/scripts/congestion_picture.py \
-	    --report $(ORFS_REPORTS)/congestion_post_recover_power.rpt \
+	    --report $(ORFS_REPORTS)/congestion_final.rpt \
 	    --cells $(CONGESTION_RESULTS)/cells.csv --die $(DIE_SIZE) \
 	    --out $(CONGESTION_RESULTS)/congestion.png
 
