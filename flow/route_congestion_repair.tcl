@@ -6,7 +6,9 @@
 # single tracks over the adjusted capacity scattered on M2 among dense rows
 # (run 107). Cells under each such edge get padding, detailed placement
 # spreads them within their rows, and only the nets of the moved cells are
-# routed again. The rounds stop when no edge is over.
+# routed again. The rounds stop when no edge is over. On another draw of
+# global placement the growing padding moved cells so far that setup failed
+# by 143 ps, so the step stops the flow when setup at global routing fails.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
@@ -86,4 +88,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+if {[sta::worst_slack -max] < 0} {
+    error "congestion repair: setup fails after the rounds, at [sta::worst_slack -max]"
+}
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -25,3 +25,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 402,2026-12-24,32f5c6b,signoff,49.5,0,5.1,0,0,12784,70325,SIGNOFF PASS: 28 checks passed; own checks pass on the same build
 403,2026-12-24,fcf9501,mutants,,,,,,,,mutants caught 29 of 30 all and 15 of 20 control after the added windows
 405,2026-12-24,b6f3948,mutants,,,,,,,,reset_sweep and reset_kernel pass on the RTL and at random-start seeds 1-6; mutants caught 29 of 30 all and 15 of 20 control; reset survivor stands
+107,2026-12-24,a3f13f3,global-route,29.3,0,10.0,80,,12900.5,84923,rebuild before the fix; hot spot at the solver's operand multiplexers (148.2 67.3) um at 106%
+107,2026-12-24,c47a7b2,global-route,48.8,0,10.0,28,,12886.4,84752,operand multiplexer cone padded 4 sites and full adders 1 site; seeds 2 and 3 gave 45 and 35
+107,2026-12-24,7cd53d5,final,47.2,0,6.3,0,0,12886.4,84752,cells under edges left over spread after global routing in ten rounds; overflow 0 on seeds 1 and 2
