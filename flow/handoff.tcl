@@ -34,6 +34,13 @@ if {[file extension $design] eq ".odb"} {
     read_def $design
 }
 
+# A DEF brings no resistance for the layers and cuts, and the extraction then
+# takes about 28 ohm a via in place of the platform's 17.2. The final
+# database of the flow holds the platform's values, so they are set here too,
+# to keep the views' parasitics equal to those of the routed timing.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(DESIGN_HOME) flow layer_rc.tcl]
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
