@@ -18,9 +18,41 @@ file mkdir $out $work
 # Each corner's views are written in a session with that corner alone.
 # With several loaded, a fast view takes the slow clock-to-output delays.
 set corner [expr {$step in {slow fast} ? $step : "slow"}]
-if {$step ne "lef"} {
+if {$step in {func shift}} {
     foreach library $::env([string toupper $corner]_LIB_FILES) {
         read_liberty $library
+    }
+}
+
+# The timing model takes the session's derates into its setup and hold
+# checks but not into its clock-to-output and clock tree arcs. A corner's
+# cell derates therefore go into its libraries instead: a late copy of each
+# library serves max timing and an early copy min timing, and the session's
+# cell derates are then set to 1.0. The factors are those of the block's
+# constraints, which are checked for them.
+set cell_derates   {0.95 1.05}
+set memory_derates {0.90 1.10}
+if {$step in {slow fast}} {
+    set handle [open [file join $::env(DESIGN_HOME) constraints $name.common.sdc]]
+    set common [read $handle]
+    close $handle
+    foreach {factors objects} [list $cell_derates {} $memory_derates { \$macro_cells}] {
+        foreach kind {early late} factor $factors {
+            if {![regexp -line "^set_timing_derate -$kind +$factor -cell_delay$objects\$" $common]} {
+                error "handoff: the constraints no longer derate -$kind by $factor$objects"
+            }
+        }
+    }
+
+    set folder [file join $work ${corner}_libraries]
+    file mkdir $folder
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        set factors [expr {$library in $::env(ADDITIONAL_LIBS) ? $memory_derates : $cell_derates}]
+        foreach kind {early late} factor $factors side {-min -max} {
+            set copy [file join $folder [regsub {\.lib(\.gz)?$} [file tail $library] ".$kind.lib"]]
+            exec python3 [file join $::env(DESIGN_HOME) scripts derate_liberty.py] $library $copy $factor
+            read_liberty $side $copy
+        }
     }
 }
 
@@ -82,6 +114,12 @@ if {$step in {slow fast}} {
 
     set ::scan_en_free 1
     read_mode_constraints func [file join $work ${corner}_sdc] 0
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late  1.0 -cell_delay
+    foreach macro [fp_macros] {
+        set_timing_derate -early 1.0 -cell_delay [get_lib_cells */[[$macro getMaster] getName]]
+        set_timing_derate -late  1.0 -cell_delay [get_lib_cells */[[$macro getMaster] getName]]
+    }
 
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
