@@ -6,26 +6,26 @@ Penkridge-CFR Interface
 =======
 
 The block has one clock, one synchronous reset, an AXI4-Stream input and output without
-TREADY, and the scan ports. Port names and edges are fixed, because the floorplan and the
-sign-off limits use them. The ports are listed below.
+TREADY, and the scan ports. Port names, edges and pin layers are fixed, because the
+floorplan, the sign-off limits and the top's routing use them. The ports are listed below.
 
-================= ===== ===== ====== ===================================================
-Port              Dir   Width Edge   Function
-================= ===== ===== ====== ===================================================
-clk               in    1     west   860.16 MHz clock
-rst_n             in    1     west   reset, active low, synchronous to clk
-s_axis_tdata      in    32    west   sample ``{Q, I}`` or configuration word
-s_axis_tvalid     in    1     west   beat valid
-s_axis_tuser      in    1     west   1 on every configuration beat
-s_axis_tlast      in    1     west   last beat of a configuration packet
-m_axis_tdata      out   32    east   corrected sample ``{Q, I}`` or status word
-m_axis_tvalid     out   1     east   beat valid
-m_axis_tuser      out   1     east   1 on every status beat
-m_axis_tlast      out   1     east   last sample of a window, last status beat
-scan_en           in    1     south  scan shift enable
-scan_in           in    8     south  scan chain inputs
-scan_out          out   8     south  scan chain outputs
-================= ===== ===== ====== ===================================================
+================= ===== ===== ====== ===== ==============================================
+Port              Dir   Width Edge   Layer Function
+================= ===== ===== ====== ===== ==============================================
+clk               in    1     west   M4    860.16 MHz clock
+rst_n             in    1     west   M4    reset, active low, synchronous to clk
+s_axis_tdata      in    32    west   M4    sample ``{Q, I}`` or configuration word
+s_axis_tvalid     in    1     west   M4    beat valid
+s_axis_tuser      in    1     west   M4    1 on every configuration beat
+s_axis_tlast      in    1     west   M4    last beat of a configuration packet
+m_axis_tdata      out   32    east   M4    corrected sample ``{Q, I}`` or status word
+m_axis_tvalid     out   1     east   M4    beat valid
+m_axis_tuser      out   1     east   M4    1 on every status beat
+m_axis_tlast      out   1     east   M4    last sample of a window, last status beat
+scan_en           in    1     south  M5    scan shift enable
+scan_in           in    8     south  M5    scan chain inputs
+scan_out          out   8     south  M5    scan chain outputs
+================= ===== ===== ====== ===== ==============================================
 
 Every input is sampled on the rising edge of ``clk`` and every output is driven from a
 register. ``scan_in`` and ``scan_out`` are connected by the scan stitching after
