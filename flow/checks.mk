@@ -40,7 +40,9 @@ TECH_LEF            = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-selftest \
         scan-check scan-check-selftest handoff lef-check lef-check-selftest \
         views-check views-check-selftest layout-checks layout-floorplan \
-        layout-rf-distance layout-slvt checks-selftest signoff-checks
+        layout-rf-distance layout-slvt checks-selftest signoff-checks \
+        pin-table pin-table-check readin readin-pins readin-timing readin-timing-corner \
+        readin-route readin-layout readin-selftest
 
 # $(call expect_pass,WORK,LINE): follows a run, which must exit 0 and print LINE
 expect_pass = || { grep -v '^SUMMARY' $(1)/sim.log | tail -n 20; echo "failed, see $(1)/sim.log"; exit 1; }; \
@@ -135,7 +137,7 @@ define handoff_step
 	    || { tail -n 20 $(HANDOFF_BUILD)/handoff_$(1).log; exit 1; }
 endef
 
-handoff: $(HANDOFF_VIEWS) lef-check views-check
+handoff: $(HANDOFF_VIEWS) lef-check views-check pin-table-check readin
 
 # One corner a session, and the mode constraints after the slow parasitics
 $(HANDOFF_BUILD)/penkridge_cfr.slow.lib $(HANDOFF_BUILD)/penkridge_cfr.slow.spef &: \
@@ -206,6 +208,136 @@ views-check-selftest: $(HANDOFF_VIEWS)
 	grep 'FAIL corners' $(HANDOFF_BUILD)/work/views_selftest.log
 
 # ----------------------------------------------------------------------------
+# Pin table of the abstract
+# ----------------------------------------------------------------------------
+
+PIN_TABLE           = $(PROJECT_ROOT)/doc/pin_table.rst
+PIN_TABLE_LEF      ?= $(HANDOFF_BUILD)/penkridge_cfr.lef
+PIN_TABLE_RUN       = python3 $(PROJECT_ROOT)/scripts/pin_table.py --shown-as build/handoff/penkridge_cfr.lef
+
+pin-table: $(PIN_TABLE_LEF)
+	$(PIN_TABLE_RUN) $< --write $(PIN_TABLE)
+
+pin-table-check: $(PIN_TABLE_LEF)
+	$(PIN_TABLE_RUN) $< --check $(PIN_TABLE)
+
+# ----------------------------------------------------------------------------
+# Read-in of the views at a top
+# ----------------------------------------------------------------------------
+
+# The fixture top holds the block as a hard macro, faces its pins with ports
+# under its budgets, and carries the neighbour-path bus over it. The views
+# are read from READIN_VIEWS as delivered, beside the kit's own files.
+READIN_VIEWS       ?= $(HANDOFF_BUILD)
+READIN_BUILD       ?= $(HANDOFF_BUILD)/readin
+READIN_CORNERS     ?= slow fast
+READIN_TOP          = cfr_path_top
+READIN_FIXTURES     = $(PROJECT_ROOT)/tests/fixtures
+READIN_BLOCK_SPEF   = $(FLOW_BUILD)/final/penkridge_cfr.spef
+KIT_DIR             = $(FLOW_HOME)/platforms/asap7
+KIT_LAYOUT_TECH     = $(KIT_DIR)/KLayout/asap7.lyt
+KIT_CELL_LEF        = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+# The block's cells are LVT and SLVT, the top's buffers LVT.
+KIT_GDS             = $(foreach vt,L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call readin_run,SCRIPT,LOG,CLOSING,VARIABLES): one session, which must
+# exit 0 and close its log with the line CLOSING
+define readin_run
+	mkdir -p $(READIN_BUILD)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
+	    NUM_CORES=$(HANDOFF_THREADS) READIN_VIEWS=$(READIN_VIEWS) READIN_DIR=$(READIN_BUILD) \
+	    READIN_TOP=$(READIN_TOP) READIN_TOP_NETLIST=$(READIN_FIXTURES)/$(READIN_TOP).v \
+	    READIN_TOP_SDC=$(READIN_FIXTURES)/$(READIN_TOP).sdc READIN_BLOCK_ODB=$(FINAL_ODB) \
+	    READIN_BLOCK_SPEF=$(READIN_BLOCK_SPEF) $(4) > $(2) 2>&1 \
+	    || { grep '^readin' $(2); tail -n 5 $(2); exit 1; }
+	grep '^readin' $(2)
+	grep -q '^$(3)' $(2) || { tail -n 5 $(2); exit 1; }
+endef
+
+readin:
+	$(MAKE) --no-print-directory -k readin-pins readin-timing readin-route readin-layout
+
+readin-pins: $(READIN_VIEWS)/penkridge_cfr.lef
+	python3 $(PROJECT_ROOT)/scripts/pin_table.py $< --interface $(PROJECT_ROOT)/doc/interface.rst
+
+# Every corner is judged before the target fails.
+readin-timing:
+	status=0; for corner in $(READIN_CORNERS); do \
+	    $(MAKE) --no-print-directory readin-timing-corner READIN_CORNER=$$corner || status=1; \
+	done; exit $$status
+
+# One corner, in sessions of its own on the block and at the top
+READIN_CORNER      ?= slow
+READIN_BLOCK_TIMING = $(READIN_BUILD)/block.$(READIN_CORNER).rpt
+READIN_TOP_TIMING   = $(READIN_BUILD)/top.$(READIN_CORNER).rpt
+
+readin-timing-corner: $(FINAL_ODB) $(READIN_BLOCK_SPEF)
+	$(call readin_run,readin_timing.tcl,$(READIN_BUILD)/readin_block_$(READIN_CORNER).log,readin timing: block,READIN_SIDE=block READIN_CORNER=$(READIN_CORNER) READIN_REPORT=$(READIN_BLOCK_TIMING))
+	$(call readin_run,readin_timing.tcl,$(READIN_BUILD)/readin_top_$(READIN_CORNER).log,readin timing: top,READIN_SIDE=top READIN_CORNER=$(READIN_CORNER) READIN_REPORT=$(READIN_TOP_TIMING))
+	python3 $(PROJECT_ROOT)/scripts/compare_pin_slacks.py $(READIN_BLOCK_TIMING) $(READIN_TOP_TIMING) \
+	    --corner $(READIN_CORNER) > $(READIN_BUILD)/timing.$(READIN_CORNER).txt \
+	    || { grep -A 10 'timing $(READIN_CORNER):' $(READIN_BUILD)/timing.$(READIN_CORNER).txt; exit 1; }
+	grep 'timing $(READIN_CORNER):' $(READIN_BUILD)/timing.$(READIN_CORNER).txt
+
+readin-route:
+	$(call readin_run,readin_route.tcl,$(READIN_BUILD)/readin_route.log,readin route: bus routed,)
+
+readin-layout: readin-route $(READIN_VIEWS)/penkridge_cfr.gds
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/merge_top_gds.py $(READIN_BUILD)/$(READIN_TOP).def $(READIN_TOP) \
+	    $(READIN_VIEWS)/penkridge_cfr.gds $(READIN_BUILD)/$(READIN_TOP).gds --lyt $(KIT_LAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(KIT_CELL_LEF) $(READIN_VIEWS)/penkridge_cfr.lef --gds $(KIT_GDS) \
+	    > $(READIN_BUILD)/layout.txt 2>&1; \
+	    status=$$?; grep -v '^Warning: DEF UNITS' $(READIN_BUILD)/layout.txt; exit $$status
+
+# Each fault in a copy of the views must fail its part of the read-in and be
+# named: FAULT:PART:MESSAGE. A copy links to the delivered views but for the
+# one file that it breaks. Band 20 of the abstract lies from 93.696 to
+# 95.200 um.
+READIN_FAULTS       = $(HANDOFF_BUILD)/work/readin_selftest
+READIN_CASES        = liberty_pin:readin-timing:"missing from the slow timing view" \
+                      fast_as_slow:readin-timing:"FAIL timing fast" \
+                      closed_band:readin-route:"band 20" \
+                      pin_layer:readin-pins:"FAIL pin edges" \
+                      pin_moved:pin-table-check:"FAIL pin table" \
+                      cell_changed:readin-layout:"differs between"
+
+readin-selftest: $(HANDOFF_VIEWS)
+	rm -rf $(READIN_FAULTS)
+	for case in $(READIN_CASES); do \
+	    mkdir -p $(READIN_FAULTS)/$${case%%:*} && ln -s $(HANDOFF_VIEWS) $(READIN_FAULTS)/$${case%%:*}; \
+	done
+	cd $(READIN_FAULTS)/liberty_pin && rm penkridge_cfr.slow.lib \
+	    && sed 's/pin("s_axis_tvalid")/pin("s_axis_tvalid_renamed")/' $(HANDOFF_BUILD)/penkridge_cfr.slow.lib \
+	        > penkridge_cfr.slow.lib
+	cd $(READIN_FAULTS)/fast_as_slow && rm penkridge_cfr.fast.lib \
+	    && sed 's/penkridge_cfr_slow/penkridge_cfr_fast/' $(HANDOFF_BUILD)/penkridge_cfr.slow.lib \
+	        > penkridge_cfr.fast.lib
+	cd $(READIN_FAULTS)/closed_band && rm penkridge_cfr.lef \
+	    && awk 'obs && /^ *LAYER M7 ;/ {print; print "     RECT  93.624 0.000 95.272 141.210 ;"; next} \
+	            /^ *OBS/ {obs = 1} {print}' $(HANDOFF_BUILD)/penkridge_cfr.lef > penkridge_cfr.lef
+	cd $(READIN_FAULTS)/pin_layer && rm penkridge_cfr.lef \
+	    && awk '/PIN rst_n/ {pin = 1} pin && /LAYER M4/ {sub("M4", "M3"); pin = 0} {print}' \
+	        $(HANDOFF_BUILD)/penkridge_cfr.lef > penkridge_cfr.lef
+	cd $(READIN_FAULTS)/pin_moved && rm penkridge_cfr.lef \
+	    && awk '/PIN rst_n/ {pin = 1} pin && /^ *RECT/ {$$3 = sprintf("%.3f", $$3 + 0.048); \
+	            $$5 = sprintf("%.3f", $$5 + 0.048); pin = 0} {print}' \
+	        $(HANDOFF_BUILD)/penkridge_cfr.lef > penkridge_cfr.lef
+	cd $(READIN_FAULTS)/cell_changed && rm penkridge_cfr.gds \
+	    && $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	        layout.cell("BUFx2_ASAP7_75t_L").shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 72, 72)); \
+	        layout.write(sys.argv[2])' $(HANDOFF_BUILD)/penkridge_cfr.gds penkridge_cfr.gds
+	for case in $(READIN_CASES); do \
+	    fault=$${case%%:*}; rest=$${case#*:}; part=$${rest%%:*}; message=$${rest#*:}; \
+	    folder=$(READIN_FAULTS)/$$fault; \
+	    if $(MAKE) --no-print-directory $$part READIN_VIEWS=$$folder READIN_BUILD=$$folder/out \
+	            PIN_TABLE_LEF=$$folder/penkridge_cfr.lef > $$folder/selftest.log 2>&1; \
+	    then echo "the read-in passed a broken input: $$fault"; exit 1; fi; \
+	    grep -q "$$message" $$folder/selftest.log \
+	        || { echo "the read-in failed on $$fault without '$$message', see $$folder/selftest.log"; exit 1; }; \
+	    echo "the read-in failed on $$fault, as it should: $$(grep -m1 "$$message" $$folder/selftest.log)"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Layout checks of the routed block
 # ----------------------------------------------------------------------------
 
@@ -224,6 +356,7 @@ layout-slvt: $(FINAL_BLOCK_DEF)
 # Every own check after sign-off
 # ----------------------------------------------------------------------------
 
-checks-selftest: xcheck-selftest scan-check-selftest lef-check-selftest views-check-selftest
+checks-selftest: xcheck-selftest scan-check-selftest lef-check-selftest views-check-selftest \
+                 readin-selftest
 
 signoff-checks: xcheck xcheck-final scan-check layout-checks handoff checks-selftest
