@@ -19,16 +19,12 @@ lists them with their content. The constraints of both modes are kept in
 3 Pins
 ======
 
-Pins stand on the die edges given below, in the order of their bits. Names and edges
-are fixed by Penkridge-CFR Interface, section 1.
+Pins stand on the edges and layers that Penkridge-CFR Interface, section 1, fixes, in the
+order of their bits. The table is generated from the LEF abstract by
+``scripts/pin_table.py`` (``make pin-table``), and ``make handoff`` fails when it differs
+from the abstract of the build.
 
-========== ====================================================================
-Edge       Pins
-========== ====================================================================
-west       clk, rst_n, s_axis_tdata, s_axis_tvalid, s_axis_tuser, s_axis_tlast
-east       m_axis_tdata, m_axis_tvalid, m_axis_tuser, m_axis_tlast
-south      scan_en, scan_in, scan_out
-========== ====================================================================
+.. include:: pin_table.rst
 
 4 Routing over the block
 ========================
@@ -89,8 +85,8 @@ their own, so the GDS holds them as empty cells.
 7.1 LEF abstract
 ----------------
 
-The abstract has the size of the die. Signal pins stand on M4 at the west and east
-edges and on M5 at the south edge. VDD and VSS are pins on their M8 and M9 straps.
+The abstract has the size of the die. Signal pins stand as section 3 lists them, and VDD
+and VSS are pins on their M8 and M9 straps.
 Every layer from M1 to M9 is obstructed over the whole die, except M7, which is
 obstructed only in strips between the reserved bands. Each strip stops 0.072 um short
 of its bands, the spacing of wide M7 metal, so that a wire of the top on the outer
@@ -129,13 +125,19 @@ fast     ASAP7 FF, LVT and SLVT       0.77 V    0 C           typical view
 The views are written from the ``func`` constraints with ``scan_en`` left free, so that
 they hold the arcs of ``scan_en``, ``scan_in`` and ``scan_out`` as well as the
 functional ones. The ``set_driving_cell`` lines are left out, because the model would
-otherwise count the driver of ``clk`` into every arc. The block's derates stay in the
-arcs (5% on cells and nets, 10% on the memories' delays), so the top must not derate
-the block's cell again. The clock's source latency is zero, and the delay of the
+otherwise count the driver of ``clk`` into every arc. The block's cell derates stay in
+the arcs (5% on cells, 10% on the memories' delays), so the top must not derate the
+block's cell again. The place-and-route tool writes the model's clock-to-output and
+clock tree arcs without the session's derates, so each corner's session reads an early
+copy of every library for min timing and a late copy for max timing, with the cell
+delays scaled by those factors. The 5% on the block's wires is in the setup and hold
+arcs but not in the clock-to-output and clock tree arcs. The clock's source latency is zero, and the delay of the
 block's own clock tree is given as the minimum and maximum clock tree path of ``clk``,
 which the top's tree builder balances.
 
-The main figures of the views of run 204 are listed below. Clock-to-output delays are
+The main figures of the views of run 204 are listed below. They were written before the
+libraries carried the derates and before the extraction took the platform's via
+resistances (run 206). Clock-to-output delays are
 read at zero input slew and a 10 fF load, and checks at zero slew on both pins.
 
 ================================== ======================== ========================
@@ -161,7 +163,9 @@ LEF abstract.
 ------------------------------
 
 The kit's extraction rules hold one process corner, so the two SPEF files hold the
-same parasitics, up to the rounding of the last digit. Their units are ns, pF and ohm,
+same parasitics, up to the rounding of the last digit. The extraction takes the
+platform's layer and via resistances, as the routed timing's does, and the SPEF files
+equal the routed timing's net for net. Their units are ns, pF and ohm,
 and their names are those of the netlist.
 
 Each mode's SDC is the block's constraint files read on the routed layout with a
@@ -189,9 +193,9 @@ Chains       Flops each   ``scan_out`` gives
 7.5 Checks of the views
 -----------------------
 
-``make handoff`` ends with the two checks below, and ``make signoff`` runs them after
-the sign-off command, together with the reset and scan simulations and the layout
-checks.
+``make handoff`` ends with the checks below, and ``make signoff`` runs them after the
+sign-off command, together with the reset and scan simulations and the layout checks.
+Section 8 describes the read-in.
 
 ==================== =====================================================================
 Target               Fails when
@@ -206,9 +210,129 @@ Target               Fails when
                      ``clk``, a fast clock-to-output exceeds 0.9 of the slow one, a SPEF
                      names another design, a mode's SDC has the wrong period or
                      ``scan_en`` value, or the GDS's top cell differs from the abstract
+``pin-table-check``  the committed pin table of section 3 differs from the abstract's
+``readin``           a pin stands off its interface edge or layer, the top does not link,
+                     a slack at a block pin differs from the block's own by more than the
+                     tolerance of section 8.2, a bus net leaves its band or the router
+                     leaves a violation, or the merged layout holds two cells of one name
+                     that differ
 ==================== =====================================================================
 
 ``make checks-selftest`` runs each own check on a broken input and fails unless the check
 fails and names the fault: a closed abstract and one without an M7 obstruction, a fast
-view copied from the slow one, the RTL with the reset of ``m_axis_tvalid`` removed and a
-netlist with one scan chain cut.
+view copied from the slow one, the RTL with the reset of ``m_axis_tvalid`` removed, a
+netlist with one scan chain cut, and the six broken views of section 8.5.
+
+8 Read-in at a top
+==================
+
+``make readin``, the last step of ``make handoff``, reads the views of ``build/handoff/``
+into fresh place-and-route sessions as they are delivered, beside the kit's own LEF,
+Liberty and GDS, and fails on any fault listed in this section. Each part runs even when
+another fails. The whole read-in takes about a minute and a quarter (run 206).
+
+The top is the fixture ``tests/fixtures/cfr_path_top.v`` with its constraints in
+``tests/fixtures/cfr_path_top.sdc``. It holds ``penkridge_cfr`` as a hard macro
+(``u_cfr``), brings each of the block's ports out to a port of the top of the same name,
+and carries a neighbour-path bus of 92 nets over the block, two in each band. The even
+bit of a band passes from port to port, and each odd bit is driven by a buffer of the top
+north of the block and received by one south of it. The block's pins face ports rather
+than cells of the top, so that the top sets the block's driver and load in the same form
+as the block's own constraints. A buffer of the top in their place would add its delay
+at zero load, which the block's driving cell leaves out.
+
+8.1 Link and pins
+-----------------
+
+The top's session reads the technology LEF, the kit's cell LEFs and the block's abstract,
+then the corner's kit Liberty and the block's view of that corner, and links the fixture.
+It fails when an instance has no Liberty cell, when a pin of the abstract is missing from
+the timing view or has no net at the top, or when the timing view has a pin that the
+abstract lacks. ``scripts/pin_table.py`` fails when a port of the interface document is
+missing from the abstract or stands on another edge or layer than the document gives.
+
+8.2 Timing at the block's pins
+------------------------------
+
+Each corner is timed in two sessions of its own. The block's session reads the final
+database and SPEF of the routed block with the functional constraints and ``scan_en``
+free, as the views are written, so that the shift arcs are compared too. The top's
+session sets the block's driver on each input port, 10 fF on each output port, the clock
+with its uncertainty, and the port budgets of section 5. The budgets count from the mean
+clock arrival at the block's registers, for which the middle of the block's clock tree
+path stands, as the top's timer reports it at the block's clock pin. For each data and
+scan pin the worst setup and hold slack of the block's own timing and of the top are
+compared.
+
+A slack at the top may differ from the block's own by half the span of the clock tree
+path of the view at that corner, from its minimum to its maximum. The block counts its
+budgets from the register nearest the mean arrival, late for a launch and early for a
+capture, with credit for the clock path that this register shares with the one that
+launches or captures. The top sees only the earliest and latest arrival at the block's
+registers and counts from their middle, which can lie up to half the span from the
+block's reference on either side. A larger difference is not explained by the reference
+and is taken as a fault of the views. The tolerances of run 206 are listed below.
+
+======== ============================ =============== ===========================
+Corner   Clock tree path of the view  Tolerance       Largest difference
+======== ============================ =============== ===========================
+slow     232.6 to 298.4 ps            32.9 ps         +28.5 ps
+fast     137.0 to 174.6 ps            18.8 ps         +12.4 ps
+======== ============================ =============== ===========================
+
+At the inputs the difference is nearly the same at every pin (at the slow corner +14.4
+to +15.5 ps in setup and +27.1 to +28.5 ps in hold), as a shift of the reference makes
+it. The top sees every pin better than the block does, but for the hold of
+``scan_out[1]`` to ``scan_out[3]`` at the slow corner (down to -7.3 ps).
+
+8.3 Routing over the block
+--------------------------
+
+The top's floorplan is listed below. The margins are whole rows and whole M5 and M7
+pitches, so that the block's pins and bands lie on the top's tracks.
+
+============================== ================================================
+Item                           Value
+============================== ================================================
+die                            263.808 x 184.410 um
+block                          ``u_cfr`` at (25.920, 21.600) um, R0, by
+                               ``place_macro``
+ports facing the block         on the die edge straight out from each pin, on
+                               the pin's layer
+bus                            two nets in each of the 46 bands, pins on M7
+routing layers                 M2 to M7
+============================== ================================================
+
+The bands are laid out from the floorplan's settings on the block's M7 tracks, not read
+from the abstract, so that a band that the abstract closes still gets its nets. The
+route fails when detailed routing leaves a violation, or when a bus net has metal over
+the block off M7 or outside its band, or does not cross the block's full height in it.
+
+8.4 Layout
+----------
+
+``scripts/merge_top_gds.py`` streams the top's routed DEF with the kit's layer map and
+takes each cell once, from the DEF's vias, the kit's LVT and SLVT GDS or the block's GDS.
+A cell name found in more than one of them is compared by its shapes on each layer and
+its child placements before one copy is kept. The merge fails when two such cells
+differ, when a cell of the top has no layout, when the merged layout has another top
+cell than ``cfr_path_top``, or when the block is not placed exactly once.
+
+8.5 Self-test
+-------------
+
+``make readin-selftest`` breaks one view in a copy of ``build/handoff/`` for each fault
+below, runs the part of the read-in that should catch it, and fails unless that part
+fails and names the fault.
+
+===================== ============================================= ===================
+Fault                 Broken view                                   Part that fails
+===================== ============================================= ===================
+``liberty_pin``       ``s_axis_tvalid`` renamed in the slow Liberty link, slow corner
+``fast_as_slow``      the slow Liberty copied as the fast one       timing, fast corner
+``closed_band``       band 20 closed by an M7 obstruction           bus route
+``pin_layer``         ``rst_n`` on M3 in the abstract               pin edges and layers
+``pin_moved``         ``rst_n`` 48 nm north in the abstract         pin table
+``cell_changed``      a shape added to BUFx2_ASAP7_75t_L in the     GDS merge
+                      block's GDS
+===================== ============================================= ===================

@@ -59,6 +59,9 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
   netlists, and the RTL's assertions are dropped in the random-start reset runs.
 - The unit regions of the plan are not fenced. The placer puts the solver in the east
   half and the egress south of the center (floorplan document, run 304).
+- The timing views' clock-to-output and clock tree arcs carry the block's cell derates
+  but not the 5% on its wires, and a top reads the block's pins within the read-in's
+  tolerance of its own timing, not equal to it (run 206).
 - The drop is computed with ideal supplies at the M9 pins, and the memories' timing,
   power and drop rest on typical-only views, so those figures are estimates.
 
@@ -70,6 +73,7 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/`, `macros/` | SystemVerilog RTL, one module per file; simulation models of the macros |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases |
+| `tests/fixtures/` | fixture top that reads the hand-off views (integration notes, section 8) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and check scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence programs |
@@ -91,7 +95,8 @@ programs listed with their versions in `tools/README.rst`.
     make flow-ci       # synthesis, floorplan, global placement, checks, equivalence, early sign-off
     make place         # detailed placement and its timing report
     make final         # clock tree, routing, filler and GDS into build/final
-    make handoff       # LEF, Liberty per corner, netlist, SPEF, SDC and GDS into build/handoff
+    make handoff       # LEF, Liberty per corner, netlist, SPEF, SDC and GDS into build/handoff,
+                       # then their checks and read-in at a fixture top
     make signoff       # everything from the sources to GDS, the sign-off command and the own checks
     make sim           # every testbench run in the simulator, without the sign-off command
 
