@@ -229,7 +229,7 @@ netlist with one scan chain cut, and the six broken views of section 8.5.
 ``make readin``, the last step of ``make handoff``, reads the views of ``build/handoff/``
 into fresh place-and-route sessions as they are delivered, beside the kit's own LEF,
 Liberty and GDS, and fails on any fault listed in this section. Each part runs even when
-another fails. The whole read-in takes about a minute and a quarter (run 206).
+another fails. The whole read-in takes about 40 s (run 206).
 
 The top is the fixture ``tests/fixtures/cfr_path_top.v`` with its constraints in
 ``tests/fixtures/cfr_path_top.sdc``. It holds ``penkridge_cfr`` as a hard macro
