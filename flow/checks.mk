@@ -141,11 +141,11 @@ handoff: $(HANDOFF_VIEWS) lef-check views-check pin-table-check readin
 
 # One corner a session, and the mode constraints after the slow parasitics
 $(HANDOFF_BUILD)/penkridge_cfr.slow.lib $(HANDOFF_BUILD)/penkridge_cfr.slow.spef &: \
-        $(HANDOFF_DESIGN) $(HANDOFF_SCRIPT) $(SDC_FILES)
+        $(HANDOFF_DESIGN) $(HANDOFF_SCRIPT) $(SDC_FILES) $(PROJECT_ROOT)/scripts/derate_liberty.py
 	$(call handoff_step,slow)
 
 $(HANDOFF_BUILD)/penkridge_cfr.fast.lib $(HANDOFF_BUILD)/penkridge_cfr.fast.spef &: \
-        $(HANDOFF_DESIGN) $(HANDOFF_SCRIPT) $(SDC_FILES) \
+        $(HANDOFF_DESIGN) $(HANDOFF_SCRIPT) $(SDC_FILES) $(PROJECT_ROOT)/scripts/derate_liberty.py \
         | $(HANDOFF_BUILD)/penkridge_cfr.slow.lib
 	$(call handoff_step,fast)
 
