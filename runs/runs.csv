@@ -12,7 +12,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 101,2026-12-24,838a35b,cts,46.6,0,10.0,,,12676.6,79483,memory clock pins on leaves within -3.6 and +5.0 ps of their registers; 1307 tree buffers and 11.8 ps skew; 4406 hold buffers
 102,2026-12-24,838a35b,global_route,42.1,0,10.0,126,,12775.5,80641,126 tracks over the adjusted capacity on 126 edges and none short of tracks; tightest area 105% in the solver select logic
 103,2026-12-24,838a35b,route,,,,,0,12775.5,80641,M5 over the memory pin columns and the window RAM gap took the route from 648 violations to none; M7 bands empty
-204,2026-12-24,9d2f5f4,final,45.4,,1.8,,,,,hand-off view sessions of the layout of 838a35b; every own check passed but the floorplan check, which crashed on the routed DEF
+204,2026-12-24,9d2f5f4,final,45.4,,1.8,,,,,hand-off view sessions of the layout of 838a35b; every own check passed but the floorplan check which crashed on the routed DEF
 104,2026-12-24,838a35b,final,47.1,0,8.0,,0,12775.5,80641,routed timing of func and shift at SS FF and TT; sign-off slack clocks electrical and routing pass with setup +56.3 and hold +7.5 ps
 301,2026-12-23,c30ce3a,place,23.3,0,-13.8,,,,,candidate file net weight 1: worst file-to-lane pair 79.6 um with 7 pairs over 60 um
 301,2026-12-23,c30ce3a,place,36.1,0,-14.2,,,,,candidate file net weight 4: worst file-to-lane pair 40.6 um with none over 60 um
