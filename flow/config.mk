@@ -118,10 +118,13 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/route_pin_access.tcl
 
 # Cells under edges left over the adjusted capacity are spread and their nets
-# routed again, in up to twelve rounds of two sites more padding each.
+# routed again, in up to twelve rounds of two sites more padding each. Cells
+# within the guard with less setup slack (ps) stay where they are.
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/route_congestion_repair.tcl
 export CONGESTION_REPAIR_ROUNDS = 12
 export CONGESTION_REPAIR_REACH  = 1.2
+export CONGESTION_REPAIR_GUARD  = 5.0
+export CONGESTION_REPAIR_SLACK  = 60
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -6,13 +6,31 @@
 # single tracks over the adjusted capacity scattered on M2 among dense rows
 # (run 107). Cells under each such edge get padding, detailed placement
 # spreads them within their rows, and only the nets of the moved cells are
-# routed again. The rounds stop when no edge is over. On another draw of
-# global placement the growing padding moved cells so far that setup failed
-# by 143 ps, so the step stops the flow when setup at global routing fails.
+# routed again. The rounds stop when no edge is over. Growing padding once
+# pushed cells of critical paths aside so far that setup failed by 143 ps,
+# so cells near the edges with little setup slack are locked in place for
+# each round and are not padded, and the step stops the flow when setup at
+# global routing fails all the same.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 set reach  [expr {int($::env(CONGESTION_REPAIR_REACH) * $dbu)}]
+set guard  [expr {int($::env(CONGESTION_REPAIR_GUARD) * $dbu)}]
+
+# Least setup slack at any signal pin of a cell
+proc cell_slack {inst} {
+    set least 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        if {$slack ne "INF" && $slack < $least} {
+            set least $slack
+        }
+    }
+    return $least
+}
 
 proc overfull_boxes {report} {
     if {![file exists $report]} {
@@ -37,13 +55,19 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
     }
 
     # Cells whose centre lies within the reach of an edge, taps and fillers
-    # aside
-    set areas {}
+    # aside, are padded. Those with little slack there or within the guard
+    # around it are locked instead.
+    estimate_parasitics -global_routing
+    set reaches {}
+    set guards {}
     foreach {match x1 y1 x2 y2} $boxes {
-        lappend areas [list [expr {int($x1 * $dbu) - $reach}] [expr {int($y1 * $dbu) - $reach}] \
-                           [expr {int($x2 * $dbu) + $reach}] [expr {int($y2 * $dbu) + $reach}]]
+        foreach {list margin} [list reaches $reach guards [expr {$reach + $guard}]] {
+            lappend $list [list [expr {int($x1 * $dbu) - $margin}] [expr {int($y1 * $dbu) - $margin}] \
+                              [expr {int($x2 * $dbu) + $margin}] [expr {int($y2 * $dbu) + $margin}]]
+        }
     }
     set cells {}
+    set locked {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
@@ -52,7 +76,22 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach area $areas {
+        set near 0
+        foreach area $guards {
+            lassign $area ax1 ay1 ax2 ay2
+            if {$x >= $ax1 && $x <= $ax2 && $y >= $ay1 && $y <= $ay2} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        if {[cell_slack $inst] < $::env(CONGESTION_REPAIR_SLACK)} {
+            lappend locked $inst
+            continue
+        }
+        foreach area $reaches {
             lassign $area ax1 ay1 ax2 ay2
             if {$x >= $ax1 && $x <= $ax2 && $y >= $ay1 && $y <= $ay2} {
                 lappend cells $inst
@@ -60,7 +99,8 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
             }
         }
     }
-    puts "congestion repair: round $round, [expr {[llength $boxes] / 5}] edges, [llength $cells] cells padded"
+    puts "congestion repair: round $round, [expr {[llength $boxes] / 5}] edges,\
+ [llength $cells] cells padded, [llength $locked] locked"
 
     # A route that leaves no edge over stores no markers, and its report
     # would repeat the old ones, so these are cleared first.
@@ -71,7 +111,13 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
 
     global_route -start_incremental
     set_placement_padding -instances $cells -left [expr {2 * $round}] -right [expr {2 * $round}]
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     set report $::env(REPORTS_DIR)/congestion_repair_$round.rpt
     file delete $report
     global_route -end_incremental -congestion_report_file $report
