@@ -42,7 +42,7 @@ ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sd
 # Everything the floorplan reads, but the checking scripts of this file and
 # the hooks of the later stages, which their own stages list
 FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl congestion_cells.tcl \
-                  flow.mk checks.mk handoff.tcl readin_timing.tcl readin_route.tcl
+                  hold_classes.tcl flow.mk checks.mk handoff.tcl readin_timing.tcl readin_route.tcl
 STAGE_HOOKS     = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl \
                       $(PROJECT_ROOT)/flow/route_*.tcl $(PROJECT_ROOT)/flow/finish_*.tcl)
 FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)) $(STAGE_HOOKS), \
@@ -52,8 +52,9 @@ FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS
 SIGNOFF_CONFIG  = $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
 
 .PHONY: synth floorplan global-place place export-gp export-place cts global-route route \
-        route-check-selftest finish gds routed-timing final congestion-report \
-        ci-checks ci-checks-selftest equivalence equivalence-gp equivalence-place equivalence-final \
+        route-check-selftest finish gds routed-timing final congestion-report hold-report \
+        hold-report-selftest ci-checks ci-checks-selftest equivalence equivalence-gp \
+        equivalence-place equivalence-final \
         signoff-early timing-report trial-size flow-ci
 
 # ----------------------------------------------------------------------------
@@ -245,6 +246,43 @@ final: $(FINAL_GDS) routed-timing
 	cp $(ORFS_RESULTS)/6_final.sdc  $(FINAL_RESULTS)/penkridge_cfr.sdc
 	$(call route_check,$(FINAL_ODB),$(FINAL_RESULTS)/route_check.log)
 	ls -l $(FINAL_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Hold buffers by path class
+# ----------------------------------------------------------------------------
+
+HOLD_RESULTS    = $(FINAL_RESULTS)/hold
+HOLD_MODES      = flow func shift
+
+# $(call hold_classes,ODB,SPEF,MODE,REPORT): an empty SPEF takes the
+# placement estimate
+hold_classes    = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold_classes.tcl \
+                  RUN_LOG_NAME_STEM=hold_$(3) HOLD_CORNER=fast HOLD_ODB=$(1) HOLD_SPEF=$(2) \
+                  HOLD_MODE=$(3) HOLD_REPORT=$(4)
+
+# Counts, area and power of the hold buffers by the path each one sits on,
+# and the worst hold paths at the fast corner, one session for each mode.
+# The flow constraints leave scan_en free, as the repair saw it.
+hold-report: $(FINAL_ODB)
+	mkdir -p $(HOLD_RESULTS)
+	rm -f $(HOLD_RESULTS)/summary.txt
+	for mode in $(HOLD_MODES); do \
+	    report=$(HOLD_RESULTS)/penkridge_cfr.$$mode.fast.rpt; \
+	    $(call hold_classes,$(FINAL_ODB),$(ORFS_RESULTS)/6_final.spef,$$mode,$$report) > /dev/null \
+	        || { grep -h 'hold classes' $(ORFS_LOGS)/hold_$$mode.log; exit 1; }; \
+	    head -n 1 $$report >> $(HOLD_RESULTS)/summary.txt; \
+	done
+	cat $(HOLD_RESULTS)/summary.txt
+
+# The report must fail on the placed database, which has no hold buffers yet.
+hold-report-selftest: $(PLACED_ODB)
+	mkdir -p $(HOLD_RESULTS)
+	if $(call hold_classes,$(PLACED_ODB),,flow,$(HOLD_RESULTS)/selftest.rpt) \
+	    > $(HOLD_RESULTS)/selftest.log 2>&1; \
+	then echo "hold report passed a database without hold buffers"; exit 1; fi
+	grep 'hold classes' $(HOLD_RESULTS)/selftest.log
+	grep -q 'hold classes: no hold buffers' $(HOLD_RESULTS)/selftest.log
+	echo "hold report failed on a database without hold buffers, as it should"
 
 # ----------------------------------------------------------------------------
 # Checks on the globally placed database
