@@ -1,8 +1,9 @@
 # ============================================================================
-# post_cts.tcl - macro clocks, constraints again, then repair
+# post_cts.tcl - macro clocks, scan order, constraints, then repair
 # ============================================================================
 
 source [file join [file dirname [info script]] cts_macro_leaves.tcl]
+source [file join [file dirname [info script]] cts_scan_order.tcl]
 
 # The port delays count from the mean arrival at the registers, which only
 # exists once the tree is built. SDC_FILE is unset at this stage, so the
