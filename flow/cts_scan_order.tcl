@@ -2,17 +2,18 @@
 # cts_scan_order.tcl - scan chains stitched again in clock-tree order
 # ============================================================================
 
-# The stitch after global placement follows columns, so about two hops in
-# five join flops on leaves of different branches, and those hops took most
-# of the hold buffers. Here the flops are ordered leaf by leaf in the order
-# of the built tree, and the chains are cut from that order. A hop then
-# joins flops of one leaf, or of two leaves with one parent, whose clock
-# paths share every buffer above the leaf.
+# The stitch after global placement follows columns of flops, so about two
+# hops in five join flops on leaves of different branches, and those hops
+# took most of the hold buffers. Here the flops are pooled by the clock net
+# above their leaf, since the clock paths of such flops share every buffer
+# above the leaf and a hop between them needs no hold buffer. The chains
+# keep the stripes and the way up and down of the first stitch, with whole
+# pools in place of single flops.
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Tree above the scan flops
+# Clock tree queries
 # ----------------------------------------------------------------------------
 
 # The clock input of a tree cell: CLK of a clock gate, else its one input
@@ -34,6 +35,18 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc parent_of {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return $net
+    }
+    set input [clock_input_of [$driver getInst]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        error "scan order: clock net [$net getName] has a driver without a clock input"
+    }
+    return [$input getNet]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL"} {
@@ -41,69 +54,36 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Children of each tree net, and the scan flops on it. The hook is sourced
-# inside a procedure, so the arrays that the procedures below read are
-# global.
-array unset ::children
-array unset ::sinks
-array unset ::centres
-array set seen {}
-set root ""
+# ----------------------------------------------------------------------------
+# Pools
+# ----------------------------------------------------------------------------
+
+array set members {}
 foreach flop $flops {
-    set net [[$flop findITerm CLK] getNet]
-    lappend ::sinks($net) $flop
-    while {![info exists seen($net)]} {
-        set seen($net) 1
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            set root $net
-            break
-        }
-        set input [clock_input_of [$driver getInst]]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            error "scan order: clock net [$net getName] has a driver without a clock input"
-        }
-        lappend ::children([$input getNet]) $net
-        set net [$input getNet]
-    }
-}
-if {$root eq ""} {
-    error "scan order: no clock root above the scan flops"
+    lappend members([parent_of [[$flop findITerm CLK] getNet]]) [list $flop [centre $flop]]
 }
 
-# Centre of the scan flops below each net, in database units
-proc subtree_centre {net} {
-    if {[info exists ::centres($net)]} {
-        return $::centres($net)
-    }
+# Each pool as its centre and its flops with their centres
+proc pool_of {items} {
     set x 0.0
     set y 0.0
-    set count 0
-    foreach flop [expr {[info exists ::sinks($net)] ? $::sinks($net) : {}}] {
-        lassign [centre $flop] fx fy
-        set x [expr {$x + $fx}]
-        set y [expr {$y + $fy}]
-        incr count
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1 0]}]
+        set y [expr {$y + [lindex $item 1 1]}]
     }
-    foreach child [expr {[info exists ::children($net)] ? $::children($net) : {}}] {
-        lassign [subtree_centre $child] cx cy weight
-        set x [expr {$x + $cx * $weight}]
-        set y [expr {$y + $cy * $weight}]
-        incr count $weight
-    }
-    set ::centres($net) [list [expr {$x / max(1, $count)}] [expr {$y / max(1, $count)}] $count]
-    return $::centres($net)
+    return [list [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]] $items]
 }
 
+set pools {}
+foreach net [array names members] {
+    lappend pools [pool_of $members($net)]
+}
+set pools [lsort -real -index {0 0} $pools]
+
 # ----------------------------------------------------------------------------
-# Order: depth first through the tree, nearest next
+# Tours
 # ----------------------------------------------------------------------------
 
-# The flops on a net and on those of its children that branch no further
-# form one pool, since hops between leaves of one parent need no hold
-# buffer. Every other child is a group of its own. The walk takes the group
-# nearest to where it stands, and in a pool the nearest flop, so that the
-# chain moves between neighbours.
 proc nearest {items x y} {
     set best ""
     foreach item $items {
@@ -117,44 +97,17 @@ proc nearest {items x y} {
     return $best
 }
 
-proc walk {net} {
-    set pool   [expr {[info exists ::sinks($net)] ? $::sinks($net) : {}}]
-    set groups {}
-    foreach child [expr {[info exists ::children($net)] ? $::children($net) : {}}] {
-        if {[info exists ::children($child)]} {
-            lappend groups [list $child [lrange [subtree_centre $child] 0 1]]
-        } else {
-            lappend pool {*}$::sinks($child)
-        }
+# The flops of a pool from the nearest to a point on, each next the nearest
+# to the last
+proc tour {items x y} {
+    set order {}
+    while {[llength $items]} {
+        set next [nearest $items $x $y]
+        set items [lsearch -all -inline -not -exact $items $next]
+        lappend order $next
+        lassign [lindex $next 1] x y
     }
-    if {[llength $pool]} {
-        set pool [lmap flop $pool {list $flop [centre $flop]}]
-        set x 0.0
-        set y 0.0
-        foreach item $pool {
-            set x [expr {$x + [lindex $item 1 0]}]
-            set y [expr {$y + [lindex $item 1 1]}]
-        }
-        lappend groups [list pool [list [expr {$x / [llength $pool]}] [expr {$y / [llength $pool]}]]]
-    }
-    while {[llength $groups]} {
-        set group [nearest $groups {*}$::cursor]
-        set groups [lsearch -all -inline -not -exact $groups $group]
-        if {[lindex $group 0] ne "pool"} {
-            walk [lindex $group 0]
-            continue
-        }
-        set tour {}
-        while {[llength $pool]} {
-            set next [nearest $pool {*}$::cursor]
-            set pool [lsearch -all -inline -not -exact $pool $next]
-            lappend tour $next
-            set ::cursor [lindex $next 1]
-        }
-        set tour [shorten $tour]
-        lappend ::sequence {*}[lmap item $tour {lindex $item 0}]
-        set ::cursor [lindex $tour end 1]
-    }
+    return [shorten $order]
 }
 
 # Nearest-next tours leave long jumps at their ends. Turning a stretch of
@@ -295,123 +248,72 @@ proc span {a b} {
 }
 
 # ----------------------------------------------------------------------------
-# Chains cut from the order
+# Stripes of pools, each run north and back south
 # ----------------------------------------------------------------------------
 
-set ::sequence {}
-set ::cursor   [port_point [lindex $scan_in 0]]
-walk $root
+# Chain i takes the pools of stripe i, from west to east, with the lengths
+# of the first stitch, so that each chain keeps its length and its parity at
+# the ports. A pool that straddles two stripes is split by x.
 set count [llength $flops]
-if {[llength $::sequence] != $count} {
-    error "scan order: the tree reaches [llength $::sequence] of $count scan flops"
-}
-
-# Each chain keeps the length that the first stitch gave it, and with it its
-# parity at the ports.
 set sizes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     lappend sizes [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
 }
 
-# The first and last flop of each chain lie on port paths, whose registers
-# sign-off holds near the mean clock arrival. The order is therefore taken
-# as a ring and opened where the ends of the pieces lie nearest to the mean
-# arrival at the slow corner, at the cost of one long hop from its last flop
-# to its first. Arrivals are read at one flop of each leaf with rise_arrival
-# and sta_pin of cts_macro_leaves.tcl.
-set total 0.0
-foreach net [array names ::sinks] {
-    set arrival($net) [rise_arrival [sta_pin [[lindex $::sinks($net) 0] findITerm CLK]]]
-    set total [expr {$total + $arrival($net) * [llength $::sinks($net)]}]
-}
-set mean [expr {$total / $count}]
-set offsets [lmap flop $::sequence {
-    expr {abs($arrival([[$flop findITerm CLK] getNet]) - $mean)}
-}]
-
-set step [expr {double($count) / $chains}]
-set cuts {}
-for {set piece 0} {$piece < $chains} {incr piece} {
-    lappend cuts [expr {int(round($piece * $step))}] [expr {int(round(($piece + 1) * $step)) - 1}]
-}
-set best_start 0
-set best_offset inf
-for {set start 0} {$start < $count} {incr start} {
-    set worst 0.0
-    foreach cut $cuts {
-        set worst [expr {max($worst, [lindex $offsets [expr {($start + $cut) % $count}]])}]
+set stripes {}
+set stripe  {}
+set room    [lindex $sizes 0]
+while {[llength $pools]} {
+    set pool  [lindex $pools 0]
+    set pools [lrange $pools 1 end]
+    set items [lindex $pool 1]
+    if {[llength $items] > $room} {
+        set items [lsort -real -index {1 0} $items]
+        set pools [linsert $pools 0 [pool_of [lrange $items $room end]]]
+        set pool  [pool_of [lrange $items 0 [expr {$room - 1}]]]
     }
-    if {$worst < $best_offset} {
-        set best_start  $start
-        set best_offset $worst
+    lappend stripe $pool
+    incr room -[llength [lindex $pool 1]]
+    if {$room == 0} {
+        lappend stripes $stripe
+        set stripe {}
+        set room [lindex $sizes [llength $stripes]]
     }
-}
-set ::sequence [concat [lrange $::sequence $best_start end] [lrange $::sequence 0 [expr {$best_start - 1}]]]
-
-# Pieces of about equal length go to the port pairs with the least wire
-# from scan_in to the first flop and from the last flop to scan_out, over
-# every assignment. The pieces are then cut again to the lengths of their
-# chains.
-set ends {}
-foreach {first last} $cuts {
-    lappend ends [list [lindex $::sequence $first] [lindex $::sequence $last]]
-}
-set costs {}
-foreach end $ends {
-    lassign $end first last
-    lappend costs [lmap in_port $scan_in out_port $scan_out {
-        expr {[span [port_point $in_port] [centre $first]] + [span [port_point $out_port] [centre $last]]}
-    }]
 }
 
-proc best_assignment {costs piece taken cost} {
-    if {$cost >= $::best_cost} {
-        return
-    }
-    if {$piece == [llength $costs]} {
-        set ::best_cost $cost
-        set ::best $taken
-        return
-    }
-    set row [lindex $costs $piece]
-    for {set chain 0} {$chain < [llength $row]} {incr chain} {
-        if {$chain ni $taken} {
-            best_assignment $costs [expr {$piece + 1}] [concat $taken $chain] \
-                [expr {$cost + [lindex $row $chain]}]
+# The pools west of the stripe's middle run north, the others south. The
+# last pool is toured from the scan_out port backwards, so that the chain
+# ends next to it.
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set stripe [lindex $stripes $chain]
+    set middle [lindex [lsort -real [lmap pool $stripe {lindex $pool 0 0}]] [expr {[llength $stripe] / 2}]]
+    set north {}
+    set south {}
+    foreach pool $stripe {
+        if {[lindex $pool 0 0] < $middle} {
+            lappend north $pool
+        } else {
+            lappend south $pool
         }
     }
-}
-set ::best_cost inf
-set ::best {}
-best_assignment $costs 0 {} 0
+    set run [concat [lsort -real -increasing -index {0 1} $north] [lsort -real -decreasing -index {0 1} $south]]
 
-set orders [lrepeat $chains {}]
-set start 0
-foreach chain $::best {
-    set size [lindex $sizes $chain]
-    lset orders $chain [lrange $::sequence $start [expr {$start + $size - 1}]]
-    incr start $size
-}
-set end_offset 0.0
-foreach order $orders {
-    foreach flop [list [lindex $order 0] [lindex $order end]] {
-        set end_offset [expr {max($end_offset, abs($arrival([[$flop findITerm CLK] getNet]) - $mean))}]
+    set order {}
+    lassign [port_point [lindex $scan_in $chain]] x y
+    foreach pool [lrange $run 0 end-1] {
+        set flops_of_pool [tour [lindex $pool 1] $x $y]
+        lappend order {*}[lmap item $flops_of_pool {lindex $item 0}]
+        lassign [lindex $flops_of_pool end 1] x y
     }
+    set last [lreverse [tour [lindex $run end 1] {*}[port_point [lindex $scan_out $chain]]]]
+    lappend order {*}[lmap item $last {lindex $item 0}]
+    lappend orders $order
 }
-puts [format "scan order: chain ends within %.1f ps of the mean arrival of %.1f ps" $end_offset $mean]
 
 # ----------------------------------------------------------------------------
 # Hop figures
 # ----------------------------------------------------------------------------
-
-proc leaf_parent {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return ""
-    }
-    set input [clock_input_of [$driver getInst]]
-    return [expr {$input eq "NULL" ? "" : [$input getNet]}]
-}
 
 # Wire length in um and hops within one leaf, between leaves of one parent
 # and others, over pairs of consecutive flops
@@ -426,7 +328,7 @@ proc hop_figures {pairs} {
         set to_leaf   [[$to findITerm CLK] getNet]
         if {$from_leaf eq $to_leaf} {
             dict incr kinds leaf
-        } elseif {[leaf_parent $from_leaf] eq [leaf_parent $to_leaf]} {
+        } elseif {[parent_of $from_leaf] eq [parent_of $to_leaf]} {
             dict incr kinds parent
         } else {
             dict incr kinds other
