@@ -5,14 +5,20 @@
 # Each macro clock pin taken off the net by cts_macro_clocks.tcl gets a
 # buffer of its own, placed beside the pin. Of the registers that exchange
 # data with the pin, the one nearest to it gives the leaf buffer, and the
-# new buffer is driven from the net above that leaf or from the net one
-# level higher. Level and size are those that bring the pin closest to the
-# mean arrival at those registers.
+# new buffer is driven from the net above that leaf or from a net up to two
+# levels higher. Level and size are those that bring the pin closest to
+# leaf_lead ahead of the mean arrival at those registers.
 
+# The memories need 50 ps of hold on every input at every corner, which
+# took about two hold buffers an input with the pins at the mean. Their
+# inputs keep over 300 ps of setup at the slow corner and their outputs
+# over 150 ps of hold at the fast one, so the pins are clocked early.
 set ::leaf_masters  {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                      BUFx12f_ASAP7_75t_L}
 set ::peer_depth    12
 set ::leaf_offset   1.0
+set ::leaf_levels   3
+set ::leaf_lead     50.0
 
 # ----------------------------------------------------------------------------
 # Registers that a pin exchanges data with
@@ -155,12 +161,15 @@ foreach entry $::macro_clock_pins {
         }
     }
 
-    # The net above the nearest leaf, and the one above that if a tree
-    # buffer drives it
+    # The net above the nearest leaf, and those above it that tree buffers
+    # drive
     set parent [[clock_input $nearest] getNet]
     set levels [list $parent]
-    set above  [$parent getFirstOutput]
-    if {$above ne "NULL" && [clock_input [$above getInst]] ne "NULL"} {
+    while {[llength $levels] < $::leaf_levels} {
+        set above [[lindex $levels end] getFirstOutput]
+        if {$above eq "NULL" || [clock_input [$above getInst]] eq "NULL"} {
+            break
+        }
         lappend levels [[clock_input [$above getInst]] getNet]
     }
 
@@ -205,10 +214,10 @@ foreach leaf $leaves {
     lappend targets [expr {$sum / [llength $peers]}]
 }
 
-# Each leaf tries both levels with each size, and keeps the one whose
-# arrival lies nearest the mean of its registers.
+# Each leaf tries every level with each size, and keeps the one whose
+# arrival lies nearest leaf_lead ahead of the mean of its registers.
 array set best {}
-foreach level {0 1} {
+for {set level 0} {$level < $::leaf_levels} {incr level} {
     foreach leaf $leaves {
         lassign $leaf inst_name clock buffer peers levels
         if {$level < [llength $levels]} {
@@ -223,7 +232,7 @@ foreach level {0 1} {
                 continue
             }
             replace_cell [$buffer getName] $master
-            set gap [expr {[rise_arrival [get_pins $inst_name/$clock]] - $target}]
+            set gap [expr {[rise_arrival [get_pins $inst_name/$clock]] - $target + $::leaf_lead}]
             if {![info exists best($buffer)] || abs($gap) < abs([lindex $best($buffer) 2])} {
                 set best($buffer) [list $level $master $gap]
             }
