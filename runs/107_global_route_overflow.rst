@@ -70,53 +70,63 @@ A round whose route stores no congestion markers writes a report that still hold
 the old markers, and a first version of the step padded cells for an edge that was
 no longer over. The step now clears the markers before each route.
 
-The step was also run on the placements of seeds 2 and 3, from their own trees. The
-results are listed below, with two gentler forms of the step that were tried on
-seeds 1 and 3 and not kept.
+The step was also run on the placements of seeds 2 and 3, from their own trees, and on
+the build that adds the scan and memory clock changes of run 106. The forms of the step
+that were tried are listed below with the edges left over.
 
-=============================================== ============= ============= ==========
-Form of the step                                Seed 1        Seed 2        Seed 3
-=============================================== ============= ============= ==========
-padding 2 sites more each round (kept)          0 (round 10)  0 (round 8)   5 left,
-                                                                            setup -143
-                                                                            ps
-padding 2 sites more each round, at most 6      6 left        not run       15 left
-reach 0.6 um more each round, padding at most 4 2 left        not run       4 left
-=============================================== ============= ============= ==========
+================================================= ========== ========== ========== ==========
+Form of the step                                  Seed 1     Seed 2     Seed 3     With run
+                                                                                   106
+================================================= ========== ========== ========== ==========
+padding 2 sites more each round                   0          0          5, setup   1, setup
+                                                                        -143 ps    -92 ps
+the same, at most 6 sites                         6          not run    15         not run
+reach 0.6 um more each round, at most 4 sites     2          not run    4          not run
+2 sites more each round, cells under 150 ps of    not run    not run    not run    5
+setup slack locked
+the same, cells under 60 ps locked (kept)         not run    not run    not run    0
+================================================= ========== ========== ========== ==========
 
-The bounded forms stop improving once the same cells are padded again. The kept form
-reaches no overflow on the project's placement (seed 1) and on seed 2, but on seed 3 it
-pushed cells so far that setup at global routing failed by 143 ps. The step therefore
-ends the flow with an error when setup fails after its rounds, which it did on seed 3::
+The bounded forms stop improving once the same cells are padded again. Growing padding
+alone pushed the cells of critical paths aside, so that setup at global routing failed
+by 143 and 92 ps. In the kept form the cells within 6.2 um of an edge that have under
+60 ps of setup slack are locked in place for each round and are not padded. On the
+build with run 106 it padded 824, 397, 349, 185, 162 and 55 cells in six rounds and left
+no edge over, with setup at global routing at +25.4 ps. The step also ends the flow with
+an error when setup fails after its rounds, which it did on seed 3 before the cells were
+locked::
 
     Error: global_route.tcl, 121 congestion repair: setup fails after the rounds, at -143.41160583496094
 
 3 Result
 ========
 
-The routed block of attempt 7 (commit 7cd53d5, ``make final``) is compared below with
-run 105, both from the flow's own reports.
+The routed block at commit bf5dde0 (``make final``), which holds both the fixes of this
+run and the scan and memory clock changes of run 106, is compared below with run 105,
+both from the flow's own reports.
 
 ================================== ==================== ====================
-Figure                             Run 105 (75b5308)    Run 107 (7cd53d5)
+Figure                             Run 105 (75b5308)    Commit bf5dde0
 ================================== ==================== ====================
 tracks over the adjusted capacity  80 on 77 edges       0
-setup, func, slow                  +38.9 ps             +47.2 ps
-hold, func, fast                   +7.2 ps              +6.3 ps
-hold buffers after the tree        4,502                4,501
-hold buffers at global route       1,138                1,248
+setup, func, slow                  +38.9 ps             +36.7 ps
+hold, func, fast                   +7.2 ps              +6.7 ps
+hold, shift, fast                  +7.2 ps              +9.4 ps
 detailed route violations          0                    0
 M7 bands                           empty                empty
 ================================== ==================== ====================
 
-The picture of the same kind after the fix is ``runs/107_congestion_after.png``, with
-the full adders in orange and no edge marked.
+Without run 106, at commit 7cd53d5, setup was +47.2 ps and hold +6.3 ps. The worst setup
+path of bf5dde0 runs from the candidate file's ``pending`` flags to the pick tree's
+``first_key``, away from the solver. The picture after the fix is
+``runs/107_congestion_after.png`` (commit 7cd53d5), with the full adders in orange and
+no edge marked.
 
 4 Not checked
 =============
 
-The step is not robust against another placement: a change that moves the placement
-can leave edges over or stop the flow at the setup guard, and the overflow figure
-then has to be judged again. The hold slack at the fast corner fell by 0.9 ps, as the
-repair moves cells after the hold repair of the step. The sign-off figures of this
-layout are those of the closing run.
+The kept form of the step was run on one placement only. Another placement can leave
+edges over or stop the flow at the setup guard, and the overflow figure then has to be
+judged again. The repair moves cells after the hold repair of global routing, which
+cost 0.9 ps of hold at the fast corner at 7cd53d5. The sign-off figures of this layout
+are those of the closing run.
