@@ -246,3 +246,13 @@ The shift simulation of the eight chains (``make scan-check``, 96 of 96 bits eac
 the floorplan check of the routed DEF (every scan item passes) and the equivalence
 of the routed netlist with the RTL (``make eqcheck-final``, 51 s) passed on the block
 of f8e068a.
+
+8 Commits
+=========
+
+The commits named in this record were made on the branch ``hold-classes`` from
+a3f13f3, and their builds hold none of the global-route changes of run 107. They
+entered main as a635a36 (d192ca0), b0b0bc7 (b36b405), 3b224a7 (07eaeaf) and bf5dde0
+(f8e068a). A later guard on the branch (55e53c3), which stops the second stitch when
+the pools fill fewer than eight stripes, is not in main. The layout of bf5dde0 with
+both runs is that of the closing run 501.

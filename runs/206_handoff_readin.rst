@@ -152,3 +152,11 @@ into bands 19 and 21 with M6 jogs outside the block, and only the band check fai
   merged GDS got no DRC or LVS.
 - The shift mode was not timed at the top. Its arcs are in the views, timed at the
   functional period with ``scan_en`` free.
+
+8 Commits
+=========
+
+The commits named in this record were made on the branch ``handoff-readin`` and its
+builds are of the layout of a3f13f3. They entered main, in order, as 0f4f6da to
+f3dd561, with 17c2fa3 as 9a1d9e8. The read-in of the closing layout is part of run
+501.

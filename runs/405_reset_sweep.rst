@@ -135,3 +135,11 @@ assertions kept ``pursuit_within_slot`` or ``rsqrt_latency`` failed at the first
 edge at seeds 4, 5, 7, 8, 10 and 12 of the ``reset`` case while the testbench
 passed. All output points were swept at the exact input rate, so a boundary after a
 longer slot, and resets longer than four cycles, are left to the ``reset`` case.
+
+6 Commits
+=========
+
+The commits named in this record were made on the branch ``reset-sweep`` from
+a3f13f3. They entered main as 68e612f (7023e29), 948ec5f (0bfb585), d5e3dff
+(9b73c1c), 3b1bfa6 (b6f3948) and 564dc71 (cacbef3), with the same sources. The new
+cases ran on both netlists of the closing layout in run 501.
