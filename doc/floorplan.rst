@@ -17,7 +17,8 @@ Signals use M1 to M7. One third of the M7 tracks is kept free for buses of the
 surrounding design in 46 evenly spaced bands. M8 and M9 carry the supply mesh, and
 the M9 straps feed the M1 and M2 rails through via stacks that pass M7 between the
 bands. After the floorplan every flop becomes a scan flop, and after global placement
-the flops are stitched into eight chains by their places.
+the flops are stitched into eight chains by their places. After the clock tree the
+chains are stitched again by the leaves of the tree.
 
 The figures in this document are those of run 304, whose record names the netlist,
 unless another run is named.
@@ -322,6 +323,13 @@ VDD and VSS. ``reports/scan_chains.txt`` of the flow lists each chain in order, 
 its length and whether ``scan_out`` gives ``scan_in`` inverted. The chains of run 304
 hold 1,813 or 1,814 of the 14,508 flops. ``scan_en`` reaches the SE pins unbuffered,
 and the flow's repair builds its buffer tree.
+
+``flow/cts_scan_order.tcl``, sourced by the clock-tree hook ``flow/post_cts.tcl``,
+stitches the chains again once the tree is built and before hold repair. It pools the
+flops by the clock net above their leaf and cuts the pools into the same eight stripes
+and chain lengths, each chain running north and back south. Hops within a pool need
+almost no hold buffers. The hook rewrites ``reports/scan_chains.txt``, and run 106
+gives the cause and the figures.
 
 8 Placement settings
 ====================
