@@ -13,8 +13,8 @@ predistortion of its path. All instances are identical and take no parameter at 
 =======
 
 The hand-off views are built by ``make handoff`` from the routed block, and section 7
-lists them with their content. The constraints of both modes are kept in
-``constraints/``.
+lists them with their content. Section 9 names the release that they belong to. The
+constraints of both modes are kept in ``constraints/``.
 
 3 Pins
 ======
@@ -44,17 +44,68 @@ before the next edge. The top must drive each input from a cell no stronger than
 BUFx2_ASAP7_75t_L and load each output with at most 10 fF, as the block's timing
 assumes.
 
-``rst_n`` is synchronous and must be held low for at least 4 cycles. The block accepts a
-stream beat in the first cycle in which ``rst_n`` is high. The first configuration
-packet after reset is dropped up to its last beat, so the upstream sends a one-beat
-packet first.
+5.1 Clock insertion delay
+-------------------------
+
+The block's own clock tree runs from the ``clk`` pin to 14,508 registers and the 13
+memory clock pins. The mean arrival at the registers, which is the reference of the
+port budgets, is listed below for each corner, from the closing sign-off run (run 501).
+
+======== ==================
+Corner   Mean arrival
+======== ==================
+slow     280.3 ps
+typical  210.2 ps
+fast     171.2 ps
+======== ==================
+
+The registers' arrivals spread by 31.0 ps at the slow corner, the registers on port
+paths lie within 11.7 ps of the mean, and the clock slew at the register pins is
+23.4 ps at the typical corner (run 501). The top must clock the block early by the mean
+arrival of each corner, so that the block's registers see the edge when the top's own
+registers do. The timing views give the clock tree path from its minimum to its maximum
+(section 7.2), and the top's tree builder balances against it. The memory clock pins are
+clocked about 50 ps ahead of the registers that exchange data with them (run 106). This
+is internal to the block and asks nothing of the top.
+
+5.2 Reset and first packet
+--------------------------
+
+``rst_n`` is synchronous and must be held low for at least 4 cycles. Output beats due in
+the first cycle in which ``rst_n`` is sampled low and in the three cycles after it are
+still sent, and none later (Penkridge-CFR Interface, section 2.3). The block accepts a stream
+beat in the first cycle in which ``rst_n`` is high. The first configuration packet after
+reset is dropped up to its last beat, so the upstream sends a one-beat packet first.
+
+5.3 Scan
+--------
+
+The block holds eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, four of
+1,814 and four of 1,813 flops (section 7.4). They shift at 200 MHz while ``scan_en`` is
+high, under the ``shift`` constraints. The chains are stitched again after the clock
+tree in the order of its leaves, so that neighbours in a chain mostly share a leaf
+(run 106).
 
 6 Power
 =======
 
-The block has one supply, VDD, and one ground, VSS, on M9 straps that the top's bumps or
-grid reach. The static drop limit of 2% per rail is the block's share, and the top's own
-drop comes on top of it.
+The block has one supply, VDD, and one ground, VSS, at 0.7 V. Both are pins on 45 pairs
+of M9 straps, one pair in the middle of each gap between two M7 bands, with M8 straps
+between them (Penkridge-CFR Floorplan, section 6.2). The top connects its grid or bumps
+to the M9 straps. The static drop limit of 2% per rail is the block's share, and the
+top's own drop comes on top of it.
+
+The figures of the closing sign-off run (run 501) are listed below. They are estimates:
+the drop is computed with ideal supplies at the M9 pins, and the memories' power and
+drop rest on their typical-only views. The memories take 43.2 mW of the 62.4 mW.
+
+=============================== ===================== =====================
+Figure                          One instance          16 instances
+=============================== ===================== =====================
+power on the workload, typical  62.4 mW               998 mW
+of which leakage                1.14 mW               18.3 mW
+static drop, worst rail         8.48 mV (1.21%)       not computed
+=============================== ===================== =====================
 
 7 Hand-off views
 ================
@@ -135,21 +186,21 @@ arcs but not in the clock-to-output and clock tree arcs. The clock's source late
 block's own clock tree is given as the minimum and maximum clock tree path of ``clk``,
 which the top's tree builder balances.
 
-The main figures of the views of run 204 are listed below. They were written before the
-libraries carried the derates and before the extraction took the platform's via
-resistances (run 206). Clock-to-output delays are
-read at zero input slew and a 10 fF load, and checks at zero slew on both pins.
+The main figures of the views of the closing run 501 are listed below. Clock-to-output
+delays are read at zero input slew and a 10 fF load, checks and the clock tree path at
+zero slew.
 
 ================================== ======================== ========================
 Figure                             slow                     fast
 ================================== ======================== ========================
-clock tree path, min to max        229.9 to 273.9 ps        143.2 to 174.1 ps
-minimum period                     1117.2 ps                630.4 ps
-clock to output, early to late     340.7 to 461.7 ps        201.4 to 259.8 ps
-largest setup at an input          155.3 ps (``scan_en``)   96.6 ps (``scan_en``)
-largest hold at an input           194.6 ps (``scan_in``)   132.3 ps
-                                                            (``s_axis_tdata``)
+clock tree path, min to max        186.4 to 294.5 ps        117.2 to 190.0 ps
+clock to output, early to late     308.9 to 468.7 ps        184.4 to 271.1 ps
+largest setup at an input          155.2 ps (``scan_en``)   83.0 ps (``scan_en``)
+largest hold at an input           182.2 ps (``scan_in``)   121.8 ps (``scan_in``)
 ================================== ======================== ========================
+
+The shortest clock tree paths end at the memory clock pins, which are clocked about
+50 ps ahead of the registers (section 5.1).
 
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that
@@ -181,7 +232,7 @@ layout only.
 The netlist holds eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift
 while ``scan_en`` is high. Every scan flop passes its scan input to its inverted output,
 so a chain of odd length delivers the complement of what was shifted in. The chains of
-run 204 are listed below.
+run 501 are listed below.
 
 ============ ============ =========================
 Chains       Flops each   ``scan_out`` gives
@@ -271,19 +322,24 @@ capture, with credit for the clock path that this register shares with the one t
 launches or captures. The top sees only the earliest and latest arrival at the block's
 registers and counts from their middle, which can lie up to half the span from the
 block's reference on either side. A larger difference is not explained by the reference
-and is taken as a fault of the views. The tolerances of run 206 are listed below.
+and is taken as a fault of the views. The tolerances of the closing run 501 are listed
+below, with those of run 206, whose layout had its memory clock pins at the mean arrival.
 
-======== ============================ =============== ===========================
-Corner   Clock tree path of the view  Tolerance       Largest difference
-======== ============================ =============== ===========================
-slow     232.6 to 298.4 ps            32.9 ps         +28.5 ps
-fast     137.0 to 174.6 ps            18.8 ps         +12.4 ps
-======== ============================ =============== ===========================
+======== ====== ============================ =============== ===========================
+Corner   Run    Clock tree path at the top   Tolerance       Largest difference
+======== ====== ============================ =============== ===========================
+slow     206    232.6 to 298.4 ps            32.9 ps         +28.5 ps
+slow     501    208.4 to 315.4 ps            53.5 ps         +36.4 ps
+fast     206    137.0 to 174.6 ps            18.8 ps         +12.4 ps
+fast     501    127.4 to 191.8 ps            32.2 ps         +22.3 ps
+======== ====== ============================ =============== ===========================
 
-At the inputs the difference is nearly the same at every pin (at the slow corner +14.4
-to +15.5 ps in setup and +27.1 to +28.5 ps in hold), as a shift of the reference makes
-it. The top sees every pin better than the block does, but for the hold of
-``scan_out[1]`` to ``scan_out[3]`` at the slow corner (down to -7.3 ps).
+The early memory clock pins of run 106 widen the span, so the tolerance of run 501 is
+loose: a fault of the views smaller than about 50 ps at the slow corner would pass. At
+the inputs of run 501 the difference is nearly the same at every pin (at the slow
+corner +32.8 to +36.4 ps in setup and +5.4 to +8.7 ps in hold), as a shift of the
+reference makes it. At the outputs the top sees setup 5.5 to 24.3 ps worse than the
+block does and hold 6.4 to 25.4 ps better.
 
 8.3 Routing over the block
 --------------------------
@@ -336,3 +392,22 @@ Fault                 Broken view                                   Part that fa
 ``cell_changed``      a shape added to BUFx2_ASAP7_75t_L in the     GDS merge
                       block's GDS
 ===================== ============================================= ===================
+
+9 Release
+=========
+
+Release 1.0 is commit 34b195d. Its views were built from a clean checkout of that
+commit by one ``make signoff``, which gave ``SIGNOFF PASS`` and passed every own check
+(run 501). The release bars of the sign-off command, the hand-off and its read-in at the
+fixture top passed on the same build (run 502). Later commits change only documents and
+run records. A change to the RTL, the testbench, the constraints, the limits or a script
+of the flow needs a new release run.
+
+The release delivers the views of section 7, each named after the block: the GDS, the
+LEF abstract, the netlist with scan, the slow and fast Liberty views, the slow and fast
+SPEF and the ``func`` and ``shift`` SDC. They are rebuilt from a clean checkout of the
+release commit by ``make handoff``, which builds the routed block first (``make final``)
+and ends with the checks of section 7.5 and the read-in of section 8. A build of the same
+sources in another checkout gave the same sign-off figures as run 501, so the flow
+repeats for a given set of tools. The tools and their versions are listed in the tools
+README.
