@@ -7,12 +7,14 @@ threshold, picks up to eight by matching pursuit, re-fits their amplitudes by le
 squares and subtracts a 48-tap cancellation pulse at each. It is hardened as one flat
 block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
-![Placed block](runs/layout.png)
+![Routed block, registers coloured by unit](runs/layout.png)
 
-**State: signed off.** One whole sign-off run gave `SIGNOFF PASS` on the block rebuilt
-from a clean checkout of commit 32f5c6b (run 402), and the project's own checks passed on
-the same build. The RTL is frozen at commit f5c8e13. The die outline is
-211.968 x 141.210 um (29,932 um2), 1.5 to 1 at 50% utilization of the first placement.
+**State: release 1.0, signed off.** Release 1.0 is commit 34b195d. One `make signoff`
+from a clean checkout of that commit gave `SIGNOFF PASS` and every own check passed on
+the same build (run 501). The release bars of the sign-off command and the hand-off
+with its read-in at a fixture top passed on that build (run 502). The RTL is frozen at
+commit f5c8e13. The die outline is 211.968 x 141.210 um (29,932 um2), 1.5 to 1 at 50%
+utilization of the first placement.
 
 ## Targets and results
 
@@ -21,25 +23,30 @@ memories' typical-only views (timing, power and drop through the macros) are est
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit for bit against the model | every run passes | 9 of 9 runs, RTL and both netlists | 402 (`bench`, `gatesim`) |
-| Pick iteration | at most 22 cycles | 22 | 402 (`bench_pick_cycles`) |
-| Input to output latency | at most 1,850 cycles | 1,364 | 402 (`bench_latency_cycles`) |
-| Slot length at the input rate | at most 448 cycles | 448 | 402 (`bench_window_cycles`) |
-| Setup, SS, func and shift | slack >= 0 | +49.5 ps, +2,505 ps | 402 |
-| Hold, FF and SS | slack >= 0 | +5.1 ps, +24.7 ps | 402 |
-| Uncertainty, derates, port budgets | 35/8 ps, 5% and 10%, 523/465 ps | as the limits | 402 (`sdc`) |
-| Clock | built tree, slew at most 60 ps | skew 25.5 ps, slew 22.8 ps | 402 (`clocks`) |
-| Static IR drop | at most 2% per rail | 1.21% | 402 (`ir`) |
-| Power on the workload | (recorded) | 62.6 mW | 402 (`power`) |
-| DRC, LVS, routing | clean | 0 markers, pass | 402 |
-| SLVT share | at most 25% of cells | 1.06% | 402 own checks |
-| Register-file distance | at most 60 um | 36.2 um | 402 own checks |
-| Utilization | 50% at first placement | 50.4% placed, 52.9% routed | 304, 402 |
-| M7 reservation | a third of the tracks | 1,104 of 3,312 tracks, bands empty | 304, 402 |
-| Scan | eight chains, every flop | 8 chains of 1,813 and 1,814 flops, shift passes | 402 own checks |
-| Cells | about 50,000, ceiling 100,000 | 70,325 synthesized | 402 (`size`) |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 402, 405 (`mutants`) |
-| RTL coverage | 90% lines and branches | 99.5%, 97.4% | 402 (`coverage`) |
+| Function, bit for bit against the model | every run passes | 11 of 11 runs, RTL and both netlists | 501 (`bench`, `gatesim`) |
+| Resets of minimum length at every output, boundary and packet beat | every run passes | 339 resets, RTL and both netlists; six random start states | 405, 501 |
+| Pick iteration | at most 22 cycles | 22 | 501 (`bench_pick_cycles`) |
+| Input to output latency | at most 1,850 cycles | 1,364 | 501 (`bench_latency_cycles`) |
+| Slot length at the input rate | at most 448 cycles | 448 | 501 (`bench_window_cycles`) |
+| Setup, SS, func and shift | slack >= 0 | +47.8 ps, +2,472 ps | 501 |
+| Hold, FF and SS | slack >= 0 | +9.1 ps, +26.6 ps | 501 |
+| Uncertainty, derates, port budgets | 35/8 ps, 5% and 10%, 523/465 ps | as the limits | 501 (`sdc`) |
+| Clock | built tree, slew at most 60 ps | skew 31.0 ps, slew 23.4 ps | 501 (`clocks`) |
+| Static IR drop | at most 2% per rail | 1.21% | 501 (`ir`) |
+| Power on the workload | (recorded) | 62.4 mW | 501 (`power`) |
+| DRC, LVS, routing | clean | 0 markers at three seeds of the sampled windows, pass | 501 |
+| Die outline | 29,930 to 29,934 um2, aspect 1.49 to 1.51 | 29,932 um2, 1.501 | 501 (`goals`) |
+| Global route overflow | no edge over the adjusted capacity | 0 (80 tracks on 77 edges before) | 107, 501 |
+| Hold buffers | explained by class | 966 (5,640 before), of which 188 on scan hops | 106, 501 |
+| SLVT share | at most 25% of cells | 1.02% | 501 own checks |
+| Register-file distance | at most 60 um | 35.9 um | 501 own checks |
+| Utilization | 50% at first placement | 50.4% placed, 51.6% routed | 304, 501 |
+| M7 reservation | a third of the tracks | 1,104 of 3,312 tracks, bands empty | 304, 501 |
+| Scan | eight chains, every flop | 8 chains of 1,813 and 1,814 flops, shift passes | 501 own checks |
+| Cells | about 50,000, ceiling 100,000 | 70,325 synthesized | 501 (`size`) |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 501 (`mutants`) |
+| RTL coverage | 90% lines and branches | 99.5%, 97.4% | 501 (`coverage`) |
+| Views read at a top | link, timing, routing over the block, GDS merge | pass at both corners | 502 |
 
 The lane count was chosen by trial synthesis (run 001): one lane gives 65,190 cells,
 two 70,566 and three 78,297. One lane is nearest the estimate but overruns the
@@ -48,22 +55,28 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
 
 ## Known weaknesses
 
-- Global routing ends 80 tracks over its derated capacity on 77 edges, around the
-  solver's select logic (run 105). No edge is short of real tracks and detailed routing
-  is clean, but a density screen over that logic in global placement is still to do.
-- Hold at the fast corner is +5.1 ps (run 402), a thin margin.
+- The global-route overflow is cleared by a step after global routing that pads and
+  moves the cells under each edge still over (run 107). It reached no overflow on the
+  release placement, but on another draw of global placement an earlier form of it
+  broke setup, and the kept form was run on one placement only. The step stops the
+  flow when setup fails after it.
+- Hold at the fast corner is +9.1 ps (run 501). The memory clock pins are clocked
+  about 50 ps early to save hold buffers (run 106), which the memories' typical-only
+  views bear on.
 - Six mutants survive the testbench; each is explained in run 403 as
   showing no difference at any valid output beat. The reset survivor also outlived
   339 minimum resets on output, boundary and packet beats (run 405).
-- The two reset runs added in run 405 have run on the RTL only, not yet on the
-  netlists, and the RTL's assertions are dropped in the random-start reset runs.
+- The RTL's assertions are dropped in the random-start reset runs, because each is
+  gated by its unit's own reset register (run 405).
 - The unit regions of the plan are not fenced. The placer puts the solver in the east
   half and the egress south of the center (floorplan document, run 304).
 - The timing views' clock-to-output and clock tree arcs carry the block's cell derates
   but not the 5% on its wires, and a top reads the block's pins within the read-in's
-  tolerance of its own timing, not equal to it (run 206).
+  tolerance of its own timing, not equal to it (runs 206, 502).
 - The drop is computed with ideal supplies at the M9 pins, and the memories' timing,
   power and drop rest on typical-only views, so those figures are estimates.
+- DRC is sampled: each run checks a fifth of the die's windows, and three seeds were
+  run on the release layout (run 501).
 
 ## Layout of the repository
 
@@ -97,6 +110,8 @@ programs listed with their versions in `tools/README.rst`.
     make final         # clock tree, routing, filler and GDS into build/final
     make handoff       # LEF, Liberty per corner, netlist, SPEF, SDC and GDS into build/handoff,
                        # then their checks and read-in at a fixture top
+    make hold-report   # hold buffers by path class and the worst hold paths at FF
+    make congestion-report  # cells under the global route's hot spot, with a picture
     make signoff       # everything from the sources to GDS, the sign-off command and the own checks
     make sim           # every testbench run in the simulator, without the sign-off command
 
