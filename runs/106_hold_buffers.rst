@@ -244,7 +244,7 @@ at SS only.
 
 The shift simulation of the eight chains (``make scan-check``, 96 of 96 bits each),
 the floorplan check of the routed DEF (every scan item passes) and the equivalence
-of the routed netlist with the RTL (``make eqcheck-final``, 51 s) passed on the block
+of the routed netlist with the RTL (``make equivalence-final``, 51 s) passed on the block
 of f8e068a.
 
 8 Commits
