@@ -14,12 +14,11 @@ looks for the cause of those.
 2 Reports
 =========
 
-The router's last lines at commit 838a35b, after the repairs of the step, are
-these::
-
-    [INFO GRT-9038] Overflow: 131 tracks on 128 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (148.2, 67.3) (150.5, 69.5) um: 105% of what detailed routing can fill; 0.0% of the die is above 100%.
-    [INFO GRT-9010] 126 gcell edges exceed the adjusted capacity by 126 tracks; all have free tracks.
+At commit 838a35b, after the repairs of the step, the router ended 131 tracks over
+on 128 edges with no edge short of tracks, and then 126 tracks over the adjusted
+capacity on 126 edges, all with free tracks. Its tightest area, (148.2, 67.3) to
+(150.5, 69.5) um, stood at 105% of what detailed routing can fill. The router's own
+lines stand in the log excerpts of the tools README.
 
 The congestion by layer, before the repairs of the step, is listed below.
 

@@ -6,12 +6,11 @@ Run 103: Detailed Routing at the Memory Pins
 =======
 
 The first detailed route, at commit c30ce3a with the clock tree of run 101,
-stopped after four rounds with 648 violations, and the router gave up on them
-(``DRT-9910``, the count no longer falls)::
-
-    Violations left: 368 Metal Spacing on M4, 156 Short on M4, 104 Lef58EolKeepOut on M4, 6 Cut Spacing on V5, ...
-      18 at ( 34.20 8.69 ) - ( 34.28 10.01 ): an obstruction takes the tracks
-      17 at ( 159.06 2.93 ) - ( 159.13 4.25 ): an obstruction takes the tracks
+stopped after four rounds with 648 violations, as the count no longer fell: 368
+metal spacing, 156 shorts and 104 end-of-line keep-outs on M4 and 6 cut spacings on
+V5, among others. The largest clusters, of 18 and 17, lay at (34.20, 8.69) and
+(159.06, 2.93) um, where the router found an obstruction taking the tracks. The
+router's own lines stand in the log excerpts of the tools README.
 
 All but a few lay along the pin edges of window RAMs 0 and 2, the two placed
 unmirrored, and each paired a data net with VDD or VSS. The memories' M4 pins
