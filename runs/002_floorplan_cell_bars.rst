@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run 002: Cell Bars in the Floorplan Step
-=====================================
+========================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-=====================================
+================================================
 Run 003: Equivalence with Open Values in the RTL
-=====================================
+================================================
 
 1 Cause
 =======

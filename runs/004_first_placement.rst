@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Run 004: First Placement of the Full Block
-=====================================
+==========================================
 
 1 Cause
 =======

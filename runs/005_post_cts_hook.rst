@@ -1,6 +1,6 @@
-=====================================
+====================================================
 Run 005: Constraints Read Again after the Clock Tree
-=====================================
+====================================================
 
 1 Cause
 =======

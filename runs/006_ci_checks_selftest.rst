@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Run 006: Placement Checks on Broken Inputs
-=====================================
+==========================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 401: First Full Sign-off and the V6 Cut Spacing
-==================================================
+===================================================
 
 1 Cause
 =======
