@@ -80,3 +80,4 @@ clean:
 include tools/simulation.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include eco/eco.mk
