@@ -19,3 +19,20 @@ four_state_run = mkdir -p $(1) && cd $(1) && TMPDIR=/tmp poppy sim -nospecify $(
 # value until the reset reaches it three cycles in.
 two_state_run = TMPDIR=/tmp poppy sim --two-state=random:$(2) --two-state-module $(3) \
                 --no-assert $(5) --top $(4) --seed $(2) --threads $(SIM_THREADS) > $(1) 2>&1
+
+# $(call memory_duty_run,LOG,ARGUMENTS): one shell command that compiles and
+# runs the testbench with the memory duty monitor (tb/memory_duty_monitor.sv)
+# as a second top, from the current folder, with the files, defines and
+# plusargs listed in the file ARGUMENTS, and its log in LOG. The exit code is
+# 1 on $fatal or on a path of the monitor that the block does not have.
+memory_duty_run = TMPDIR=/tmp poppy sim -f $(2) --top penkridge_cfr_tb --top memory_duty_monitor \
+                  --seed 1 --threads $(SIM_THREADS) > $(1) 2>&1
+
+# One such run, for scripts/memory_duty.py (run 601), which calls this file
+# alone. flow/checks.mk includes it a second time, hence the guard.
+ifndef memory_duty_case_defined
+memory_duty_case_defined := 1
+.PHONY: memory-duty-case
+memory-duty-case:
+	$(call memory_duty_run,$(DUTY_LOG),$(DUTY_ARGUMENTS))
+endif
