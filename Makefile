@@ -8,7 +8,7 @@ CONFIG  := signoff/penkridge_cfr.toml
 BUILD   := build
 
 .PHONY: all test model-test cases cases-check sim reset-random bench signoff-early signoff \
-        signoff-run clean
+        signoff-run clean memory-duty power-report
 
 all: test
 
@@ -76,6 +76,18 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/sim
+
+# Memory clock pin duty on three cases, table in $(BUILD)/duty, and the power of
+# a sign-off folder by group, unit and memory, with the gates' saving once the
+# duty table exists (run 601)
+SIGNOFF_DIR ?= $(BUILD)/signoff/penkridge_cfr
+
+memory-duty:
+	$(PYTHON) scripts/memory_duty.py --out $(BUILD)/duty
+
+power-report:
+	$(PYTHON) scripts/power_by_unit.py $(SIGNOFF_DIR) \
+	    $(if $(wildcard $(BUILD)/duty/memory_duty.csv),--duty $(BUILD)/duty/memory_duty.csv)
 
 include tools/simulation.mk
 -include flow/flow.mk

@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 106,2026-12-24,f8e068a,final,50.7,0,8.7,94,0,12423.0,75942,hold buffers 821 against 5640 of run 105: scan stitch 145 and memory inputs 63 after the second stitch by clock pools and the memory pins clocked early; registers 471 and ports 142 stay; slack electrical clocks and power pass in sign-off with hold +10.2 ps and 62.69 mW
 501,2026-12-24,34b195d,signoff,47.8,0,9.1,0,0,12390.1,70325,make signoff from a clean checkout: SIGNOFF PASS with 29 checks and record equal; every own check passed; 966 hold buffers
 502,2026-12-24,34b195d,release,47.8,0,9.1,0,0,12390.1,70325,release bars on the build of run 501: SIGNOFF PASS with 29 checks; make handoff and the read-in pass at both corners
+601,2026-12-24,76838e4,measure,,,,,,,,memory clock pins access 24.8% of the workload's cycles (26.6% steady); gates on all 13 would save about 22.6 mW on the kit's per-edge views: 62.38 to 39.75 mW estimate against the 50 mW target
