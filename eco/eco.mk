@@ -10,7 +10,7 @@ ECO_CONFIG      = $(PROJECT_ROOT)/signoff/$(ECO_NAME).toml
 ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_RTL_PATHS   = $(addprefix $(PROJECT_ROOT)/,$(ECO_RTL_FILES))
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl eco-synth eco-gates eco-route eco-finish eco-final
 
 # ----------------------------------------------------------------------------
 # Patched RTL
@@ -40,3 +40,63 @@ $(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_NETLIST): $(ECO_BUILD)/rtl/.patched $(SDC_FILES) $(PROJECT_ROOT)/tools/synth.tcl
 	$(call synthesize,$(ECO_BUILD)/synth,)
 	$(synthesis_summary) $(ECO_BUILD)/synth
+
+# ----------------------------------------------------------------------------
+# Layout ECO on the routed 1.0 database
+# ----------------------------------------------------------------------------
+
+# The ECO has a layout flow folder of its own. It starts from the 1.0
+# database as it stood before the final report, and leaves 6_1_fill.odb for
+# the flow's final report and GDS.
+ECO_WORK        = $(ECO_BUILD)/flow
+ECO_RESULTS     = $(ECO_WORK)/results/$(ORFS_STAGE)
+ECO_LOGS        = $(ECO_WORK)/logs/$(ORFS_STAGE)
+ECO_REPORTS     = $(ECO_WORK)/reports/$(ORFS_STAGE)
+ECO_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+                  WORK_HOME=$(ECO_WORK) SYNTH_RESULTS=$(ECO_BUILD)/synth
+
+# $(call eco_step,SCRIPT,STEM): one session, which must close its log with
+# the step's line
+define eco_step
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null 2>&1 \
+	    || { tail -n 30 $(ECO_LOGS)/$(2).log; exit 1; }
+	grep -q '^$(subst _, ,$(2)): written' $(ECO_LOGS)/$(2).log || { tail -n 30 $(ECO_LOGS)/$(2).log; exit 1; }
+endef
+
+$(ECO_RESULTS)/eco_0_start.odb: $(ORFS_RESULTS)/6_1_fill.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $< $@
+
+eco-gates: $(ECO_RESULTS)/eco_1_gates.odb
+
+$(ECO_RESULTS)/eco_1_gates.odb: $(ECO_RESULTS)/eco_0_start.odb $(PROJECT_ROOT)/flow/eco_gates.tcl
+	$(call eco_step,eco_gates.tcl,eco_gates)
+	sed -n '/^memory /,/^eco gates: written/p' $(ECO_LOGS)/eco_gates.log
+
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_gates.odb $(PROJECT_ROOT)/flow/eco_route.tcl
+	$(call eco_step,eco_route.tcl,eco_route)
+	grep '^eco route' $(ECO_LOGS)/eco_route.log
+
+# The flow's final report and GDS, as for 1.0
+ECO_FINAL_ODB   = $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_GDS   = $(ECO_RESULTS)/6_final.gds
+
+eco-finish: $(ECO_FINAL_GDS)
+
+$(ECO_FINAL_ODB): $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report > $(ECO_LOGS)/eco_report.out 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_report.out; exit 1; }
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
+	$(ECO_ORFS) do-gds > $(ECO_LOGS)/eco_gds.out 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_gds.out; exit 1; }
+
+# Routed timing, DEF, GDS, netlist and parasitics of the ECO block in
+# build/eco1/final, by the targets that write 1.0's
+ECO_KEEP        = -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_GDS)
+
+eco-final: $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory final FLOW_BUILD=$(ECO_BUILD) $(ECO_KEEP)

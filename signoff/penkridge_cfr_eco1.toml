@@ -43,3 +43,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The routed 1.0 block, which the ECO changes only by its gates
+[frozen]
+start  = "build/final/penkridge_cfr.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
+except = ["lane*.u_kernel_ram.u_macro", "u_pulse_adder.u_pulse_ram.u_macro",
+          "u_solver.u_active_ram.u_macro", "u_window_bank.g_ram*.u_ram.u_macro"]
+reason = "the ECO's 13 inserted clock gates sit in front of these eight memories' clock pins, which now take gated clocks"
