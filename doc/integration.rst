@@ -176,15 +176,31 @@ fast     ASAP7 FF, LVT and SLVT       0.77 V    0 C           typical view
 The views are written from the ``func`` constraints with ``scan_en`` left free, so that
 they hold the arcs of ``scan_en``, ``scan_in`` and ``scan_out`` as well as the
 functional ones. The ``set_driving_cell`` lines are left out, because the model would
-otherwise count the driver of ``clk`` into every arc. The block's cell derates stay in
-the arcs (5% on cells, 10% on the memories' delays), so the top must not derate the
-block's cell again. The place-and-route tool writes the model's clock-to-output and
+otherwise count the driver of ``clk`` into every arc. The block's derates stay in the
+arcs (5% on cells and wires, 10% on the memories' delays), so the top must not derate
+the block's cell again. The place-and-route tool writes the model's clock-to-output and
 clock tree arcs without the session's derates, so each corner's session reads an early
 copy of every library for min timing and a late copy for max timing, with the cell
-delays scaled by those factors. The 5% on the block's wires is in the setup and hold
-arcs but not in the clock-to-output and clock tree arcs. The clock's source latency is zero, and the delay of the
-block's own clock tree is given as the minimum and maximum clock tree path of ``clk``,
-which the top's tree builder balances.
+delays scaled by those factors. The wire derate goes in the same way, through an early
+and a late copy of the extracted parasitics with every resistance scaled by 0.95 and
+1.05. This scales each wire's delay as the net derate does and leaves the loads of the
+drivers as they are. The session's derates are then set to 1.0, and the delivered SPEF
+files keep the extracted values. A net derate set in the session alone changed only the
+setup, hold, pulse width and period tables of the model (run 602). The clock's source
+latency is zero, and the delay of the block's own clock tree is given as the minimum and
+maximum clock tree path of ``clk``, which the top's tree builder balances.
+
+The wire derate moved the arcs of the views by the amounts listed below (run 602). They
+are read at zero input slew and a 10 fF load, against views written with the session's
+net derate alone. The setup and hold checks moved by at most 0.5 ps, the difference
+between the scaled resistances and the net derate.
+
+======== ====================== ====================== ====================== ======================
+Corner   Clock to output, early Clock to output, late  Clock tree path, min   Clock tree path, max
+======== ====================== ====================== ====================== ======================
+slow     -2.42 to -1.68 ps      +1.86 to +2.76 ps      -2.04 ps               +2.66 ps
+fast     -2.45 to -1.65 ps      +1.88 to +2.78 ps      -2.04 ps               +3.37 ps
+======== ====================== ====================== ====================== ======================
 
 The main figures of the views of the closing run 501 are listed below. Clock-to-output
 delays are read at zero input slew and a 10 fF load, checks and the clock tree path at
@@ -263,16 +279,16 @@ Target               Fails when
                      ``scan_en`` value, or the GDS's top cell differs from the abstract
 ``pin-table-check``  the committed pin table of section 3 differs from the abstract's
 ``readin``           a pin stands off its interface edge or layer, the top does not link,
-                     a slack at a block pin differs from the block's own by more than the
-                     tolerance of section 8.2, a bus net leaves its band or the router
-                     leaves a violation, or the merged layout holds two cells of one name
-                     that differ
+                     a slack at a block pin or the clock tree path differs from the
+                     block's own by more than the tolerance of section 8.2, a bus net
+                     leaves its band or the router leaves a violation, or the merged
+                     layout holds two cells of one name that differ
 ==================== =====================================================================
 
 ``make checks-selftest`` runs each own check on a broken input and fails unless the check
 fails and names the fault: a closed abstract and one without an M7 obstruction, a fast
 view copied from the slow one, the RTL with the reset of ``m_axis_tvalid`` removed, a
-netlist with one scan chain cut, and the six broken views of section 8.5.
+netlist with one scan chain cut, and the seven broken views of section 8.5.
 
 8 Read-in at a top
 ==================
@@ -309,37 +325,56 @@ Each corner is timed in two sessions of its own. The block's session reads the f
 database and SPEF of the routed block with the functional constraints and ``scan_en``
 free, as the views are written, so that the shift arcs are compared too. The top's
 session sets the block's driver on each input port, 10 fF on each output port, the clock
-with its uncertainty, and the port budgets of section 5. The budgets count from the mean
-clock arrival at the block's registers, for which the middle of the block's clock tree
-path stands, as the top's timer reports it at the block's clock pin. For each data and
-scan pin the worst setup and hold slack of the block's own timing and of the top are
-compared.
+with its uncertainty, and the port budgets of section 5. For each data and scan pin the
+worst setup and hold slack of the block's own timing and of the top are compared. The
+earliest and latest clock arrival behind the block's clock pin are compared as well,
+which the top takes from the view's clock tree path.
 
-A slack at the top may differ from the block's own by half the span of the clock tree
-path of the view at that corner, from its minimum to its maximum. The block counts its
-budgets from the register nearest the mean arrival, late for a launch and early for a
-capture, with credit for the clock path that this register shares with the one that
-launches or captures. The top sees only the earliest and latest arrival at the block's
-registers and counts from their middle, which can lie up to half the span from the
-block's reference on either side. A larger difference is not explained by the reference
-and is taken as a fault of the views. The tolerances of the closing run 501 are listed
-below, with those of run 206, whose layout had its memory clock pins at the mean arrival.
+Both sessions count the port budgets from the clock edge at ``clk``, offset by the mean
+clock arrival at the block's registers. The block's session measures the mean and hands
+it to the top's session. It reads the block's constraint files as before the clock tree,
+so that their port delays carry no ``-reference_pin``, and then sets the port delays
+again from that reference. The constraint files themselves are not changed, and
+sign-off still counts from the register nearest the mean. The comparison fails when the
+two sessions report different references. In run 602 the mean was 276.9 ps at the slow
+corner and 168.6 ps at the fast corner.
 
-======== ====== ============================ =============== ===========================
-Corner   Run    Clock tree path at the top   Tolerance       Largest difference
-======== ====== ============================ =============== ===========================
-slow     206    232.6 to 298.4 ps            32.9 ps         +28.5 ps
-slow     501    208.4 to 315.4 ps            53.5 ps         +36.4 ps
-fast     206    137.0 to 174.6 ps            18.8 ps         +12.4 ps
-fast     501    127.4 to 191.8 ps            32.2 ps         +22.3 ps
-======== ====== ============================ =============== ===========================
+A slack at the top may differ from the block's own by 5.0 ps at either corner. The top
+sees each of the block's pins as a capacitance alone, without the resistance of the
+block's net behind it, so the top's driver of that pin is slower than the block's own
+timing has it. At ``scan_in[7]``, 9.7 fF behind 1.7 kohm, the driver takes 3.8 ps more,
+and the top's setup is 3.5 ps worse and its hold 2.3 ps better at the slow corner (run
+602). At every other pin the difference stayed within 1.1 ps. That remainder comes from
+the same cause at ``clk``, from the model's tables read between their points and from the
+wire derate carried as scaled resistances rather than as the net derate (section 7.2). A
+larger difference is taken as a fault of the views.
 
-The early memory clock pins of run 106 widen the span, so the tolerance of run 501 is
-loose: a fault of the views smaller than about 50 ps at the slow corner would pass. At
-the inputs of run 501 the difference is nearly the same at every pin (at the slow
-corner +32.8 to +36.4 ps in setup and +5.4 to +8.7 ps in hold), as a shift of the
-reference makes it. At the outputs the top sees setup 5.5 to 24.3 ps worse than the
-block does and hold 6.4 to 25.4 ps better.
+Until run 602 the top counted its budgets from the middle of the view's clock tree path
+and was allowed half its span, while the block counted from the register nearest the
+mean with credit for the clock path that it shares with each launching or capturing
+register. The two references lay 15 ps apart at the slow corner, and the block's reference
+counts late for a launch and early for a capture, so a fault of the views up to about
+50 ps passed. The read-in of the release layout of run 501 is listed
+below in three forms: the comparison of run 501, one reference with the views of run 501,
+and one reference with the views that carry the wire derate. All three were run in run
+602, and the first equals run 501. Differences are the top's slack less the block's own,
+in ps.
+
+======== ============================ ============== ============== ============== ============== ========= =========
+Corner   Comparison                   Inputs, setup  Inputs, hold   Outputs, setup Outputs, hold  Worst     Tolerance
+======== ============================ ============== ============== ============== ============== ========= =========
+slow     run 501                      +32.8 to +36.4 +5.4 to +8.7   -24.3 to -5.5  +6.4 to +25.4  +36.4     53.5
+slow     one reference                -3.5 to +0.0   -1.0 to +2.2   +0.8 to +3.2   +1.7 to +3.7   +3.7      5.0
+slow     and wire derate in the views -3.5 to +0.3   -0.8 to +2.3   -1.1 to +0.3   -0.1 to +0.7   -3.5      5.0
+fast     run 501                      +18.8 to +22.3 +3.0 to +6.1   -10.6 to -0.7  +8.4 to +18.4  +22.3     32.2
+fast     one reference                -3.3 to +0.2   -1.1 to +2.0   +0.8 to +2.9   +2.0 to +4.0   +4.0      5.0
+fast     and wire derate in the views -3.3 to +0.5   -1.0 to +2.0   -1.0 to -0.5   +0.3 to +0.7   -3.3      5.0
+======== ============================ ============== ============== ============== ============== ========= =========
+
+The clock tree path at the top differed from the block's own by +2.3 ps at its minimum
+and -1.3 ps at its maximum at the slow corner without the wire derate, and by +0.5 ps at
+both ends with it. A fault of the views under 5 ps at a pin passes, and so would views
+without the wire derate, whose worst difference was 4.0 ps.
 
 8.3 Routing over the block
 --------------------------
@@ -386,6 +421,8 @@ Fault                 Broken view                                   Part that fa
 ===================== ============================================= ===================
 ``liberty_pin``       ``s_axis_tvalid`` renamed in the slow Liberty link, slow corner
 ``fast_as_slow``      the slow Liberty copied as the fast one       timing, fast corner
+``setup_shift``       setup of ``s_axis_tlast`` 10 ps longer in the timing, slow corner
+                      slow Liberty
 ``closed_band``       band 20 closed by an M7 obstruction           bus route
 ``pin_layer``         ``rst_n`` on M3 in the abstract               pin edges and layers
 ``pin_moved``         ``rst_n`` 48 nm north in the abstract         pin table

@@ -273,7 +273,7 @@ READIN_TOP_TIMING   = $(READIN_BUILD)/top.$(READIN_CORNER).rpt
 
 readin-timing-corner: $(FINAL_ODB) $(READIN_BLOCK_SPEF)
 	$(call readin_run,readin_timing.tcl,$(READIN_BUILD)/readin_block_$(READIN_CORNER).log,readin timing: block,READIN_SIDE=block READIN_CORNER=$(READIN_CORNER) READIN_REPORT=$(READIN_BLOCK_TIMING))
-	$(call readin_run,readin_timing.tcl,$(READIN_BUILD)/readin_top_$(READIN_CORNER).log,readin timing: top,READIN_SIDE=top READIN_CORNER=$(READIN_CORNER) READIN_REPORT=$(READIN_TOP_TIMING))
+	$(call readin_run,readin_timing.tcl,$(READIN_BUILD)/readin_top_$(READIN_CORNER).log,readin timing: top,READIN_SIDE=top READIN_CORNER=$(READIN_CORNER) READIN_REPORT=$(READIN_TOP_TIMING) READIN_BLOCK_REPORT=$(READIN_BLOCK_TIMING))
 	python3 $(PROJECT_ROOT)/scripts/compare_pin_slacks.py $(READIN_BLOCK_TIMING) $(READIN_TOP_TIMING) \
 	    --corner $(READIN_CORNER) > $(READIN_BUILD)/timing.$(READIN_CORNER).txt \
 	    || { grep -A 10 'timing $(READIN_CORNER):' $(READIN_BUILD)/timing.$(READIN_CORNER).txt; exit 1; }
@@ -292,10 +292,12 @@ readin-layout: readin-route $(READIN_VIEWS)/penkridge_cfr.gds
 # Each fault in a copy of the views must fail its part of the read-in and be
 # named: FAULT:PART:MESSAGE. A copy links to the delivered views but for the
 # one file that it breaks. Band 20 of the abstract lies from 93.696 to
-# 95.200 um.
+# 95.200 um. The shifted setup of s_axis_tlast, 10 ps, lies twice the
+# timing part's tolerance away from the block's own.
 READIN_FAULTS       = $(HANDOFF_BUILD)/work/readin_selftest
 READIN_CASES        = liberty_pin:readin-timing:"missing from the slow timing view" \
                       fast_as_slow:readin-timing:"FAIL timing fast" \
+                      setup_shift:readin-timing:"s_axis_tlast setup -" \
                       closed_band:readin-route:"band 20" \
                       pin_layer:readin-pins:"FAIL pin edges" \
                       pin_moved:pin-table-check:"FAIL pin table" \
@@ -312,6 +314,17 @@ readin-selftest: $(HANDOFF_VIEWS)
 	cd $(READIN_FAULTS)/fast_as_slow && rm penkridge_cfr.fast.lib \
 	    && sed 's/penkridge_cfr_slow/penkridge_cfr_fast/' $(HANDOFF_BUILD)/penkridge_cfr.slow.lib \
 	        > penkridge_cfr.fast.lib
+	cd $(READIN_FAULTS)/setup_shift && rm penkridge_cfr.slow.lib \
+	    && awk '/^ *pin\(/ {pin = /pin\("s_axis_tlast"\)/; setup = 0} pin && /timing_type :/ {setup = /setup_rising/} \
+	            pin && setup && /^ *(values\()?"/ { \
+	                line = ""; rest = $$0; \
+	                while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	                    line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + 10); \
+	                    rest = substr(rest, RSTART + RLENGTH); \
+	                } \
+	                $$0 = line rest; shifted++; \
+	            } {print} END {exit !shifted}' \
+	        $(HANDOFF_BUILD)/penkridge_cfr.slow.lib > penkridge_cfr.slow.lib
 	cd $(READIN_FAULTS)/closed_band && rm penkridge_cfr.lef \
 	    && awk 'obs && /^ *LAYER M7 ;/ {print; print "     RECT  93.624 0.000 95.272 141.210 ;"; next} \
 	            /^ *OBS/ {obs = 1} {print}' $(HANDOFF_BUILD)/penkridge_cfr.lef > penkridge_cfr.lef

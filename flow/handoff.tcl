@@ -28,18 +28,21 @@ if {$step in {func shift}} {
 # checks but not into its clock-to-output and clock tree arcs. A corner's
 # cell derates therefore go into its libraries instead: a late copy of each
 # library serves max timing and an early copy min timing, and the session's
-# cell derates are then set to 1.0. The factors are those of the block's
-# constraints, which are checked for them.
+# cell derates are then set to 1.0. The wire derates go into early and late
+# copies of the parasitics in the same way. The factors are those of the
+# block's constraints, which are checked for them.
 set cell_derates   {0.95 1.05}
 set memory_derates {0.90 1.10}
+set wire_derates   {0.95 1.05}
 if {$step in {slow fast}} {
     set handle [open [file join $::env(DESIGN_HOME) constraints $name.common.sdc]]
     set common [read $handle]
     close $handle
-    foreach {factors objects} [list $cell_derates {} $memory_derates { \$macro_cells}] {
+    foreach {factors delays objects} [list $cell_derates cell_delay {} $memory_derates cell_delay { \$macro_cells} \
+                                          $wire_derates net_delay {}] {
         foreach kind {early late} factor $factors {
-            if {![regexp -line "^set_timing_derate -$kind +$factor -cell_delay$objects\$" $common]} {
-                error "handoff: the constraints no longer derate -$kind by $factor$objects"
+            if {![regexp -line "^set_timing_derate -$kind +$factor -$delays$objects\$" $common]} {
+                error "handoff: the constraints no longer derate -$kind by $factor -$delays$objects"
             }
         }
     }
@@ -110,12 +113,22 @@ if {$step in {slow fast}} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $out $name.$corner.spef]
     write_spef $spef
-    read_spef $spef
+
+    # Scaled resistances scale each wire's delay as the net derate does,
+    # and leave the loads of the drivers as they are. The delivered SPEF
+    # keeps the extracted values.
+    foreach kind {early late} factor $wire_derates side {-min -max} {
+        set copy [file join $work $name.$corner.$kind.spef]
+        exec python3 [file join $::env(DESIGN_HOME) scripts derate_liberty.py] --spef $spef $copy $factor
+        read_spef $side $copy
+    }
 
     set ::scan_en_free 1
     read_mode_constraints func [file join $work ${corner}_sdc] 0
     set_timing_derate -early 1.0 -cell_delay
     set_timing_derate -late  1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late  1.0 -net_delay
     foreach macro [fp_macros] {
         set_timing_derate -early 1.0 -cell_delay [get_lib_cells */[[$macro getMaster] getName]]
         set_timing_derate -late  1.0 -cell_delay [get_lib_cells */[[$macro getMaster] getName]]

@@ -18,6 +18,18 @@ proc exact {text} {
     regsub -all {([][])} $text {\\\1}
 }
 
+# Earliest and latest clock arrival behind the block's clock pin, with the
+# clock tree path of a timing view included
+proc clock_tree_span {} {
+    with_output_to_variable text {
+        report_clock_latency -include_internal_latency -digits 3
+    }
+    if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\n} $text -> early late]} {
+        error "readin timing: no clock latency in\n$text"
+    }
+    return [list $early $late]
+}
+
 # ----------------------------------------------------------------------------
 # Block: the routed layout with its own parasitics and constraints
 # ----------------------------------------------------------------------------
@@ -33,10 +45,24 @@ if {$side eq "block"} {
     read_db $::env(READIN_BLOCK_ODB)
     read_spef $::env(READIN_BLOCK_SPEF)
 
-    set ::clock_tree_built 1
+    # The constraints are read as before the tree, so that the port delays
+    # count from the clock edge at clk with no -reference_pin. They are set
+    # again below from the mean clock arrival at the registers, which the
+    # top takes from this report, so that both sessions count from one
+    # reference.
+    set ::clock_tree_built 0
     set ::scan_en_free 1
     source [file join $::env(DESIGN_HOME) constraints $name.func.sdc]
     set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+
+    set reference [format %.3f [mean_clock_arrival clk]]
+    set inputs    [all_inputs -no_clocks]
+    set outputs   [all_outputs]
+    set_input_delay  -clock clk -max [expr {$input_max + $reference}]  $inputs
+    set_input_delay  -clock clk -min $reference                         $inputs
+    set_output_delay -clock clk -max [expr {$output_max - $reference}] $outputs
+    set_output_delay -clock clk -min [expr {-$reference}]              $outputs
 
     set pins {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -120,18 +146,22 @@ if {$side eq "top"} {
     puts [format "readin link: %d instances, %s with %d abstract pins, %d timing view pins, %d connected" \
         [llength [[ord::get_db_block] getInsts]] $prefix [llength $lef_pins] [llength $liberty_pins] $connected]
 
-    # Clock arrival at the block's registers, from its clock tree path
-    proc block_clock_arrival {} {
-        with_output_to_variable text {
-            report_clock_latency -include_internal_latency -digits 3
+    # Mean clock arrival at the block's registers, as the block's session
+    # of this corner measured it
+    proc block_clock_reference {} {
+        set handle [open $::env(READIN_BLOCK_REPORT)]
+        set text [read $handle]
+        close $handle
+        if {![regexp -line {^clock reference (-?[0-9.]+)$} $text -> reference]} {
+            error "readin timing: no clock reference in $::env(READIN_BLOCK_REPORT)"
         }
-        if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\n} $text -> early late]} {
-            error "readin timing: no clock latency of the block in\n$text"
-        }
-        set ::block_clock_span [list $early $late]
-        return [expr {($early + $late) / 2.0}]
+        set ::reference $reference
+        return $reference
     }
     source $::env(READIN_TOP_SDC)
+    if {![info exists ::reference]} {
+        error "readin timing: $::env(READIN_TOP_SDC) takes no clock reference from the block"
+    }
 
     set pins {}
     foreach pin $lef_pins {
@@ -163,9 +193,8 @@ proc worst_slack {side direction object delay} {
 
 set out [open $report w]
 puts $out "# readin timing: $side $corner"
-if {$side eq "top"} {
-    puts $out [format "clock tree path %.3f %.3f" {*}$::block_clock_span]
-}
+puts $out [format "clock reference %.3f" $reference]
+puts $out [format "clock tree path %.3f %.3f" {*}[clock_tree_span]]
 foreach entry [lsort -dictionary -index 0 $pins] {
     lassign $entry pin direction object
     puts $out [format "%-20s %-6s %8s %8s" $pin $direction \

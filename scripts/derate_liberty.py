@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# derate_liberty.py - Liberty copy with its cell delays scaled
+# derate_liberty.py - Liberty or SPEF copy with its delays scaled
 # ============================================================================
 
 import argparse
@@ -52,17 +52,39 @@ def derate(lines, factor):
         raise ValueError("no cell_rise or cell_fall table found")
 
 
+def derate_spef(lines, factor):
+    """Lines of a SPEF file with every resistance scaled, which scales each
+    wire's delay by factor and leaves the loads that the drivers see."""
+    scaled = 0
+    section = None
+    for line in lines:
+        if line.startswith("*"):
+            section = line.split(maxsplit=1)[0]
+        elif section == "*RES" and line.strip():
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError(f"unparsed resistance line {line.rstrip()!r}")
+            fields[3] = f"{float(fields[3]) * factor:.6g}"
+            line = " ".join(fields) + "\n"
+            scaled += 1
+        yield line
+    if not scaled:
+        raise ValueError("no resistance found")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Liberty copy with its cell delays scaled")
-    parser.add_argument("source", help="Liberty file, plain or gzip")
+    parser = argparse.ArgumentParser(description="Liberty or SPEF copy with its delays scaled")
+    parser.add_argument("source", help="Liberty file, plain or gzip, or SPEF file")
     parser.add_argument("target", help="scaled copy, plain")
-    parser.add_argument("factor", type=float, help="factor on every cell delay")
+    parser.add_argument("factor", type=float, help="factor on every cell delay, or on every wire's resistance")
+    parser.add_argument("--spef", action="store_true", help="the source is a SPEF file")
     args = parser.parse_args()
 
+    scale = derate_spef if args.spef else derate
     opener = gzip.open if args.source.endswith(".gz") else open
     try:
         with opener(args.source, "rt") as source, open(args.target, "w") as target:
-            for line in derate(source, args.factor):
+            for line in scale(source, args.factor):
                 target.write(line)
     except (OSError, ValueError) as error:
         print(f"derate_liberty: {args.source}: {error}", file=sys.stderr)
