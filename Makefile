@@ -13,7 +13,7 @@ BUILD   := build
 all: test
 
 # Tests run by CI
-test: model-test cases-check reset-random bench
+test: model-test cases-check reset-random bench bench-eco
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -v
@@ -64,14 +64,18 @@ bench:
 signoff-run:
 	$(SIGNOFF) run $(CONFIG)
 
-# From the sources to GDS, then the sign-off command and the own checks of
-# flow/checks.mk. Both parts run even when the first fails, so that one run
-# shows every fault, and the target fails if either did.
+# From the sources to GDS for 1.0, then its ECO on the routed database, the
+# sign-off command on each and the own checks of flow/checks.mk on each.
+# Every part runs even when one before it failed, so that one run shows
+# every fault, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
 	exit $$status
 
 clean:

@@ -6,11 +6,11 @@ ECO_NAME        = penkridge_cfr_eco1
 ECO_BUILD       = $(FLOW_BUILD)/eco1
 ECO_PATCH       = $(PROJECT_ROOT)/eco/memory_clock_gates.patch
 ECO_DESIGN      = $(PROJECT_ROOT)/eco/$(ECO_NAME).json
-ECO_CONFIG      = $(PROJECT_ROOT)/signoff/$(ECO_NAME).toml
 ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_RTL_PATHS   = $(addprefix $(PROJECT_ROOT)/,$(ECO_RTL_FILES))
 
-.PHONY: eco-rtl eco-synth eco-gates eco-route eco-finish eco-final
+.PHONY: eco-rtl eco-synth eco-gates eco-route eco-finish eco-final eco-equivalence eco-paths \
+        bench-eco eco-signoff-run eco-signoff-checks
 
 # ----------------------------------------------------------------------------
 # Patched RTL
@@ -100,3 +100,52 @@ ECO_KEEP        = -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_GDS)
 
 eco-final: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory final FLOW_BUILD=$(ECO_BUILD) $(ECO_KEEP)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO block
+# ----------------------------------------------------------------------------
+
+# The routed ECO netlist against the patched RTL, with the patched copy's
+# synthesis as reference and hints
+eco-equivalence: RTL_FILES = $(ECO_RTL_FILES)
+eco-equivalence: $(ECO_FINAL_ODB) $(ECO_NETLIST)
+	$(call check_equivalence,$(ECO_BUILD)/equivalence/final,$(ECO_RESULTS)/6_final.v,$(ECO_BUILD)/synth,scan)
+
+# ----------------------------------------------------------------------------
+# Paths that the gates touch, before and after
+# ----------------------------------------------------------------------------
+
+# $(call eco_paths,ODB,SPEF,REPORT): gate enable and kernel read paths at the
+# slow corner
+define eco_paths
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
+	    REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_FILE=$(3) > /dev/null 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/eco_paths.log; exit 1; }
+	grep -q '^eco paths: written' $(ECO_LOGS)/eco_paths.log
+endef
+
+eco-paths: $(ECO_FINAL_ODB) $(FINAL_ODB)
+	mkdir -p $(ECO_BUILD)/final
+	$(call eco_paths,$(FINAL_ODB),$(ORFS_RESULTS)/6_final.spef,$(ECO_BUILD)/final/paths.base.rpt)
+	$(call eco_paths,$(ECO_FINAL_ODB),$(ECO_RESULTS)/6_final.spef,$(ECO_BUILD)/final/paths.eco1.rpt)
+	for report in base eco1; do sed -n '1,/^$$/p' $(ECO_BUILD)/final/paths.$$report.rpt; done
+	grep -h '^kernel read' $(ECO_BUILD)/final/paths.base.rpt $(ECO_BUILD)/final/paths.eco1.rpt
+
+# ----------------------------------------------------------------------------
+# Sign-off and own checks of the ECO block
+# ----------------------------------------------------------------------------
+
+# Lock, design and bench of the patched copy, for CI
+bench-eco: eco-rtl
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco-bench
+
+eco-signoff-run: eco-rtl eco-synth
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml
+
+# The own checks of 1.0 on the ECO block, in its build folder. The scan
+# chains are those of 1.0, which the ECO leaves as they were.
+ECO_CONTEXT     = FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+                  SCAN_REPORT=$(ORFS_REPORTS)/scan_chains.txt $(ECO_KEEP)
+
+eco-signoff-checks: eco-equivalence eco-paths
+	$(MAKE) --no-print-directory -k signoff-checks hold-report $(ECO_CONTEXT)

@@ -39,10 +39,11 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   WORK_HOME=$(ORFS_WORK) SYNTH_RESULTS=$(SYNTH_RESULTS)
 ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# Everything the floorplan reads, but the checking scripts of this file and
-# the hooks of the later stages, which their own stages list
+# Everything the floorplan reads, but the checking scripts of this file, the
+# ECO's stages and the hooks of the later stages, which their own stages list
 FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl congestion_cells.tcl \
-                  hold_classes.tcl flow.mk checks.mk handoff.tcl readin_timing.tcl readin_route.tcl
+                  hold_classes.tcl flow.mk checks.mk handoff.tcl readin_timing.tcl readin_route.tcl \
+                  eco_gates.tcl eco_route.tcl eco_paths.tcl eco_picture.tcl
 STAGE_HOOKS     = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl \
                       $(PROJECT_ROOT)/flow/route_*.tcl $(PROJECT_ROOT)/flow/finish_*.tcl)
 FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)) $(STAGE_HOOKS), \
