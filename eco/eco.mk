@@ -99,7 +99,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 ECO_KEEP        = -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_GDS)
 
 eco-final: $(ECO_FINAL_GDS)
-	$(MAKE) --no-print-directory final FLOW_BUILD=$(ECO_BUILD) $(ECO_KEEP)
+	$(MAKE) --no-print-directory final FLOW_BUILD=$(ECO_BUILD) FINAL_GIVEN=1 $(ECO_KEEP)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO block
@@ -115,21 +115,23 @@ eco-equivalence: $(ECO_FINAL_ODB) $(ECO_NETLIST)
 # Paths that the gates touch, before and after
 # ----------------------------------------------------------------------------
 
-# $(call eco_paths,ODB,SPEF,REPORT): gate enable and kernel read paths at the
-# slow corner
+# $(call eco_paths,ODB,SPEF,CORNER,REPORT): memory clock arrivals, gate
+# enable paths and kernel read paths at one corner
 define eco_paths
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
-	    REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_FILE=$(3) > /dev/null 2>&1 \
+	    REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_CORNER=$(3) REPORT_FILE=$(4) > /dev/null 2>&1 \
 	    || { tail -n 20 $(ECO_LOGS)/eco_paths.log; exit 1; }
 	grep -q '^eco paths: written' $(ECO_LOGS)/eco_paths.log
 endef
 
 eco-paths: $(ECO_FINAL_ODB) $(FINAL_ODB)
 	mkdir -p $(ECO_BUILD)/final
-	$(call eco_paths,$(FINAL_ODB),$(ORFS_RESULTS)/6_final.spef,$(ECO_BUILD)/final/paths.base.rpt)
-	$(call eco_paths,$(ECO_FINAL_ODB),$(ECO_RESULTS)/6_final.spef,$(ECO_BUILD)/final/paths.eco1.rpt)
-	for report in base eco1; do sed -n '1,/^$$/p' $(ECO_BUILD)/final/paths.$$report.rpt; done
-	grep -h '^kernel read' $(ECO_BUILD)/final/paths.base.rpt $(ECO_BUILD)/final/paths.eco1.rpt
+	for corner in slow fast; do \
+	    $(call eco_paths,$(FINAL_ODB),$(ORFS_RESULTS)/6_final.spef,$$corner,$(ECO_BUILD)/final/paths.base.$$corner.rpt); \
+	    $(call eco_paths,$(ECO_FINAL_ODB),$(ECO_RESULTS)/6_final.spef,$$corner,$(ECO_BUILD)/final/paths.eco1.$$corner.rpt); \
+	done
+	for report in base eco1; do sed -n '1,/^$$/p' $(ECO_BUILD)/final/paths.$$report.slow.rpt; done
+	grep -h '^kernel read' $(ECO_BUILD)/final/paths.base.slow.rpt $(ECO_BUILD)/final/paths.eco1.slow.rpt
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks of the ECO block
@@ -144,7 +146,7 @@ eco-signoff-run: eco-rtl eco-synth
 
 # The own checks of 1.0 on the ECO block, in its build folder. The scan
 # chains are those of 1.0, which the ECO leaves as they were.
-ECO_CONTEXT     = FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+ECO_CONTEXT     = FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FINAL_GIVEN=1 \
                   SCAN_REPORT=$(ORFS_REPORTS)/scan_chains.txt $(ECO_KEEP)
 
 eco-signoff-checks: eco-equivalence eco-paths

@@ -2,15 +2,16 @@
 # eco_paths.tcl - gate enable and kernel read paths
 # ============================================================================
 
-# One session at the slow corner in func, on the routed layout and its
-# extracted parasitics, as finish_timing.tcl times it. On a layout without
-# the memory gates the enable paths end at the memory enable pins instead.
+# One session at one corner in func, on the routed layout and its extracted
+# parasitics, as finish_timing.tcl times it. On a layout without the memory
+# gates the enable paths end at the memory enable pins instead.
 
 set report $::env(REPORT_FILE)
+set corner $::env(REPORT_CORNER)
 
-define_corners slow
-foreach library $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $library
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
 }
 read_db $::env(REPORT_ODB)
 read_spef $::env(REPORT_SPEF)
@@ -48,8 +49,8 @@ proc worst_path {args} {
 # ----------------------------------------------------------------------------
 
 set enables {clk ce_in rclk ren_in wclk wen_in}
-puts $out [format "%-44s %-5s %-8s %9s %9s %8s %9s" memory pin "enable" "clock ps" \
-    "data ps" "req ps" "slack ps"]
+puts $out [format "%-44s %-5s %-8s %9s %9s %8s %9s %9s" memory pin "enable" "clock ps" \
+    "data ps" "req ps" "slack ps" "pin ps"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -82,8 +83,8 @@ foreach inst [$block getInsts] {
             set enable "gate ENA"
         }
         lassign [worst_path -to $endpoint] point required arrival slack
-        puts $out [format "%-44s %-5s %-8s %9.1f %9.1f %8.1f %9.1f" $name $clock $enable \
-            [rise_arrival $clock_pin] $arrival $required $slack]
+        puts $out [format "%-44s %-5s %-8s %9.1f %9.1f %8.1f %9.1f %9.1f" $name $clock $enable \
+            [rise_arrival $clock_pin] $arrival $required $slack [rise_arrival [get_pins $name/$clock]]]
     }
 }
 

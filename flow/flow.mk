@@ -213,7 +213,12 @@ REPORT_CORNERS  = slow fast typical
 
 finish: $(FINAL_ODB)
 
-$(FINAL_ODB): $(ROUTED_ODB)
+# A build folder whose final database comes from another stage (the ECO's)
+# takes it as given, so that no check made there can run the flow's
+# earlier stages into it.
+FINAL_GIVEN    ?=
+
+$(FINAL_ODB): $(if $(FINAL_GIVEN),,$(ROUTED_ODB))
 	$(ORFS) $(ORFS_KEEP) do-finish
 
 # The fake macros have no layout, which GDS_ALLOW_EMPTY lets pass.
