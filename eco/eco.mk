@@ -10,7 +10,7 @@ ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open
 ECO_RTL_PATHS   = $(addprefix $(PROJECT_ROOT)/,$(ECO_RTL_FILES))
 
 .PHONY: eco-rtl eco-synth eco-gates eco-route eco-finish eco-final eco-equivalence eco-paths \
-        bench-eco eco-signoff-run eco-signoff-checks
+        bench-eco eco-signoff-run eco-signoff-checks eco-picture
 
 # ----------------------------------------------------------------------------
 # Patched RTL
@@ -117,12 +117,10 @@ eco-equivalence: $(ECO_FINAL_ODB) $(ECO_NETLIST)
 
 # $(call eco_paths,ODB,SPEF,CORNER,REPORT): memory clock arrivals, gate
 # enable paths and kernel read paths at one corner
-define eco_paths
-	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
-	    REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_CORNER=$(3) REPORT_FILE=$(4) > /dev/null 2>&1 \
-	    || { tail -n 20 $(ECO_LOGS)/eco_paths.log; exit 1; }
-	grep -q '^eco paths: written' $(ECO_LOGS)/eco_paths.log
-endef
+eco_paths = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
+            REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_CORNER=$(3) REPORT_FILE=$(4) > /dev/null 2>&1 \
+            && grep -q '^eco paths: written' $(ECO_LOGS)/eco_paths.log \
+            || { tail -n 20 $(ECO_LOGS)/eco_paths.log; exit 1; }
 
 eco-paths: $(ECO_FINAL_ODB) $(FINAL_ODB)
 	mkdir -p $(ECO_BUILD)/final
@@ -151,3 +149,12 @@ ECO_CONTEXT     = FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FINAL_GIV
 
 eco-signoff-checks: eco-equivalence eco-paths
 	$(MAKE) --no-print-directory -k signoff-checks hold-report $(ECO_CONTEXT)
+
+# Pictures of the gates over the clock nets, drawn by the GUI build from the
+# ECO's DEF
+eco-picture: $(ECO_BUILD)/final/penkridge_cfr.def
+	mkdir -p $(ECO_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< \
+	    PICTURE_PNG=$(ECO_BUILD)/pictures/gates.png PICTURE_ZOOM_PNG=$(ECO_BUILD)/pictures/gates_zoom.png \
+	    openroad -no_splash -exit $(PROJECT_ROOT)/flow/eco_picture.tcl > $(ECO_BUILD)/pictures/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/pictures/picture.log; exit 1; }
