@@ -15,3 +15,19 @@ penkridge_cfr,setup_slack_ns,0.047787
 penkridge_cfr,synth_cells,70325
 penkridge_cfr,timed_endpoints,59752
 penkridge_cfr,wire_length_um,558818
+penkridge_cfr_eco1,bench_latency_cycles,1364
+penkridge_cfr_eco1,bench_pick_cycles,22
+penkridge_cfr_eco1,bench_window_cycles,448
+penkridge_cfr_eco1,cell_area_um2,12393.6
+penkridge_cfr_eco1,core_area_um2,28422.5
+penkridge_cfr_eco1,die_area_um2,29932
+penkridge_cfr_eco1,die_aspect,1.50108
+penkridge_cfr_eco1,excepted_endpoints,0
+penkridge_cfr_eco1,exceptions,2
+penkridge_cfr_eco1,hold_slack_ns,0.006053
+penkridge_cfr_eco1,period_ns,1.1626
+penkridge_cfr_eco1,power_mw,39.6112
+penkridge_cfr_eco1,setup_slack_ns,0.044848
+penkridge_cfr_eco1,synth_cells,70478
+penkridge_cfr_eco1,timed_endpoints,59778
+penkridge_cfr_eco1,wire_length_um,558921
