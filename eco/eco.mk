@@ -10,7 +10,7 @@ ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open
 ECO_RTL_PATHS   = $(addprefix $(PROJECT_ROOT)/,$(ECO_RTL_FILES))
 
 .PHONY: eco-rtl eco-synth eco-gates eco-route eco-finish eco-final eco-equivalence eco-paths \
-        bench-eco eco-signoff-run eco-signoff-checks eco-picture
+        bench-eco eco-signoff-run eco-signoff-checks eco-picture handoff
 
 # ----------------------------------------------------------------------------
 # Patched RTL
@@ -64,10 +64,11 @@ define eco_step
 	grep -q '^$(subst _, ,$(2)): written' $(ECO_LOGS)/$(2).log || { tail -n 30 $(ECO_LOGS)/$(2).log; exit 1; }
 endef
 
-$(ECO_RESULTS)/eco_0_start.odb: $(ORFS_RESULTS)/6_1_fill.odb
+# 6_1_fill.odb is written by the same step as 1.0's final database.
+$(ECO_RESULTS)/eco_0_start.odb: $(FINAL_ODB)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_0_start.sdc
-	cp $< $@
+	cp $(ORFS_RESULTS)/6_1_fill.odb $@
 
 eco-gates: $(ECO_RESULTS)/eco_1_gates.odb
 
@@ -158,3 +159,21 @@ eco-picture: $(ECO_BUILD)/final/penkridge_cfr.def
 	    PICTURE_PNG=$(ECO_BUILD)/pictures/gates.png PICTURE_ZOOM_PNG=$(ECO_BUILD)/pictures/gates_zoom.png \
 	    openroad -no_splash -exit $(PROJECT_ROOT)/flow/eco_picture.tcl > $(ECO_BUILD)/pictures/picture.log 2>&1 \
 	    || { tail -n 20 $(ECO_BUILD)/pictures/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off of a release
+# ----------------------------------------------------------------------------
+
+# make handoff delivers the views of release 1.1, the ECO block, into
+# build/eco1/handoff. RELEASE=1.0 delivers those of 1.0 into build/handoff.
+RELEASE        ?= 1.1
+
+handoff:
+ifeq ($(RELEASE),1.0)
+	$(MAKE) --no-print-directory views
+else ifeq ($(RELEASE),1.1)
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory views $(ECO_CONTEXT)
+else
+	@echo "handoff: no release $(RELEASE); the releases are 1.0 and 1.1"; exit 1
+endif

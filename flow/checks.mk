@@ -38,7 +38,7 @@ SCAN_REPORT        ?= $(ORFS_REPORTS)/scan_chains.txt
 TECH_LEF            = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-selftest \
-        scan-check scan-check-selftest handoff lef-check lef-check-selftest \
+        scan-check scan-check-selftest views lef-check lef-check-selftest \
         views-check views-check-selftest layout-checks layout-floorplan \
         layout-rf-distance layout-slvt checks-selftest signoff-checks \
         pin-table pin-table-check readin readin-pins readin-timing readin-timing-corner \
@@ -137,7 +137,9 @@ define handoff_step
 	    || { tail -n 20 $(HANDOFF_BUILD)/handoff_$(1).log; exit 1; }
 endef
 
-handoff: $(HANDOFF_VIEWS) lef-check views-check pin-table-check readin
+# The views of the block in FLOW_BUILD, with their checks and read-in. make
+# handoff picks the release (eco/eco.mk).
+views: $(HANDOFF_VIEWS) lef-check views-check pin-table-check readin
 
 # One corner a session, and the mode constraints after the slow parasitics
 $(HANDOFF_BUILD)/penkridge_cfr.slow.lib $(HANDOFF_BUILD)/penkridge_cfr.slow.spef &: \
@@ -372,4 +374,4 @@ layout-slvt: $(FINAL_BLOCK_DEF)
 checks-selftest: xcheck-selftest scan-check-selftest lef-check-selftest views-check-selftest \
                  readin-selftest
 
-signoff-checks: xcheck xcheck-final scan-check layout-checks handoff checks-selftest
+signoff-checks: xcheck xcheck-final scan-check layout-checks views checks-selftest
