@@ -63,3 +63,25 @@ and in the reference model.
    entry to replace was undefined, so model and RTL could           highest position is replaced
    keep different candidates
 == ======================================================= ======== ================================================= ===========================
+
+3 First ECO
+===========
+
+The plan of the first ECO, a clock gate in front of each memory clock pin, was worked
+through case by case before its layout change was kept. The cases below broke it as
+first written. Each fix is in the ECO's patch or its layout stage.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+17 A gate between the leaf buffer and the memory pin       serious  The gate stands ahead of the leaf buffer, on the  run 603, sign-off hold at
+   made the pins 45 to 58 ps later than in 1.0, which               leaf's tree net or one level up where the pin's   FF
+   takes back the lead that 50 ps of input hold needs               input hold slack does not cover its delay
+18 Moving leaf buffers up the tree to win the gate's       serious  Only the gate's clock pin moves, by one level at  run 603
+   delay back loaded the upper tree nets: setup fell from           most, and a move that costs the block setup slack
+   30.7 to 20.0 ps for one pin and to -43 ps for several            counts against it
+19 A kernel RAM gated by its lane's read enable alone      serious  The gate follows the port's chip enable, the OR   bench ``crowded``,
+   would lose the table writes that take its port                   of the write and read enables                     ``tables``; run 601 edges
+20 Gates closed by functional enables would stop the       minor    The gates' test enable is ``scan_en``, as for the scan shift check, sign-off
+   memory clocks in scan shift                                      block's other gates                               ``shift`` mode
+== ======================================================= ======== ================================================= ===========================

@@ -12,8 +12,10 @@ predistortion of its path. All instances are identical and take no parameter at 
 2 Views
 =======
 
-The hand-off views are built by ``make handoff`` from the routed block, and section 7
-lists them with their content. Section 9 names the release that they belong to. The
+The hand-off views are built by ``make handoff`` from the routed block of release 1.1
+into ``build/eco1/handoff``, and section 7 lists them with their content.
+``make handoff RELEASE=1.0`` builds those of release 1.0 into ``build/handoff``. Section 9
+names the releases. The
 constraints of both modes are kept in ``constraints/``.
 
 3 Pins
@@ -49,24 +51,26 @@ assumes.
 
 The block's own clock tree runs from the ``clk`` pin to 14,508 registers and the 13
 memory clock pins. The mean arrival at the registers, which is the reference of the
-port budgets, is listed below for each corner, from the closing sign-off run (run 501).
+port budgets, is listed below for each corner and release, from the sign-off runs 501
+and 605.
 
-======== ==================
-Corner   Mean arrival
-======== ==================
-slow     280.3 ps
-typical  210.2 ps
-fast     171.2 ps
-======== ==================
+======== ============ ============
+Corner   Release 1.0  Release 1.1
+======== ============ ============
+slow     280.3 ps     283.7 ps
+typical  210.2 ps     213.1 ps
+fast     171.2 ps     173.8 ps
+======== ============ ============
 
-The registers' arrivals spread by 31.0 ps at the slow corner, the registers on port
-paths lie within 11.7 ps of the mean, and the clock slew at the register pins is
-23.4 ps at the typical corner (run 501). The top must clock the block early by the mean
+In release 1.1 the registers' arrivals spread by 35.3 ps at the slow corner, the
+registers on port paths lie within 14.2 ps of the mean, and the clock slew at the
+register pins is 23.5 ps at the typical corner (run 605). The top must clock the block early by the mean
 arrival of each corner, so that the block's registers see the edge when the top's own
 registers do. The timing views give the clock tree path from its minimum to its maximum
 (section 7.2), and the top's tree builder balances against it. The memory clock pins are
-clocked about 50 ps ahead of the registers that exchange data with them (run 106). This
-is internal to the block and asks nothing of the top.
+clocked ahead of the registers that exchange data with them, by about 50 ps in release
+1.0 (run 106) and by 10 to 44 ps at the fast corner behind the gates of release 1.1
+(section 6.1). This is internal to the block and asks nothing of the top.
 
 5.2 Reset and first packet
 --------------------------
@@ -95,17 +99,42 @@ between them (Penkridge-CFR Floorplan, section 6.2). The top connects its grid o
 to the M9 straps. The static drop limit of 2% per rail is the block's share, and the
 top's own drop comes on top of it.
 
-The figures of the closing sign-off run (run 501) are listed below. They are estimates:
-the drop is computed with ideal supplies at the M9 pins, and the memories' power and
-drop rest on their typical-only views. The memories take 43.2 mW of the 62.4 mW.
+The figures of the sign-off runs of both releases are listed below (runs 501 and 605).
+They are estimates: the drop is computed with ideal supplies at the M9 pins, and the
+memories' power and drop rest on their typical-only views. The memories take 43.2 mW
+of the 62.4 mW of release 1.0 and 20.6 mW of the 39.6 mW of release 1.1, each with
+1.5 mW a memory stated on top of its view.
 
-=============================== ===================== =====================
-Figure                          One instance          16 instances
-=============================== ===================== =====================
-power on the workload, typical  62.4 mW               998 mW
-of which leakage                1.14 mW               18.3 mW
-static drop, worst rail         8.48 mV (1.21%)       not computed
-=============================== ===================== =====================
+=============================== ================ ================ ================ ================
+Figure                          1.0, one         1.0, 16          1.1, one         1.1, 16
+=============================== ================ ================ ================ ================
+power on the workload, typical  62.4 mW          998 mW           39.6 mW          634 mW
+of which leakage                1.14 mW          18.3 mW          1.14 mW          18.3 mW
+static drop, worst rail         8.48 mV (1.21%)  not computed     6.87 mV (0.98%)  not computed
+=============================== ================ ================ ================ ================
+
+6.1 Gated memory clocks
+-----------------------
+
+In release 1.1 each of the 13 memory clock pins is driven through a clock gate that is
+open only in the cycles in which that port reads or writes, as the port's own enable
+gives (``ren_in``, ``wen_in``, or ``ce_in`` of a one-port memory). The gate's test enable
+is ``scan_en``, so every memory is clocked in every cycle of scan shift. The memories
+keep their own enables, and the block's function and its pins are those of release 1.0.
+On the workload the ports are accessed in 1.5% (active set) to 67.6% (pulse RAM) of the
+cycles, 24.8% on average (run 601).
+
+The gates were put in as an ECO on the routed 1.0 database, with every 1.0 cell in its
+place (run 603). Each gate stands ahead of its memory's leaf buffer of the clock tree
+and takes its clock from that leaf's tree net or, for three pins, from one level up.
+The top sees no difference at the block's pins beyond the timing of section 7.2.
+
+Nearly all of the saving of 22.8 mW an instance, 364 mW for 16, is the memories' clock
+pin energy. The kit's memory views charge it at every edge whatever the enables, so a
+gate removes it in every idle cycle. A memory whose energy follows its enables spends
+little on an idle edge, and the gates would save correspondingly less in front of it
+(run 604). The power of release 1.1 is therefore an estimate twice over: from
+typical-only views, and from views that charge every clock edge.
 
 7 Hand-off views
 ================
@@ -432,6 +461,14 @@ Fault                 Broken view                                   Part that fa
 
 9 Release
 =========
+
+Release 1.1 is commit f90da6e, release 1.0 with the memory clock gates of section 6.1
+put in as an ECO on its routed database. One ``make signoff`` from a clean checkout of
+that commit rebuilt release 1.0 and signed it off with its unchanged figures, then built
+the ECO and signed it off with its own configuration (``signoff/penkridge_cfr_eco1.toml``),
+and passed every own check of both blocks, among them the views of release 1.1 with
+their read-in at the fixture top (run 605). The release bars of the sign-off command on
+the ECO's configuration are recorded in run 605.
 
 Release 1.0 is commit 34b195d. Its views were built from a clean checkout of that
 commit by one ``make signoff``, which gave ``SIGNOFF PASS`` and passed every own check

@@ -37,3 +37,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 602,2026-12-24,76838e4,handoff,,,,,,,,read-in counts both sessions from one clock reference (mean arrival 276.9 ps slow and 168.6 ps fast); tolerance 5.0 ps in place of 53.5 and 32.2; worst -3.5 ps slow and -3.3 ps fast at scan_in[7]; wire derate in the views by scaled resistances (clock to output late +1.9 to +2.8 ps); seven self-test cases fail as they should; layout of run 501
 603,2026-12-24,b221660,eco,44.8,0,6.1,0,0,12393.6,70478,13 memory clock gates ahead of the leaf buffers on the routed 1.0 database; 3 moved one tree level up; 42 nets changed and 76 routed again with 0 violations; 13 cells added and none moved or removed; 966 hold buffers as in 1.0
 604,2026-12-24,b221660,signoff,44.8,0,6.1,0,0,12393.6,70478,ECO configuration: 29 checks pass and --record adds its rows; power 62.38 to 39.61 mW against the 50 mW target; drop 1.21% to 0.98%; every own check of the ECO block passes
+605,2026-12-24,f90da6e,signoff,44.8,0,6.1,0,0,12393.6,70478,make signoff from a clean checkout: SIGNOFF PASS for 1.0 (29 checks) and the ECO (30 checks) with both records equal; every own check of both blocks passed; CI passed in 19.6 min
