@@ -467,8 +467,8 @@ put in as an ECO on its routed database. One ``make signoff`` from a clean check
 that commit rebuilt release 1.0 and signed it off with its unchanged figures, then built
 the ECO and signed it off with its own configuration (``signoff/penkridge_cfr_eco1.toml``),
 and passed every own check of both blocks, among them the views of release 1.1 with
-their read-in at the fixture top (run 605). The release bars of the sign-off command on
-the ECO's configuration are recorded in run 605.
+their read-in at the fixture top. The release bars of the sign-off command then passed
+on the ECO's configuration on the same build (run 605).
 
 Release 1.0 is commit 34b195d. Its views were built from a clean checkout of that
 commit by one ``make signoff``, which gave ``SIGNOFF PASS`` and passed every own check

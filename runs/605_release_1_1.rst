@@ -73,9 +73,10 @@ early sign-off.
 4 Release bars
 ==============
 
-``signoff run signoff/penkridge_cfr_eco1.toml --release`` was started on the build of
-this run after ``make signoff`` ended. Its outcome is given in section 5 if it was known
-when this record was written.
+``signoff run signoff/penkridge_cfr_eco1.toml --release`` then ran on the build of
+this run, in 39 minutes, with nothing open in ``signoff/pending`` or ``tb/pending``::
+
+    SIGNOFF PASS penkridge_cfr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 5 Not checked
 =============

@@ -38,3 +38,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 603,2026-12-24,b221660,eco,44.8,0,6.1,0,0,12393.6,70478,13 memory clock gates ahead of the leaf buffers on the routed 1.0 database; 3 moved one tree level up; 42 nets changed and 76 routed again with 0 violations; 13 cells added and none moved or removed; 966 hold buffers as in 1.0
 604,2026-12-24,b221660,signoff,44.8,0,6.1,0,0,12393.6,70478,ECO configuration: 29 checks pass and --record adds its rows; power 62.38 to 39.61 mW against the 50 mW target; drop 1.21% to 0.98%; every own check of the ECO block passes
 605,2026-12-24,f90da6e,signoff,44.8,0,6.1,0,0,12393.6,70478,make signoff from a clean checkout: SIGNOFF PASS for 1.0 (29 checks) and the ECO (30 checks) with both records equal; every own check of both blocks passed; CI passed in 19.6 min
+605,2026-12-24,f90da6e,release,44.8,0,6.1,0,0,12393.6,70478,release bars on the ECO configuration on the build of the clean make signoff: SIGNOFF PASS with 30 checks

@@ -14,7 +14,8 @@ clock gate in front of each of the 13 memory clock pins, put in on the routed 1.
 database, which brings the power on the workload from 62.4 to 39.6 mW. Release 1.1 is
 commit f90da6e. One `make signoff` from a clean checkout of that commit rebuilt 1.0 and
 signed it off with its unchanged record, then built the ECO and signed it off, and
-every own check passed on both (run 605). The RTL of 1.0 is frozen at commit f5c8e13,
+every own check passed on both; the release bars passed on the ECO's configuration
+on the same build (run 605). The RTL of 1.0 is frozen at commit f5c8e13,
 and the ECO's RTL change is the patch in `eco/`. The die outline is 211.968 x 141.210
 um (29,932 um2), 1.5 to 1 at 50% utilization of the first placement.
 
