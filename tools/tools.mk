@@ -23,7 +23,7 @@ define synthesize
 	mkdir -p $(1)
 	cd $(PROJECT_ROOT) && TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) \
 	    SYNTH_TOP=penkridge_cfr SYNTH_FILES="$(RTL_FILES)" \
-	    SYNTH_SDC=constraints/penkridge_cfr.func.sdc SYNTH_OUT=$(1) \
+	    SYNTH_SDC=$(or $(CONSTRAINTS),constraints)/penkridge_cfr.func.sdc SYNTH_OUT=$(1) \
 	    SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LANES=$(2) \
 	    gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
 	    || { tail -n 40 $(1)/synth.log; exit 1; }
