@@ -97,3 +97,4 @@ include tools/simulation.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include eco/eco.mk
+-include grade/grade.mk

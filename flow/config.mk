@@ -59,8 +59,10 @@ export GDS_ALLOW_EMPTY  = fake.*
 SYNTH_RESULTS          ?= $(DESIGN_HOME)/build/synth
 export SYNTH_NETLIST_FILES = $(SYNTH_RESULTS)/penkridge_cfr.v
 
-# Mission-mode constraints with scan_en left free, see constraints/.
-export SDC_FILE         = $(DESIGN_HOME)/constraints/penkridge_cfr.flow.sdc
+# Mission-mode constraints with scan_en left free, see constraints/. A speed
+# grade gives its own folder of constraints.
+export CONSTRAINTS_DIR ?= $(DESIGN_HOME)/constraints
+export SDC_FILE         = $(CONSTRAINTS_DIR)/penkridge_cfr.flow.sdc
 export FLOW_SDC_FILE    = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,25 @@ set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 
 # The tree builder would put the memories on a tree of their own and clock
 # them well ahead of the registers. Their clock pins leave the clock net
-# here, and post_cts.tcl hangs each one on the register tree.
+# here, and post_cts.tcl hangs each one on the register tree. Where the RTL
+# puts a clock gate in front of a memory's clock pin (release 1.1 and its
+# grades), the gate's clock input leaves the net instead, and the pin stays
+# behind its gate.
+proc gate_ahead_of {net} {
+    if {$net eq "NULL"} {
+        return "NULL"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return "NULL"
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate findITerm CLK] eq "NULL"} {
+        return "NULL"
+    }
+    return $gate
+}
+
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -27,13 +45,27 @@ foreach inst [[ord::get_db_block] getInsts] {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
-        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] \
-            [[$iterm getNet] getName]]
-        $iterm disconnect
+        set gate  [gate_ahead_of [$iterm getNet]]
+        if {$gate ne "NULL"} {
+            set gate_clock [$gate findITerm CLK]
+            lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$gate_clock getNet] getName] [$gate getName]]
+            $gate_clock disconnect
+        } else {
+            lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$iterm getNet] getName] ""]
+            $iterm disconnect
+        }
     }
 }
 
-puts "macro clocks: [llength $::macro_clock_pins] pins taken off the clock net"
+set gated 0
+foreach entry $::macro_clock_pins {
+    if {[lindex $entry 3] ne ""} {
+        incr gated
+    }
+}
+puts "macro clocks: [llength $::macro_clock_pins] pins taken off the clock net, $gated of them by their clock gates"
 if {![llength $::macro_clock_pins]} {
     error "macro clocks: no macro clock pin found"
 }

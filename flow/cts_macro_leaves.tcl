@@ -3,11 +3,13 @@
 # ============================================================================
 
 # Each macro clock pin taken off the net by cts_macro_clocks.tcl gets a
-# buffer of its own, placed beside the pin. Of the registers that exchange
-# data with the pin, the one nearest to it gives the leaf buffer, and the
+# buffer of its own, placed beside the pin. Where the RTL puts a clock gate
+# in front of the pin, the buffer goes between gate and pin, and the gate
+# takes the tree's clock. Of the registers that exchange data with the pin, the one nearest to it gives the leaf buffer, and the
 # new buffer is driven from the net above that leaf or from a net up to two
 # levels higher. Level and size are those that bring the pin closest to
-# leaf_lead ahead of the mean arrival at those registers.
+# leaf_lead ahead of the mean arrival at those registers. A pin behind a
+# clock gate may go one level higher, for the gate's own delay.
 
 # The memories need 50 ps of hold on every input at every corner, which
 # took about two hold buffers an input with the pins at the mean. Their
@@ -19,6 +21,7 @@ set ::peer_depth    12
 set ::leaf_offset   1.0
 set ::leaf_levels   3
 set ::leaf_lead     50.0
+set ::gate_gap      2.0
 
 # ----------------------------------------------------------------------------
 # Registers that a pin exchanges data with
@@ -139,7 +142,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set leaves {}
 foreach entry $::macro_clock_pins {
-    lassign $entry inst_name clock net_name
+    lassign $entry inst_name clock net_name gate_name
     set inst  [$block findInst $inst_name]
     set iterm [$inst findITerm $clock]
     lassign [$iterm getAvgXY] ok pin_x pin_y
@@ -165,7 +168,8 @@ foreach entry $::macro_clock_pins {
     # drive
     set parent [[clock_input $nearest] getNet]
     set levels [list $parent]
-    while {[llength $levels] < $::leaf_levels} {
+    set reach [expr {$gate_name ne "" ? $::leaf_levels + 1 : $::leaf_levels}]
+    while {[llength $levels] < $reach} {
         set above [[lindex $levels end] getFirstOutput]
         if {$above eq "NULL" || [clock_input [$above getInst]] eq "NULL"} {
             break
@@ -175,18 +179,41 @@ foreach entry $::macro_clock_pins {
 
     set box [$inst getBBox]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set side -1
         set x [expr {double([$box xMin]) / $dbu - $::leaf_offset}]
     } else {
+        set side 1
         set x [expr {double([$box xMax]) / $dbu + $::leaf_offset}]
     }
     set y [expr {double($pin_y) / $dbu}]
 
-    $iterm connect $parent
+    # The placer puts a memory's clock gate by its enable logic, up to 40 um
+    # from the pin, and a gate of the smallest size cannot drive the pin.
+    # The gate moves beside the pin, ahead of the pin's buffer, and takes
+    # the tree's clock in the buffer's place. The enable has time to spare.
+    set tree_pin ""
+    if {$gate_name ne ""} {
+        set gate [$block findInst $gate_name]
+        set gate_x [expr {$x + $side * $::gate_gap}]
+        if {$side < 0} {
+            set gate_x [expr {$gate_x - [[$gate getMaster] getWidth] / double($dbu)}]
+        }
+        $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        set tree_pin [$gate findITerm CLK]
+        $tree_pin connect $parent
+    } else {
+        $iterm connect $parent
+    }
+
     set buffer [insert_buffer -buffer_cell [lindex $::leaf_masters 0] \
         -load_pins [sta_pin $iterm] -location [list $x $y] \
         -buffer_name macro_clock_leaf -net_name macro_clock_leaf]
     set buffer [sta::sta_to_db_inst $buffer]
-    lappend leaves [list $inst_name $clock $buffer $peers $levels]
+    if {$tree_pin eq ""} {
+        set tree_pin [buffer_input $buffer]
+    }
+    lappend leaves [list $inst_name $clock $buffer $peers $levels $tree_pin]
 
     # A wide or spaced wire into the pin would meet the macro's supply
     # stripe beside it, so the new net takes no rule from its parent.
@@ -217,11 +244,11 @@ foreach leaf $leaves {
 # Each leaf tries every level with each size, and keeps the one whose
 # arrival lies nearest leaf_lead ahead of the mean of its registers.
 array set best {}
-for {set level 0} {$level < $::leaf_levels} {incr level} {
+for {set level 0} {$level <= $::leaf_levels} {incr level} {
     foreach leaf $leaves {
-        lassign $leaf inst_name clock buffer peers levels
+        lassign $leaf inst_name clock buffer peers levels tree_pin
         if {$level < [llength $levels]} {
-            [buffer_input $buffer] connect [lindex $levels $level]
+            $tree_pin connect [lindex $levels $level]
         }
     }
     estimate_parasitics -placement
@@ -241,9 +268,9 @@ for {set level 0} {$level < $::leaf_levels} {incr level} {
 }
 
 foreach leaf $leaves {
-    lassign $leaf inst_name clock buffer peers levels
+    lassign $leaf inst_name clock buffer peers levels tree_pin
     lassign $best($buffer) level master
-    [buffer_input $buffer] connect [lindex $levels $level]
+    $tree_pin connect [lindex $levels $level]
     replace_cell [$buffer getName] $master
 }
 estimate_parasitics -placement

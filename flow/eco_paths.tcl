@@ -17,7 +17,7 @@ read_db $::env(REPORT_ODB)
 read_spef $::env(REPORT_SPEF)
 
 set ::clock_tree_built 1
-source [file join $::env(DESIGN_HOME) constraints penkridge_cfr.func.sdc]
+source [file join $::env(CONSTRAINTS_DIR) penkridge_cfr.func.sdc]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

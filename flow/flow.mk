@@ -9,7 +9,14 @@ include $(PROJECT_ROOT)/tools/tools.mk
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
 RTL_PATHS       = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))
-SDC_FILES       = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+# The constraints folder of the configuration being built: the block's own,
+# or a speed grade's, whose files source the block's shared ones
+CONSTRAINTS    ?= $(PROJECT_ROOT)/constraints
+SDC_FILES       = $(sort $(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(CONSTRAINTS)/*.sdc))
+
+# The layout flow's configuration, and files that a grade's adds to it
+FLOW_CONFIG    ?= $(PROJECT_ROOT)/flow/config.mk
+FLOW_EXTRA_INPUTS ?=
 
 # ----------------------------------------------------------------------------
 # Build folders
@@ -35,7 +42,7 @@ PLACED_DEF      = $(PLACE_RESULTS)/penkridge_cfr.def
 # The layout flow, run on this design. The copied netlist and constraints are
 # marked old, or every call would synthesize again.
 ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+                  DESIGN_CONFIG=$(FLOW_CONFIG) CONSTRAINTS_DIR=$(CONSTRAINTS) \
                   WORK_HOME=$(ORFS_WORK) SYNTH_RESULTS=$(SYNTH_RESULTS)
 ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
@@ -43,16 +50,16 @@ ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sd
 # ECO's stages and the hooks of the later stages, which their own stages list
 FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl congestion_cells.tcl \
                   hold_classes.tcl flow.mk checks.mk handoff.tcl readin_timing.tcl readin_route.tcl \
-                  eco_gates.tcl eco_route.tcl eco_paths.tcl eco_picture.tcl
+                  eco_gates.tcl eco_route.tcl eco_paths.tcl eco_picture.tcl path_classes.tcl
 STAGE_HOOKS     = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl \
                       $(PROJECT_ROOT)/flow/route_*.tcl $(PROJECT_ROOT)/flow/finish_*.tcl)
 FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)) $(STAGE_HOOKS), \
                       $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk)) \
-                  $(SDC_FILES)
+                  $(SDC_FILES) $(FLOW_EXTRA_INPUTS)
 
-SIGNOFF_CONFIG  = $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
+SIGNOFF_CONFIG ?= $(PROJECT_ROOT)/signoff/penkridge_cfr.toml
 
-.PHONY: synth floorplan global-place place export-gp export-place cts global-route route \
+.PHONY: synth floorplan path-classes global-place place export-gp export-place cts global-route route \
         route-check-selftest finish gds routed-timing final congestion-report hold-report \
         hold-report-selftest ci-checks ci-checks-selftest equivalence equivalence-gp \
         equivalence-place equivalence-final \
@@ -116,8 +123,28 @@ $(PLACED_DEF): $(PLACED_ODB)
 timing-report: $(PLACED_ODB)
 	mkdir -p $(PLACE_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_report \
-	    REPORT_ODB=$< REPORT_SDC=$(PROJECT_ROOT)/constraints/penkridge_cfr.func.sdc \
+	    REPORT_ODB=$< REPORT_SDC=$(CONSTRAINTS)/penkridge_cfr.func.sdc \
 	    REPORT_FILE=$(PLACE_RESULTS)/penkridge_cfr.func.slow.rpt
+
+# Setup endpoints at the slow corner grouped by unit and path class, with a
+# slack histogram and cells and threshold voltages by unit, at the placement
+# (ideal clocks), after the tree or on the final layout (PATHS_STAGE)
+PATHS_STAGE    ?= place
+PATHS_COUNT    ?= 50
+PATHS_RESULTS   = $(FLOW_BUILD)/paths/$(PATHS_STAGE)
+PATHS_ARGS_place = PATHS_ODB=$(PLACED_ODB)
+PATHS_ARGS_cts   = PATHS_ODB=$(CTS_ODB) PATHS_PROPAGATED=1
+PATHS_ARGS_final = PATHS_ODB=$(FINAL_ODB) PATHS_PROPAGATED=1 PATHS_SPEF=$(ORFS_RESULTS)/6_final.spef
+
+path-classes:
+	mkdir -p $(PATHS_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(PATHS_STAGE) \
+	    $(PATHS_ARGS_$(PATHS_STAGE)) PATHS_SDC=$(CONSTRAINTS)/penkridge_cfr.func.sdc \
+	    PATHS_DIR=$(PATHS_RESULTS) PATHS_COUNT=$(PATHS_COUNT) > $(PATHS_RESULTS)/run.log 2>&1 \
+	    || { tail -n 20 $(PATHS_RESULTS)/run.log; exit 1; }
+	grep -q '^path classes: written' $(PATHS_RESULTS)/run.log || { tail -n 20 $(PATHS_RESULTS)/run.log; exit 1; }
+	python3 $(PROJECT_ROOT)/scripts/path_classes.py $(PATHS_RESULTS) > $(PATHS_RESULTS)/report.rst
+	cat $(PATHS_RESULTS)/report.rst
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -298,7 +325,7 @@ hold-report-selftest: $(PLACED_ODB)
 # that matches nothing, an illegal or overlapping macro or a loose supply pin
 define ci_check
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$(2) \
-	    CI_ODB=$(1) CI_MODE=$(2) CI_SDC=$(PROJECT_ROOT)/constraints/penkridge_cfr.$(2).sdc \
+	    CI_ODB=$(1) CI_MODE=$(2) CI_SDC=$(CONSTRAINTS)/penkridge_cfr.$(2).sdc \
 	    CI_REPORT=$(PLACE_RESULTS)/ci_checks.$(2).rpt
 endef
 

@@ -45,7 +45,7 @@ if {$spef ne ""} {
 }
 
 set ::clock_tree_built 1
-source [file join $::env(DESIGN_HOME) constraints penkridge_cfr.$mode.sdc]
+source [file join $::env(CONSTRAINTS_DIR) penkridge_cfr.$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
