@@ -64,18 +64,22 @@ bench:
 signoff-run:
 	$(SIGNOFF) run $(CONFIG)
 
-# From the sources to GDS for 1.0, then its ECO on the routed database, the
-# sign-off command on each and the own checks of flow/checks.mk on each.
-# Every part runs even when one before it failed, so that one run shows
-# every fault, and the target fails if any did.
+# From the sources to GDS for 1.0, then its ECO on the routed database and
+# the 983.04 MHz grade from its own synthesis, the sign-off command on each
+# and the own checks of flow/checks.mk on each. Every part runs even when
+# one before it failed, so that one run shows every fault, and the target
+# fails if any did.
 signoff:
 	$(MAKE) --no-print-directory final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory grade-final || status=1; \
+	$(MAKE) --no-print-directory grade-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k grade-signoff-checks || status=1; \
 	exit $$status
 
 clean:

@@ -50,7 +50,7 @@ ORFS_KEEP       = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sd
 # ECO's stages and the hooks of the later stages, which their own stages list
 FLOW_CHECKERS   = ci_checks.tcl ci_break.tcl export.tcl timing_report.tcl congestion_cells.tcl \
                   hold_classes.tcl flow.mk checks.mk handoff.tcl readin_timing.tcl readin_route.tcl \
-                  eco_gates.tcl eco_route.tcl eco_paths.tcl eco_picture.tcl path_classes.tcl
+                  eco_gates.tcl eco_route.tcl eco_paths.tcl eco_picture.tcl path_classes.tcl vt_recovery.tcl
 STAGE_HOOKS     = $(wildcard $(PROJECT_ROOT)/flow/post_cts.tcl $(PROJECT_ROOT)/flow/cts_*.tcl \
                       $(PROJECT_ROOT)/flow/route_*.tcl $(PROJECT_ROOT)/flow/finish_*.tcl)
 FLOW_INPUTS     = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_CHECKERS)) $(STAGE_HOOKS), \
@@ -203,8 +203,23 @@ ROUTE_CHECK     = $(ORFS_REPORTS)/route_check.log
 
 route: $(ROUTE_CHECK)
 
-$(ROUTED_ODB): $(GRT_ODB)
+# A configuration with VT_RECOVERY set takes SLVT cells of the routed block
+# back to LVT where setup allows (flow/vt_recovery.tcl). The swaps change no
+# wire, so the step's database stands as the routed one.
+VT_RECOVERY    ?=
+VT_SCRIPT       = $(PROJECT_ROOT)/flow/vt_recovery.tcl
+
+$(ROUTED_ODB): $(GRT_ODB) $(if $(VT_RECOVERY),$(VT_SCRIPT))
 	$(ORFS) $(ORFS_KEEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(VT_RECOVERY),$(vt_recovery))
+
+define vt_recovery
+	$(ORFS) run RUN_SCRIPT=$(VT_SCRIPT) RUN_LOG_NAME_STEM=5_4_vt > /dev/null 2>&1 \
+	    || { tail -n 20 $(ORFS_LOGS)/5_4_vt.log; exit 1; }
+	grep -q '^vt recovery: written' $(ORFS_LOGS)/5_4_vt.log || { tail -n 20 $(ORFS_LOGS)/5_4_vt.log; exit 1; }
+	grep '^vt recovery' $(ORFS_LOGS)/5_4_vt.log
+	cp $(ORFS_RESULTS)/5_4_vt.odb $(ROUTED_ODB)
+endef
 
 $(ROUTE_CHECK): $(ROUTED_ODB) $(PROJECT_ROOT)/flow/route_check.tcl
 	$(call route_check,$<,$@)

@@ -5,6 +5,9 @@
 # Writes, into PATHS_DIR, for the slow corner in func:
 #   worst.json     the worst PATHS_COUNT setup paths, one per endpoint
 #   endpoints.txt  every constrained setup endpoint with its slack
+#   kernel_read.json, memory_pins.json, inputs.json, outputs.json
+#                  the worst five paths from the kernel memories, into the
+#                  memories, from the inputs and to the outputs
 #   cells.tsv      every instance with its master and unit
 # A cell whose name lost its hierarchy in flat synthesis takes the unit of
 # the nearest register, memory or output port that it drives, found by a
@@ -40,6 +43,18 @@ report_checks -path_delay max -scenes slow -group_path_count $count -endpoint_pa
     -format json -digits 2 > $out/worst.json
 report_checks -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
     -format end -digits 2 > $out/endpoints.txt
+
+# Classes that their start or end defines, over all endpoints
+set memories [get_cells -hierarchical *u_macro]
+set kernels  [get_cells lane*.u_lane.u_kernel_ram.u_macro]
+report_checks -path_delay max -scenes slow -from $kernels -group_path_count 5 \
+    -endpoint_path_count 1 -format json -digits 2 > $out/kernel_read.json
+report_checks -path_delay max -scenes slow -to [get_pins -of_objects $memories -filter "direction==input"] \
+    -group_path_count 5 -endpoint_path_count 1 -format json -digits 2 > $out/memory_pins.json
+report_checks -path_delay max -scenes slow -from [all_inputs -no_clocks] -group_path_count 5 \
+    -endpoint_path_count 1 -format json -digits 2 > $out/inputs.json
+report_checks -path_delay max -scenes slow -to [all_outputs] -group_path_count 5 \
+    -endpoint_path_count 1 -format json -digits 2 > $out/outputs.json
 
 # ----------------------------------------------------------------------------
 # Units of the cells

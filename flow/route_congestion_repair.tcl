@@ -110,7 +110,9 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
     }
 
     global_route -start_incremental
-    set_placement_padding -instances $cells -left [expr {2 * $round}] -right [expr {2 * $round}]
+    if {[llength $cells]} {
+        set_placement_padding -instances $cells -left [expr {2 * $round}] -right [expr {2 * $round}]
+    }
     foreach inst $locked {
         $inst setPlacementStatus LOCKED
     }

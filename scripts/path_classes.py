@@ -11,6 +11,9 @@ endpoint with its slack, report_checks -format end) and FOLDER/cells.tsv
 
 - worst slack, total negative slack and the count of failing endpoints,
 - a histogram of the endpoint slacks,
+- the worst path of each class over all endpoints (FOLDER/kernel_read.json,
+  memory_pins.json, inputs.json and outputs.json for the classes that a
+  path's start or end defines),
 - the worst paths by unit and by path class, and each of them,
 - cells and threshold voltage mix by unit, with the share of SLVT.
 
@@ -207,6 +210,28 @@ def main():
                        sum(1 for x in by_class[name] if x < 0)] for name in CLASSES if by_class[name]]))
     out.append("")
 
+    rows = []
+    for name, label in (("kernel_read", "kernel read to lane"), ("memory_pins", "memory pins"),
+                        ("inputs", "ports, from inputs"), ("outputs", "ports, to outputs")):
+        try:
+            paths = read_worst(os.path.join(args.folder, f"{name}.json"))
+        except (Fault, OSError, ValueError) as fault:
+            print(f"path classes: {fault}", file=sys.stderr)
+            return 1
+        start, end, slack, arrival = min(paths, key=lambda path: path[2])
+        rows.append([label, f"{slack:+.1f}", start.replace("\\", ""), end.replace("\\", "")])
+    for label, units in (("pick loop (file, pick tree, control)", PICK_UNITS),
+                         ("update lanes", {"update lanes"}), ("solver", {"u_solver"}),
+                         ("pulse adder", {"u_pulse_adder"}), ("ingress and egress", {"u_ingress", "u_egress"})):
+        ends = [(end, slack) for end, slack in endpoints if unit_of(end) in units]
+        if ends:
+            end, slack = min(ends, key=lambda item: item[1])
+            rows.append([label, f"{slack:+.1f}", "", end.replace("\\", "")])
+    out.append("Worst path of each class over all endpoints (the last five by the unit of the endpoint):")
+    out.append("")
+    out.append(table(["class", "slack ps", "startpoint", "endpoint"], rows))
+    out.append("")
+
     all_class = collections.defaultdict(list)
     for end, slack in endpoints:
         if slack < 0:
@@ -231,6 +256,8 @@ def main():
         kind = cell_kind(name, master, unit)
         match = VT.search(master)
         flavour = {"SL": "SLVT", "L": "LVT", "R": "RVT"}[match.group(1)] if match else "macro or other"
+        if kind == "physical":
+            flavour = "physical"
         counts[unit_label(kind)][flavour] += 1
     rows = []
     total = collections.Counter()
@@ -243,8 +270,8 @@ def main():
     logic = total["LVT"] + total["SLVT"] + total["RVT"]
     rows.append(["all", sum(total.values()), total["LVT"], total["SLVT"], total["RVT"],
                  f"{100.0 * total['SLVT'] / logic:.1f}" if logic else "-"])
-    out.append("Cells and threshold voltages by unit (physical: taps and fill; unassigned: "
-               "cells that drive no register, memory or output):")
+    out.append("Cells and threshold voltages by unit (physical: taps and fill, in no Vt column; "
+               "unassigned: cells that drive no register, memory or output):")
     out.append("")
     out.append(table(["unit", "cells", "LVT", "SLVT", "RVT", "SLVT %"], rows))
     print("\n".join(out))
