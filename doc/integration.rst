@@ -231,21 +231,23 @@ slow     -2.42 to -1.68 ps      +1.86 to +2.76 ps      -2.04 ps               +2
 fast     -2.45 to -1.65 ps      +1.88 to +2.78 ps      -2.04 ps               +3.37 ps
 ======== ====================== ====================== ====================== ======================
 
-The main figures of the views of the closing run 501 are listed below. Clock-to-output
-delays are read at zero input slew and a 10 fF load, checks and the clock tree path at
-zero slew.
+The main figures of the views of release 1.1, as run 605 wrote them, are listed below.
+Each is read at the first point of its table: clock-to-output delays at zero input slew
+and the smallest load of the table, which is the pin's own capacitance in the view (0.2
+to 16.8 fF) with no load of the top, checks and the clock tree path at zero slew.
 
 ================================== ======================== ========================
 Figure                             slow                     fast
 ================================== ======================== ========================
-clock tree path, min to max        186.4 to 294.5 ps        117.2 to 190.0 ps
-clock to output, early to late     308.9 to 468.7 ps        184.4 to 271.1 ps
-largest setup at an input          155.2 ps (``scan_en``)   83.0 ps (``scan_en``)
-largest hold at an input           182.2 ps (``scan_in``)   121.8 ps (``scan_in``)
+clock tree path, min to max        174.9 to 304.2 ps        111.4 to 196.6 ps
+clock to output, early to late     312.0 to 479.3 ps        185.6 to 281.2 ps
+largest setup at an input          186.5 ps (``scan_en``)   101.6 ps (``scan_en``)
+largest hold at an input           192.5 ps (``scan_in``)   125.5 ps (``scan_in``)
 ================================== ======================== ========================
 
-The shortest clock tree paths end at the memory clock pins, which are clocked about
-50 ps ahead of the registers (section 5.1).
+The shortest clock tree paths end at the memory clock pins, which are clocked ahead of
+the registers (section 5.1), first at the three whose gates take their clock from one
+level up the tree (section 6.1).
 
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that

@@ -165,7 +165,9 @@ eco-picture: $(ECO_BUILD)/final/penkridge_cfr.def
 # ----------------------------------------------------------------------------
 
 # make handoff delivers the views of release 1.1, the ECO block, into
-# build/eco1/handoff. RELEASE=1.0 delivers those of 1.0 into build/handoff.
+# build/eco1/handoff. RELEASE=1.0 delivers those of 1.0 into build/handoff,
+# and RELEASE=1.2 those of the 983.04 MHz grade (grade/grade.mk) into
+# build/g983/handoff, with its constraints, design file and period.
 RELEASE        ?= 1.1
 
 handoff:
@@ -174,6 +176,9 @@ ifeq ($(RELEASE),1.0)
 else ifeq ($(RELEASE),1.1)
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory views $(ECO_CONTEXT)
+else ifeq ($(RELEASE),1.2)
+	$(MAKE) --no-print-directory grade-final
+	$(MAKE) --no-print-directory views $(GRADE_CONTEXT)
 else
-	@echo "handoff: no release $(RELEASE); the releases are 1.0 and 1.1"; exit 1
+	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1 and 1.2"; exit 1
 endif

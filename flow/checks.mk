@@ -173,6 +173,9 @@ $(HANDOFF_BUILD)/penkridge_cfr.gds: $(FINAL_BLOCK_GDS)
 
 LEF_CHECK           = python3 $(PROJECT_ROOT)/scripts/check_lef_bands.py --config $(PROJECT_ROOT)/flow/config.mk
 VIEWS_CHECK         = python3 $(PROJECT_ROOT)/scripts/check_views.py
+# The design file of the configuration whose views are checked: the top's
+# name and the functional period (a speed grade passes its own)
+VIEWS_DESIGN_FILE  ?= $(PROJECT_ROOT)/design.json
 
 lef-check: $(HANDOFF_BUILD)/penkridge_cfr.lef $(FINAL_BLOCK_DEF)
 	$(LEF_CHECK) $< $(FINAL_BLOCK_DEF) $(TECH_LEF)
@@ -194,9 +197,10 @@ lef-check-selftest: $(HANDOFF_BUILD)/penkridge_cfr.lef $(FINAL_BLOCK_DEF)
 	done
 
 views-check: $(HANDOFF_VIEWS)
-	$(VIEWS_CHECK) $(HANDOFF_BUILD) $(PROJECT_ROOT)/design.json
+	$(VIEWS_CHECK) $(HANDOFF_BUILD) $(VIEWS_DESIGN_FILE)
 
-# A fast view that is a copy of the slow one must fail.
+# A fast view that is a copy of the slow one must fail, and so must the
+# views against a design file whose functional period is 100 ps longer.
 views-check-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_BUILD)/work/same_corner
 	mkdir -p $(HANDOFF_BUILD)/work/same_corner
@@ -204,10 +208,17 @@ views-check-selftest: $(HANDOFF_VIEWS)
 	rm $(HANDOFF_BUILD)/work/same_corner/penkridge_cfr.fast.lib
 	sed 's/penkridge_cfr_slow/penkridge_cfr_fast/' $(HANDOFF_BUILD)/penkridge_cfr.slow.lib \
 	    > $(HANDOFF_BUILD)/work/same_corner/penkridge_cfr.fast.lib
-	if $(VIEWS_CHECK) $(HANDOFF_BUILD)/work/same_corner $(PROJECT_ROOT)/design.json \
+	if $(VIEWS_CHECK) $(HANDOFF_BUILD)/work/same_corner $(VIEWS_DESIGN_FILE) \
 	        > $(HANDOFF_BUILD)/work/views_selftest.log 2>&1; \
 	then echo "the views check passed a fast view equal to the slow one"; exit 1; fi
 	grep 'FAIL corners' $(HANDOFF_BUILD)/work/views_selftest.log
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    [clock.update(period_ns=round(clock["period_ns"] + 0.1, 4)) for clock in design["clocks"]]; \
+	    json.dump(design, open(sys.argv[2], "w"))' $(VIEWS_DESIGN_FILE) $(HANDOFF_BUILD)/work/other_period.json
+	if $(VIEWS_CHECK) $(HANDOFF_BUILD) $(HANDOFF_BUILD)/work/other_period.json \
+	        > $(HANDOFF_BUILD)/work/views_selftest_period.log 2>&1; \
+	then echo "the views check passed a func SDC of another period than the design file's"; exit 1; fi
+	grep 'FAIL func constraints' $(HANDOFF_BUILD)/work/views_selftest_period.log
 
 # ----------------------------------------------------------------------------
 # Pin table of the abstract
@@ -236,6 +247,11 @@ READIN_CORNERS     ?= slow fast
 READIN_TOP          = cfr_path_top
 READIN_FIXTURES     = $(PROJECT_ROOT)/tests/fixtures
 READIN_BLOCK_SPEF   = $(FLOW_BUILD)/final/penkridge_cfr.spef
+# The top clocks the block at the functional period of its design file, in
+# ps: 1162.6 for the block, 1017.3 for the 983.04 MHz grade.
+READIN_PERIOD      ?= $(shell python3 -c 'import json, sys; \
+                          print("%g" % round(1000 * [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] \
+                                                     if clock["port"] == "clk"][0], 3))' $(VIEWS_DESIGN_FILE))
 KIT_DIR             = $(FLOW_HOME)/platforms/asap7
 KIT_LAYOUT_TECH     = $(KIT_DIR)/KLayout/asap7.lyt
 KIT_CELL_LEF        = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -249,7 +265,8 @@ define readin_run
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
 	    NUM_CORES=$(HANDOFF_THREADS) READIN_VIEWS=$(READIN_VIEWS) READIN_DIR=$(READIN_BUILD) \
 	    READIN_TOP=$(READIN_TOP) READIN_TOP_NETLIST=$(READIN_FIXTURES)/$(READIN_TOP).v \
-	    READIN_TOP_SDC=$(READIN_FIXTURES)/$(READIN_TOP).sdc READIN_BLOCK_ODB=$(FINAL_ODB) \
+	    READIN_TOP_SDC=$(READIN_FIXTURES)/$(READIN_TOP).sdc READIN_PERIOD=$(READIN_PERIOD) \
+	    READIN_BLOCK_ODB=$(FINAL_ODB) \
 	    READIN_BLOCK_SPEF=$(READIN_BLOCK_SPEF) $(4) > $(2) 2>&1 \
 	    || { grep '^readin' $(2); tail -n 5 $(2); exit 1; }
 	grep '^readin' $(2)
@@ -359,7 +376,7 @@ readin-selftest: $(HANDOFF_VIEWS)
 layout-checks: layout-floorplan layout-rf-distance layout-slvt
 
 layout-floorplan: $(FINAL_BLOCK_DEF)
-	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $< --config $(PROJECT_ROOT)/flow/config.mk
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $< --config $(FLOW_CONFIG)
 
 layout-rf-distance: $(FINAL_BLOCK_DEF)
 	python3 $(PROJECT_ROOT)/scripts/check_rf_distance.py $<

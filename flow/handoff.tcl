@@ -11,6 +11,18 @@ set work   [file join $out work]
 set name   $::env(DESIGN_NAME)
 file mkdir $out $work
 
+# The constraints of the configuration being built: the block's own folder,
+# or a speed grade's folder inside it, whose mode files source the block's
+# shared files from the folder above.
+set constraints_home [file normalize [file join $::env(DESIGN_HOME) constraints]]
+set constraints_dir  $constraints_home
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+    set constraints_dir [file normalize $::env(CONSTRAINTS_DIR)]
+}
+if {$constraints_dir ne $constraints_home && [file dirname $constraints_dir] ne $constraints_home} {
+    error "handoff: the constraints folder $constraints_dir is neither $constraints_home nor one inside it"
+}
+
 # ----------------------------------------------------------------------------
 # Libraries and layout
 # ----------------------------------------------------------------------------
@@ -30,12 +42,17 @@ if {$step in {func shift}} {
 # library serves max timing and an early copy min timing, and the session's
 # cell derates are then set to 1.0. The wire derates go into early and late
 # copies of the parasitics in the same way. The factors are those of the
-# block's constraints, which are checked for them.
+# block's constraints, which are checked for them: the shared file, or the
+# configuration's own if it has one.
 set cell_derates   {0.95 1.05}
 set memory_derates {0.90 1.10}
 set wire_derates   {0.95 1.05}
 if {$step in {slow fast}} {
-    set handle [open [file join $::env(DESIGN_HOME) constraints $name.common.sdc]]
+    set common_file [file join $constraints_dir $name.common.sdc]
+    if {![file exists $common_file]} {
+        set common_file [file join $constraints_home $name.common.sdc]
+    }
+    set handle [open $common_file]
     set common [read $handle]
     close $handle
     foreach {factors delays objects} [list $cell_derates cell_delay {} $memory_derates cell_delay { \$macro_cells} \
@@ -83,22 +100,33 @@ source [file join $::env(DESIGN_HOME) flow layer_rc.tcl]
 # The timing views are written from the constraint files less their
 # set_driving_cell lines, because the model would otherwise count the clock
 # port's driver into every arc. scan_en is left free there, so that the
-# model holds the shift arcs as well as the functional ones.
+# model holds the shift arcs as well as the functional ones. The copies keep
+# the folders' layout: the block's files in FOLDER, a grade's in a folder of
+# the same name inside it, so that a grade's files source the copies of the
+# block's shared ones.
 proc read_mode_constraints {mode folder drivers} {
-    file mkdir $folder
-    foreach source [glob [file join $::env(DESIGN_HOME) constraints penkridge_cfr.*.sdc]] {
-        set handle [open $source]
-        set text [read $handle]
-        close $handle
-        if {!$drivers} {
-            regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+    set copies [list $::constraints_home $folder]
+    set own $folder
+    if {$::constraints_dir ne $::constraints_home} {
+        set own [file join $folder [file tail $::constraints_dir]]
+        lappend copies $::constraints_dir $own
+    }
+    foreach {from to} $copies {
+        file mkdir $to
+        foreach source [glob [file join $from penkridge_cfr.*.sdc]] {
+            set handle [open $source]
+            set text [read $handle]
+            close $handle
+            if {!$drivers} {
+                regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+            }
+            set handle [open [file join $to [file tail $source]] w]
+            puts -nonewline $handle $text
+            close $handle
         }
-        set handle [open [file join $folder [file tail $source]] w]
-        puts -nonewline $handle $text
-        close $handle
     }
     set ::clock_tree_built 1
-    source [file join $folder penkridge_cfr.$mode.sdc]
+    source [file join $own penkridge_cfr.$mode.sdc]
     set_propagated_clock [all_clocks]
 }
 

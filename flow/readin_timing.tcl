@@ -49,10 +49,15 @@ if {$side eq "block"} {
     # count from the clock edge at clk with no -reference_pin. They are set
     # again below from the mean clock arrival at the registers, which the
     # top takes from this report, so that both sessions count from one
-    # reference.
+    # reference. They are those of the configuration being built: the
+    # block's own folder or a speed grade's.
+    set constraints [file join $::env(DESIGN_HOME) constraints]
+    if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+        set constraints $::env(CONSTRAINTS_DIR)
+    }
     set ::clock_tree_built 0
     set ::scan_en_free 1
-    source [file join $::env(DESIGN_HOME) constraints $name.func.sdc]
+    source [file join $constraints $name.func.sdc]
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
 
@@ -190,6 +195,8 @@ proc worst_slack {side direction object delay} {
     }
     return [format "%.1f" [get_property [lindex $ends 0] slack]]
 }
+
+puts [format "readin clock: %s %s, period %.1f ps" $side $corner [get_property [get_clocks clk] period]]
 
 set out [open $report w]
 puts $out "# readin timing: $side $corner"

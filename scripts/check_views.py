@@ -10,8 +10,19 @@ import re
 import sys
 
 CORNERS = ("slow", "fast")
-MODES = {"func": (1162.6, "0"), "shift": (5000.0, "1")}
+# Period of each mode's clock in ps, or None for the functional period of the
+# design file, and the value of scan_en. Scan shift runs at 200 MHz in every
+# configuration.
+MODES = {"func": (None, "0"), "shift": (5000.0, "1")}
 FAST_SHARE = 0.9
+
+
+def functional_period(design):
+    """Period of clk in ps, from the design file's clocks."""
+    periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(periods) != 1:
+        raise ValueError(f"the design file gives {len(periods)} periods for clk")
+    return round(1000.0 * float(periods[0]), 3)
 
 
 def ports_of_netlist(text, top):
@@ -72,10 +83,16 @@ def cell_of_liberty(text, top):
 def main():
     parser = argparse.ArgumentParser(description="hand-off views against each other")
     parser.add_argument("folder", help="folder of the views")
-    parser.add_argument("design", help="design.json, for the top's name")
+    parser.add_argument("design", help="design file, for the top's name and the functional period")
     args = parser.parse_args()
 
-    top = json.load(open(args.design))["top"]
+    design = json.load(open(args.design))
+    top = design["top"]
+    try:
+        periods = {"func": functional_period(design)}
+    except (KeyError, TypeError, ValueError) as error:
+        print(f"FAIL design: {args.design}: {error}")
+        return 1
     failures = 0
 
     def item(passed, name, detail):
@@ -147,6 +164,7 @@ def main():
         item(f'*DESIGN "{top}"' in head and nets > len(netlist), f"{corner} parasitics", f"{nets} nets")
 
     for mode, (period, scan_enable) in MODES.items():
+        period = periods.get(mode, period)
         text = open(view(f"{mode}.sdc")).read()
         clock = re.search(r"create_clock\s.*-period\s+([\d.]+)\s.*get_ports\s+\{?clk\}?", text)
         case = re.search(r"set_case_analysis\s+(\d)\s+\[get_ports\s+\{?scan_en\}?\]", text)
