@@ -85,3 +85,24 @@ first written. Each fix is in the ECO's patch or its layout stage.
 20 Gates closed by functional enables would stop the       minor    The gates' test enable is ``scan_en``, as for the scan shift check, sign-off
    memory clocks in scan shift                                      block's other gates                               ``shift`` mode
 == ======================================================= ======== ================================================= ===========================
+
+4 Speed grade
+=============
+
+The 983.04 MHz grade reuses the block's flow with the memory gates in its RTL. The
+cases below broke the flow as first run at the faster clock. Each fix is in the flow.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+21 With the RTL's gates placed beside their enable logic,  serious  Before the tree each gate's clock pin leaves the  run 702, sign-off hold at
+   up to 42 um from the pin, and the leaf buffer ahead of           net, and after it the gate moves beside the pin   FF
+   the gate, the pins came 50 to 192 ps late; the smallest          ahead of a leaf buffer that drives the pin, as in
+   gate drove the pin with a 313 ps slew                            the ECO
+22 The SLVT recovery, timed with both corners loaded and   serious  The step times the slow corner alone, reads its   run 702, routed timing
+   its extraction not read back, saw +71.6 ps where the             extraction back as SPEF and the committed         report, sign-off setup
+   routed report read -88.4 ps after its swaps                      constraints, as the routed reports do
+23 A congestion repair round with edges left but no cell   minor    The round pads only a list that holds cells       run 702
+   in reach padded an empty list and stopped global
+   routing
+== ======================================================= ======== ================================================= ===========================

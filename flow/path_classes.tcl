@@ -5,8 +5,8 @@
 # Writes, into PATHS_DIR, for the slow corner in func:
 #   worst.json     the worst PATHS_COUNT setup paths, one per endpoint
 #   endpoints.txt  every constrained setup endpoint with its slack
-#   kernel_read.json, memory_pins.json, inputs.json, outputs.json
-#                  the worst five paths from the kernel memories, into the
+#   kernel_read_N.json, memory_pins.json, inputs.json, outputs.json
+#                  the worst five paths from each kernel memory, into the
 #                  memories, from the inputs and to the outputs
 #   cells.tsv      every instance with its master and unit
 # A cell whose name lost its hierarchy in flat synthesis takes the unit of
@@ -46,9 +46,12 @@ report_checks -path_delay max -scenes slow -group_path_count 1000000 -endpoint_p
 
 # Classes that their start or end defines, over all endpoints
 set memories [get_cells -hierarchical *u_macro]
-set kernels  [get_cells lane*.u_lane.u_kernel_ram.u_macro]
-report_checks -path_delay max -scenes slow -from $kernels -group_path_count 5 \
-    -endpoint_path_count 1 -format json -digits 2 > $out/kernel_read.json
+set lane 0
+foreach kernel [get_cells lane*.u_lane.u_kernel_ram.u_macro] {
+    report_checks -path_delay max -scenes slow -from $kernel -group_path_count 5 \
+        -endpoint_path_count 1 -format json -digits 2 > $out/kernel_read_$lane.json
+    incr lane
+}
 report_checks -path_delay max -scenes slow -to [get_pins -of_objects $memories -filter "direction==input"] \
     -group_path_count 5 -endpoint_path_count 1 -format json -digits 2 > $out/memory_pins.json
 report_checks -path_delay max -scenes slow -from [all_inputs -no_clocks] -group_path_count 5 \

@@ -21,15 +21,15 @@ only in the period; the port budgets stay 523 ps and 465 ps.
 
 The table compares the synthesis of release 1.1's patched RTL at both clocks.
 
-============================  ============  ============
-Figure                        1,162.6 ps    1,017.3 ps
-============================  ============  ============
-cells                         70,486        72,415
-registers                     14,508        14,508
-area (um2)                    12,772.3      12,974.8
-standard cell area (um2)      10,679.0      10,881.5
-synthesis slack estimate (ps) +15.0         +2.0
-============================  ============  ============
+==============================  ============  ============
+Figure                          1,162.6 ps    1,017.3 ps
+==============================  ============  ============
+cells                           70,486        72,415
+registers                       14,508        14,508
+area (um2)                      12,772.3      12,974.8
+standard cell area (um2)        10,679.0      10,881.5
+synthesis slack estimate (ps)   +15.0         +2.0
+==============================  ============  ============
 
 3 Setup at placement
 ====================
@@ -85,7 +85,7 @@ ingress and egress                    +1.7      u_ingress.magnitude[31]
 ====================================  ========  ==================================================
 
 The worst paths are arithmetic inside one unit: the loader's excess rounding, the
-lanes' complex multiply and rounding, the ingress |x|^2, the square root's Newton step
+lanes' complex multiply and rounding, the ingress magnitude squared, the square root's Newton step
 and the solver's multipliers. They are adder chains of full adders from one register
 bank to the next, not wires between units.
 
@@ -110,7 +110,7 @@ u_egress         1,130   1,061     69   6.1
 u_pursuit_ctrl     655     609     46   7.0
 u_window_bank      367     265     98  27.0
 ports               78      43     35  44.9
-taps                3,985  -       -     -
+taps             3,985  -       -      -
 all             80,496  68,449  8,054  10.5
 ==============  ======  ======  =====  ======
 

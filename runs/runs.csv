@@ -39,3 +39,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 604,2026-12-24,b221660,signoff,44.8,0,6.1,0,0,12393.6,70478,ECO configuration: 29 checks pass and --record adds its rows; power 62.38 to 39.61 mW against the 50 mW target; drop 1.21% to 0.98%; every own check of the ECO block passes
 605,2026-12-24,f90da6e,signoff,44.8,0,6.1,0,0,12393.6,70478,make signoff from a clean checkout: SIGNOFF PASS for 1.0 (29 checks) and the ECO (30 checks) with both records equal; every own check of both blocks passed; CI passed in 19.6 min
 605,2026-12-24,f90da6e,release,44.8,0,6.1,0,0,12393.6,70478,release bars on the ECO configuration on the build of the clean make signoff: SIGNOFF PASS with 30 checks
+701,2026-12-24,8a592bb,place,-4.8,-6.6,,,,,72415,grade: 1.1's patched RTL synthesized at 1017.3 ps and placed on the block's floorplan with 1.1's settings; 2 failing endpoints of 29889; 10.5% SLVT from the placement's repair
+702,2026-12-24,6b0ae78,route,25.0,0,9.5,0,0,12613.6,72407,grade layout: memory gates beside their pins ahead of the leaf buffers (pins 22 to 54 ps ahead); SLVT recovery 6969 to 1873 cells at a 25 ps floor; routed timing report at SS and FF; 1036 hold buffers
+703,2026-12-24,6b0ae78,signoff,31.7,0,9.2,0,0,12613.6,72407,grade sign-off with --record: SIGNOFF PASS 29 checks; power 43.33 mW; drop 1.05%; frozen ports pins order outline against 1.1 with 0 changes; views read in at 983.04 MHz within 2.0 ps

@@ -15,6 +15,22 @@ penkridge_cfr,setup_slack_ns,0.047787
 penkridge_cfr,synth_cells,70325
 penkridge_cfr,timed_endpoints,59752
 penkridge_cfr,wire_length_um,558818
+penkridge_cfr_983,bench_latency_cycles,1364
+penkridge_cfr_983,bench_pick_cycles,22
+penkridge_cfr_983,bench_window_cycles,448
+penkridge_cfr_983,cell_area_um2,12613.6
+penkridge_cfr_983,core_area_um2,28422.5
+penkridge_cfr_983,die_area_um2,29932
+penkridge_cfr_983,die_aspect,1.50108
+penkridge_cfr_983,excepted_endpoints,0
+penkridge_cfr_983,exceptions,2
+penkridge_cfr_983,hold_slack_ns,0.009198
+penkridge_cfr_983,period_ns,1.0173
+penkridge_cfr_983,power_mw,43.3269
+penkridge_cfr_983,setup_slack_ns,0.031735
+penkridge_cfr_983,synth_cells,72407
+penkridge_cfr_983,timed_endpoints,59778
+penkridge_cfr_983,wire_length_um,556367
 penkridge_cfr_eco1,bench_latency_cycles,1364
 penkridge_cfr_eco1,bench_pick_cycles,22
 penkridge_cfr_eco1,bench_window_cycles,448

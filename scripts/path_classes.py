@@ -11,11 +11,12 @@ endpoint with its slack, report_checks -format end) and FOLDER/cells.tsv
 
 - worst slack, total negative slack and the count of failing endpoints,
 - a histogram of the endpoint slacks,
-- the worst path of each class over all endpoints (FOLDER/kernel_read.json,
-  memory_pins.json, inputs.json and outputs.json for the classes that a
+- the worst path of each class over all endpoints (FOLDER/kernel_read_N.json
+  for each lane, memory_pins.json, inputs.json and outputs.json for the classes that a
   path's start or end defines),
 - the worst paths by unit and by path class, and each of them,
-- cells and threshold voltage mix by unit, with the share of SLVT.
+- cells and threshold voltage mix by unit, with the share of SLVT, and with
+  --power (a sign-off power run's instances.tsv) their leakage.
 
 A path's unit is that of its endpoint register (the first part of its
 hierarchical name); its class comes from both ends, in this order: memory
@@ -31,6 +32,7 @@ empty table.
 
 import argparse
 import collections
+import glob
 import json
 import os
 import re
@@ -138,6 +140,24 @@ def read_cells(path):
     return rows
 
 
+def read_leakage(path):
+    """Leakage in watts by instance, from a sign-off power run's instances.tsv."""
+    leakage = {}
+    with open(need(path)) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:1] != ["instance"] or "leakage_w" not in header:
+            raise Fault(f"{path}:1: no instance and leakage_w columns")
+        column = header.index("leakage_w")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise Fault(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
+            leakage[fields[0]] = float(fields[column])
+    if not leakage:
+        raise Fault(f"{path}: no instance")
+    return leakage
+
+
 def table(header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -164,6 +184,7 @@ def unit_label(unit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder")
+    parser.add_argument("--power", help="instances.tsv of a sign-off power run, for leakage by unit")
     args = parser.parse_args()
     try:
         endpoints = read_endpoints(os.path.join(args.folder, "endpoints.txt"))
@@ -211,8 +232,14 @@ def main():
     out.append("")
 
     rows = []
-    for name, label in (("kernel_read", "kernel read to lane"), ("memory_pins", "memory pins"),
-                        ("inputs", "ports, from inputs"), ("outputs", "ports, to outputs")):
+    kernels = sorted(glob.glob(os.path.join(args.folder, "kernel_read_*.json")))
+    if not kernels:
+        print(f"path classes: no kernel_read_N.json in {args.folder}", file=sys.stderr)
+        return 1
+    sets = [(os.path.basename(path)[:-5], f"kernel read to lane {path[-6]}") for path in kernels]
+    sets += [("memory_pins", "memory pins"), ("inputs", "ports, from inputs"),
+             ("outputs", "ports, to outputs")]
+    for name, label in sets:
         try:
             paths = read_worst(os.path.join(args.folder, f"{name}.json"))
         except (Fault, OSError, ValueError) as fault:
@@ -251,6 +278,14 @@ def main():
                        end.replace("\\", "")] for start, end, slack, arrival in worst]))
     out.append("")
 
+    leakage = None
+    if args.power:
+        try:
+            leakage = read_leakage(args.power)
+        except (Fault, OSError, ValueError) as fault:
+            print(f"path classes: {fault}", file=sys.stderr)
+            return 1
+    unit_leakage = collections.defaultdict(lambda: [0.0, 0.0])
     counts = collections.defaultdict(collections.Counter)
     for name, master, unit in cells:
         kind = cell_kind(name, master, unit)
@@ -259,6 +294,14 @@ def main():
         if kind == "physical":
             flavour = "physical"
         counts[unit_label(kind)][flavour] += 1
+        if leakage is not None:
+            watts = leakage.pop(name.replace("\\", ""), None)
+            if watts is None:
+                print(f"path classes: {name} has no power row", file=sys.stderr)
+                return 1
+            unit_leakage[unit_label(kind)][0] += watts
+            if flavour == "SLVT":
+                unit_leakage[unit_label(kind)][1] += watts
     rows = []
     total = collections.Counter()
     for unit in sorted(counts, key=lambda u: -sum(counts[u].values())):
@@ -267,13 +310,24 @@ def main():
         logic = row["LVT"] + row["SLVT"] + row["RVT"]
         rows.append([unit, sum(row.values()), row["LVT"], row["SLVT"], row["RVT"],
                      f"{100.0 * row['SLVT'] / logic:.1f}" if logic else "-"])
+        if leakage is not None:
+            rows[-1] += [f"{1e6 * unit_leakage[unit][0]:.1f}", f"{1e6 * unit_leakage[unit][1]:.1f}"]
     logic = total["LVT"] + total["SLVT"] + total["RVT"]
     rows.append(["all", sum(total.values()), total["LVT"], total["SLVT"], total["RVT"],
                  f"{100.0 * total['SLVT'] / logic:.1f}" if logic else "-"])
+    header = ["unit", "cells", "LVT", "SLVT", "RVT", "SLVT %"]
+    if leakage is not None:
+        rows[-1] += [f"{1e6 * sum(v[0] for v in unit_leakage.values()):.1f}",
+                     f"{1e6 * sum(v[1] for v in unit_leakage.values()):.1f}"]
+        header += ["leakage uW", "SLVT leakage uW"]
+        if leakage:
+            print(f"path classes: {len(leakage)} power rows name no cell of the layout, "
+                  f"such as {next(iter(leakage))}", file=sys.stderr)
+            return 1
     out.append("Cells and threshold voltages by unit (physical: taps and fill, in no Vt column; "
                "unassigned: cells that drive no register, memory or output):")
     out.append("")
-    out.append(table(["unit", "cells", "LVT", "SLVT", "RVT", "SLVT %"], rows))
+    out.append(table(header, rows))
     print("\n".join(out))
     return 0
 
