@@ -14,9 +14,10 @@ predistortion of its path. All instances are identical and take no parameter at 
 
 The hand-off views are built by ``make handoff`` from the routed block of release 1.1
 into ``build/eco1/handoff``, and section 7 lists them with their content.
-``make handoff RELEASE=1.0`` builds those of release 1.0 into ``build/handoff``. Section 9
-names the releases. The
-constraints of both modes are kept in ``constraints/``.
+``make handoff RELEASE=1.2`` builds those of the 983.04 MHz grade into
+``build/g983/handoff``, and ``make handoff RELEASE=1.0`` those of release 1.0 into
+``build/handoff``. Section 9 names the releases. The constraints of both modes are kept
+in ``constraints/``, and the grade's in ``constraints/penkridge_cfr_983/``.
 
 3 Pins
 ======
@@ -39,8 +40,8 @@ the block's power grid, and the top connects to its M9 straps.
 5 Clock, reset and timing
 =========================
 
-The block has one clock, ``clk``, at 860.16 MHz in mission mode and 200 MHz in scan
-shift. Port budgets are counted from the mean clock arrival at the block's registers.
+The block has one clock, ``clk``, at 860.16 MHz in mission mode (983.04 MHz in
+release 1.2, section 6.2) and 200 MHz in scan shift. Port budgets are counted from the mean clock arrival at the block's registers.
 Inputs may arrive up to 523 ps after the clock edge and outputs are needed 465 ps
 before the next edge. The top must drive each input from a cell no stronger than
 BUFx2_ASAP7_75t_L and load each output with at most 10 fF, as the block's timing
@@ -51,26 +52,27 @@ assumes.
 
 The block's own clock tree runs from the ``clk`` pin to 14,508 registers and the 13
 memory clock pins. The mean arrival at the registers, which is the reference of the
-port budgets, is listed below for each corner and release, from the sign-off runs 501
-and 605.
+port budgets, is listed below for each corner and release, from the sign-off runs 501,
+605 and 703.
 
-======== ============ ============
-Corner   Release 1.0  Release 1.1
-======== ============ ============
-slow     280.3 ps     283.7 ps
-typical  210.2 ps     213.1 ps
-fast     171.2 ps     173.8 ps
-======== ============ ============
+======== ============ ============ ============
+Corner   Release 1.0  Release 1.1  Release 1.2
+======== ============ ============ ============
+slow     280.3 ps     283.7 ps     283.0 ps
+typical  210.2 ps     213.1 ps     211.7 ps
+fast     171.2 ps     173.8 ps     171.6 ps
+======== ============ ============ ============
 
 In release 1.1 the registers' arrivals spread by 35.3 ps at the slow corner, the
 registers on port paths lie within 14.2 ps of the mean, and the clock slew at the
-register pins is 23.5 ps at the typical corner (run 605). The top must clock the block early by the mean
+register pins is 23.5 ps at the typical corner (run 605). In release 1.2 these are
+29.7 ps, 11.6 ps and 23.6 ps (run 703). The top must clock the block early by the mean
 arrival of each corner, so that the block's registers see the edge when the top's own
 registers do. The timing views give the clock tree path from its minimum to its maximum
 (section 7.2), and the top's tree builder balances against it. The memory clock pins are
 clocked ahead of the registers that exchange data with them, by about 50 ps in release
-1.0 (run 106) and by 10 to 44 ps at the fast corner behind the gates of release 1.1
-(section 6.1). This is internal to the block and asks nothing of the top.
+1.0 (run 106), by 10 to 44 ps at the fast corner behind the gates of release 1.1
+(section 6.1), and by 22 to 54 ps at the slow corner in release 1.2 (run 702). This is internal to the block and asks nothing of the top.
 
 5.2 Reset and first packet
 --------------------------
@@ -85,7 +87,7 @@ reset is dropped up to its last beat, so the upstream sends a one-beat packet fi
 --------
 
 The block holds eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, four of
-1,814 and four of 1,813 flops (section 7.4). They shift at 200 MHz while ``scan_en`` is
+1,814 and four of 1,813 flops in every release (section 7.4). They shift at 200 MHz while ``scan_en`` is
 high, under the ``shift`` constraints. The chains are stitched again after the clock
 tree in the order of its leaves, so that neighbours in a chain mostly share a leaf
 (run 106).
@@ -99,19 +101,20 @@ between them (Penkridge-CFR Floorplan, section 6.2). The top connects its grid o
 to the M9 straps. The static drop limit of 2% per rail is the block's share, and the
 top's own drop comes on top of it.
 
-The figures of the sign-off runs of both releases are listed below (runs 501 and 605).
-They are estimates: the drop is computed with ideal supplies at the M9 pins, and the
-memories' power and drop rest on their typical-only views. The memories take 43.2 mW
-of the 62.4 mW of release 1.0 and 20.6 mW of the 39.6 mW of release 1.1, each with
-1.5 mW a memory stated on top of its view.
+The figures of the sign-off runs of the releases are listed below (runs 501, 605 and
+703). They are estimates: the drop is computed with ideal supplies at the M9 pins, and
+the memories' power and drop rest on their typical-only views. The memories take 43.2 mW
+of the 62.4 mW of release 1.0, 20.6 mW of the 39.6 mW of release 1.1 and 21.6 mW of the
+43.3 mW of release 1.2, each with 1.5 mW a memory stated on top of its view. Release
+1.2 runs the same workload in the same cycles at 983.04 MHz.
 
-=============================== ================ ================ ================ ================
-Figure                          1.0, one         1.0, 16          1.1, one         1.1, 16
-=============================== ================ ================ ================ ================
-power on the workload, typical  62.4 mW          998 mW           39.6 mW          634 mW
-of which leakage                1.14 mW          18.3 mW          1.14 mW          18.3 mW
-static drop, worst rail         8.48 mV (1.21%)  not computed     6.87 mV (0.98%)  not computed
-=============================== ================ ================ ================ ================
+=============================== ================ ================ ================ ================ ================ ================
+Figure                          1.0, one         1.0, 16          1.1, one         1.1, 16          1.2, one         1.2, 16
+=============================== ================ ================ ================ ================ ================ ================
+power on the workload, typical  62.4 mW          998 mW           39.6 mW          634 mW           43.3 mW          693 mW
+of which leakage                1.14 mW          18.3 mW          1.14 mW          18.3 mW          1.16 mW          18.5 mW
+static drop, worst rail         8.48 mV (1.21%)  not computed     6.87 mV (0.98%)  not computed     7.34 mV (1.05%)  not computed
+=============================== ================ ================ ================ ================ ================ ================
 
 6.1 Gated memory clocks
 -----------------------
@@ -135,6 +138,22 @@ gate removes it in every idle cycle. A memory whose energy follows its enables s
 little on an idle edge, and the gates would save correspondingly less in front of it
 (run 604). The power of release 1.1 is therefore an estimate twice over: from
 typical-only views, and from views that charge every clock edge.
+
+6.2 Speed grade
+---------------
+
+Release 1.2 is release 1.1 at 983.04 MHz (1,017.3 ps). Its RTL, testbench, function,
+cycle counts, memory clock gates, pins and scan chains are those of release 1.1, and it
+was synthesized, placed and routed anew for the faster clock in the same outline, with
+the same pins in the same places and order, the same M7 bands and the same power grid
+(runs 701 to 703). Its LEF abstract is identical to release 1.1's, line for line.
+
+At the top, release 1.2 differs from release 1.1 only in its clock and its timing
+views. The top clocks the block at 983.04 MHz and reads the grade's Liberty views, SPEF,
+SDC, netlist and GDS (section 7.2). The port budgets stay 523 ps for inputs and 465 ps
+for outputs, counted from the mean clock arrival of section 5.1, so the neighbours'
+paths keep the time that they have with release 1.1. The block's power rises to
+43.3 mW an instance on the workload (section 6), within the same 50 mW budget.
 
 7 Hand-off views
 ================
@@ -231,19 +250,21 @@ slow     -2.42 to -1.68 ps      +1.86 to +2.76 ps      -2.04 ps               +2
 fast     -2.45 to -1.65 ps      +1.88 to +2.78 ps      -2.04 ps               +3.37 ps
 ======== ====================== ====================== ====================== ======================
 
-The main figures of the views of release 1.1, as run 605 wrote them, are listed below.
-Each is read at the first point of its table: clock-to-output delays at zero input slew
-and the smallest load of the table, which is the pin's own capacitance in the view (0.2
-to 16.8 fF) with no load of the top, checks and the clock tree path at zero slew.
+The main figures of the views of release 1.1, as run 605 wrote them, and of release
+1.2, as run 703 wrote them, are listed below. Each is read at the first point of its
+table: clock-to-output delays at zero input slew and the smallest load of the table,
+which is the pin's own capacitance in the view (0.2 to 16.8 fF) with no load of the
+top, checks and the clock tree path at zero slew.
 
-================================== ======================== ========================
-Figure                             slow                     fast
-================================== ======================== ========================
-clock tree path, min to max        174.9 to 304.2 ps        111.4 to 196.6 ps
-clock to output, early to late     312.0 to 479.3 ps        185.6 to 281.2 ps
-largest setup at an input          186.5 ps (``scan_en``)   101.6 ps (``scan_en``)
-largest hold at an input           192.5 ps (``scan_in``)   125.5 ps (``scan_in``)
-================================== ======================== ========================
+================================== ======================== ======================== ======================== ========================
+Figure                             1.1, slow                1.1, fast                1.2, slow                1.2, fast
+================================== ======================== ======================== ======================== ========================
+clock tree path, min to max        174.9 to 304.2 ps        111.4 to 196.6 ps        198.0 to 316.1 ps        121.5 to 191.9 ps
+clock to output, early to late     312.0 to 479.3 ps        185.6 to 281.2 ps        332.9 to 513.5 ps        195.6 to 287.9 ps
+largest setup at an input          186.5 ps (``scan_en``)   101.6 ps (``scan_en``)   132.4 ps (``scan_en``)   59.9 ps (``scan_en``)
+largest hold at an input           192.5 ps (``scan_in``)   125.5 ps (``scan_in``)   197.9 ps                 131.2 ps
+                                                                                     (``s_axis_tdata[31]``)   (``s_axis_tdata[31]``)
+================================== ======================== ======================== ======================== ========================
 
 The shortest clock tree paths end at the memory clock pins, which are clocked ahead of
 the registers (section 5.1), first at the three whose gates take their clock from one

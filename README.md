@@ -9,62 +9,70 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Routed block, registers coloured by unit](runs/layout.png)
 
-**State: release 1.1, signed off.** Release 1.1 is the first ECO of release 1.0: a
-clock gate in front of each of the 13 memory clock pins, put in on the routed 1.0
-database, which brings the power on the workload from 62.4 to 39.6 mW. Release 1.1 is
-commit f90da6e. One `make signoff` from a clean checkout of that commit rebuilt 1.0 and
-signed it off with its unchanged record, then built the ECO and signed it off, and
-every own check passed on both; the release bars passed on the ECO's configuration
-on the same build (run 605). The RTL of 1.0 is frozen at commit f5c8e13,
-and the ECO's RTL change is the patch in `eco/`. The die outline is 211.968 x 141.210
-um (29,932 um2), 1.5 to 1 at 50% utilization of the first placement.
+**State: release 1.2, signed off.** Release 1.2 is a 983.04 MHz speed grade of
+release 1.1: the same RTL, testbench and cycle counts, laid out afresh at 1,017.3 ps in
+the same outline, with the same pins in the same places and within the same 50 mW
+power budget, so that it drops into release 1.1's place at the top (runs 701 to 704).
+Release 1.1 is the first ECO of release 1.0: a clock gate in front of each of the 13
+memory clock pins, put in on the routed 1.0 database, which brings the power on the
+workload from 62.4 to 39.6 mW (runs 601 to 605). One `make signoff` from a clean
+checkout rebuilds and signs off all three, each with its record, and runs every own
+check on each. The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
+the patch in `eco/`. The die outline is 211.968 x 141.210 um (29,932 um2), 1.5 to 1 at
+50% utilization of the first placement.
 
 ## Releases
 
 The releases are listed below with their sign-off configuration and main figures.
 
-| Release | Configuration | Commit | Setup, SS | Hold, FF | Power | Drop | Cells | Utilization | Runs |
-|---|---|---|---|---|---|---|---|---|---|
-| 1.0 | `signoff/penkridge_cfr.toml` | 34b195d | +47.8 ps | +9.1 ps | 62.4 mW | 1.21% | 70,325 | 51.6% | 501, 502 |
-| 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 51.6% | 603 to 605 |
+| Release | Configuration | Commit | Clock | Setup, SS | Hold, FF | Power | Drop | Cells | SLVT | Utilization | Runs |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | `signoff/penkridge_cfr.toml` | 34b195d | 860.16 MHz | +47.8 ps | +9.1 ps | 62.4 mW | 1.21% | 70,325 | 1.02% | 51.6% | 501, 502 |
+| 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 1.02% | 51.6% | 603 to 605 |
+| 1.2 | `signoff/penkridge_cfr_983.toml` | run 704 | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
 
 Cells are the synthesized count of the configuration's RTL. The ECO's routed block
-keeps every cell of 1.0 in its place and adds the 13 gates. `make handoff` delivers the
-views of release 1.1, and `make handoff RELEASE=1.0` those of 1.0.
+keeps every cell of 1.0 in its place and adds the 13 gates. The grade is synthesized,
+placed and routed anew from 1.1's RTL, in 1.1's outline, pins and power grid.
+`make handoff` delivers the views of release 1.1, `make handoff RELEASE=1.2` those of
+the grade and `make handoff RELEASE=1.0` those of 1.0.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`), and is that of release
-1.1. Figures that rest on the memories' typical-only views (timing, power and drop
-through the macros) are estimates.
+1.2, with release 1.1's in parentheses where it differs. Figures that rest on the
+memories' typical-only views (timing, power and drop through the macros) are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit for bit against the model | every run passes | 11 of 11 runs, RTL and both netlists | 605 (`bench`, `gatesim`) |
+| Function, bit for bit against the model | every run passes | 11 of 11 runs, RTL and both netlists | 703 (`bench`, `gatesim`) |
 | Resets of minimum length at every output, boundary and packet beat | every run passes | 339 resets, RTL and both netlists; six random start states | 405, 605 |
-| Pick iteration | at most 22 cycles | 22 | 605 (`bench_pick_cycles`) |
-| Input to output latency | at most 1,850 cycles | 1,364 | 605 (`bench_latency_cycles`) |
-| Slot length at the input rate | at most 448 cycles | 448 | 605 (`bench_window_cycles`) |
-| Setup, SS, func and shift | slack >= 0 | +44.8 ps, +2,470 ps | 605 |
-| Hold, FF and SS | slack >= 0 | +6.1 ps, +28.2 ps | 605 |
-| Uncertainty, derates, port budgets | 35/8 ps, 5% and 10%, 523/465 ps | as the limits | 605 (`sdc`) |
-| Clock | built tree, slew at most 60 ps | skew 35.3 ps, slew 23.5 ps | 605 (`clocks`) |
-| Static IR drop | at most 2% per rail | 0.98% | 605 (`ir`) |
-| Power on the workload (ECO) | at most 50.0 mW | 39.6 mW (62.4 mW in 1.0) | 604, 605 (`power`) |
-| DRC, LVS, routing | clean | 0 markers in the sampled windows, pass | 605 |
-| Die outline | 29,930 to 29,934 um2, aspect 1.49 to 1.51 | 29,932 um2, 1.501 | 605 (`goals`) |
+| Pick iteration | at most 22 cycles | 22 | 703 (`bench_pick_cycles`) |
+| Input to output latency | at most 1,850 cycles | 1,364 | 703 (`bench_latency_cycles`) |
+| Slot length at the input rate | at most 448 cycles | 448 | 703 (`bench_window_cycles`) |
+| Clock | 983.04 MHz (860.16 MHz) | 1,017.3 ps | 703 |
+| Setup, SS, func and shift | slack >= 0 | +31.7 ps (+44.8), +2,466 ps | 703 |
+| Hold, FF and SS | slack >= 0 | +9.2 ps (+6.1), +25.8 ps (+28.2) | 703 |
+| Uncertainty, derates, port budgets | 35/8 ps, 5% and 10%, 523/465 ps | as the limits | 703 (`sdc`) |
+| Clock tree | built tree, slew at most 60 ps | skew 29.7 ps, slew 23.6 ps | 703 (`clocks`) |
+| Static IR drop | at most 2% per rail | 1.05% (0.98%) | 703 (`ir`) |
+| Power on the workload | at most 50.0 mW | 43.3 mW (39.6 mW; 62.4 mW in 1.0) | 703 (`power`) |
+| DRC, LVS, routing | clean | 0 markers in the sampled windows at three seeds, pass | 703 |
+| Die outline | 29,930 to 29,934 um2, aspect 1.49 to 1.51 | 29,932 um2, 1.501 | 703 (`goals`) |
+| Grade frozen against 1.1 | ports, pins, order, outline | 0 changes | 703 (`frozen`) |
 | ECO frozen against 1.0 | ports, pins, order, outline, placement, logic | 13 cells added, none moved or removed, 76 nets routed again | 603, 605 (`frozen`) |
-| Global route overflow | no edge over the adjusted capacity | 0 (80 tracks on 77 edges before) | 107, 501 |
-| Hold buffers | explained by class | 966 (5,640 before), of which 188 on scan hops; none added by the ECO | 106, 603 |
-| SLVT share | at most 25% of cells | 1.02% | 605 own checks |
-| Register-file distance | at most 60 um | 35.9 um | 605 own checks |
-| Utilization | 50% at first placement | 50.4% placed, 51.6% routed | 304, 605 |
-| M7 reservation | a third of the tracks | 1,104 of 3,312 tracks, bands empty | 304, 605 |
-| Scan | eight chains, every flop | 8 chains of 1,813 and 1,814 flops, shift passes | 605 own checks |
-| Cells | about 50,000, ceiling 100,000 | 70,478 synthesized | 605 (`size`) |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 605 (`mutants`) |
-| RTL coverage | 90% lines and branches | 99.5%, 97.4% | 605 (`coverage`) |
-| Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | pass at both corners, worst -3.6 ps | 602, 605 |
+| Global route overflow | no edge over the adjusted capacity | 0 (5 edges over it before the last repair rounds) | 702 |
+| Hold buffers | explained by class | 1,036 (966), of which 187 on scan hops | 702 |
+| SLVT share | at most 25% of cells | 2.39% (1.02%), 1,873 cells leaking 21.3 uW | 702, 703 |
+| Register-file distance | at most 60 um | 25.9 um (35.9 um) | 702 own checks |
+| Utilization | 50% at first placement | 51.2% placed, 52.3% routed | 701, 702 |
+| M7 reservation | a third of the tracks | 1,104 of 3,312 tracks, bands empty | 304, 702 |
+| Scan | eight chains, every flop | 8 chains of 1,813 and 1,814 flops, shift passes | 704 own checks |
+| Cells | about 50,000, ceiling 100,000 | 72,407 synthesized (70,478) | 703 (`size`) |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 703 (`mutants`) |
+| RTL coverage | 90% lines and branches | 99.5%, 97.4% | 703 (`coverage`) |
+| Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | see run 704 | 704 |
 
 The lane count was chosen by trial synthesis (run 001): one lane gives 65,190 cells,
 two 70,566 and three 78,297. One lane is nearest the estimate but overruns the
@@ -82,11 +90,17 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
   the fast corner, against 18 to 34 ps in 1.0. Hold at the fast corner fell from
   +9.1 to +6.1 ps, now at a kernel RAM input (run 603). The ECO was taken to routing on
   the database of run 501 only.
+- The grade's setup margin at the slow corner (+31.7 ps) is smaller than 1.1's
+  (+44.8 ps at its clock). The SLVT recovery step takes cells back to LVT down to a
+  floor of 25 ps in the flow's routed timing, which leaves 872 endpoints between 25
+  and 50 ps there (run 702).
+- In the grade, every memory clock pin took the highest tree net allowed to its gate
+  and the largest leaf buffer, so the pins' lead on their registers (22 to 54 ps at
+  the slow corner) cannot grow without moving a gate higher (run 702).
 - The global-route overflow is cleared by a step after global routing that pads and
   moves the cells under each edge still over (run 107). It reached no overflow on the
-  release placement, but on another draw of global placement an earlier form of it
-  broke setup, and the kept form was run on one placement only. The step stops the
-  flow when setup fails after it.
+  1.0 placement and on the grade's (run 702), but on another draw of global placement
+  an earlier form of it broke setup. The step stops the flow when setup fails after it.
 - Six mutants survive the testbench, in 1.0 and in the ECO's patched copy alike; each
   is explained in run 403 as showing no difference at any valid output beat. The reset
   survivor also outlived 339 minimum resets on output, boundary and packet beats
@@ -101,7 +115,7 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
 - The drop is computed with ideal supplies at the M9 pins, and the memories' timing,
   power and drop rest on typical-only views, so those figures are estimates.
 - DRC is sampled: each run checks a fifth of the die's windows, and three seeds were
-  run on the 1.0 layout (run 501).
+  run on the 1.0 layout (run 501) and on the grade's (run 703).
 
 ## Layout of the repository
 
@@ -112,11 +126,12 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
 | `rtl/`, `macros/` | SystemVerilog RTL, one module per file; simulation models of the macros |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases |
 | `tests/fixtures/` | fixture top that reads the hand-off views (integration notes, section 8) |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes; the grade's in `constraints/penkridge_cfr_983/` |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and check scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence programs |
 | `eco/` | the ECO's RTL patch, its design description and make include |
-| `signoff/` | sign-off configurations of 1.0 and the ECO, and the locked limits |
+| `grade/` | the 983.04 MHz grade's design description, flow settings and make include |
+| `signoff/` | sign-off configurations of 1.0, the ECO and the grade, and the locked limits |
 | `runs/` | run table and a record of each run that decided something |
 
 ## Tools needed
@@ -135,16 +150,21 @@ programs listed with their versions in `tools/README.rst`.
     make place         # detailed placement and its timing report
     make final         # clock tree, routing, filler and GDS of 1.0 into build/final
     make eco-final     # the ECO on the routed 1.0 database into build/eco1/final
+    make grade-final   # the 983.04 MHz grade from synthesis to GDS into build/g983/final;
+                       # any flow or check target runs on the grade as grade-TARGET
     make handoff       # LEF, Liberty per corner, netlist, SPEF, SDC and GDS of release 1.1
-                       # into build/eco1/handoff (RELEASE=1.0: 1.0's into build/handoff),
-                       # then their checks and read-in at a fixture top
+                       # into build/eco1/handoff (RELEASE=1.0: 1.0's into build/handoff,
+                       # RELEASE=1.2: the grade's into build/g983/handoff), then their
+                       # checks and read-in at a fixture top
     make eco-paths     # memory clock arrivals, gate enable and kernel read paths, 1.0 and ECO
     make memory-duty   # share of cycles in which each memory port reads or writes
     make power-report  # sign-off power by group, unit and memory (SIGNOFF_DIR=...)
     make hold-report   # hold buffers by path class and the worst hold paths at FF
     make congestion-report  # cells under the global route's hot spot, with a picture
-    make signoff       # 1.0 and its ECO from the sources to GDS, the sign-off command
-                       # and the own checks on each
+    make path-classes  # setup endpoints by unit and path class, slack histogram and
+                       # cells and Vt by unit (PATHS_STAGE=place, cts or final)
+    make signoff       # 1.0, its ECO and the grade from the sources to GDS, the
+                       # sign-off command and the own checks on each
     make sim           # every testbench run in the simulator, without the sign-off command
 
 `make test` is the test command that CI runs, followed by `make flow-ci`. The
