@@ -158,9 +158,11 @@ paths keep the time that they have with release 1.1. The block's power rises to
 7 Hand-off views
 ================
 
-The views of the routed block are written by ``make handoff`` into ``build/handoff/``,
-from the final DEF, netlist and GDS that the routing stage leaves in ``build/final/``.
-Every file is named after the block, and the files are listed below.
+The views of a routed block are written by ``make handoff`` into the ``handoff`` folder
+of its build, from the final DEF, netlist and GDS that its routing stage leaves in the
+``final`` folder beside it: ``build/eco1/`` for release 1.1, ``build/g983/`` for release
+1.2 and ``build/`` for release 1.0 (section 2). Every file is named after the block, and
+the files are listed below.
 
 =========================== ===================== ==============================================
 File                        View                  Written from
@@ -174,8 +176,8 @@ File                        View                  Written from
                                                   libraries alone
 ``penkridge_cfr.slow.spef`` parasitics            extraction in the slow session
 ``penkridge_cfr.fast.spef`` parasitics            extraction in the fast session
-``penkridge_cfr.func.sdc``  constraints, func     ``constraints/`` read on the routed layout
-``penkridge_cfr.shift.sdc`` constraints, shift    ``constraints/`` read on the routed layout
+``penkridge_cfr.func.sdc``  constraints, func     the release's constraints on the routed layout
+``penkridge_cfr.shift.sdc`` constraints, shift    the release's constraints on the routed layout
 =========================== ===================== ==============================================
 
 The memory macros are instances of the kit's fake memories, which have no layout of
@@ -300,7 +302,7 @@ layout only.
 The netlist holds eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift
 while ``scan_en`` is high. Every scan flop passes its scan input to its inverted output,
 so a chain of odd length delivers the complement of what was shifted in. The chains of
-run 501 are listed below.
+every release have the lengths listed below (runs 501, 605 and 702).
 
 ============ ============ =========================
 Chains       Flops each   ``scan_out`` gives
