@@ -129,3 +129,16 @@ tolerance. The same views read in with the top at 1,162.6 ps fail at the slow co
 (+145.5 ps), so the check sees the period. The delivered functional SDC has the
 1,017.3 ps clock with the 523/465 ps budgets, and the slow view's minimum period is
 994.2 ps.
+
+7 DRC at other seeds
+====================
+
+DRC samples 66 of the die's 330 windows. Two more seeds ran on the same build, each
+with its own output folder::
+
+    signoff run signoff/penkridge_cfr_983.toml --only drc --seed 2 -j 3 --out build/signoff/g983_drc_seed2
+    signoff run signoff/penkridge_cfr_983.toml --only drc --seed 3 -j 3 --out build/signoff/g983_drc_seed3
+
+Both passed with 0 violations (``PASS drc 3 of 3 items passed``, 2,251 s and 2,248 s),
+with 167,885 and 165,117 markers in the 19 rules that stock blocks break too. DRC ran
+on three fifths of the die's windows at most, as the seeds may overlap.
