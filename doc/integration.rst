@@ -487,6 +487,14 @@ Fault                 Broken view                                   Part that fa
 9 Release
 =========
 
+Release 1.2 is commit e9f7f2f, the 983.04 MHz grade of release 1.1 of section 6.2. One
+``make signoff`` from a clean checkout of that commit rebuilt and signed off releases
+1.0 and 1.1 with their unchanged records, then built the grade from its synthesis and
+signed it off with its own configuration (``signoff/penkridge_cfr_983.toml``), and
+passed every own check of the three blocks, among them the views of each release with
+their read-in at the fixture top. The release bars of the sign-off command then passed
+on the grade's configuration on the same build (run 704).
+
 Release 1.1 is commit f90da6e, release 1.0 with the memory clock gates of section 6.1
 put in as an ECO on its routed database. One ``make signoff`` from a clean checkout of
 that commit rebuilt release 1.0 and signed it off with its unchanged figures, then built

@@ -42,3 +42,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 701,2026-12-24,8a592bb,place,-4.8,-6.6,,,,,72415,grade: 1.1's patched RTL synthesized at 1017.3 ps and placed on the block's floorplan with 1.1's settings; 2 failing endpoints of 29889; 10.5% SLVT from the placement's repair
 702,2026-12-24,6b0ae78,route,25.0,0,9.5,0,0,12613.6,72407,grade layout: memory gates beside their pins ahead of the leaf buffers (pins 22 to 54 ps ahead); SLVT recovery 6969 to 1873 cells at a 25 ps floor; routed timing report at SS and FF; 1036 hold buffers
 703,2026-12-24,6b0ae78,signoff,31.7,0,9.2,0,0,12613.6,72407,grade sign-off with --record: SIGNOFF PASS 29 checks; power 43.33 mW; drop 1.05%; frozen ports pins order outline against 1.1 with 0 changes; views read in at 983.04 MHz within 2.0 ps
+704,2026-12-24,e9f7f2f,signoff,31.7,0,9.2,0,0,12613.6,72407,make signoff from a clean checkout: SIGNOFF PASS for 1.0 (29 checks) 1.1 (30) and the grade (30) with every record equal; every own check of the three blocks passed; the grade's DEF byte-identical to run 703's; CI passed in 23 min
+704,2026-12-24,e9f7f2f,release,31.7,0,9.2,0,0,12613.6,72407,release bars on the grade's configuration on the build of the clean make signoff: SIGNOFF PASS with 30 checks; make handoff RELEASE=1.2 with its read-in at 983.04 MHz passed (worst -2.0 ps)

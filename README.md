@@ -13,6 +13,7 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 release 1.1: the same RTL, testbench and cycle counts, laid out afresh at 1,017.3 ps in
 the same outline, with the same pins in the same places and within the same 50 mW
 power budget, so that it drops into release 1.1's place at the top (runs 701 to 704).
+Release 1.2 is commit e9f7f2f.
 Release 1.1 is the first ECO of release 1.0: a clock gate in front of each of the 13
 memory clock pins, put in on the routed 1.0 database, which brings the power on the
 workload from 62.4 to 39.6 mW (runs 601 to 605). One `make signoff` from a clean
@@ -29,7 +30,7 @@ The releases are listed below with their sign-off configuration and main figures
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | 1.0 | `signoff/penkridge_cfr.toml` | 34b195d | 860.16 MHz | +47.8 ps | +9.1 ps | 62.4 mW | 1.21% | 70,325 | 1.02% | 51.6% | 501, 502 |
 | 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 1.02% | 51.6% | 603 to 605 |
-| 1.2 | `signoff/penkridge_cfr_983.toml` | run 704 | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
+| 1.2 | `signoff/penkridge_cfr_983.toml` | e9f7f2f | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
 
 Cells are the synthesized count of the configuration's RTL. The ECO's routed block
 keeps every cell of 1.0 in its place and adds the 13 gates. The grade is synthesized,
@@ -72,7 +73,7 @@ estimates.
 | Cells | about 50,000, ceiling 100,000 | 72,407 synthesized (70,478) | 703 (`size`) |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7%, 75% | 703 (`mutants`) |
 | RTL coverage | 90% lines and branches | 99.5%, 97.4% | 703 (`coverage`) |
-| Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | see run 704 | 704 |
+| Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | pass at both corners at 983.04 MHz, worst -2.0 ps | 703, 704 |
 
 The lane count was chosen by trial synthesis (run 001): one lane gives 65,190 cells,
 two 70,566 and three 78,297. One lane is nearest the estimate but overruns the
