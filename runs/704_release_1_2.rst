@@ -84,7 +84,17 @@ reran no layout stage: the routed timing reports and the copies of the final fil
 the views, their checks and the read-in of section 2, with the same figures (slow
 -2.0 ps, fast -1.6 ps, functional constraints at 1,017.3 ps, shift at 5,000 ps).
 
-4 Not run
+4 Equivalence of the grade
+==========================
+
+The sign-off's own equivalence check passed with 2,463 of 44,423 compare points resting
+on 20,000 random cycles. The project's full proof of the routed netlist against the
+patched RTL (``make grade-equivalence-final``, the target that ``eco-equivalence`` is
+for the ECO) is not part of ``make signoff`` for the grade. It ran after the release on
+the build of run 703, whose final netlist equals this run's byte for byte, in 57 s with
+exit 0 (``EQUIVALENT``, with ``scan_en`` held at 0).
+
+5 Not run
 =========
 
 DRC at seeds 2 and 3 ran on the build of run 703 and not again here. That build's
