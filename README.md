@@ -115,6 +115,14 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
   resistances, not as a net derate, which also changes wire slews (run 602).
 - The drop is computed with ideal supplies at the M9 pins, and the memories' timing,
   power and drop rest on typical-only views, so those figures are estimates.
+- `make signoff` runs the project's full equivalence proof of the routed netlist on
+  the ECO but not on the grade, where only the sign-off's own check runs (2,463 of
+  44,423 compare points rest on random cycles). The proof passed once on the release
+  netlist of the grade (run 704).
+- The figures of release 1.0's views in the integration notes had been read at the
+  first point of each table, not at the 10 fF load that the text gave. Section 7.2 now
+  says how its figures are read; the table of run 602 (the wire derate) still names a
+  10 fF load, which was not checked again.
 - DRC is sampled: each run checks a fifth of the die's windows, and three seeds were
   run on the 1.0 layout (run 501) and on the grade's (run 703).
 
