@@ -92,7 +92,7 @@ on 20,000 random cycles. The project's full proof of the routed netlist against 
 patched RTL (``make grade-equivalence-final``, the target that ``eco-equivalence`` is
 for the ECO) is not part of ``make signoff`` for the grade. It ran after the release on
 the build of run 703, whose final netlist equals this run's byte for byte, in 57 s with
-exit 0 (``EQUIVALENT``, with ``scan_en`` held at 0).
+exit 0, the netlist proved equal to the RTL with ``scan_en`` held at 0.
 
 5 Not run
 =========
