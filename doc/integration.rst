@@ -240,10 +240,13 @@ setup, hold, pulse width and period tables of the model (run 602). The clock's s
 latency is zero, and the delay of the block's own clock tree is given as the minimum and
 maximum clock tree path of ``clk``, which the top's tree builder balances.
 
-The wire derate moved the arcs of the views by the amounts listed below (run 602). They
-are read at zero input slew and a 10 fF load, against views written with the session's
-net derate alone. The setup and hold checks moved by at most 0.5 ps, the difference
-between the scaled resistances and the net derate.
+The wire derate moved the arcs of release 1.0's views by the amounts listed below,
+against views written with the session's net derate alone (run 802). Clock-to-output
+delays are read at zero input slew and a 10 fF load. For 20 of the 43 outputs, whose
+own capacitance is 10.2 to 16.8 fF, the tables start above that load, and their figures
+lie on the line of the first two load points. The clock tree path is read at zero slew,
+as the larger change of rise and fall. The setup and hold checks moved by at most
+0.5 ps, the difference between the scaled resistances and the net derate (run 602).
 
 ======== ====================== ====================== ====================== ======================
 Corner   Clock to output, early Clock to output, late  Clock tree path, min   Clock tree path, max

@@ -118,6 +118,34 @@ resistances from the net derate. The view session's worst setup slack at the slo
 corner went from 35.4 to 36.1 ps with it, and its worst hold at the fast corner stayed at
 9.3 ps.
 
+4.1 Figures at 10 fF
+--------------------
+
+The table above was read at zero input slew and a 10 fF load, as it says, and run 802
+read the same figures again to the last digit from views written anew. For 20 of the 43
+outputs (bits of ``m_axis_tdata`` whose own capacitance is 10.2 to 16.8 fF) the tables
+start above 10 fF, so their figures lie on the line of the first two load points. The
+clock tree path has no load axis and is given as the larger change of rise and fall.
+Run 802's figures at 10 fF, and those at the first load of each table for comparison,
+are listed below.
+
+======== ============= ====================== ====================== ====================== ======================
+Corner   Load          Clock to output, early Clock to output, late  Clock tree path, min   Clock tree path, max
+======== ============= ====================== ====================== ====================== ======================
+slow     10 fF         -2.42 to -1.68 ps      +1.86 to +2.76 ps      -2.04 ps               +2.66 ps
+slow     first point   -2.55 to -1.65 ps      +1.84 to +2.94 ps      -2.04 ps               +2.66 ps
+fast     10 fF         -2.45 to -1.65 ps      +1.88 to +2.78 ps      -2.04 ps               +3.37 ps
+fast     first point   -2.77 to -1.70 ps      +1.85 to +2.98 ps      -2.04 ps               +3.37 ps
+======== ============= ====================== ====================== ====================== ======================
+
+The rows at 10 fF were printed by::
+
+    python3 scripts/liberty_arc_delta.py \
+        build/derate602/reference/penkridge_cfr.slow.lib build/handoff/penkridge_cfr.slow.lib \
+        build/derate602/reference/penkridge_cfr.fast.lib build/handoff/penkridge_cfr.fast.lib
+
+and the rows at the first point by the same line with ``--load first``.
+
 5 Self-test
 ===========
 

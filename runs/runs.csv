@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 703,2026-12-24,6b0ae78,signoff,31.7,0,9.2,0,0,12613.6,72407,grade sign-off with --record: SIGNOFF PASS 29 checks; power 43.33 mW; drop 1.05%; frozen ports pins order outline against 1.1 with 0 changes; views read in at 983.04 MHz within 2.0 ps
 704,2026-12-24,e9f7f2f,signoff,31.7,0,9.2,0,0,12613.6,72407,make signoff from a clean checkout: SIGNOFF PASS for 1.0 (29 checks) 1.1 (30) and the grade (30) with every record equal; every own check of the three blocks passed; the grade's DEF byte-identical to run 703's; CI passed in 23 min
 704,2026-12-24,e9f7f2f,release,31.7,0,9.2,0,0,12613.6,72407,release bars on the grade's configuration on the build of the clean make signoff: SIGNOFF PASS with 30 checks; make handoff RELEASE=1.2 with its read-in at 983.04 MHz passed (worst -2.0 ps)
+802,2026-12-24,80d4927,handoff,,,,,,,,wire derate table of run 602 read again from release 1.0 views written anew: every figure equal at zero slew and 10 fF (clock to output early -2.45 to -1.65 ps and late +1.86 to +2.78 ps at both corners); 20 of 43 outputs start their tables above 10 fF; the first points give other figures; layout of run 501
