@@ -49,7 +49,7 @@ proc parent_of {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
         lappend flops $inst
     }
 }

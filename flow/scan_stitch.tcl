@@ -9,9 +9,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Scan flops and their places
 # ----------------------------------------------------------------------------
 
+# Spare flops stay out of the chains, their scan pins tied low.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL"} {
+    if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]

@@ -436,7 +436,10 @@ def check_reservation(report, block, dbu, settings, wiring):
 
 
 def check_scan(report, block):
-    registers = [inst for inst in block.getInsts() if is_register(inst)]
+    # Spare flops stay out of the chains, tied within their island
+    # (scripts/check_spares.py checks them).
+    registers = [inst for inst in block.getInsts()
+                 if is_register(inst) and not plain(inst.getName()).startswith("spare_")]
     plain_flops = [plain(inst.getName()) for inst in registers if inst.findITerm("SI") is None]
     report.item(not plain_flops, "scan flops", f"{len(registers)} flops, {len(plain_flops)} without scan"
                 + (f", such as {plain_flops[0]}" if plain_flops else ""))

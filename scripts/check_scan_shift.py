@@ -34,14 +34,16 @@ def read_report(path):
 
 
 def flops_in(netlist_text):
-    """Scan flops and plain flops among the netlist's instances."""
-    scan, plain = [], []
+    """Scan flops, plain flops and spare flops among the netlist's instances."""
+    scan, plain, spares = [], [], []
     for master, name in INSTANCE.findall(netlist_text):
-        if master.startswith("SDF"):
+        if name.startswith("spare_") and re.match(r"(SDF|DFF)", master):
+            spares.append(name)
+        elif master.startswith("SDF"):
             scan.append(name)
         elif re.match(r"(DFF|DHL|DLL|ASYNC)", master):
             plain.append(name)
-    return scan, plain
+    return scan, plain, spares
 
 
 def cut_chain(netlist_text, instance):
@@ -83,7 +85,7 @@ def main():
         print(f"FAIL scan: {error}")
         return 1
     text = open(args.netlist).read()
-    scan, plain = flops_in(text)
+    scan, plain, spares = flops_in(text)
 
     failures = 0
     if sorted(chains) != list(range(CHAINS)):
@@ -111,6 +113,10 @@ def main():
     if missing:
         print(f"FAIL scan: {len(missing)} listed flops not in the netlist, such as {missing[0]}")
         failures += 1
+    stitched_spares = sorted(name for name in listed_names if name.startswith("spare_"))
+    if stitched_spares:
+        print(f"FAIL scan: {len(stitched_spares)} spare flops in the chains, such as {stitched_spares[0]}")
+        failures += 1
 
     with open(args.arguments, "w") as handle:
         for chain, (length, inverted) in sorted(chains.items()):
@@ -123,7 +129,8 @@ def main():
         print(f"NOTE scan: chain {args.cut} cut at {victim.replace(chr(92), '')}")
 
     print(f"{'FAIL' if failures else 'PASS'} scan report: {len(chains)} chains, {total} flops, "
-          f"{len(scan)} scan flops in the netlist")
+          f"{len(scan)} scan flops in the netlist"
+          + (f", {len(spares)} spare flops outside the chains" if spares else ""))
     return 1 if failures else 0
 
 
