@@ -385,6 +385,32 @@ layout-slvt: $(FINAL_BLOCK_DEF)
 	python3 $(PROJECT_ROOT)/scripts/check_vt_mix.py $<
 
 # ----------------------------------------------------------------------------
+# Spare cells of a release that carries them
+# ----------------------------------------------------------------------------
+
+# Every cell of the core within SPARE_REACH_UM (Manhattan) of a spare of
+# every kind, the islands alike, and every spare tied within its island
+# with its outputs free. The self-test breaks a copy of the DEF three ways.
+SPARE_REACH_UM      = 30
+SPARE_LEFS          = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                      $(addprefix $(KIT_DIR)/lef/,fakeregfile_128x64.lef fakeram7_256x32.lef \
+                          fakeregfile_64x64.lef fakeram7_64x28.lef)
+SPARE_LIST          = $(HANDOFF_BUILD)/penkridge_cfr.spares.csv
+
+.PHONY: spare-checks spare-list
+
+spare-checks: $(FINAL_BLOCK_DEF)
+	python3 $(PROJECT_ROOT)/scripts/check_spares.py --def $< --reach $(SPARE_REACH_UM) --lef $(SPARE_LEFS)
+	python3 $(PROJECT_ROOT)/scripts/check_spares.py --def $< --reach $(SPARE_REACH_UM) --lef $(SPARE_LEFS) \
+	    --selftest $(CHECKS_BUILD)/spares/selftest
+
+# The list goes with the views, and must name the delivered netlist's spares.
+spare-list: $(FINAL_BLOCK_DEF) $(HANDOFF_BUILD)/penkridge_cfr.v
+	python3 $(PROJECT_ROOT)/scripts/spare_list.py --def $< --lef $(SPARE_LEFS) --out $(SPARE_LIST) \
+	    --netlist $(HANDOFF_BUILD)/penkridge_cfr.v
+
+# ----------------------------------------------------------------------------
 # Every own check after sign-off
 # ----------------------------------------------------------------------------
 
