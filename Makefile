@@ -64,11 +64,12 @@ bench:
 signoff-run:
 	$(SIGNOFF) run $(CONFIG)
 
-# From the sources to GDS for 1.0, then its ECO on the routed database and
-# the 983.04 MHz grade from its own synthesis, the sign-off command on each
-# and the own checks of flow/checks.mk on each. Every part runs even when
-# one before it failed, so that one run shows every fault, and the target
-# fails if any did.
+# From the sources to GDS for 1.0, then its ECO on the routed database, the
+# 983.04 MHz grade and release 1.3 from their own synthesis, the sign-off
+# command on each, and on each the own checks of flow/checks.mk and the full
+# equivalence proof of the routed netlist. Every part runs even when one
+# before it failed, so that one run shows every fault, and the target fails
+# if any did.
 signoff:
 	$(MAKE) --no-print-directory final
 	status=0; \
@@ -77,9 +78,15 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory grade-final || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-run || status=1; \
+	$(MAKE) --no-print-directory r13-final || status=1; \
+	$(MAKE) --no-print-directory r13-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory equivalence-final FINAL_GIVEN=1 || status=1; \
 	$(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k grade-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory grade-equivalence-final FINAL_GIVEN=1 || status=1; \
+	$(MAKE) --no-print-directory -k r13-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory r13-equivalence-final FINAL_GIVEN=1 || status=1; \
 	exit $$status
 
 clean:
@@ -102,3 +109,4 @@ include tools/simulation.mk
 -include flow/checks.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include r13/r13.mk

@@ -166,8 +166,10 @@ eco-picture: $(ECO_BUILD)/final/penkridge_cfr.def
 
 # make handoff delivers the views of release 1.1, the ECO block, into
 # build/eco1/handoff. RELEASE=1.0 delivers those of 1.0 into build/handoff,
-# and RELEASE=1.2 those of the 983.04 MHz grade (grade/grade.mk) into
-# build/g983/handoff, with its constraints, design file and period.
+# RELEASE=1.2 those of the 983.04 MHz grade (grade/grade.mk) into
+# build/g983/handoff, with its constraints, design file and period, and
+# RELEASE=1.3 those of release 1.3 (r13/r13.mk) into build/r13/handoff, with
+# its list of spare cells.
 RELEASE        ?= 1.1
 
 handoff:
@@ -179,6 +181,9 @@ else ifeq ($(RELEASE),1.1)
 else ifeq ($(RELEASE),1.2)
 	$(MAKE) --no-print-directory grade-final
 	$(MAKE) --no-print-directory views $(GRADE_CONTEXT)
+else ifeq ($(RELEASE),1.3)
+	$(MAKE) --no-print-directory r13-final
+	$(MAKE) --no-print-directory views spare-list $(R13_CONTEXT)
 else
-	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1 and 1.2"; exit 1
+	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1, 1.2 and 1.3"; exit 1
 endif

@@ -137,6 +137,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 if {[sta::worst_slack -max] < 0} {
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+    write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
     error "congestion repair: setup fails after the rounds, at [sta::worst_slack -max]"
 }
 write_guides $::env(RESULTS_DIR)/route.guide

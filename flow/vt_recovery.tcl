@@ -15,10 +15,11 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 # Timing repair takes SLVT cells wherever they are the cheapest fix. Each
 # one goes back to its LVT twin, which has the same footprint and pins, so
 # no wire changes, unless the paths through it then fall under the floor:
-# the setup slack before the step, or vt_floor if that is lower. Cells are
-# swapped in tranches from the most slack down, and after each tranche every
-# swapped cell on a path under the floor goes back to SLVT.
-set vt_floor     25.0
+# the setup slack before the step, or vt_floor (VT_FLOOR, 25 ps unless set)
+# if that is lower. Cells are swapped in tranches from the most slack down,
+# and after each tranche every swapped cell on a path under the floor goes
+# back to SLVT.
+set vt_floor     [expr {[info exists ::env(VT_FLOOR)] ? $::env(VT_FLOOR) : 25.0}]
 set vt_tranches  {400 250 160 110 80 60 45 35}
 
 define_process_corner -ext_model_index 0 X
