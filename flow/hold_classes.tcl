@@ -103,8 +103,11 @@ proc pin_kind {iterm} {
 # Buffer trees
 # ----------------------------------------------------------------------------
 
-# The driver of a net, through plain buffers: an output pin, or "port"
+# The driver of a net, through plain buffers: an output pin, or "port". A
+# chain of inverters that ends at an input port, as in the scan_en tree, is
+# passed as well.
 proc source_of {net} {
+    set first ""
     for {set depth 0} {$depth < 16} {incr depth} {
         if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
             return port
@@ -115,9 +118,17 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         if {![is_buffer $inst] && ![is_hold_buffer $inst]} {
-            return $driver
+            if {![string match INV* [[$inst getMaster] getName]]} {
+                return [expr {$first eq "" ? $driver : $first}]
+            }
+            if {$first eq ""} {
+                set first $driver
+            }
         }
         set net [[signal_pin $inst INPUT] getNet]
+    }
+    if {$first ne ""} {
+        return $first
     }
     error "hold classes: more than 16 buffers ahead of net [$net getName]"
 }
