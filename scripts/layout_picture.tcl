@@ -4,8 +4,9 @@
 
 # Run as: LAYOUT_DEF=placed.def LAYOUT_PNG=units.png \
 #   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
-# LAYOUT_DENSITY_PNG, if set, also gets the placement density map, and
-# LAYOUT_WIDTH sets the width in pixels (default 640).
+# LAYOUT_DENSITY_PNG, if set, also gets the placement density map,
+# LAYOUT_SPARES_PNG the spare cells (spare_*) in red, and LAYOUT_WIDTH sets
+# the width in pixels (default 640).
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
                                                       : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -60,6 +61,17 @@ proc draw_pictures {} {
     gui::clear_selections
     save_image -width $width $::env(LAYOUT_PNG)
     gui::clear_highlights -1
+
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+
+    if {[info exists ::env(LAYOUT_SPARES_PNG)]} {
+        select -type Inst -name spare_* -highlight 4
+        gui::clear_selections
+        save_image -width $width $::env(LAYOUT_SPARES_PNG)
+        gui::clear_highlights -1
+    }
 
     # ------------------------------------------------------------------------
     # Placement density

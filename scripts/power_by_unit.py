@@ -107,6 +107,8 @@ def read_clock_pins(folder):
 
 
 def unit_of(name, group, cell):
+    if name.startswith("spare_"):
+        return "spare cells"
     if "." in name:
         return name.split(".", 1)[0]
     if group == "clock":
