@@ -106,3 +106,25 @@ cases below broke the flow as first run at the faster clock. Each fix is in the 
    in reach padded an empty list and stopped global
    routing
 == ======================================================= ======== ================================================= ===========================
+
+5 Release 1.3
+=============
+
+Release 1.3 lays out release 1.1's RTL by the grade's flow at 860.16 MHz with spare
+cells. The cases below broke the flow or missed a target as first run. Each fix is in
+the flow or in release 1.3's settings.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+24 The spare step tied the inputs of signal use only, so   serious  Pins of clock use are tied as well                spare check (connection),
+   the clock pin of every spare flip-flop (78) was left                                                               run 801, sign-off
+   unconnected                                                                                                        ``structure``
+25 With the block's repair margin of 0 ps, the routed      serious  Repair aims at 45 ps of setup after the tree and  run 801, sign-off setup at
+   layout ended at +33.2 ps of setup at SS, below release           at global routing, and the SLVT recovery stops at SS (run 803)
+   1.1's sign-off margin of +44.8 ps                                45 ps
+26 With that margin no cell near an overfull edge was      serious  The congestion repair stops after seven rounds;   run 801, routing and DRC at
+   under the repair's lock slack, and from round 8 the              the edges left have free tracks                   three seeds (run 803)
+   growing padding spread the hot spots: 9 edges grew to
+   271 and setup fell to -1,247.7 ps
+== ======================================================= ======== ================================================= ===========================

@@ -41,7 +41,8 @@ the block's power grid, and the top connects to its M9 straps.
 =========================
 
 The block has one clock, ``clk``, at 860.16 MHz in mission mode (983.04 MHz in
-release 1.2, section 6.2) and 200 MHz in scan shift. Port budgets are counted from the mean clock arrival at the block's registers.
+release 1.2, section 6.2) and 200 MHz in scan shift. Release 1.3 supersedes release 1.1
+at 860.16 MHz (section 6.3). Port budgets are counted from the mean clock arrival at the block's registers.
 Inputs may arrive up to 523 ps after the clock edge and outputs are needed 465 ps
 before the next edge. The top must drive each input from a cell no stronger than
 BUFx2_ASAP7_75t_L and load each output with at most 10 fF, as the block's timing
@@ -53,26 +54,28 @@ assumes.
 The block's own clock tree runs from the ``clk`` pin to 14,508 registers and the 13
 memory clock pins. The mean arrival at the registers, which is the reference of the
 port budgets, is listed below for each corner and release, from the sign-off runs 501,
-605 and 703.
+605, 703 and 803.
 
-======== ============ ============ ============
-Corner   Release 1.0  Release 1.1  Release 1.2
-======== ============ ============ ============
-slow     280.3 ps     283.7 ps     283.0 ps
-typical  210.2 ps     213.1 ps     211.7 ps
-fast     171.2 ps     173.8 ps     171.6 ps
-======== ============ ============ ============
+======== ============ ============ ============ ============
+Corner   Release 1.0  Release 1.1  Release 1.2  Release 1.3
+======== ============ ============ ============ ============
+slow     280.3 ps     283.7 ps     283.0 ps     280.8 ps
+typical  210.2 ps     213.1 ps     211.7 ps     209.7 ps
+fast     171.2 ps     173.8 ps     171.6 ps     169.7 ps
+======== ============ ============ ============ ============
 
 In release 1.1 the registers' arrivals spread by 35.3 ps at the slow corner, the
 registers on port paths lie within 14.2 ps of the mean, and the clock slew at the
 register pins is 23.5 ps at the typical corner (run 605). In release 1.2 these are
-29.7 ps, 11.6 ps and 23.6 ps (run 703). The top must clock the block early by the mean
+29.7 ps, 11.6 ps and 23.6 ps (run 703), and in release 1.3 32.3 ps, 11.1 ps and
+23.0 ps (run 803). The top must clock the block early by the mean
 arrival of each corner, so that the block's registers see the edge when the top's own
 registers do. The timing views give the clock tree path from its minimum to its maximum
 (section 7.2), and the top's tree builder balances against it. The memory clock pins are
 clocked ahead of the registers that exchange data with them, by about 50 ps in release
 1.0 (run 106), by 10 to 44 ps at the fast corner behind the gates of release 1.1
-(section 6.1), and by 22 to 54 ps at the slow corner in release 1.2 (run 702). This is internal to the block and asks nothing of the top.
+(section 6.1), by 22 to 54 ps at the slow corner in release 1.2 (run 702), and by 31 to 57 ps at the
+placement estimate in release 1.3 (run 803). This is internal to the block and asks nothing of the top.
 
 5.2 Reset and first packet
 --------------------------
@@ -101,20 +104,21 @@ between them (Penkridge-CFR Floorplan, section 6.2). The top connects its grid o
 to the M9 straps. The static drop limit of 2% per rail is the block's share, and the
 top's own drop comes on top of it.
 
-The figures of the sign-off runs of the releases are listed below (runs 501, 605 and
-703). They are estimates: the drop is computed with ideal supplies at the M9 pins, and
+The figures of the sign-off runs of the releases are listed below (runs 501, 605, 703
+and 803). They are estimates: the drop is computed with ideal supplies at the M9 pins, and
 the memories' power and drop rest on their typical-only views. The memories take 43.2 mW
 of the 62.4 mW of release 1.0, 20.6 mW of the 39.6 mW of release 1.1 and 21.6 mW of the
-43.3 mW of release 1.2, each with 1.5 mW a memory stated on top of its view. Release
-1.2 runs the same workload in the same cycles at 983.04 MHz.
+43.3 mW of release 1.2 and 20.6 mW of the 39.7 mW of release 1.3, each with 1.5 mW a
+memory stated on top of its view. Release 1.2 runs the same workload in the same cycles
+at 983.04 MHz.
 
-=============================== ================ ================ ================ ================ ================ ================
-Figure                          1.0, one         1.0, 16          1.1, one         1.1, 16          1.2, one         1.2, 16
-=============================== ================ ================ ================ ================ ================ ================
-power on the workload, typical  62.4 mW          998 mW           39.6 mW          634 mW           43.3 mW          693 mW
-of which leakage                1.14 mW          18.3 mW          1.14 mW          18.3 mW          1.16 mW          18.5 mW
-static drop, worst rail         8.48 mV (1.21%)  not computed     6.87 mV (0.98%)  not computed     7.34 mV (1.05%)  not computed
-=============================== ================ ================ ================ ================ ================ ================
+=============================== ================ ================ ================ ================ ================ ================ ================ ================
+Figure                          1.0, one         1.0, 16          1.1, one         1.1, 16          1.2, one         1.2, 16          1.3, one         1.3, 16
+=============================== ================ ================ ================ ================ ================ ================ ================ ================
+power on the workload, typical  62.4 mW          998 mW           39.6 mW          634 mW           43.3 mW          693 mW           39.7 mW          635 mW
+of which leakage                1.14 mW          18.3 mW          1.14 mW          18.3 mW          1.16 mW          18.5 mW          1.15 mW          18.4 mW
+static drop, worst rail         8.48 mV (1.21%)  not computed     6.87 mV (0.98%)  not computed     7.34 mV (1.05%)  not computed     6.87 mV (0.98%)  not computed
+=============================== ================ ================ ================ ================ ================ ================ ================ ================
 
 6.1 Gated memory clocks
 -----------------------
@@ -155,30 +159,48 @@ for outputs, counted from the mean clock arrival of section 5.1, so the neighbou
 paths keep the time that they have with release 1.1. The block's power rises to
 43.3 mW an instance on the workload (section 6), within the same 50 mW budget.
 
+6.3 Release 1.3
+---------------
+
+Release 1.3 is release 1.1's function laid out afresh at 860.16 MHz by the grade's flow,
+and it supersedes release 1.1 at that clock. Its RTL, testbench, cycle counts, memory
+clock gates and scan chains are release 1.1's, and it stands in release 1.1's outline
+with the same pins in the same places and order, the same M7 bands and the same power
+grid (runs 801 and 803). Its LEF abstract is identical to release 1.1's, line for line.
+The memory clock gates were in the layout from the start, so the tree was built with
+them rather than around them by an ECO.
+
+At the top, release 1.3 differs from release 1.1 in its timing views, SPEF, netlist and
+GDS (section 7.2), and in the list of spare cells that comes with them (section 7.6).
+The clock, the port budgets and the reference of section 5.1 are release 1.1's. The
+block's power is 39.7 mW an instance on the workload (section 6), of which the spare
+cells leak 1.2 uW.
+
 7 Hand-off views
 ================
 
 The views of a routed block are written by ``make handoff`` into the ``handoff`` folder
 of its build, from the final DEF, netlist and GDS that its routing stage leaves in the
-``final`` folder beside it: ``build/eco1/`` for release 1.1, ``build/g983/`` for release
-1.2 and ``build/`` for release 1.0 (section 2). Every file is named after the block, and
+``final`` folder beside it: ``build/r13/`` for release 1.3, ``build/eco1/`` for release
+1.1, ``build/g983/`` for release 1.2 and ``build/`` for release 1.0 (section 2). Every file is named after the block, and
 the files are listed below.
 
-=========================== ===================== ==============================================
-File                        View                  Written from
-=========================== ===================== ==============================================
-``penkridge_cfr.gds``       layout                copy of the routing stage's GDS
-``penkridge_cfr.lef``       LEF abstract          routed layout
-``penkridge_cfr.v``         netlist               copy of the final netlist, with scan
-``penkridge_cfr.slow.lib``  Liberty, slow corner  routed layout and ``slow.spef``, slow
-                                                  libraries alone
-``penkridge_cfr.fast.lib``  Liberty, fast corner  routed layout and ``fast.spef``, fast
-                                                  libraries alone
-``penkridge_cfr.slow.spef`` parasitics            extraction in the slow session
-``penkridge_cfr.fast.spef`` parasitics            extraction in the fast session
-``penkridge_cfr.func.sdc``  constraints, func     the release's constraints on the routed layout
-``penkridge_cfr.shift.sdc`` constraints, shift    the release's constraints on the routed layout
-=========================== ===================== ==============================================
+============================ ===================== ==============================================
+File                         View                  Written from
+============================ ===================== ==============================================
+``penkridge_cfr.gds``        layout                copy of the routing stage's GDS
+``penkridge_cfr.lef``        LEF abstract          routed layout
+``penkridge_cfr.v``          netlist               copy of the final netlist, with scan
+``penkridge_cfr.slow.lib``   Liberty, slow corner  routed layout and ``slow.spef``, slow
+                                                   libraries alone
+``penkridge_cfr.fast.lib``   Liberty, fast corner  routed layout and ``fast.spef``, fast
+                                                   libraries alone
+``penkridge_cfr.slow.spef``  parasitics            extraction in the slow session
+``penkridge_cfr.fast.spef``  parasitics            extraction in the fast session
+``penkridge_cfr.func.sdc``   constraints, func     the release's constraints on the routed layout
+``penkridge_cfr.shift.sdc``  constraints, shift    the release's constraints on the routed layout
+``penkridge_cfr.spares.csv`` spare cells           final DEF, release 1.3 only (section 7.6)
+============================ ===================== ==============================================
 
 The memory macros are instances of the kit's fake memories, which have no layout of
 their own, so the GDS holds them as empty cells.
@@ -275,6 +297,21 @@ The shortest clock tree paths end at the memory clock pins, which are clocked ah
 the registers (section 5.1), first at the three whose gates take their clock from one
 level up the tree (section 6.1).
 
+The views of release 1.3, as run 803 wrote them, give the figures below, read at the
+first point of each table by ``scripts/view_figures.py``. That script reads the largest
+hold of release 1.1's views as 183.7 ps (slow) and 112.5 ps (fast), at ``scan_en``,
+where the table above gives 192.5 and 125.5 ps at ``scan_in``, so the hold row above
+was read another way, which was not recorded.
+
+================================== ============================= =============================
+Figure                             1.3, slow                     1.3, fast
+================================== ============================= =============================
+clock tree path, min to max        186.8 to 316.1 ps             111.0 to 193.1 ps
+clock to output, early to late     319.1 to 512.2 ps             186.5 to 287.5 ps
+largest setup at an input          210.3 ps (``scan_en``)        114.4 ps (``scan_en``)
+largest hold at an input           200.6 ps (``s_axis_tuser``)   129.3 ps (``s_axis_tuser``)
+================================== ============================= =============================
+
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that
 the mean arrival at the block's registers meets its own, sees the port budgets of
@@ -346,6 +383,71 @@ Target               Fails when
 fails and names the fault: a closed abstract and one without an M7 obstruction, a fast
 view copied from the slow one, the RTL with the reset of ``m_axis_tvalid`` removed, a
 netlist with one scan chain cut, and the seven broken views of section 8.5.
+
+7.6 Spare cells
+---------------
+
+Release 1.3 carries 39 islands of spare cells for logic fixes in the metal layers alone.
+Each island holds the 24 cells listed below, all LVT, in a window of 4.374 by 1.080 um
+(four rows). The islands stand on a staggered lattice over the core and beside the
+macros, so every register and every standard cell lies within 25.9 um (Manhattan) of
+a spare of every kind, against a limit of 30 um (run 803). The 936 spare cells take
+126.2 um2 and are 1.2% of the block's cells. Their kinds follow the cells that the
+control logic uses most (run 801).
+
+=========== ======= ============== ==============================================
+Kind        Cells   Cell           Instance names
+=========== ======= ============== ==============================================
+inverter    2       INVx2          ``spare_iNN_inv_0``, ``_1``
+buffer      1       BUFx4          ``spare_iNN_buf_0``
+NAND2       2       NAND2x2        ``spare_iNN_nand2_0``, ``_1``
+NAND3       1       NAND3x1        ``spare_iNN_nand3_0``
+NOR2        2       NOR2x2         ``spare_iNN_nor2_0``, ``_1``
+NOR3        1       NOR3x1         ``spare_iNN_nor3_0``
+AOI21       1       AOI21x1        ``spare_iNN_aoi21_0``
+OAI21       1       OAI21x1        ``spare_iNN_oai21_0``
+AOI22       1       AOI22x1        ``spare_iNN_aoi22_0``
+OAI22       1       OAI22x1        ``spare_iNN_oai22_0``
+AND-OR      1       AO21x2         ``spare_iNN_ao21_0``
+AND-OR      1       AO32x2         ``spare_iNN_ao32_0``
+AND2        1       AND2x2         ``spare_iNN_and2_0``
+OR2         1       OR2x2          ``spare_iNN_or2_0``
+XOR2        1       XOR2x2         ``spare_iNN_xor2_0``
+XNOR2       1       XNOR2x2        ``spare_iNN_xnor2_0``
+flip-flop   2       SDFHx1         ``spare_iNN_sdfh_0``, ``_1``
+tie high    1       TIEHIx1        ``spare_iNN_tiehi_0``
+tie low     2       TIELOx1        ``spare_iNN_tielo_0``, ``_1``
+=========== ======= ============== ==============================================
+
+Every input of an island's logic cells is tied low by ``spare_iNN_tielo_0`` (net
+``spare_iNN_lo_0``), and every input of its flip-flops, clock, data, scan enable and
+scan input, by ``spare_iNN_tielo_1`` (net ``spare_iNN_lo_1``). Outputs are unconnected.
+The spare flip-flops are on no clock tree and in no scan chain, and spend no clock
+power. All spare cells are fixed in place. ``make handoff RELEASE=1.3`` delivers
+``penkridge_cfr.spares.csv`` with the views, one row a cell (instance, cell, kind, the
+placement point in um, island), written by ``scripts/spare_list.py`` from the final DEF
+and checked against the delivered netlist.
+
+A logic fix is made on the routed database of release 1.3 as follows.
+
+1. The changed RTL is synthesized, and the changed registers' fan-in cones are compared
+   with the release netlist to give the gates to add and the nets to cut.
+2. Each new gate is mapped to a spare of its kind, or to a few spares that make it up,
+   taken from the islands nearest its loads and drivers in the spare list. A new
+   register takes a spare flip-flop, whose clock then joins the nearest leaf net of the
+   clock tree and whose scan input and enable stay tied low.
+3. The spare's inputs are taken off the island's tie net and joined to the fix's nets,
+   and its output to its loads. The cells do not move and no cell is added.
+4. In a scratch session from the DEF, every net that the fix does not touch is held as
+   it is, the changed nets are routed in the metal layers, and their wiring is put back
+   into the database. The incremental global and detailed routing of the flow serves
+   where a change of other wires is allowed.
+5. The fix is signed off with a ``[frozen]`` table against release 1.3's final DEF that
+   keeps ``base_layers`` (the same cells in the same places, fill included), so that
+   only metal and via masks change, and with the full sign-off and the project's
+   equivalence proof of the new netlist against the changed RTL. The project's spare
+   check fails on a used spare, whose inputs are no longer tied, and has no list of used
+   spares yet.
 
 8 Read-in at a top
 ==================
@@ -489,6 +591,12 @@ Fault                 Broken view                                   Part that fa
 
 9 Release
 =========
+
+Release 1.3 is release 1.1's function laid out afresh at 860.16 MHz with spare cells
+(section 6.3), signed off with its own configuration (``signoff/penkridge_cfr_13.toml``,
+run 803). It supersedes release 1.1 at that clock. Its release runs, one ``make
+signoff`` from a clean checkout, the release bars and ``make handoff RELEASE=1.3``, are
+recorded in run 804.
 
 Release 1.2 is commit e9f7f2f, the 983.04 MHz grade of release 1.1 of section 6.2. One
 ``make signoff`` from a clean checkout of that commit rebuilt and signed off releases

@@ -15,6 +15,22 @@ penkridge_cfr,setup_slack_ns,0.047787
 penkridge_cfr,synth_cells,70325
 penkridge_cfr,timed_endpoints,59752
 penkridge_cfr,wire_length_um,558818
+penkridge_cfr_13,bench_latency_cycles,1364
+penkridge_cfr_13,bench_pick_cycles,22
+penkridge_cfr_13,bench_window_cycles,448
+penkridge_cfr_13,cell_area_um2,12609.2
+penkridge_cfr_13,core_area_um2,28422.5
+penkridge_cfr_13,die_area_um2,29932
+penkridge_cfr_13,die_aspect,1.50108
+penkridge_cfr_13,excepted_endpoints,0
+penkridge_cfr_13,exceptions,2
+penkridge_cfr_13,hold_slack_ns,0.009575
+penkridge_cfr_13,period_ns,1.1626
+penkridge_cfr_13,power_mw,39.6775
+penkridge_cfr_13,setup_slack_ns,0.051834
+penkridge_cfr_13,synth_cells,70478
+penkridge_cfr_13,timed_endpoints,59778
+penkridge_cfr_13,wire_length_um,573376
 penkridge_cfr_983,bench_latency_cycles,1364
 penkridge_cfr_983,bench_pick_cycles,22
 penkridge_cfr_983,bench_window_cycles,448

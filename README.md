@@ -9,7 +9,11 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Routed block, registers coloured by unit](runs/layout.png)
 
-**State: release 1.2, signed off.** Release 1.2 is a 983.04 MHz speed grade of
+**State: release 1.3, signed off.** Release 1.3 is release 1.1's function laid out
+afresh at 860.16 MHz by the grade's flow, in release 1.1's outline with the same pins in
+the same places and order, with 39 islands of spare cells (936 cells) for logic fixes
+in the metal layers alone. It supersedes release 1.1 at 860.16 MHz (runs 801 to 804).
+Release 1.2 is a 983.04 MHz speed grade of
 release 1.1: the same RTL, testbench and cycle counts, laid out afresh at 1,017.3 ps in
 the same outline, with the same pins in the same places and within the same 50 mW
 power budget, so that it drops into release 1.1's place at the top (runs 701 to 704).
@@ -17,8 +21,8 @@ Release 1.2 is commit e9f7f2f.
 Release 1.1 is the first ECO of release 1.0: a clock gate in front of each of the 13
 memory clock pins, put in on the routed 1.0 database, which brings the power on the
 workload from 62.4 to 39.6 mW (runs 601 to 605). One `make signoff` from a clean
-checkout rebuilds and signs off all three, each with its record, and runs every own
-check on each. The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
+checkout rebuilds and signs off all four, each with its record, and runs every own
+check and the full equivalence proof of the routed netlist on each. The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
 the patch in `eco/`. The die outline is 211.968 x 141.210 um (29,932 um2), 1.5 to 1 at
 50% utilization of the first placement.
 
@@ -31,12 +35,17 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.0 | `signoff/penkridge_cfr.toml` | 34b195d | 860.16 MHz | +47.8 ps | +9.1 ps | 62.4 mW | 1.21% | 70,325 | 1.02% | 51.6% | 501, 502 |
 | 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 1.02% | 51.6% | 603 to 605 |
 | 1.2 | `signoff/penkridge_cfr_983.toml` | e9f7f2f | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
+| 1.3 | `signoff/penkridge_cfr_13.toml` | see run 804 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 1.12% | 52.3% | 801, 803, 804 |
 
-Cells are the synthesized count of the configuration's RTL. The ECO's routed block
-keeps every cell of 1.0 in its place and adds the 13 gates. The grade is synthesized,
-placed and routed anew from 1.1's RTL, in 1.1's outline, pins and power grid.
-`make handoff` delivers the views of release 1.1, `make handoff RELEASE=1.2` those of
-the grade and `make handoff RELEASE=1.0` those of 1.0.
+Cells are the synthesized count of the configuration's RTL; release 1.3's spare cells
+are placed with the design and counted apart. The ECO's routed block keeps every cell
+of 1.0 in its place and adds the 13 gates. The grade and release 1.3 are synthesized,
+placed and routed anew from 1.1's RTL, in 1.1's outline, pins and power grid. Release
+1.3 supersedes release 1.1 at 860.16 MHz. `make handoff RELEASE=1.3` delivers the views
+of release 1.3 with its spare cell list, `make handoff` those of release 1.1,
+`make handoff RELEASE=1.2` those of the grade and `make handoff RELEASE=1.0` those of
+1.0. The integration notes give the spare cells and the procedure of a metal-only fix
+(section 7.6).
 
 ## Targets and results
 
@@ -62,6 +71,8 @@ estimates.
 | DRC, LVS, routing | clean | 0 markers in the sampled windows at three seeds, pass | 703 |
 | Die outline | 29,930 to 29,934 um2, aspect 1.49 to 1.51 | 29,932 um2, 1.501 | 703 (`goals`) |
 | Grade frozen against 1.1 | ports, pins, order, outline | 0 changes | 703 (`frozen`) |
+| Release 1.3 frozen against 1.1 | ports, pins, order, outline | 0 changes | 803 (`frozen`) |
+| Release 1.3 spare cells | about 1% of the cells, at most 2%; every cell within 30 um of each kind | 936 cells in 39 islands, 1.2% of 77,797 placed cells, 126.2 um2, 1.19 uW leakage at TT; reach 25.9 um | 803 (own check) |
 | ECO frozen against 1.0 | ports, pins, order, outline, placement, logic | 13 cells added, none moved or removed, 76 nets routed again | 603, 605 (`frozen`) |
 | Global route overflow | no edge over the adjusted capacity | 0 (5 edges over it before the last repair rounds) | 702 |
 | Hold buffers | explained by class | 1,036 (966), of which 187 on scan hops | 702 |
@@ -115,14 +126,20 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
   resistances, not as a net derate, which also changes wire slews (run 602).
 - The drop is computed with ideal supplies at the M9 pins, and the memories' timing,
   power and drop rest on typical-only views, so those figures are estimates.
-- `make signoff` runs the project's full equivalence proof of the routed netlist on
-  the ECO but not on the grade, where only the sign-off's own check runs (2,463 of
-  44,423 compare points rest on random cycles). The proof passed once on the release
-  netlist of the grade (run 704).
-- The figures of release 1.0's views in the integration notes had been read at the
-  first point of each table, not at the 10 fF load that the text gave. Section 7.2 now
-  says how its figures are read; the table of run 602 (the wire derate) still names a
-  10 fF load, which was not checked again.
+- Run 802 read run 602's wire-derate table again at 10 fF, and every figure came out
+  the same. 20 of the 43 outputs start their tables above 10 fF, so their figures lie
+  below the first point, on the line of the first two. The largest input hold of the
+  views of releases 1.1 and 1.2 in section 7.2 was read another way than
+  `scripts/view_figures.py` reads it, and how was not recorded.
+- Release 1.3's global routing leaves 18 edges over the adjusted capacity, each with
+  free tracks, because its congestion repair stops after seven rounds: with the larger
+  repair margin, later rounds spread the hot spots (run 801). Detailed routing ended
+  with 0 violations.
+- Release 1.3 has 1,123 hold buffers against 1.1's 966, 430 of them between units
+  against 211; those paths were not analysed one by one (run 803).
+- The spare cell check fails on a used spare, whose inputs are no longer tied, and has
+  no list of used spares yet: the first metal-only fix must add one. The procedure of
+  section 7.6 has not been tried on the layout.
 - DRC is sampled: each run checks a fifth of the die's windows, and three seeds were
   run on the 1.0 layout (run 501) and on the grade's (run 703).
 
