@@ -594,9 +594,13 @@ Fault                 Broken view                                   Part that fa
 
 Release 1.3 is release 1.1's function laid out afresh at 860.16 MHz with spare cells
 (section 6.3), signed off with its own configuration (``signoff/penkridge_cfr_13.toml``,
-run 803). It supersedes release 1.1 at that clock. Its release runs, one ``make
-signoff`` from a clean checkout, the release bars and ``make handoff RELEASE=1.3``, are
-recorded in run 804.
+run 803). It supersedes release 1.1 at that clock. Release 1.3 is commit 90ab40f. One
+``make signoff`` from a clean checkout of that commit rebuilt and signed off releases
+1.0, 1.1 and 1.2 with their unchanged records, then built release 1.3 from its synthesis
+and signed it off, and passed every own check and the full equivalence proof of the
+routed netlist on all four. The release bars passed on release 1.3's configuration, and
+``make handoff RELEASE=1.3`` delivered its views and spare list with the read-in at
+860.16 MHz, on the same build (run 804).
 
 Release 1.2 is commit e9f7f2f, the 983.04 MHz grade of release 1.1 of section 6.2. One
 ``make signoff`` from a clean checkout of that commit rebuilt and signed off releases

@@ -118,10 +118,17 @@ and the pick loop +47.5 ps.
 The picture shows the 39 islands in red. ``runs/803_units.png`` shows the registers
 coloured by unit.
 
-4 Not run
-=========
+4 DRC seeds and what was not run
+================================
 
-DRC at seeds 2 and 3 ran on the same GDS with their own output folders and are
-recorded in the release run. Global routing left 18 edges over the adjusted capacity
-after its seven repair rounds, each with free tracks, and detailed routing ended with
-0 violations. The sign-off's DRC samples 66 of 330 windows a seed.
+DRC ran again on the same GDS at seeds 2 and 3, each with its own output folder
+(``signoff run signoff/penkridge_cfr_13.toml --only drc --seed N -j 3``), 36 and 35
+minutes side by side. Both passed with 0 markers in the judged rules, on 66 of the
+die's 330 windows each, as the sign-off's own run did at its default seed::
+
+    PASS  drc          3 of 3 items passed, 2169 s
+    PASS  drc          3 of 3 items passed, 2107 s
+
+Global routing left 18 edges over the adjusted capacity after its seven repair rounds,
+each with free tracks, and detailed routing ended with 0 violations. DRC is sampled,
+so about half of the windows were not checked at any of the three seeds.

@@ -48,3 +48,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 801,2026-12-24,225e34e,global-route,-32.4,,10.2,7,,,70478,release 1.1's patched RTL by the grade's flow at 1162.6 ps without spares: placement +4.2 ps; 33 edges then 7 after 12 congestion repair rounds; setup -32.4 ps after the repair (guard stopped the flow)
 801,2026-12-24,225e34e,route,33.2,0,9.9,1,0,,70478,the same with 39 islands of 24 spare cells: placement +26.9 ps; 47 edges then 1; routed +33.2 ps at SS and +9.9 ps hold at FF by the flow's reports; spare flop clocks open (fixed); margin 45 ps then diverged in rounds 8 to 12 (-1247.7 ps) and 7 rounds kept
 803,2026-12-24,60a0056,signoff,51.8,0,9.6,0,0,12609.2,70478,release 1.3 sign-off with --record: SIGNOFF PASS 29 checks; power 39.68 mW; drop 0.98%; frozen ports pins order outline against 1.1 with 0 changes; 936 spare cells leaking 1.19 uW; reach 25.9 um; views read in at 860.16 MHz within 1.0 ps; 1123 hold buffers
+804,2026-12-25,90ab40f,signoff,51.8,0,9.6,0,0,12609.2,70478,make signoff from a clean checkout: SIGNOFF PASS for 1.0 (29 checks) 1.1 (30) the grade (30) and release 1.3 (30) with every record equal; every own check and the four equivalence proofs passed; 1.3's DEF byte-identical to run 803's; CI passed in 24 min
+804,2026-12-25,90ab40f,release,51.8,0,9.6,0,0,12609.2,70478,release bars on release 1.3's configuration on the build of the clean make signoff: SIGNOFF PASS with 30 checks; make handoff RELEASE=1.3 with its read-in at 860.16 MHz passed (worst -1.0 ps) and the spare list of 936 cells

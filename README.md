@@ -13,6 +13,7 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 afresh at 860.16 MHz by the grade's flow, in release 1.1's outline with the same pins in
 the same places and order, with 39 islands of spare cells (936 cells) for logic fixes
 in the metal layers alone. It supersedes release 1.1 at 860.16 MHz (runs 801 to 804).
+Release 1.3 is commit 90ab40f.
 Release 1.2 is a 983.04 MHz speed grade of
 release 1.1: the same RTL, testbench and cycle counts, laid out afresh at 1,017.3 ps in
 the same outline, with the same pins in the same places and within the same 50 mW
@@ -35,7 +36,7 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.0 | `signoff/penkridge_cfr.toml` | 34b195d | 860.16 MHz | +47.8 ps | +9.1 ps | 62.4 mW | 1.21% | 70,325 | 1.02% | 51.6% | 501, 502 |
 | 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 1.02% | 51.6% | 603 to 605 |
 | 1.2 | `signoff/penkridge_cfr_983.toml` | e9f7f2f | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
-| 1.3 | `signoff/penkridge_cfr_13.toml` | see run 804 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 1.12% | 52.3% | 801, 803, 804 |
+| 1.3 | `signoff/penkridge_cfr_13.toml` | 90ab40f | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 1.12% | 52.3% | 801, 803, 804 |
 
 Cells are the synthesized count of the configuration's RTL; release 1.3's spare cells
 are placed with the design and counted apart. The ECO's routed block keeps every cell
