@@ -13,7 +13,7 @@ BUILD   := build
 all: test
 
 # Tests run by CI
-test: model-test cases-check reset-random bench bench-eco
+test: model-test cases-check reset-random bench bench-eco bench-r14 reset-random-r14 compare-r14 compare-r14-selftest
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -v
@@ -110,3 +110,4 @@ include tools/simulation.mk
 -include eco/eco.mk
 -include grade/grade.mk
 -include r13/r13.mk
+-include r14/r14.mk

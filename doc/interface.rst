@@ -126,6 +126,22 @@ leaves in cycle ``D + 7*(i div 4) + (i mod 4)`` and status word ``w`` in cycle
 starts the drain slot. ``DRAIN_OFFSET`` is 24. With the input at its specified rate, the
 first sample of window N leaves about 1,370 cycles after it entered.
 
+The range of a sample part (I or Q) depends on the release, as listed below. Status words
+leave unchanged in every release, and TUSER, TLAST and the beat timing are the same.
+
+=================== =============== =======================================================
+Release             Sample part     Rule
+=================== =============== =======================================================
+1.0, 1.1, 1.2, 1.3  -32768 to 32767 full range
+1.4                 -32767 to 32767 symmetric: a part that would leave as -32768 (0x8000)
+                                    leaves as -32767 (0x8001), in corrected and
+                                    uncorrected windows alike
+=================== =============== =======================================================
+
+From release 1.4 the receiver can therefore negate and conjugate every sample in 16
+bits. A status word half of 0x8000 occurs only as window number 32,768 in word 0, and is
+sent as it is.
+
 The status words are listed below. Fields marked as cycle counts depend on the RTL's
 schedule and are held to their bounds rather than to the reference model.
 
@@ -140,7 +156,7 @@ Word   Bits    Field
 1      19:12   longest pick iteration in cycles (cycle count)
 1      28:20   pursuit cycles, from the slot start to the last result written (cycle count)
 1      31:29   zero
-2      0       UNCORRECTED, the samples are the input samples
+2      0       UNCORRECTED, the samples are the input samples, within the output range
 2      1       UNCONFIGURED
 2      2       KERNEL_WRITE
 2      3       PULSE_WRITE

@@ -97,6 +97,26 @@ formed exactly (``re = aI*bI - aQ*bQ``, ``im = aI*bQ + aQ*bI``) and rounded once
 ``conj`` negates the Q part. The conjugate of a kernel entry saturates the negated Q
 part to 16 bits, so that -32768 becomes 32767, both in the lanes and in the solver.
 
+3.3 Output range
+----------------
+
+The range in which a sample part (I or Q) leaves the block depends on the release, as
+listed below. Predistortion after the block negates and conjugates the samples, and
+-32768 has no 16-bit negation.
+
+=================== =============== =======================================================
+Release             Output range    Rule
+=================== =============== =======================================================
+1.0, 1.1, 1.2, 1.3  -32768 to 32767 full range, every part leaves as computed
+1.4                 -32767 to 32767 symmetric, a part of -32768 (0x8000) leaves as -32767
+                                    (0x8001)
+=================== =============== =======================================================
+
+The rule acts only on sample beats at the output port, in corrected and uncorrected
+windows alike. Status words, TUSER, TLAST, the beat timing, the cycle counts and all
+internal arithmetic are the same in every release: the pulse adder still saturates to
+-32768 after each pulse (section 8.1), and the lanes and the solver are unchanged.
+
 4 Ingress
 =========
 
@@ -275,7 +295,8 @@ cycles apart, so the read-modify-write pipeline forwards its own results.
 8.2 Uncorrected windows
 -----------------------
 
-A window passes uncorrected, with its samples unchanged and its status flags set, when:
+A window passes uncorrected, with its samples unchanged (in release 1.4 within the output
+range of section 3.3) and its status flags set, when:
 
 - the threshold or the budget was unconfigured at its first sample, or the kernel table
   was unconfigured at the start of its pursuit slot, or the pulse table was unconfigured
@@ -293,6 +314,8 @@ samples in the first four cycles of every seven, and the three status words in c
 ``D + 445`` to ``D + 447``. ``D`` is a fixed number of cycles after the boundary that starts
 the drain slot (``DRAIN_OFFSET``, Penkridge-CFR Interface, section 3). A drain therefore
 ends within 448 cycles of its start, before the next drain can begin.
+The egress sends each sample within the output range of its release (section 3.3) and
+each status word unchanged.
 
 9 Configuration
 ===============

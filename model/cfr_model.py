@@ -422,13 +422,46 @@ def status_masks(window):
 
 
 # ============================================================================
+# Output range
+# ============================================================================
+
+# Releases 1.0 to 1.3 send the full 16-bit range. From release 1.4 the output
+# range is symmetric: a sample part (I or Q) of -32768, which has no 16-bit
+# negation, leaves as -32767. Status words and all internal arithmetic are the
+# same in every release.
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
+SYMMETRIC_FROM = "1.4"
+DEFAULT_RELEASE = "1.3"
+
+
+def symmetric_output(release):
+    """True when the release sends the symmetric output range."""
+    if release not in RELEASES:
+        raise ValueError("unknown release %r, one of %s" % (release, ", ".join(RELEASES)))
+    return RELEASES.index(release) >= RELEASES.index(SYMMETRIC_FROM)
+
+
+def symmetric_part(value):
+    return -32767 if value == -32768 else value
+
+
+def output_sample(sample, release=DEFAULT_RELEASE):
+    """A sample as it leaves the block in the release."""
+    if symmetric_output(release):
+        return (symmetric_part(sample[0]), symmetric_part(sample[1]))
+    return tuple(sample)
+
+
+# ============================================================================
 # Stream model
 # ============================================================================
 
 class StreamModel:
     """Port-level model of the block, stepped once per clock cycle."""
 
-    def __init__(self):
+    def __init__(self, release=DEFAULT_RELEASE):
+        symmetric_output(release)
+        self.release = release
         self.cycle = 0
         self.epoch = -1
         self.in_reset = True
@@ -569,7 +602,8 @@ class StreamModel:
         for i, sample in enumerate(window["samples"]):
             self.outputs.append({"epoch": self.epoch, "in_cycle": window["in_cycles"][i],
                                  "user": 0, "last": int(i == WINDOW - 1),
-                                 "mask": FULL_MASK, "data": sample_word(sample),
+                                 "mask": FULL_MASK,
+                                 "data": sample_word(output_sample(sample, self.release)),
                                  "out_cycle": drain_cycle(start, i),
                                  "window": window["number"]})
         words = status_words(window)
@@ -700,8 +734,8 @@ class StreamModel:
         return outputs, self.windows
 
 
-def run_stream(cycles):
-    model = StreamModel()
+def run_stream(cycles, release=DEFAULT_RELEASE):
+    model = StreamModel(release)
     for rst_n, valid, user, last, data in cycles:
         model.step(rst_n, valid, user, last, data)
     return model.finish()

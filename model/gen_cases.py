@@ -875,6 +875,216 @@ def run_random():
     return stimulus
 
 
+# ============================================================================
+# Release 1.4: symmetric output range
+# ============================================================================
+
+SYMMETRIC_THRESHOLD = 4000
+
+# above every magnitude, so a window has no candidate and is corrected with no pick
+NO_CANDIDATE_THRESHOLD = 0xFFFF
+
+# Parts of -32768 in I and Q, in even and odd samples, in both parts of one
+# sample and at the window's edges (sample 255 carries TLAST), and the values
+# next to the bound, which leave as they are.
+EDGE_SAMPLES = {
+    0: (-32768, 1200), 1: (-700, -32768),
+    10: (-32768, 300), 13: (-32768, -300),
+    20: (-450, -32768), 23: (450, -32768),
+    30: (-32768, -32768), 33: (-32768, -32768),
+    40: (32767, -32767), 43: (-32767, 32767),
+    50: (-32766, 32766), 53: (-32767, -32767),
+    254: (-32768, 32767), 255: (32767, -32768),
+}
+
+# Single picks 59 to 61 samples apart, beyond the kernel's reach, so that each
+# keeps its excess as its amplitude. The pulse moves each neighbour by about
+# 0.72 of the excess along the peak's direction, (peak, value, neighbour
+# value, part): peaks at even positions move odd neighbours and the reverse.
+SATURATING_PEAKS = [(40, (30000, 0), -20000, 0), (101, (30000, 0), -20000, 0),
+                    (160, (0, 30000), -20000, 1), (221, (0, 30000), -20000, 1)]
+POSITIVE_PEAKS = [(60, (-30000, 0), 20000, 0), (121, (0, -30000), 20000, 1)]
+# neighbours set so that the corrected part is exactly -32767
+EXACT_PEAKS = [(180, (30000, 0), 0), (241, (0, 30000), 1)]
+
+
+def with_samples(window, samples):
+    for position, value in samples.items():
+        window[position] = value
+    return window
+
+
+def with_peaks(window, peaks):
+    for position, value, neighbour, part in peaks:
+        window[position] = value
+        for side in (position - 1, position + 1):
+            sample = list(window[side])
+            sample[part] = neighbour
+            window[side] = tuple(sample)
+    return window
+
+
+def exact_neighbours(window, peaks, threshold, target=-32767):
+    """Neighbours of the peaks whose corrected part is exactly the target."""
+    with_peaks(window, [(p, value, 0, part) for p, value, part in peaks])
+    result = model.process_window(window, threshold, 8, STANDARD_KERNEL, STANDARD_TAPS)
+    for position, _, part in peaks:
+        for side in (position - 1, position + 1):
+            step = window[side][part] - result["samples"][side][part]
+            sample = list(window[side])
+            sample[part] = target + step
+            window[side] = tuple(sample)
+    return window
+
+
+def run_symmetric():
+    rng = np.random.default_rng(21)
+    stimulus = Stimulus()
+    stimulus.start()
+
+    # window 0: unconfigured, so it passes uncorrected
+    # window 1: corrected, the pulse adder saturates at -32768
+    # window 2: corrected, the adder saturates at 32767 and ends at -32767
+    # window 3: passes uncorrected, a kernel packet arrives in its pursuit slot
+    # window 4: corrected with no pick, its threshold above every magnitude
+    windows = [noise(rng, model.WINDOW, 200) for _ in range(5)]
+    with_samples(windows[0], EDGE_SAMPLES)
+    with_peaks(windows[1], SATURATING_PEAKS)
+    with_peaks(windows[2], POSITIVE_PEAKS)
+    exact_neighbours(windows[2], EXACT_PEAKS, SYMMETRIC_THRESHOLD)
+    with_samples(windows[3], EDGE_SAMPLES)
+    with_samples(windows[4], EDGE_SAMPLES)
+
+    stimulus.stream(windows[0])
+    configure(stimulus, SYMMETRIC_THRESHOLD, 8)
+    # windows 1 on, counted in samples offered since the reset
+    samples = [x for window in windows[1:] for x in window] + padding(rng)
+    inserts = {before_window(4): [threshold_packet(NO_CANDIDATE_THRESHOLD)],
+               before_window(5): [threshold_packet(SYMMETRIC_THRESHOLD)]}
+    split = window_start(4) + 50 - model.WINDOW
+    stimulus.stream(samples[:split], inserts=inserts)
+    stimulus.send(kernel_packet(STANDARD_KERNEL))
+    stimulus.flush()
+    stimulus.stream(samples[split:], inserts=inserts)
+    stimulus.finish()
+    return stimulus
+
+
+def clipped_parts(samples, positions, amplitudes, taps):
+    """Parts that the pulse adder's last update of them saturated, as correct() runs."""
+    x = [list(sample) for sample in samples]
+    clipped = {}
+    for p, amplitude in zip(positions, amplitudes):
+        for t in range(model.TAPS):
+            n = p - 24 + t
+            if not 0 <= n < len(x):
+                continue
+            step = model.crnd(model.cmul(amplitude, taps[t]), 13)
+            for part in range(2):
+                value = x[n][part] - step[part]
+                x[n][part] = model.sat16(value)
+                if value != x[n][part]:
+                    clipped[(n, part)] = value
+                else:
+                    clipped.pop((n, part), None)
+    return clipped, [tuple(sample) for sample in x]
+
+
+PART_NAMES = ("I", "Q")
+
+
+def check_symmetric(name, stimulus, outputs, windows, release):
+    """Fails unless the case holds every beat it is built for; returns them."""
+    symmetric = model.symmetric_output(release)
+    minimum = -32767 if symmetric else -32768
+    claims = []
+
+    def require(condition, text):
+        if not condition:
+            raise ValueError("%s: %s" % (name, text))
+
+    drained_windows = {w["number"]: w for w in windows if w["drain_start"] is not None}
+    beats = {}
+    for index, beat in enumerate(outputs):
+        beats.setdefault(beat["window"], []).append(index)
+    require(len({w["epoch"] for w in windows}) == 1, "one epoch")
+
+    def window_of(number, uncorrected, flag=0, count=None):
+        require(number in drained_windows, "window %d is not drained" % number)
+        window = drained_windows[number]
+        require(bool(window["flags"] & model.FLAG_UNCORRECTED) == uncorrected
+                and window["flags"] & flag == flag,
+                "window %d has flags %#x" % (number, window["flags"]))
+        if count is not None:
+            require(window["count"] == count, "window %d has %d picks, not %d"
+                    % (number, window["count"], count))
+        require(len(beats[number]) == model.WINDOW + 3, "window %d is cut" % number)
+        return window
+
+    def claim(window, n, part, inside, leaving, what):
+        index = beats[window["number"]][n]
+        beat = outputs[index]
+        out = model.word_sample(beat["data"])[part]
+        require(beat["user"] == 0 and window["samples"][n][part] == inside and out == leaving,
+                "window %d sample %d %s is %d inside and %d at the output, not %d and %d"
+                % (window["number"], n, PART_NAMES[part], window["samples"][n][part], out,
+                   inside, leaving))
+        claims.append("window %d sample %3d (%s) beat %5d %s: %6d -> %6d, %s"
+                      % (window["number"], n, "even" if n % 2 == 0 else "odd", index,
+                         PART_NAMES[part], inside, leaving, what))
+
+    def passed_through(window, what):
+        for n, value in sorted(EDGE_SAMPLES.items()):
+            require(window["in_samples"][n] == value, "window %d sample %d is not its input"
+                    % (window["number"], n))
+            for part in range(2):
+                inside = value[part]
+                leaving = minimum if inside == -32768 else inside
+                if inside == -32768 or abs(inside) == 32767:
+                    claim(window, n, part, inside, leaving, what)
+
+    # uncorrected windows and a corrected one with no pick pass their input
+    passed_through(window_of(0, True, model.FLAG_UNCONFIGURED), "uncorrected, unconfigured")
+    passed_through(window_of(3, True, model.FLAG_KERNEL_WRITE), "uncorrected, kernel write")
+    window = window_of(4, False, count=0)
+    require(window["threshold"] == NO_CANDIDATE_THRESHOLD and window["found"] == 0,
+            "window 4 has candidates")
+    passed_through(window, "corrected with no pick")
+
+    # corrected windows: the pulse adder saturates, or ends exactly at -32767
+    for number, peaks, exact in ((1, SATURATING_PEAKS, ()), (2, POSITIVE_PEAKS, EXACT_PEAKS)):
+        window = window_of(number, False, count=len(peaks) + len(exact))
+        result = window["result"]
+        clipped, replayed = clipped_parts(window["in_samples"],
+                                          [p[0] for p in result["picks"]],
+                                          result["amplitudes"], window["taps"])
+        require(replayed == window["samples"], "the replay of window %d differs" % number)
+        for position, _, neighbour, part in peaks:
+            for n in (position - 1, position + 1):
+                bound = 32767 if neighbour > 0 else -32768
+                require(window["in_samples"][n][part] == neighbour and (n, part) in clipped
+                        and (clipped[(n, part)] > bound if bound > 0 else clipped[(n, part)] < bound),
+                        "window %d sample %d %s does not saturate" % (number, n, PART_NAMES[part]))
+                leaving = minimum if bound < 0 else bound
+                claim(window, n, part, bound, leaving,
+                      "corrected, adder saturates from %d" % clipped[(n, part)])
+        for position, _, part in exact:
+            for n in (position - 1, position + 1):
+                require((n, part) not in clipped, "window %d sample %d saturates" % (number, n))
+                claim(window, n, part, -32767, -32767, "corrected, adder ends there")
+
+    # no sample part of -32768 leaves in the symmetric range, status words as they are
+    for window in drained_windows.values():
+        words = model.status_words(window)
+        for w, index in enumerate(beats[window["number"]][model.WINDOW:]):
+            require(outputs[index]["data"] == words[w], "status word changed")
+    if symmetric:
+        low = [index for index, beat in enumerate(outputs) if not beat["user"]
+               and -32768 in model.word_sample(beat["data"])]
+        require(not low, "beat %d leaves with -32768" % (low[0] if low else 0))
+    return claims
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -889,21 +1099,42 @@ RUNS = {
     "reset_kernel": run_reset_kernel,
 }
 
+# Directed cases of a release, each with the check that its expected output
+# holds every beat it is built for.
+DIRECTED = {
+    "symmetric": (run_symmetric, check_symmetric),
+}
+
+# The case sets: releases 1.0 to 1.3 share the locked cases in the case folder,
+# release 1.4 has every locked case again with its own output range, and its
+# directed cases, in the subfolder r14.
+CASE_SETS = {
+    "locked": {"folder": "", "release": model.DEFAULT_RELEASE, "runs": list(RUNS),
+               "header": HEADER},
+    "r14": {"folder": "r14", "release": "1.4", "runs": list(RUNS) + list(DIRECTED),
+            "header": "// generated by model/gen_cases.py --release 1.4, do not edit"},
+}
+
+
+def case_set(release):
+    """Name of the case set that holds a release's cases."""
+    return "r14" if model.symmetric_output(release) else "locked"
+
 
 # ============================================================================
 # Case files
 # ============================================================================
 
-def stimulus_lines(cycles):
-    lines = [HEADER, "%09x" % len(cycles)]
+def stimulus_lines(cycles, header=HEADER):
+    lines = [header, "%09x" % len(cycles)]
     for rst_n, valid, user, last, data in cycles:
         word = (rst_n << 35) | (valid << 34) | (user << 33) | (last << 32) | data
         lines.append("%09x" % word)
     return lines
 
 
-def expected_lines(outputs):
-    lines = [HEADER, "%024x" % len(outputs)]
+def expected_lines(outputs, header=HEADER):
+    lines = [header, "%024x" % len(outputs)]
     for beat in outputs:
         if beat["epoch"] >= 1 << 8 or beat["in_cycle"] >= 1 << 20:
             raise ValueError("epoch or input cycle out of range")
@@ -929,7 +1160,7 @@ def summary(name, cycles, outputs, windows):
     full = sum(1 for w in drained if w["found"] >= model.FILE_SIZE and w["count"] == 8
                and not w["flags"] & model.FLAG_UNCORRECTED)
     epochs = len({w["epoch"] for w in windows})
-    return "%-12s %6d cycles %5d beats %3d drained %3d uncorrected %3d full %d epochs" % (
+    return "%-16s %6d cycles %5d beats %3d drained %3d uncorrected %3d full %d epochs" % (
         name, len(cycles), len(outputs), len(drained), flagged, full, epochs)
 
 
@@ -938,39 +1169,80 @@ def read_text(path):
         return handle.read()
 
 
-def build(name):
-    stimulus = RUNS[name]()
-    outputs, windows = model.run_stream(stimulus.cycles)
+def stimulus_of(name):
+    if name in RUNS:
+        return RUNS[name]()
+    if name in DIRECTED:
+        return DIRECTED[name][0]()
+    raise KeyError("unknown run %s" % name)
+
+
+def expect(name, stimulus, release=model.DEFAULT_RELEASE):
+    """Expected outputs of a stimulus in a release; a directed case checks its claims."""
+    outputs, windows = model.run_stream(stimulus.cycles, release)
     check_case(name, stimulus.cycles, outputs, windows)
+    if name in DIRECTED:
+        stimulus.claims = DIRECTED[name][1](name, stimulus, outputs, windows, release)
+    return outputs, windows
+
+
+def build(name, release=model.DEFAULT_RELEASE):
+    stimulus = stimulus_of(name)
+    outputs, windows = expect(name, stimulus, release)
     return stimulus, outputs, windows
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", default=CASES, help="case folder")
+    parser.add_argument("--out", default=CASES,
+                        help="case folder; release 1.4's cases are in its subfolder r14")
+    parser.add_argument("--release", choices=model.RELEASES,
+                        help="write or check one release's cases: 1.0 to 1.3 the locked "
+                             "cases, 1.4 those of r14 (default: the locked cases, and "
+                             "with --check both sets)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing")
+    parser.add_argument("--verbose", action="store_true",
+                        help="list the beats that each directed case is built for")
     args = parser.parse_args()
 
-    names = args.names or list(RUNS)
+    if args.release:
+        sets = [case_set(args.release)]
+    else:
+        sets = list(CASE_SETS) if args.check else ["locked"]
+    runs = [name for key in sets for name in CASE_SETS[key]["runs"]]
+    names = args.names or list(dict.fromkeys(runs))
     stale = []
     for name in names:
-        if name not in RUNS:
-            parser.error("unknown run %s" % name)
-        stimulus, outputs, windows = build(name)
-        files = {name + ".stim": stimulus_lines(stimulus.cycles),
-                 name + ".exp": expected_lines(outputs)}
-        for file_name, lines in files.items():
-            path = os.path.join(args.out, file_name)
-            text = "\n".join(lines) + "\n"
-            if args.check:
-                if not os.path.exists(path) or read_text(path) != text:
-                    stale.append(file_name)
-            else:
-                with open(path, "w") as handle:
-                    handle.write(text)
-        print(summary(name, stimulus.cycles, outputs, windows))
+        if name not in runs:
+            owners = [key for key, config in CASE_SETS.items() if name in config["runs"]]
+            parser.error("unknown run %s%s" % (name, " in these cases, it is one of %s"
+                                               % ", ".join(owners) if owners else ""))
+        stimulus = stimulus_of(name)
+        for key in sets:
+            config = CASE_SETS[key]
+            if name not in config["runs"]:
+                continue
+            outputs, windows = expect(name, stimulus, config["release"])
+            folder = os.path.join(args.out, config["folder"])
+            files = {name + ".stim": stimulus_lines(stimulus.cycles, config["header"]),
+                     name + ".exp": expected_lines(outputs, config["header"])}
+            for file_name, lines in files.items():
+                path = os.path.join(folder, file_name)
+                text = "\n".join(lines) + "\n"
+                if args.check:
+                    if not os.path.exists(path) or read_text(path) != text:
+                        stale.append(os.path.join(config["folder"], file_name))
+                else:
+                    os.makedirs(folder, exist_ok=True)
+                    with open(path, "w") as handle:
+                        handle.write(text)
+            print(summary(os.path.join(config["folder"], name), stimulus.cycles, outputs,
+                          windows))
+            if args.verbose:
+                for line in getattr(stimulus, "claims", []):
+                    print("    " + line)
 
     if stale:
         print("out of date: " + " ".join(stale))

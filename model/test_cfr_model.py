@@ -5,6 +5,7 @@
 import math
 import os
 import random
+import re
 import shutil
 import sys
 import tempfile
@@ -447,6 +448,170 @@ class CorrectionTest(unittest.TestCase):
 
 
 # ============================================================================
+# Output range
+# ============================================================================
+
+def differing_parts(full, symmetric):
+    """(index, part, before, after) of every output part that differs."""
+    changes = []
+    for index, (before, after) in enumerate(zip(full, symmetric)):
+        for key in ("epoch", "in_cycle", "user", "last", "mask", "out_cycle", "window"):
+            if before[key] != after[key]:
+                raise AssertionError("beat %d: %s differs" % (index, key))
+        old = model.word_sample(before["data"])
+        new = model.word_sample(after["data"])
+        for part in range(2):
+            if old[part] != new[part]:
+                changes.append((index, part, old[part], new[part]))
+    return changes
+
+
+class OutputRangeTest(unittest.TestCase):
+
+    def test_releases(self):
+        for release in ("1.0", "1.1", "1.2", "1.3"):
+            self.assertFalse(model.symmetric_output(release), release)
+        self.assertTrue(model.symmetric_output("1.4"))
+        self.assertFalse(model.symmetric_output(model.DEFAULT_RELEASE))
+        for release in ("1.5", "14", None, 1.4):
+            with self.assertRaises(ValueError):
+                model.symmetric_output(release)
+        with self.assertRaises(ValueError):
+            model.StreamModel("2.0")
+
+    def test_only_minimum_changes(self):
+        changed = [v for v in range(-32768, 32768) if model.symmetric_part(v) != v]
+        self.assertEqual(changed, [-32768])
+        self.assertEqual(model.symmetric_part(-32768), -32767)
+        for value in (-32767, -32766, -1, 0, 1, 32767):
+            self.assertEqual(model.symmetric_part(value), value)
+
+    def test_each_part(self):
+        cases = [((-32768, 5), (-32767, 5)), ((5, -32768), (5, -32767)),
+                 ((-32768, -32768), (-32767, -32767)), ((32767, -32767), (32767, -32767))]
+        for sample, symmetric in cases:
+            self.assertEqual(model.output_sample(sample, "1.4"), symmetric)
+            for release in ("1.0", "1.1", "1.2", "1.3"):
+                self.assertEqual(model.output_sample(sample, release), sample)
+        self.assertEqual(model.sample_word(model.output_sample((-32768, -32768), "1.4")),
+                         0x80018001)
+
+    def test_stream_changes_samples_alone(self):
+        # an unconfigured window passes uncorrected, a configured one is corrected
+        samples = gen_cases.flat(2 * model.WINDOW, 30)
+        for n, value in ((0, (-32768, 0)), (7, (0, -32768)), (100, (-32768, -32768)),
+                         (101, (32767, -32767))):
+            samples[n] = value
+            samples[model.WINDOW + 2 * n + 20] = value
+        stimulus = gen_cases.Stimulus()
+        stimulus.start()
+        stimulus.stream(samples[:model.WINDOW])
+        gen_cases.configure(stimulus, 7000, 8)
+        stimulus.stream(samples[model.WINDOW:] + gen_cases.flat(3 * model.WINDOW, 20))
+        stimulus.finish(idle=500)
+        full, windows = model.run_stream(stimulus.cycles)
+        symmetric, symmetric_windows = model.run_stream(stimulus.cycles, "1.4")
+        self.assertEqual(len(full), len(symmetric))
+        changes = differing_parts(full, symmetric)
+        self.assertTrue(changes)
+        for index, part, before, after in changes:
+            self.assertEqual((full[index]["user"], before, after), (0, -32768, -32767))
+        # every -32768 of the full range is changed, and nothing else
+        minimum = [(i, part) for i, beat in enumerate(full) if not beat["user"]
+                   for part in range(2) if model.word_sample(beat["data"])[part] == -32768]
+        self.assertEqual(minimum, [(index, part) for index, part, _, _ in changes])
+        self.assertEqual({w["number"]: bool(w["flags"] & model.FLAG_UNCORRECTED)
+                          for w in windows if w["number"] < 2}, {0: True, 1: False})
+        # inside the block the samples keep -32768
+        self.assertEqual([w["samples"] for w in windows],
+                         [w["samples"] for w in symmetric_windows])
+
+    def test_status_word_half_unchanged(self):
+        # window number 32768 puts 0x8000 in word 0 bits 15:0, the only status
+        # half that can hold it; it needs 32,768 windows, so only the model shows it
+        for release in ("1.3", "1.4"):
+            stream = model.StreamModel(release)
+            stream.start_epoch()
+            window = stream.new_window(32768)
+            window.update({"in_cycles": list(range(model.WINDOW)),
+                           "samples": [(-32768, -32768)] * model.WINDOW,
+                           "flags": model.FLAG_UNCORRECTED | model.FLAG_UNCONFIGURED})
+            stream.drain(window, 1000)
+            words = [beat["data"] for beat in stream.outputs if beat["user"]]
+            self.assertEqual(words[0] & 0xFFFF, 0x8000)
+            self.assertEqual(words, model.status_words(window))
+            expected = 0x80018001 if release == "1.4" else 0x80008000
+            self.assertTrue(all(beat["data"] == expected for beat in stream.outputs
+                                if not beat["user"]))
+
+    def test_adder_still_saturates(self):
+        # the pulse adder saturates at -32768 inside the block in every release
+        taps = [(0, 0)] * model.TAPS
+        taps[24] = (8191, 0)
+        samples = [(0, 0)] * model.WINDOW
+        samples[100] = (-30000, 0)
+        out = model.correct(samples, [100], [(131071, 0)], taps)
+        self.assertEqual(out[100], (-32768, 0))
+        self.assertEqual(model.output_sample(out[100], "1.4"), (-32767, 0))
+        self.assertEqual(model.output_sample(out[100], "1.3"), (-32768, 0))
+
+
+class DirectedCaseTest(unittest.TestCase):
+
+    def claimed(self, claims):
+        kinds = set()
+        for line in claims:
+            match = re.match(r"window (\d+) sample +(\d+) \((even|odd)\) beat +\d+ ([IQ]): +"
+                             r"(-?\d+) -> +(-?\d+), (.*)", line)
+            self.assertIsNotNone(match, line)
+            kinds.add((match.group(7).split(",")[0] + ("" if "saturates" not in line else
+                                                      " saturated"),
+                       match.group(4), match.group(3), int(match.group(5)), int(match.group(6))))
+        return kinds
+
+    def test_symmetric_case_holds_its_beats(self):
+        stimulus, outputs, windows = gen_cases.build("symmetric", "1.4")
+        kinds = self.claimed(stimulus.claims)
+        for part in "IQ":
+            for parity in ("even", "odd"):
+                self.assertIn(("uncorrected", part, parity, -32768, -32767), kinds)
+                self.assertIn(("corrected saturated", part, parity, -32768, -32767), kinds)
+                self.assertIn(("corrected with no pick", part, parity, -32768, -32767), kinds)
+            for value in (32767, -32767):
+                self.assertTrue(any(k[1] == part and k[3] == value == k[4] for k in kinds))
+
+        # in full range the same beats leave as -32768
+        full, _ = model.run_stream(stimulus.cycles, "1.3")
+        changes = differing_parts(full, outputs)
+        self.assertEqual(len(changes), sum(1 for k in stimulus.claims if "-32768 -> -32767" in k))
+
+    def test_generator_refuses_a_case_without_its_beats(self):
+        stimulus, outputs, windows = gen_cases.build("symmetric", "1.4")
+        full, full_windows = model.run_stream(stimulus.cycles, "1.3")
+        with self.assertRaises(ValueError):
+            gen_cases.check_symmetric("symmetric", stimulus, full, full_windows, "1.4")
+
+        saved = (gen_cases.SATURATING_PEAKS, gen_cases.EDGE_SAMPLES)
+        try:
+            # neighbours too small to saturate
+            gen_cases.SATURATING_PEAKS = [(p, value, -2000, part)
+                                          for p, value, _, part in saved[0]]
+            with self.assertRaisesRegex(ValueError, "does not saturate"):
+                gen_cases.build("symmetric", "1.4")
+            gen_cases.SATURATING_PEAKS = saved[0]
+            # an input sample that the uncorrected window does not hold
+            gen_cases.EDGE_SAMPLES = dict(saved[1])
+            gen_cases.EDGE_SAMPLES[10] = (-32767, 300)
+            stimulus = gen_cases.run_symmetric()
+            gen_cases.EDGE_SAMPLES = dict(saved[1])
+            gen_cases.EDGE_SAMPLES[12] = (-32768, 0)
+            with self.assertRaises(ValueError):
+                gen_cases.expect("symmetric", stimulus, "1.4")
+        finally:
+            gen_cases.SATURATING_PEAKS, gen_cases.EDGE_SAMPLES = saved
+
+
+# ============================================================================
 # Stream model
 # ============================================================================
 
@@ -709,26 +874,54 @@ class CaseTest(unittest.TestCase):
     def test_cases_are_current(self):
         folder = tempfile.mkdtemp(dir="/tmp")
         try:
-            for name in gen_cases.RUNS:
-                for suffix in (".stim", ".exp"):
-                    shutil.copy(os.path.join(gen_cases.CASES, name + suffix), folder)
+            # the locked cases, and release 1.4's in the subfolder r14
+            for config in gen_cases.CASE_SETS.values():
+                os.makedirs(os.path.join(folder, config["folder"]), exist_ok=True)
+                for name in config["runs"]:
+                    for suffix in (".stim", ".exp"):
+                        shutil.copy(os.path.join(gen_cases.CASES, config["folder"], name + suffix),
+                                    os.path.join(folder, config["folder"]))
             argv = sys.argv
             sys.argv = ["gen_cases.py", "--check", "--out", folder]
             try:
                 self.assertEqual(gen_cases.main(), 0)
 
-                # a corrupted expected file must be reported
-                path = os.path.join(folder, "edges.exp")
-                lines = gen_cases.read_text(path).splitlines()
-                lines[10] = "%024x" % (int(lines[10], 16) ^ 1)
-                with open(path, "w") as handle:
-                    handle.write("\n".join(lines) + "\n")
-                sys.argv = ["gen_cases.py", "--check", "--out", folder, "edges"]
-                self.assertEqual(gen_cases.main(), 1)
+                # a corrupted expected file must be reported, in either set
+                for release, name in (("1.3", "edges"), ("1.4", "edges"), ("1.4", "symmetric")):
+                    subfolder = gen_cases.CASE_SETS[gen_cases.case_set(release)]["folder"]
+                    path = os.path.join(folder, subfolder, name + ".exp")
+                    original = gen_cases.read_text(path)
+                    lines = original.splitlines()
+                    lines[10] = "%024x" % (int(lines[10], 16) ^ 1)
+                    with open(path, "w") as handle:
+                        handle.write("\n".join(lines) + "\n")
+                    sys.argv = ["gen_cases.py", "--check", "--out", folder, name]
+                    self.assertEqual(gen_cases.main(), 1, (release, name))
+                    sys.argv = ["gen_cases.py", "--check", "--out", folder, "--release", release,
+                                name]
+                    self.assertEqual(gen_cases.main(), 1, (release, name))
+                    with open(path, "w") as handle:
+                        handle.write(original)
+                sys.argv = ["gen_cases.py", "--check", "--out", folder, "edges", "symmetric"]
+                self.assertEqual(gen_cases.main(), 0)
             finally:
                 sys.argv = argv
         finally:
             shutil.rmtree(folder)
+
+    def test_release_files(self):
+        # release 1.4's stimuli are the locked ones, and say how they are made
+        header = "// generated by model/gen_cases.py --release 1.4, do not edit"
+        for name in gen_cases.CASE_SETS["r14"]["runs"]:
+            for suffix in (".stim", ".exp"):
+                lines = gen_cases.read_text(
+                    os.path.join(gen_cases.CASES, "r14", name + suffix)).splitlines()
+                self.assertEqual(lines[0], header)
+                self.assertEqual(int(lines[1], 16), len(lines) - 2)
+                if suffix == ".stim" and name in gen_cases.RUNS:
+                    locked = gen_cases.read_text(
+                        os.path.join(gen_cases.CASES, name + suffix)).splitlines()
+                    self.assertEqual(lines[1:], locked[1:], name)
 
     def test_file_format(self):
         lines = gen_cases.read_text(os.path.join(gen_cases.CASES, "edges.stim")).splitlines()
