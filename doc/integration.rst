@@ -281,16 +281,19 @@ The main figures of the views of release 1.1, as run 605 wrote them, and of rele
 1.2, as run 703 wrote them, are listed below. Each is read at the first point of its
 table: clock-to-output delays at zero input slew and the smallest load of the table,
 which is the pin's own capacitance in the view (0.2 to 16.8 fF) with no load of the
-top, checks and the clock tree path at zero slew.
+top, checks and the clock tree path at zero slew. Every figure of every release is read
+by ``scripts/view_figures.py``, which takes the members of a bus with the other pins
+(run 901). Its first form left the buses out and read the largest hold of releases 1.1
+and 1.2 at ``scan_en``, 9 to 17 ps below the figures listed.
 
 ================================== ======================== ======================== ======================== ========================
 Figure                             1.1, slow                1.1, fast                1.2, slow                1.2, fast
 ================================== ======================== ======================== ======================== ========================
 clock tree path, min to max        174.9 to 304.2 ps        111.4 to 196.6 ps        198.0 to 316.1 ps        121.5 to 191.9 ps
-clock to output, early to late     312.0 to 479.3 ps        185.6 to 281.2 ps        332.9 to 513.5 ps        195.6 to 287.9 ps
+clock to output, early to late     312.0 to 479.2 ps        185.6 to 281.2 ps        332.9 to 513.5 ps        195.6 to 287.9 ps
 largest setup at an input          186.5 ps (``scan_en``)   101.6 ps (``scan_en``)   132.4 ps (``scan_en``)   59.9 ps (``scan_en``)
-largest hold at an input           192.5 ps (``scan_in``)   125.5 ps (``scan_in``)   197.9 ps                 131.2 ps
-                                                                                     (``s_axis_tdata[31]``)   (``s_axis_tdata[31]``)
+largest hold at an input           192.5 ps                 125.5 ps                 197.9 ps                 131.2 ps
+                                   (``scan_in[7]``)         (``scan_in[3]``)         (``s_axis_tdata[31]``)   (``s_axis_tdata[31]``)
 ================================== ======================== ======================== ======================== ========================
 
 The shortest clock tree paths end at the memory clock pins, which are clocked ahead of

@@ -8,6 +8,11 @@
 # buffer decides. A missing input, a database without hold buffers, a buffer
 # of no class or a path report that cannot be read stops the session, so
 # that no count of zero is printed for them.
+#
+# The register to register buffers are counted as well by the pair of
+# launching and capturing unit and by the clock arrival difference (capture
+# minus launch, at the registers' clock pins) of the path that decides
+# their tree.
 
 set mode    $::env(HOLD_MODE)
 set corner  $::env(HOLD_CORNER)
@@ -78,9 +83,13 @@ proc signal_pin {inst direction} {
     return "NULL"
 }
 
+# A generate block's name goes with the instance in it, as in lane[0].u_lane.
 proc unit_of {inst} {
-    set name [string map {\\ {}} [$inst getName]]
-    return [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
+    set parts [split [string map {\\ {}} [$inst getName]] .]
+    if {[llength $parts] > 2 && [regexp {^[A-Za-z_][A-Za-z_0-9]*\[[0-9]+\]$} [lindex $parts 0]]} {
+        return [join [lrange $parts 0 1] .]
+    }
+    return [expr {[llength $parts] > 1 ? [lindex $parts 0] : "(top)"}]
 }
 
 # Kind of a driving or driven pin: port, memory, scan (an SI pin), register
@@ -160,6 +169,19 @@ proc tree_of {net buffers_name loads_name} {
     }
 }
 
+# Clock arrivals as the path report gives them: the launch first, then the
+# capture, each up to the register's clock pin.
+proc clock_arrivals {path} {
+    with_output_to_variable text {
+        sta::report_path_end $path
+    }
+    set arrivals [regexp -all -inline -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock network delay} $text]
+    set arrivals [lmap {line value} $arrivals {set value}]
+    set crpr ""
+    regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> crpr
+    return [list $arrivals $crpr]
+}
+
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -208,6 +230,27 @@ foreach class $classes {
     set area($class)  0.0
     set power($class) 0.0
     set by_sta($class) 0
+}
+
+# Register to register classes, arrival difference bins (ps, lower bounds)
+set ::pair_classes {"register to register, one unit" "register to register, across units"}
+set ::bin_floors   {0 10 20 30 40}
+set ::bin_names    {"below 0" "0-10" "10-20" "20-30" "30-40" "40 and over"}
+foreach class $::pair_classes {
+    foreach bin $::bin_names {
+        set bin_buffers($class,$bin) 0
+        set bin_trees($class,$bin)   0
+    }
+}
+
+proc bin_of {difference} {
+    set bin [lindex $::bin_names 0]
+    foreach floor $::bin_floors name [lrange $::bin_names 1 end] {
+        if {$difference >= $floor} {
+            set bin $name
+        }
+    }
+    return $bin
 }
 
 # A tree starts at a hold buffer with no other one ahead of it, plain
@@ -266,6 +309,7 @@ foreach root $roots {
     # Logic between the register and the buffers, or behind them: the
     # worst hold path through the first buffer decides.
     set from_sta 0
+    set path ""
     if {$class eq ""} {
         set path [lindex [find_timing_paths -path_delay min -group_path_count 1 \
             -through [sta_pin [signal_pin $root INPUT]]] 0]
@@ -286,6 +330,43 @@ foreach root $roots {
     }
 
     set buffers [lsort -unique $buffers]
+
+    # Register to register: units and clock arrivals of the deciding path,
+    # or of the worst hold path through the first buffer where the tree
+    # alone gave the class
+    if {$class in $::pair_classes} {
+        if {$path eq ""} {
+            set path [lindex [find_timing_paths -path_delay min -group_path_count 1 \
+                -through [sta_pin [signal_pin $root INPUT]]] 0]
+        }
+        if {$path eq "" || [sta_kind [$path startpoint]] ne "register"
+            || [sta_kind [$path endpoint]] ne "register"} {
+            error "hold classes: no register to register path through [$root getName]"
+        }
+        set launch_unit  [sta_unit [$path startpoint]]
+        set capture_unit [sta_unit [$path endpoint]]
+        if {($launch_unit eq $capture_unit) != ($class eq "register to register, one unit")} {
+            error "hold classes: path through [$root getName] runs $launch_unit -> $capture_unit, class $class"
+        }
+        set arrivals [lindex [clock_arrivals $path] 0]
+        if {[llength $arrivals] != 2} {
+            error "hold classes: no clock arrivals read for the path through [$root getName]"
+        }
+        set difference [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+        set pair "$launch_unit -> $capture_unit"
+        if {![info exists pair_buffers($pair)]} {
+            set pair_buffers($pair)    0
+            set pair_trees($pair)      0
+            set pair_difference($pair) 0.0
+        }
+        incr pair_buffers($pair) [llength $buffers]
+        incr pair_trees($pair)
+        set pair_difference($pair) [expr {$pair_difference($pair) + [llength $buffers] * $difference}]
+        set bin [bin_of $difference]
+        incr bin_buffers($class,$bin) [llength $buffers]
+        incr bin_trees($class,$bin)
+    }
+
     incr count($class) [llength $buffers]
     incr trees($class)
     incr by_sta($class) $from_sta
@@ -308,23 +389,19 @@ if {[llength $unclassed]} {
 if {$counted != $total} {
     error "hold classes: $counted of $total hold buffers lie in a tree, the rest in a loop"
 }
+foreach class $::pair_classes {
+    set binned 0
+    foreach bin $::bin_names {
+        incr binned $bin_buffers($class,$bin)
+    }
+    if {$binned != $count($class)} {
+        error "hold classes: $binned of $count($class) buffers of $class in an arrival bin"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Worst hold paths
 # ----------------------------------------------------------------------------
-
-# Clock arrivals as the path report gives them: the launch first, then the
-# capture, each up to the register's clock pin.
-proc clock_arrivals {path} {
-    with_output_to_variable text {
-        sta::report_path_end $path
-    }
-    set arrivals [regexp -all -inline -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock network delay} $text]
-    set arrivals [lmap {line value} $arrivals {set value}]
-    set crpr ""
-    regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> crpr
-    return [list $arrivals $crpr]
-}
 
 proc hold_buffers_on {path} {
     set found 0
@@ -390,6 +467,27 @@ foreach class $classes {
         $area($class) [expr {$power($class) * 1e6}] $by_sta($class)]
 }
 puts $out [format "%-36s %8d %6d %10.2f %10.2f" total $total [llength $roots] $all_area [expr {$all_power * 1e6}]]
+puts $out ""
+# Register to register buffers by unit pair, largest first, then by
+# arrival difference
+puts $out "register to register buffers by launch and capture unit, mean clock arrival difference in ps:"
+puts $out [format "  %-36s %8s %6s %10s" "launch unit -> capture unit" buffers trees difference]
+set pairs [lsort -dictionary [array names pair_buffers]]
+set pairs [lsort -integer -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap pair $pairs {list $pair $pair_buffers($pair)}]]]
+foreach {pair buffers} $pairs {
+    puts $out [format "  %-36s %8d %6d %10.1f" $pair $buffers $pair_trees($pair) \
+        [expr {$pair_difference($pair) / $buffers}]]
+}
+puts $out ""
+puts $out "register to register buffers (trees) by clock arrival difference in ps, capture minus launch:"
+puts $out [format "  %-14s %16s %16s" difference "one unit" "across units"]
+foreach bin $::bin_names {
+    set cells [lmap class $::pair_classes {format "%d (%d)" $bin_buffers($class,$bin) $bin_trees($class,$bin)}]
+    puts $out [format "  %-14s %16s %16s" $bin {*}$cells]
+}
+puts $out [format "  %-14s %16s %16s" total {*}[lmap class $::pair_classes {
+    format "%d (%d)" $count($class) $trees($class)}]]
 puts $out ""
 puts $out "masters:"
 foreach master [lsort [array names masters]] {

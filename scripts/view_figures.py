@@ -22,8 +22,13 @@ def largest_check(path, kind):
     library = read_liberty(path)
     cell = library.children("cell")[0]
     best = None
-    for pin in cell.children("pin"):
-        if pin.args == [CLOCK] or pin.attributes.get("direction") != "input":
+    # Bus members carry their own timing, and take the bus's direction.
+    pins = [(pin, pin.attributes.get("direction")) for pin in cell.children("pin")]
+    for bus in cell.children("bus"):
+        pins += [(pin, pin.attributes.get("direction", bus.attributes.get("direction")))
+                 for pin in bus.children("pin")]
+    for pin, direction in pins:
+        if pin.args == [CLOCK] or direction != "input":
             continue
         for timing in pin.children("timing"):
             if timing.attributes.get("timing_type") not in CHECKS[kind]:
