@@ -398,17 +398,23 @@ SPARE_LEFS          = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                           fakeregfile_64x64.lef fakeram7_64x28.lef)
 SPARE_LIST          = $(HANDOFF_BUILD)/penkridge_cfr.spares.csv
 
+# A release made by a metal-only fix names its map: its spares must be wired
+# as the map says, every other spare tied, and the reach is measured over the
+# unused ones.
+SPARE_USED         ?=
+SPARE_USED_ARGS     = $(if $(SPARE_USED),--used $(SPARE_USED))
+
 .PHONY: spare-checks spare-list
 
 spare-checks: $(FINAL_BLOCK_DEF)
-	python3 $(PROJECT_ROOT)/scripts/check_spares.py --def $< --reach $(SPARE_REACH_UM) --lef $(SPARE_LEFS)
+	python3 $(PROJECT_ROOT)/scripts/check_spares.py --def $< --reach $(SPARE_REACH_UM) --lef $(SPARE_LEFS) $(SPARE_USED_ARGS)
 	python3 $(PROJECT_ROOT)/scripts/check_spares.py --def $< --reach $(SPARE_REACH_UM) --lef $(SPARE_LEFS) \
-	    --selftest $(CHECKS_BUILD)/spares/selftest
+	    $(SPARE_USED_ARGS) --selftest $(CHECKS_BUILD)/spares/selftest
 
 # The list goes with the views, and must name the delivered netlist's spares.
 spare-list: $(FINAL_BLOCK_DEF) $(HANDOFF_BUILD)/penkridge_cfr.v
 	python3 $(PROJECT_ROOT)/scripts/spare_list.py --def $< --lef $(SPARE_LEFS) --out $(SPARE_LIST) \
-	    --netlist $(HANDOFF_BUILD)/penkridge_cfr.v
+	    --netlist $(HANDOFF_BUILD)/penkridge_cfr.v $(SPARE_USED_ARGS)
 
 # ----------------------------------------------------------------------------
 # Every own check after sign-off

@@ -39,7 +39,11 @@ R14_CONTEXT   = FLOW_BUILD=$(R14_BUILD) RTL_FILES="$(R14_RTL_FILES)" \
                 CONSTRAINTS=$(PROJECT_ROOT)/constraints \
                 FLOW_CONFIG=$(R13_CONFIG) FLOW_EXTRA_INPUTS="$(R13_CONFIG)" \
                 SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R14_NAME).toml \
-                VIEWS_DESIGN_FILE=$(R14_DESIGN)
+                VIEWS_DESIGN_FILE=$(R14_DESIGN) SPARE_USED=$(R14_MAP) SPARE_REACH_UM=$(R14_SPARE_REACH_UM)
+
+# The fix uses up two islands' logic kinds, so the unused spares reach every
+# cell within 40 um where release 1.3's full set reached within 30.
+R14_SPARE_REACH_UM = 40
 
 r14-synth: r14-rtl
 	$(MAKE) --no-print-directory synth $(R14_CONTEXT)
@@ -120,7 +124,7 @@ R14_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 R14_FIX_ENV   = FIX_LEFS="$(R14_LEFS)" FIX_SCRATCH=$(R14_FIX)/scratch.def FIX_HELD=$(R14_FIX)/held.txt \
                 FIX_OUT=$(R14_FIX)/route FIX_BOTTOM_LAYER=M2 FIX_TOP_LAYER=M3
 
-.PHONY: r14-fix r14-finish r14-final
+.PHONY: r14-fix r14-finish r14-final r14-paths r14-cones r14-masks
 
 r14-fix: $(R14_FIX)/fixed.def
 
@@ -170,7 +174,74 @@ R14_KEEP     ?=
 r14-signoff-run: r14-rtl r14-synth
 	$(SIGNOFF) run signoff/$(R14_NAME).toml
 
+# The block's own checks on the fixed layout, with the spare checks against
+# the map
+r14-signoff-checks: r14-rtl
+	$(MAKE) --no-print-directory -k signoff-checks hold-report path-classes spare-checks \
+	    $(R14_CONTEXT) FINAL_GIVEN=1 PATHS_STAGE=final
+
 # Every other target of flow/flow.mk and flow/checks.mk on release 1.4,
 # whose final database is the fix's
 r14-%: r14-rtl
 	$(MAKE) --no-print-directory $* $(R14_CONTEXT) FINAL_GIVEN=1 $(R14_KEEP)
+
+# Slack at each endpoint that the fix touches, on release 1.3's layout and on
+# the fix's, one session for each corner
+R14_PATHS     = $(R14_BUILD)/final/paths
+fix_paths     = $(R14_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/fix_paths.tcl RUN_LOG_NAME_STEM=fix_paths \
+                REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_CORNER=$(3) REPORT_FILE=$(4) \
+                FIX_STATUS_NET=$(shell sed -n 's/^status *= *"\([^"]*\)".*/\1/p' $(R14_MAP)) > /dev/null 2>&1 \
+                && grep -q '^fix paths: written' $(R14_LOGS)/fix_paths.log \
+                || { tail -n 20 $(R14_LOGS)/fix_paths.log; exit 1; }
+
+r14-paths: $(R14_RESULTS)/6_final.odb
+	mkdir -p $(R14_PATHS)
+	for corner in slow fast; do \
+	    $(call fix_paths,$(FLOW_BUILD)/r13/flow/results/$(ORFS_STAGE)/6_final.odb,$(FLOW_BUILD)/r13/flow/results/$(ORFS_STAGE)/6_final.spef,$$corner,$(R14_PATHS)/r13.$$corner.rpt); \
+	    $(call fix_paths,$(R14_RESULTS)/6_final.odb,$(R14_RESULTS)/6_final.spef,$$corner,$(R14_PATHS)/r14.$$corner.rpt); \
+	done
+	for corner in slow fast; do \
+	    echo "$$corner corner: endpoint, setup 1.3, setup 1.4, hold 1.3, hold 1.4 (ps)"; \
+	    tail -n +2 $(R14_PATHS)/r13.$$corner.rpt | sort > $(R14_PATHS)/r13.$$corner.sorted; \
+	    tail -n +2 $(R14_PATHS)/r14.$$corner.rpt | sort > $(R14_PATHS)/r14.$$corner.sorted; \
+	    join $(R14_PATHS)/r13.$$corner.sorted $(R14_PATHS)/r14.$$corner.sorted \
+	        | awk '{printf "%-48s %8.1f %8.1f %8.1f %8.1f\n", $$1, $$2, $$4, $$3, $$5}' \
+	        | tee $(R14_PATHS)/compare.$$corner.txt; \
+	done
+
+# ----------------------------------------------------------------------------
+# Checks of the fix
+# ----------------------------------------------------------------------------
+
+# The port registers' input cones of release 1.3's netlist against the
+# patched RTL's synthesis (the two registers to change), then the fixed
+# netlist's against it (none may differ), on random leaf values
+R14_LIBS      = $(KIT_DIR)/lib/NLDM/*_LVT_TT_nldm*.lib* $(KIT_DIR)/lib/NLDM/*_SLVT_TT_nldm*.lib* \
+                $(KIT_DIR)/lib/NLDM/*SEQ*_LVT_TT*
+
+r14-cones: $(R14_BUILD)/synth/penkridge_cfr.v $(R14_BUILD)/final/penkridge_cfr.v
+	mkdir -p $(R14_BUILD)/final/cones
+	python3 $(PROJECT_ROOT)/scripts/compare_cones.py --old $(R14_START_DEF:.def=.v) \
+	    --new $(R14_BUILD)/synth/penkridge_cfr.v --lib $(R14_LIBS) --registers 'u_egress.m_axis_t*' \
+	    --expect 'u_egress.m_axis_tdata[0]$$_DFF_P_,u_egress.m_axis_tdata[16]$$_DFF_P_' \
+	    > $(R14_BUILD)/final/cones/release_1_3.txt || { tail -n 5 $(R14_BUILD)/final/cones/release_1_3.txt; exit 1; }
+	tail -n 2 $(R14_BUILD)/final/cones/release_1_3.txt
+	python3 $(PROJECT_ROOT)/scripts/compare_cones.py --old $(R14_BUILD)/final/penkridge_cfr.v \
+	    --new $(R14_BUILD)/synth/penkridge_cfr.v --lib $(R14_LIBS) --registers 'u_egress.m_axis_t*' \
+	    --expect '' > $(R14_BUILD)/final/cones/release_1_4.txt \
+	    || { tail -n 5 $(R14_BUILD)/final/cones/release_1_4.txt; exit 1; }
+	tail -n 2 $(R14_BUILD)/final/cones/release_1_4.txt
+
+# Release 1.3's and 1.4's GDS mask by mask: the changed masks, and every
+# base layer unchanged; the self-test moves one cell in a copy
+R14_MASKS     = $(R14_BUILD)/final/masks.txt
+
+r14-masks: $(R14_MASKS)
+
+$(R14_MASKS): $(FLOW_BUILD)/r13/final/penkridge_cfr.gds $(R14_BUILD)/final/penkridge_cfr.gds \
+              $(PROJECT_ROOT)/scripts/compare_gds.py
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/compare_gds.py --old $(FLOW_BUILD)/r13/final/penkridge_cfr.gds \
+	    --new $(R14_BUILD)/final/penkridge_cfr.gds --layers $(KIT_DIR)/KLayout/asap7.lyp \
+	    --selftest $(R14_BUILD)/final/masks_selftest > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	grep '^compare gds' $@.log > $@
+	cat $@

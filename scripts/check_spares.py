@@ -14,6 +14,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
 
 SPARE = re.compile(r"^spare_i(\d+)_([a-z0-9]+)_(\d+)$")
@@ -187,7 +188,14 @@ def check_islands(layout, macros, faults):
     return spares, islands, common
 
 
-def check_ties(layout, macros, spares, faults):
+def read_used(path):
+    """Spares that a metal-only fix uses: name -> {pin: net}, from its map."""
+    fix = tomllib.load(open(path, "rb"))
+    return {spare["instance"]: dict(spare["pins"]) for spare in fix.get("spare", [])}
+
+
+def check_ties(layout, macros, spares, faults, used=None):
+    used = used or {}
     pin_net = {}
     for net, conns in layout.nets.items():
         match = SPARE_NET.match(net)
@@ -208,11 +216,22 @@ def check_ties(layout, macros, spares, faults):
         tie = match and f"spare_i{int(match.group(1)):02d}_tielo_{match.group(2)} L"
         if match and drivers != [tie]:
             faults.append(("connection", f"tie net {net} is driven by [{', '.join(drivers)}], not {tie} alone"))
+    for name in sorted(set(used) - set(spares)):
+        faults.append(("connection", f"{name} is on the list of used spares but is not a spare in the DEF"))
     for name, (island, kind, index, master) in sorted(spares.items()):
         pins = macros.get(master, [{}])[-1]
+        listed = used.get(name, {})
         for pin, (direction, use) in sorted(pins.items()):
             net = pin_net.get((name, pin))
             tie = f"spare_i{island:02d}_lo_{index if kind == 'tielo' else int('CLK' in pins)}"
+            if pin in listed:
+                if net == tie:
+                    faults.append(("connection", f"used spare {name} {pin} is still on its tie net {tie}, "
+                                                 f"the list gives {listed[pin]}"))
+                elif net != listed[pin]:
+                    faults.append(("connection", f"used spare {name} {pin} is on {net or 'no net'}, "
+                                                 f"the list gives {listed[pin]}"))
+                continue
             if use in ("POWER", "GROUND") or pin in ("VDD", "VSS"):
                 if net is not None:
                     faults.append(("connection", f"supply pin {name} {pin} is on the signal net {net}"))
@@ -224,7 +243,8 @@ def check_ties(layout, macros, spares, faults):
                 faults.append(("connection", f"spare input {name} {pin} is on {net or 'no net'}, "
                                              f"not its tie net {tie}"))
             elif kind != "tielo" and direction != "INPUT" and net is not None:
-                faults.append(("connection", f"spare output {name} {pin} is on net {net} (a spare driving logic)"))
+                faults.append(("connection", f"spare output {name} {pin} is on net {net} (a spare driving logic"
+                                             + (", not on the list of used spares)" if used else ")")))
 
 
 def check_reach(layout, macros, spares, reach, kinds, faults):
@@ -280,8 +300,9 @@ def check_reach(layout, macros, spares, reach, kinds, faults):
     return worst, measured, registers
 
 
-def check(def_file, lefs, reach, kinds):
-    """Faults as (area, message), and the lines of figures."""
+def check(def_file, lefs, reach, kinds, used=None):
+    """Faults as (area, message), and the lines of figures. With a list of
+    used spares, the reach is that of the unused ones."""
     macros = read_lefs(lefs)
     layout = read_def(def_file, macros)
     faults = [("parse", problem) for problem in layout.problems]
@@ -290,13 +311,15 @@ def check(def_file, lefs, reach, kinds):
     spares, islands, common = check_islands(layout, macros, faults)
     if not spares:
         return faults, []
-    check_ties(layout, macros, spares, faults)
+    check_ties(layout, macros, spares, faults, used)
     kinds = kinds or sorted({kind for _, kind, _, _ in spares.values()} - {"tielo"})
-    worst, measured, registers = check_reach(layout, macros, spares, reach, kinds, faults)
+    unused = {name: spare for name, spare in spares.items() if name not in (used or {})}
+    worst, measured, registers = check_reach(layout, macros, unused, reach, kinds, faults)
 
     area = sum(macros[master][1] * macros[master][2] for *_, master in spares.values() if master in macros)
     by_kind = Counter(kind for _, kind, _, _ in spares.values())
     lines = [f"islands: {len(islands)}, {sum(common.values())} cells in the common set",
+             f"used spares: {len(used or {})}, reach below over the {len(unused)} unused",
              "spares by kind: " + ", ".join(f"{kind} {n}" for kind, n in sorted(by_kind.items())),
              f"spare cells: {len(spares)}, area {area:.2f} um2",
              f"reach measured over {measured} cells, {registers} of them registers, limit {reach:g} um",
@@ -361,49 +384,66 @@ def rewrite(source, target, drop=lambda section, name: False, edit=lambda sectio
         stream.writelines(out)
 
 
-def selftest(def_file, lefs, reach, kinds, folder):
+def selftest(def_file, lefs, reach, kinds, folder, used_path=None):
     os.makedirs(folder, exist_ok=True)
     macros = read_lefs(lefs)
     layout = read_def(def_file, macros)
+    used = read_used(used_path) if used_path else {}
     spares = sorted(name for name, c in layout.components.items() if SPARE.match(name) and c[0] in macros)
     net = layout.sample_net
     if not spares or net is None:
         print("spare selftest: FAIL no spare cells or no net of logic cells to break")
         return 1
-    # The island nearest the middle of the placed cells, and a logic spare
+    # The island nearest the middle of the placed cells, and an unused logic spare
     placed = [c for c in layout.components.values() if c[1]]
     mx = (min(c[2] for c in placed) + max(c[2] for c in placed)) / 2
     my = (min(c[3] for c in placed) + max(c[3] for c in placed)) / 2
-    middle = min(spares, key=lambda n: abs(layout.components[n][2] - mx) + abs(layout.components[n][3] - my))
+    middle = min((n for n in spares if not any(u.startswith(n.rsplit("_", 2)[0] + "_") for u in used)),
+                 key=lambda n: abs(layout.components[n][2] - mx) + abs(layout.components[n][3] - my))
     island = SPARE.match(middle).group(1)
     logic = next(n for n in spares if SPARE.match(n).group(2) not in ("tielo", "tiehi")
-                 and "CLK" not in macros[layout.components[n][0]][3])
+                 and "CLK" not in macros[layout.components[n][0]][3] and n not in used)
     pins = macros[layout.components[logic][0]][3]
     output = next(p for p, (d, u) in sorted(pins.items()) if d == "OUTPUT")
     data = next(p for p, (d, u) in sorted(pins.items()) if d == "INPUT")
     tie = f"spare_i{SPARE.match(logic).group(1)}_lo_0"
 
-    def join(text, pin):
-        head, rest = text.split(net, 1)
-        return f"{head}{net} ( {logic} {pin} ){rest}"
+    def join(text, pin, cell=logic, target=net):
+        head, rest = text.split(target, 1)
+        return f"{head}{target} ( {cell} {pin} ){rest}"
 
     cases = [
         (f"island spare_i{island} removed", "island_removed.def", "reach:",
-         dict(drop=lambda s, n: n.startswith(f"spare_i{island}_"))),
+         dict(drop=lambda s, n: n.startswith(f"spare_i{island}_")), used),
         (f"spare output {logic} {output} joined to {net}", "spare_drives_logic.def", "a spare driving logic",
-         dict(edit=lambda s, n, t: join(t, output) if s == "NETS" and n == net else t)),
+         dict(edit=lambda s, n, t: join(t, output) if s == "NETS" and n == net else t), used),
         (f"spare input {logic} {data} moved from {tie} to {net}", "spare_input_moved.def", "not its tie net",
          dict(edit=lambda s, n, t: join(t, data) if s == "NETS" and n == net
-              else t.replace(f" ( {logic} {data} )", "") if s == "NETS" and n == tie else t)),
+              else t.replace(f" ( {logic} {data} )", "") if s == "NETS" and n == tie else t), used),
     ]
-    faults, lines = check(def_file, lefs, reach, kinds)
+    if used:
+        # A used spare left off the list, and a listed input put back on its tie
+        first = sorted(used)[0]
+        listed = {name: pins for name, pins in used.items() if name != first}
+        spare = next(name for name in sorted(used) if any(
+            macros[layout.components[name][0]][3][p][0] == "INPUT" for p in used[name]))
+        pin = next(p for p in sorted(used[spare]) if macros[layout.components[spare][0]][3][p][0] == "INPUT")
+        moved, home = used[spare][pin], f"spare_i{SPARE.match(spare).group(1)}_lo_0"
+        cases += [
+            (f"{first} left off the list of used spares", "unlisted.def", "not on the list of used spares",
+             dict(), listed),
+            (f"listed input {spare} {pin} put back on {home}", "listed_tied.def", "is still on its tie net",
+             dict(edit=lambda s, n, t: t.replace(f" ( {spare} {pin} )", "") if s == "NETS" and n == moved
+                  else join(t, pin, spare, n) if s == "NETS" and n == home else t), used),
+        ]
+    faults, lines = check(def_file, lefs, reach, kinds, used)
     misses, known = bool(faults), set(faults)
     print(f"spare selftest: {'FAIL' if faults else 'PASS'} unbroken {os.path.basename(def_file)}: "
           + (f"{len(faults)} faults, first {faults[0][0]}: {faults[0][1]}" if faults else lines[-1]))
-    for title, copy, expected, change in cases:
+    for title, copy, expected, change, listing in cases:
         path = os.path.join(folder, copy)
         rewrite(def_file, path, **change)
-        faults, _ = check(path, lefs, reach, kinds)
+        faults, _ = check(path, lefs, reach, kinds, listing)
         hit = next((f"{area}: {message}" for area, message in faults
                     if expected in f"{area}: {message}" and (area, message) not in known), None)
         misses += hit is None
@@ -421,6 +461,7 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0, help="um, Manhattan, cell centre to spare centre")
     parser.add_argument("--kinds", default="", help="comma-separated kinds (default: every spare kind but tielo)")
     parser.add_argument("--selftest", metavar="WORKDIR", help="check broken copies of the DEF, written in WORKDIR")
+    parser.add_argument("--used", metavar="MAP", help="map of a metal-only fix, whose [[spare]] entries are used")
     args = parser.parse_args()
     lefs = [path for group in args.lef for path in group]
     kinds = [kind for kind in args.kinds.split(",") if kind]
@@ -429,8 +470,8 @@ def main():
             print(f"spare check: FAIL parse: no file {path}")
             return 1
     if args.selftest:
-        return selftest(args.def_file, lefs, args.reach, kinds, args.selftest)
-    return report(*check(args.def_file, lefs, args.reach, kinds))
+        return selftest(args.def_file, lefs, args.reach, kinds, args.selftest, args.used)
+    return report(*check(args.def_file, lefs, args.reach, kinds, read_used(args.used) if args.used else None))
 
 
 if __name__ == "__main__":
