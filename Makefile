@@ -62,31 +62,62 @@ bench:
 
 # Sign-off command alone, on what the build holds
 signoff-run:
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
 # From the sources to GDS for 1.0, then its ECO on the routed database, the
-# 983.04 MHz grade and release 1.3 from their own synthesis, the sign-off
-# command on each, and on each the own checks of flow/checks.mk and the full
-# equivalence proof of the routed netlist. Every part runs even when one
-# before it failed, so that one run shows every fault, and the target fails
-# if any did.
+# 983.04 MHz grade and release 1.3 from their own synthesis, release 1.4's
+# metal-only fix on release 1.3's database, the sign-off command on each,
+# and on each the own checks of flow/checks.mk and the full equivalence
+# proof of the routed netlist. Every part runs even when one before it
+# failed, so that one run shows every fault, and the target fails if any
+# did. The three lanes run side by side, each flow on NUM_CORES threads, and
+# at most SIGNOFF_SLOTS sign-off runs at once, which bounds the memory.
+SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_JOBS  ?= 6
+LANE           = $(MAKE) --no-print-directory SIGNOFF_ARGS="-j $(SIGNOFF_JOBS)" \
+                 SIGNOFF="$(CURDIR)/scripts/run_slot.sh $(CURDIR)/$(BUILD)/signoff-slots $(SIGNOFF_SLOTS) $(SIGNOFF)"
+
+.PHONY: $(SIGNOFF_LANES)
+
+# The patched RTL copies are shared by the lanes, so they are made first.
 signoff:
+	$(MAKE) --no-print-directory eco-rtl r14-rtl
+	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_LANES)
+
+# 1.0 and its ECO, release 1.1
+signoff-lane-block:
 	$(MAKE) --no-print-directory final
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory grade-final || status=1; \
-	$(MAKE) --no-print-directory grade-signoff-run || status=1; \
-	$(MAKE) --no-print-directory r13-final || status=1; \
-	$(MAKE) --no-print-directory r13-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	$(MAKE) --no-print-directory equivalence-final FINAL_GIVEN=1 || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
-	$(MAKE) --no-print-directory -k grade-signoff-checks || status=1; \
-	$(MAKE) --no-print-directory grade-equivalence-final FINAL_GIVEN=1 || status=1; \
-	$(MAKE) --no-print-directory -k r13-signoff-checks || status=1; \
-	$(MAKE) --no-print-directory r13-equivalence-final FINAL_GIVEN=1 || status=1; \
+	$(LANE) signoff-run || status=1; \
+	$(LANE) eco-final || status=1; \
+	$(LANE) eco-signoff-run || status=1; \
+	$(LANE) -k signoff-checks || status=1; \
+	$(LANE) equivalence-final FINAL_GIVEN=1 || status=1; \
+	$(LANE) -k eco-signoff-checks || status=1; \
+	exit $$status
+
+# The 983.04 MHz grade, release 1.2
+signoff-lane-grade:
+	status=0; \
+	$(LANE) grade-final || status=1; \
+	$(LANE) grade-signoff-run || status=1; \
+	$(LANE) -k grade-signoff-checks || status=1; \
+	$(LANE) grade-equivalence-final FINAL_GIVEN=1 || status=1; \
+	exit $$status
+
+# Release 1.3 and its metal-only fix, release 1.4
+signoff-lane-spares:
+	status=0; \
+	$(LANE) r13-final || status=1; \
+	$(LANE) r13-signoff-run || status=1; \
+	$(LANE) r14-final || status=1; \
+	$(LANE) r14-signoff-run || status=1; \
+	$(LANE) -k r13-signoff-checks || status=1; \
+	$(LANE) r13-equivalence-final FINAL_GIVEN=1 || status=1; \
+	$(LANE) -k r14-signoff-checks || status=1; \
+	$(LANE) r14-equivalence-final || status=1; \
+	$(LANE) r14-cones r14-masks r14-paths r14-fix-drc || status=1; \
 	exit $$status
 
 clean:

@@ -141,7 +141,7 @@ bench-eco: eco-rtl
 	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco-bench
 
 eco-signoff-run: eco-rtl eco-synth
-	$(SIGNOFF) run signoff/$(ECO_NAME).toml
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS)
 
 # The own checks of 1.0 on the ECO block, in its build folder. The scan
 # chains are those of 1.0, which the ECO leaves as they were.
@@ -169,7 +169,8 @@ eco-picture: $(ECO_BUILD)/final/penkridge_cfr.def
 # RELEASE=1.2 those of the 983.04 MHz grade (grade/grade.mk) into
 # build/g983/handoff, with its constraints, design file and period, and
 # RELEASE=1.3 those of release 1.3 (r13/r13.mk) into build/r13/handoff, with
-# its list of spare cells.
+# its list of spare cells, and RELEASE=1.4 those of release 1.4 (r14/r14.mk)
+# into build/r14/handoff, with the spares it uses and its changed masks.
 RELEASE        ?= 1.1
 
 handoff:
@@ -184,6 +185,8 @@ else ifeq ($(RELEASE),1.2)
 else ifeq ($(RELEASE),1.3)
 	$(MAKE) --no-print-directory r13-final
 	$(MAKE) --no-print-directory views spare-list $(R13_CONTEXT)
+else ifeq ($(RELEASE),1.4)
+	$(MAKE) --no-print-directory r14-handoff
 else
-	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1, 1.2 and 1.3"; exit 1
+	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3 and 1.4"; exit 1
 endif

@@ -28,7 +28,7 @@ grade-rtl: eco-rtl
 # Sign-off of the grade, and the block's own checks on it with the endpoint
 # classes of the final layout. The layout is taken as built.
 grade-signoff-run: grade-rtl
-	$(SIGNOFF) run signoff/$(GRADE_NAME).toml
+	$(SIGNOFF) run signoff/$(GRADE_NAME).toml $(SIGNOFF_ARGS)
 
 grade-signoff-checks: grade-rtl
 	$(MAKE) --no-print-directory -k signoff-checks hold-report path-classes \

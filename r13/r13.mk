@@ -33,7 +33,7 @@ r13-rtl: eco-rtl
 # classes of the final layout and the spare cell checks. The layout is taken
 # as built.
 r13-signoff-run: r13-rtl
-	$(SIGNOFF) run signoff/$(R13_NAME).toml
+	$(SIGNOFF) run signoff/$(R13_NAME).toml $(SIGNOFF_ARGS)
 
 r13-signoff-checks: r13-rtl
 	$(MAKE) --no-print-directory -k signoff-checks hold-report path-classes spare-checks \

@@ -39,9 +39,11 @@ R14_CONTEXT   = FLOW_BUILD=$(R14_BUILD) RTL_FILES="$(R14_RTL_FILES)" \
                 CONSTRAINTS=$(PROJECT_ROOT)/constraints \
                 FLOW_CONFIG=$(R13_CONFIG) FLOW_EXTRA_INPUTS="$(R13_CONFIG)" \
                 SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R14_NAME).toml \
-                VIEWS_DESIGN_FILE=$(R14_DESIGN) SPARE_USED=$(R14_MAP) SPARE_REACH_UM=$(R14_SPARE_REACH_UM)
+                VIEWS_DESIGN_FILE=$(R14_DESIGN) SPARE_USED=$(R14_MAP) SPARE_REACH_UM=$(R14_SPARE_REACH_UM) \
+                SCAN_REPORT=$(FLOW_BUILD)/r13/flow/reports/$(ORFS_STAGE)/scan_chains.txt FINAL_GIVEN=1
 
-# The fix uses up two islands' logic kinds, so the unused spares reach every
+# The scan chains are release 1.3's, which the fix leaves as they were. The
+# fix uses up two islands' logic kinds, so the unused spares reach every
 # cell within 40 um where release 1.3's full set reached within 30.
 R14_SPARE_REACH_UM = 40
 
@@ -124,7 +126,7 @@ R14_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 R14_FIX_ENV   = FIX_LEFS="$(R14_LEFS)" FIX_SCRATCH=$(R14_FIX)/scratch.def FIX_HELD=$(R14_FIX)/held.txt \
                 FIX_OUT=$(R14_FIX)/route FIX_BOTTOM_LAYER=M2 FIX_TOP_LAYER=M3
 
-.PHONY: r14-fix r14-finish r14-final r14-paths r14-cones r14-masks
+.PHONY: r14-fix r14-finish r14-final r14-paths r14-cones r14-masks r14-handoff r14-picture r14-fix-drc
 
 r14-fix: $(R14_FIX)/fixed.def
 
@@ -172,7 +174,7 @@ r14-final: $(R14_RESULTS)/6_final.gds
 R14_KEEP     ?=
 
 r14-signoff-run: r14-rtl r14-synth
-	$(SIGNOFF) run signoff/$(R14_NAME).toml
+	$(SIGNOFF) run signoff/$(R14_NAME).toml $(SIGNOFF_ARGS)
 
 # The block's own checks on the fixed layout, with the spare checks against
 # the map
@@ -245,3 +247,40 @@ $(R14_MASKS): $(FLOW_BUILD)/r13/final/penkridge_cfr.gds $(R14_BUILD)/final/penkr
 	    --selftest $(R14_BUILD)/final/masks_selftest > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep '^compare gds' $@.log > $@
 	cat $@
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The views of release 1.4, its list of spares with the used ones marked and
+# its list of changed masks; the abstract must equal release 1.3's, since
+# the fix leaves pins, outline and obstructions as they were.
+R13_LEF       = $(FLOW_BUILD)/r13/handoff/penkridge_cfr.lef
+
+r14-handoff: r14-final
+	$(MAKE) --no-print-directory views spare-list $(R14_CONTEXT)
+	$(MAKE) --no-print-directory r14-masks
+	cp $(R14_MASKS) $(R14_BUILD)/handoff/penkridge_cfr.masks.txt
+	test -f $(R13_LEF) || $(MAKE) --no-print-directory $(R13_LEF) $(R13_CONTEXT) FINAL_GIVEN=1
+	cmp $(R13_LEF) $(R14_BUILD)/handoff/penkridge_cfr.lef && echo "abstract: equal to release 1.3's"
+
+# The whole block, and the fix's nets over the spare cells around it
+r14-picture: $(R14_BUILD)/final/penkridge_cfr.def
+	mkdir -p $(R14_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_WIDTH=1200 \
+	    LAYOUT_PNG=$(R14_BUILD)/pictures/units.png LAYOUT_FIX_PNG=$(R14_BUILD)/pictures/fix.png \
+	    LAYOUT_FIX_NETS=$(R14_FIX)/held.txt.nets LAYOUT_FIX_AREA="120 0 195 45" \
+	    openroad -no_splash -exit $(PROJECT_ROOT)/scripts/layout_picture.tcl > $(R14_BUILD)/pictures/picture.log 2>&1 \
+	    || { tail -n 20 $(R14_BUILD)/pictures/picture.log; exit 1; }
+
+# The router's own rule check over the fix's region, on release 1.3's layout
+# and on the fix's, which must have no violation
+R14_FIX_BOX   = 114000 0 199000 51000
+fix_drc       = FIX_LEFS="$(R14_LEFS)" CHECK_DEF=$(1) CHECK_REPORT=$(2) CHECK_BOX="$(R14_FIX_BOX)" \
+                $(OPENROAD_EXE) -no_init -exit -threads 4 $(PROJECT_ROOT)/flow/fix_drc.tcl > $(2).log 2>&1 \
+                || { tail -n 20 $(2).log; exit 1; }; grep '^fix drc' $(2).log
+
+r14-fix-drc: $(R14_BUILD)/final/penkridge_cfr.def
+	$(call fix_drc,$(R14_START_DEF),$(R14_BUILD)/final/fix_drc.r13.rpt)
+	$(call fix_drc,$<,$(R14_BUILD)/final/fix_drc.r14.rpt)
+	grep -q '^fix drc: 0 violations' $(R14_BUILD)/final/fix_drc.r14.rpt.log

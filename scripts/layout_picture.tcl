@@ -5,8 +5,10 @@
 # Run as: LAYOUT_DEF=placed.def LAYOUT_PNG=units.png \
 #   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 # LAYOUT_DENSITY_PNG, if set, also gets the placement density map,
-# LAYOUT_SPARES_PNG the spare cells (spare_*) in red, and LAYOUT_WIDTH sets
-# the width in pixels (default 640).
+# LAYOUT_SPARES_PNG the spare cells (spare_*) in red, LAYOUT_FIX_PNG the nets
+# listed first on each line of LAYOUT_FIX_NETS in red over the spare cells in
+# yellow, in the window LAYOUT_FIX_AREA (x1 y1 x2 y2, um), and LAYOUT_WIDTH
+# sets the width in pixels (default 640).
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
                                                       : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -71,6 +73,27 @@ proc draw_pictures {} {
         gui::clear_selections
         save_image -width $width $::env(LAYOUT_SPARES_PNG)
         gui::clear_highlights -1
+    }
+
+    # ------------------------------------------------------------------------
+    # Nets and spares of a metal-only fix, in a window around it
+    # ------------------------------------------------------------------------
+
+    if {[info exists ::env(LAYOUT_FIX_PNG)]} {
+        set handle [open $::env(LAYOUT_FIX_NETS)]
+        set lines [split [string trim [read $handle]] \n]
+        close $handle
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Blockages/*" visible false
+        select -type Inst -name spare_* -highlight 1
+        foreach line $lines {
+            select -type Net -name [lindex $line 0] -highlight 4
+        }
+        gui::clear_selections
+        save_image -area $::env(LAYOUT_FIX_AREA) -width $width $::env(LAYOUT_FIX_PNG)
+        gui::clear_highlights -1
+        gui::set_display_controls "Layers/*" visible true
+        gui::set_display_controls "Blockages/*" visible true
     }
 
     # ------------------------------------------------------------------------
