@@ -39,13 +39,10 @@ R14_CONTEXT   = FLOW_BUILD=$(R14_BUILD) RTL_FILES="$(R14_RTL_FILES)" \
                 CONSTRAINTS=$(PROJECT_ROOT)/constraints \
                 FLOW_CONFIG=$(R13_CONFIG) FLOW_EXTRA_INPUTS="$(R13_CONFIG)" \
                 SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R14_NAME).toml \
-                VIEWS_DESIGN_FILE=$(R14_DESIGN) SPARE_USED=$(R14_MAP) SPARE_REACH_UM=$(R14_SPARE_REACH_UM) \
+                VIEWS_DESIGN_FILE=$(R14_DESIGN) SPARE_USED=$(R14_MAP) \
                 SCAN_REPORT=$(FLOW_BUILD)/r13/flow/reports/$(ORFS_STAGE)/scan_chains.txt FINAL_GIVEN=1
 
-# The scan chains are release 1.3's, which the fix leaves as they were. The
-# fix uses up two islands' logic kinds, so the unused spares reach every
-# cell within 40 um where release 1.3's full set reached within 30.
-R14_SPARE_REACH_UM = 40
+# The scan chains are release 1.3's, which the fix leaves as they were.
 
 r14-synth: r14-rtl
 	$(MAKE) --no-print-directory synth $(R14_CONTEXT)

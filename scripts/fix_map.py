@@ -11,13 +11,13 @@ import tomllib
 # One island for each half of m_axis_tdata. Bit 0 of a half becomes
 # bit0 | (bit15 & !(bit1 | ... | bit14) & !status_2), with the halves
 # taken from the port registers' D nets (the selected sample word).
-HALVES = (("i", 0, "spare_i04"), ("q", 16, "spare_i11"))
+HALVES = (("i", 0, "spare_i04"), ("q", 16, "spare_i07"))
 REGISTER = "u_egress.m_axis_tdata[{}]$_DFF_P_"
 STATUS = "u_egress.status_2$_SDFF_PP0_"
 
 # Kept pins that the router can't join a new wire to beside their kept
 # wires (no access point, run 901); the nearest other pin of the net serves.
-ANCHORS_AVOIDED = ("_077384_/Y",)
+ANCHORS_AVOIDED = ()
 
 # kind, cell, function, pins (d<k> is bit k of the half, hi a constant 1,
 # status the inverted status register). The constant comes from a spare
@@ -69,6 +69,17 @@ def main():
         nets = {}
         for bit in range(16):
             nets[f"d{bit}"] = instances[REGISTER.format(base + bit)][1]["D"]
+
+        # Bit 0 is cut at its driver, whose output moves to a new net into
+        # the AND-OR; the AND-OR then drives the register's input net. The
+        # register keeps its input wire, and the new branch joins it at the
+        # register's M2 pin rather than beside a kept via on the driver's M1
+        # pin (run 901).
+        register_input = nets["d0"]
+        driver = next((name, pin) for name, (cell, pins) in instances.items()
+                      for pin, net in pins.items() if net == register_input and pin in ("Y", "QN", "Q"))
+        nets["d0"] = f"r14_{half}_bit0"
+        nets["out"] = register_input
         for _, _, _, pins in CELLS:
             for role in pins.values():
                 if role not in nets and role != "status":
@@ -81,10 +92,10 @@ def main():
             lines += ["[[spare]]", f'instance = "{island}_{kind}"', f'island   = "{island}"',
                       f'cell     = "{cell}{suffix}"', f'function = "{half}: {function}"',
                       "pins     = { " + ", ".join(f'{pin} = "{nets[role]}"' for pin, role in pins.items()) + " }", ""]
-        lines += ["[[cut]]", f'instance = "{REGISTER.format(base)}"', 'pin      = "D"',
-                  f'old      = "{nets["d0"]}"', f'new      = "{nets["out"]}"', ""]
-    lines += ["# Q island's buffer: !status_2 to the I island", "[[spare]]", 'instance = "spare_i11_buf_0"',
-              'island   = "spare_i11"', f'cell     = "BUFx4{suffix}"', 'function = "status_far = !status_2"',
+        lines += ["[[cut]]", f'instance = "{driver[0]}"', f'pin      = "{driver[1]}"',
+                  f'old      = "{register_input}"', f'new      = "{nets["d0"]}"', ""]
+    lines += ["# Q island's buffer: !status_2 to the I island", "[[spare]]", 'instance = "spare_i07_buf_0"',
+              'island   = "spare_i07"', f'cell     = "BUFx4{suffix}"', 'function = "status_far = !status_2"',
               f'pins     = {{ A = "{status_net}", Y = "r14_status_far" }}', ""]
 
     # Every net that the fix reroutes, with what happens to it

@@ -385,9 +385,14 @@ def prepare_step(args, library):
         new_pins = [pin for pin in pins if pin in moved]
         if net.elements and new_pins:
             kept = [pin for pin in pins if pin not in moved and pin[0] != "PIN" and pin not in avoided]
+            # A pin with an M2 shape (a flip-flop's D or SI) takes the new
+            # branch on M2, with no second V1 beside the kept one.
+            on_m2 = [pin for pin in kept if any(shape[0] == "M2" for shape in layout.pin_shapes(*pin, library))]
             centre = [sum(v) / len(v) for v in zip(*[layout.pin_shapes(i, p, library)[0][1:3] for i, p in new_pins])]
-            anchor = min(kept, key=lambda pin: sum(abs(a - b) for a, b in
-                                                   zip(layout.pin_shapes(*pin, library)[0][1:3], centre)))
+            anchor = min(on_m2 or kept, key=lambda pin: sum(abs(a - b) for a, b in
+                                                            zip(layout.pin_shapes(*pin, library)[0][1:3], centre)))
+            if not on_m2:
+                print(f"prepare: {name} has no kept pin on M2, joined at {anchor[0]}/{anchor[1]}")
             pins = new_pins + [anchor]
         scratch_pins[name] = pins
         for instance, pin in pins:
@@ -434,10 +439,31 @@ def prepare_step(args, library):
     return 0
 
 
+# A new via that stands diagonally within this distance of a kept via of
+# the same net on the same cut layer can break the kit's corner-to-corner cut
+# rule (V1.S.2, 23 nm), which the router does not know (run 901). Vias in
+# line on one track pitch or more keep the cut spacing.
+NEAR_VIA = 60
+CUT_SIZE = 18
+CUT_SPACING = 18
+
+
+def via_points(layout, net, elements, library):
+    points = []
+    for element in elements:
+        for item in layout.items(net, element, library):
+            if item[0] == "via":
+                cut = next(shape[0] for shape in layout.via_shapes(item[1], 0, 0, library)
+                           if shape[0].startswith("V"))
+                points.append((cut, item[2], item[3]))
+    return points
+
+
 def splice_step(args, library):
     patched = Layout(args.patched)
     routed = Layout(args.routed)
     names = [line.split()[0] for line in open(args.nets) if line.strip()]
+    faults = []
     for name in names:
         if name not in routed.nets:
             print(f"splice: FAIL {name} is not in the routed DEF")
@@ -446,9 +472,23 @@ def splice_step(args, library):
         if not wires:
             print(f"splice: FAIL {name} has no wire in the routed DEF")
             return 1
-        patched.nets[name].elements = patched.nets[name].elements + wires
+        net = patched.nets[name]
+        kept = via_points(patched, net, net.elements, library)
+        for cut, x, y in via_points(routed, routed.nets[name], wires, library):
+            for kept_cut, kept_x, kept_y in kept:
+                dx, dy = abs(x - kept_x), abs(y - kept_y)
+                in_line = (dx == 0 and dy >= CUT_SIZE + CUT_SPACING) or (dy == 0 and dx >= CUT_SIZE + CUT_SPACING)
+                if cut == kept_cut and (dx, dy) != (0, 0) and not in_line and dx < NEAR_VIA and dy < NEAR_VIA:
+                    faults.append(f"{name}: new {cut} at ({x / 1000:.3f}, {y / 1000:.3f}) beside a kept one "
+                                  f"at ({kept_x / 1000:.3f}, {kept_y / 1000:.3f})")
+        net.elements = net.elements + wires
+    for fault in faults:
+        print(f"splice: FAIL {fault}")
+    if faults:
+        print(f"splice: FAIL {len(faults)} new vias beside kept vias of their nets, no DEF written")
+        return 1
     patched.write(args.out)
-    print(f"splice: {len(names)} nets routed into {args.out}")
+    print(f"splice: {len(names)} nets routed into {args.out}, no new via beside a kept one")
     return 0
 
 
