@@ -128,3 +128,31 @@ the flow or in release 1.3's settings.
    growing padding spread the hot spots: 9 edges grew to
    271 and setup fell to -1,247.7 ps
 == ======================================================= ======== ================================================= ===========================
+
+6 Release 1.4
+=============
+
+Release 1.4 makes the output range symmetric by a fix in the metal layers of release
+1.3's routed database, from its spare cells. The cases below broke the fix or one of
+its checks as first made. Each fix is in the fix's map, its scripts or its checks.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+27 The island's tie-high cell, which has no net in         serious  The constant 1 comes from the island's second     sign-off ``frozen``
+   release 1.3, counted as two added cells once it drove            inverter, whose input stays on the tie-low net    (cells_added 0), run 901
+   the fix's constant inputs
+28 A new branch joined at a driver's M1 pin put a second   serious  A joined net takes its new pins at a kept pin     the splice's via check,
+   V1 diagonally beside the kept one (V1.S.2 at seed 20),           with an M2 shape (a flip-flop's D or SI), and     sign-off DRC at six seeds
+   which the router does not know; first, one driver pin            bit 0 is cut at its driver, so that its register  (run 901)
+   (``_077384_/Y``) had no access point left at all                 keeps its input wire
+29 Removing the wires of a cut pin up to M3 left the       serious  Only the vias and wires below M3 go; the M3       the router's DRC check of
+   remaining M3 landing under the minimum area, and                 landing stays with the via above it               the fix region (0 faults),
+   keeping every via left the old net touching the pin                                                                sign-off DRC and LVS
+30 The cone comparison read Liberty's ``!A1 * !A2`` with   serious  Functions are parsed with Liberty's precedence    ``make r14-cones``: 2 of 35
+   Python's precedence, so the fixed netlist seemed to              (! before * before ^ before +)                    registers differ against
+   differ from the patched RTL on 917 vectors                                                                         release 1.3, 0 against 1.4
+31 The sign-off draws no DRC window over the memories, so  minor    Listed as open; the router's DRC check of the     run 901 (29 seeds read)
+   five windows of the fix's wires beside and below                 fix region and the splice's via check stand in
+   ``g_ram[2]`` and ``g_ram[3]`` are checked at no seed
+== ======================================================= ======== ================================================= ===========================

@@ -176,14 +176,33 @@ The clock, the port budgets and the reference of section 5.1 are release 1.1's. 
 block's power is 39.7 mW an instance on the workload (section 6), of which the spare
 cells leak 1.2 uW.
 
+6.4 Release 1.4
+---------------
+
+Release 1.4 is release 1.3 with a symmetric output range: a sample part that would leave
+as -32768 leaves as -32767, and status words leave unchanged (specification, section
+3.3). It was made on release 1.3's routed database in the metal and via layers alone,
+from 29 of its spare cells, and it supersedes release 1.3 at 860.16 MHz (run 901).
+Release 1.2 keeps the full-range output. The cells and their places, the pins, the
+outline, the M7 bands, the power grid and the scan chains are release 1.3's. Of the
+masks, M2, M3, V1 and V2 change and every other stays as it was (section 7.6).
+
+At the top, release 1.4 differs from release 1.3 in the output range, in its netlist,
+where 29 spare cells are joined to the port registers of ``m_axis_tdata[0]`` and
+``m_axis_tdata[16]`` by 64 rerouted nets, and in its SPEF, timing views and GDS
+(section 7.2). Its LEF abstract is identical to release 1.3's. The clock, the port
+budgets and the reference of section 5.1 are release 1.3's, and its power on the
+workload is 39.7 mW an instance.
+
 7 Hand-off views
 ================
 
 The views of a routed block are written by ``make handoff`` into the ``handoff`` folder
 of its build, from the final DEF, netlist and GDS that its routing stage leaves in the
-``final`` folder beside it: ``build/r13/`` for release 1.3, ``build/eco1/`` for release
-1.1, ``build/g983/`` for release 1.2 and ``build/`` for release 1.0 (section 2). Every file is named after the block, and
-the files are listed below.
+``final`` folder beside it: ``build/r14/`` for release 1.4, ``build/r13/`` for release
+1.3, ``build/eco1/`` for release 1.1, ``build/g983/`` for release 1.2 and ``build/`` for
+release 1.0 (section 2). Every file is named after the block, and the files are listed
+below.
 
 ============================ ===================== ==============================================
 File                         View                  Written from
@@ -199,7 +218,9 @@ File                         View                  Written from
 ``penkridge_cfr.fast.spef``  parasitics            extraction in the fast session
 ``penkridge_cfr.func.sdc``   constraints, func     the release's constraints on the routed layout
 ``penkridge_cfr.shift.sdc``  constraints, shift    the release's constraints on the routed layout
-``penkridge_cfr.spares.csv`` spare cells           final DEF, release 1.3 only (section 7.6)
+``penkridge_cfr.spares.csv`` spare cells           final DEF, releases 1.3 and 1.4, with the
+                                                   spares that release 1.4 uses (section 7.6)
+``penkridge_cfr.masks.txt``  changed masks         release 1.4's GDS against release 1.3's
 ============================ ===================== ==============================================
 
 The memory macros are instances of the kit's fake memories, which have no layout of
@@ -300,20 +321,21 @@ The shortest clock tree paths end at the memory clock pins, which are clocked ah
 the registers (section 5.1), first at the three whose gates take their clock from one
 level up the tree (section 6.1).
 
-The views of release 1.3, as run 803 wrote them, give the figures below, read at the
-first point of each table by ``scripts/view_figures.py``. That script reads the largest
-hold of release 1.1's views as 183.7 ps (slow) and 112.5 ps (fast), at ``scan_en``,
-where the table above gives 192.5 and 125.5 ps at ``scan_in``, so the hold row above
-was read another way, which was not recorded.
+The views of release 1.3, as run 803 wrote them, and of release 1.4, as run 901 wrote
+them, give the figures below.
 
 ================================== ============================= =============================
-Figure                             1.3, slow                     1.3, fast
+Figure                             1.3 and 1.4, slow             1.3 and 1.4, fast
 ================================== ============================= =============================
 clock tree path, min to max        186.8 to 316.1 ps             111.0 to 193.1 ps
 clock to output, early to late     319.1 to 512.2 ps             186.5 to 287.5 ps
 largest setup at an input          210.3 ps (``scan_en``)        114.4 ps (``scan_en``)
 largest hold at an input           200.6 ps (``s_axis_tuser``)   129.3 ps (``s_axis_tuser``)
 ================================== ============================= =============================
+
+Release 1.4's fix lies behind the port registers of ``m_axis_tdata``, so its views give
+the same figures as release 1.3's to 0.1 ps, and its read-in at the fixture top passes
+with the worst difference at -1.0 ps (slow) and -0.7 ps (fast), as release 1.3's (run 901).
 
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that
@@ -390,7 +412,8 @@ netlist with one scan chain cut, and the seven broken views of section 8.5.
 7.6 Spare cells
 ---------------
 
-Release 1.3 carries 39 islands of spare cells for logic fixes in the metal layers alone.
+Release 1.3 carries 39 islands of spare cells for logic fixes in the metal layers alone,
+and release 1.4 uses 29 of them, in islands ``spare_i04`` and ``spare_i07`` (section 6.4).
 Each island holds the 24 cells listed below, all LVT, in a window of 4.374 by 1.080 um
 (four rows). The islands stand on a staggered lattice over the core and beside the
 macros, so every register and every standard cell lies within 25.9 um (Manhattan) of
@@ -426,31 +449,55 @@ Every input of an island's logic cells is tied low by ``spare_iNN_tielo_0`` (net
 ``spare_iNN_lo_0``), and every input of its flip-flops, clock, data, scan enable and
 scan input, by ``spare_iNN_tielo_1`` (net ``spare_iNN_lo_1``). Outputs are unconnected.
 The spare flip-flops are on no clock tree and in no scan chain, and spend no clock
-power. All spare cells are fixed in place. ``make handoff RELEASE=1.3`` delivers
-``penkridge_cfr.spares.csv`` with the views, one row a cell (instance, cell, kind, the
-placement point in um, island), written by ``scripts/spare_list.py`` from the final DEF
-and checked against the delivered netlist.
+power. All spare cells are fixed in place. ``make handoff RELEASE=1.3`` and ``RELEASE=1.4``
+deliver ``penkridge_cfr.spares.csv`` with the views, one row a cell (instance, cell,
+kind, the placement point in um, island, and for release 1.4 the pins and nets of each
+used spare), written by ``scripts/spare_list.py`` from the final DEF and checked
+against the delivered netlist. After release 1.4's fix, the unused spares still reach
+every cell within 27.9 um (run 901).
 
-A logic fix is made on the routed database of release 1.3 as follows.
+A logic fix is made on the routed database of release 1.3 as release 1.4's was
+(run 901), by ``make r14-final`` and the checks after it.
 
-1. The changed RTL is synthesized, and the changed registers' fan-in cones are compared
-   with the release netlist to give the gates to add and the nets to cut.
+1. The changed RTL is a patch in the release's folder, applied after release 1.1's.
+   Its synthesis is the sign-off's reference netlist. ``scripts/compare_cones.py``
+   compares the changed registers' fan-in cones with the release netlist on random leaf
+   values and names the registers whose next state differs, with an input that shows it.
 2. Each new gate is mapped to a spare of its kind, or to a few spares that make it up,
-   taken from the islands nearest its loads and drivers in the spare list. A new
-   register takes a spare flip-flop, whose clock then joins the nearest leaf net of the
-   clock tree and whose scan input and enable stay tied low.
-3. The spare's inputs are taken off the island's tie net and joined to the fix's nets,
-   and its output to its loads. The cells do not move and no cell is added.
-4. In a scratch session from the DEF, every net that the fix does not touch is held as
-   it is, the changed nets are routed in the metal layers, and their wiring is put back
-   into the database. The incremental global and detailed routing of the flow serves
-   where a change of other wires is allowed.
+   taken from the islands nearest its loads and drivers in the spare list. A constant
+   input takes the output of the island's second inverter, whose input stays on the
+   tie-low net, because the tie-high cell has no net and joining it adds a cell to the
+   netlist. A new register takes a spare flip-flop, whose clock then joins the nearest
+   leaf net of the clock tree and whose scan input and enable stay tied low. The map of
+   the fix (for release 1.4, ``r14/fix_map.toml``, written by ``scripts/fix_map.py``)
+   gives each used spare with its island, cell, function and pins, each register input
+   that is cut, and every net that changes.
+3. ``scripts/metal_fix.py`` applies the map to the final DEF: the spare pins leave the
+   island's tie net and join the fix's nets, and a cut pin joins its new net. A changed
+   register input is cut at its driver, whose output moves to a new net into the spare
+   logic, so that the register keeps its input wire and the spare's output joins it at
+   the register's M2 pin. A net that loses a pin loses its wires and vias below M3 that
+   reach the pin. A tie net, whose wires all lie on M3 and below, loses all of them. The
+   cells do not move and no cell is added.
+4. The changed nets are routed alone, on M2 and M3, in a scratch layout that holds every
+   cell and only those nets (``flow/metal_fix_route.tcl``). Every wire within 15 um of
+   the fix comes in as a fixed shape: the other nets' as special nets, and a changed
+   net's kept wires as special wires of its own net, to which its new pins are joined
+   at the nearest kept pin with an M2 shape (a flip-flop's D or SI). A branch joined at
+   an M1 pin put a second V1 diagonally beside the kept one, which breaks the kit's
+   V1.S.2 and which the router does not see. The new wires are spliced into the DEF,
+   which fails on a new via diagonally beside a kept one of its net, and the flow's final
+   report, GDS and routed timing then take the DEF as the final database.
 5. The fix is signed off with a ``[frozen]`` table against release 1.3's final DEF that
-   keeps ``base_layers`` (the same cells in the same places, fill included), so that
-   only metal and via masks change, and with the full sign-off and the project's
+   keeps ``base_layers`` (the same cells in the same places, fill included) and names
+   every layer that the fix leaves unchanged, with the full sign-off and the project's
    equivalence proof of the new netlist against the changed RTL. The project's spare
-   check fails on a used spare, whose inputs are no longer tied, and has no list of used
-   spares yet.
+   check takes the map: the used spares must be wired as it says, every other spare
+   tied, and the reach is measured over the unused spares, against 30 um.
+   ``scripts/compare_gds.py`` lists the masks that change between the two GDS and fails
+   on any change of a base layer. The sign-off samples DRC windows by seed, and seeds
+   are added until the windows that hold the changed wires have been checked (run 901
+   gives which seeds and the windows that no seed draws).
 
 8 Read-in at a top
 ==================
@@ -594,6 +641,14 @@ Fault                 Broken view                                   Part that fa
 
 9 Release
 =========
+
+Release 1.4 is release 1.3 with the symmetric output range of section 6.4, made in the
+metal layers of release 1.3's routed database and signed off with its own configuration
+(``signoff/penkridge_cfr_14.toml``, run 901). It supersedes release 1.3 at 860.16 MHz,
+and release 1.2 keeps the full-range output. ``make signoff`` rebuilds and signs off all
+five releases in three lanes side by side (1.0 and 1.1, the grade, 1.3 and 1.4), with at
+most two sign-off runs at once. The clean run from the release commit, the release bars
+and ``make handoff RELEASE=1.4`` on the same build are run 902.
 
 Release 1.3 is release 1.1's function laid out afresh at 860.16 MHz with spare cells
 (section 6.3), signed off with its own configuration (``signoff/penkridge_cfr_13.toml``,

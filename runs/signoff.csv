@@ -31,6 +31,22 @@ penkridge_cfr_13,setup_slack_ns,0.051834
 penkridge_cfr_13,synth_cells,70478
 penkridge_cfr_13,timed_endpoints,59778
 penkridge_cfr_13,wire_length_um,573376
+penkridge_cfr_14,bench_latency_cycles,1364
+penkridge_cfr_14,bench_pick_cycles,22
+penkridge_cfr_14,bench_window_cycles,448
+penkridge_cfr_14,cell_area_um2,12609.2
+penkridge_cfr_14,core_area_um2,28422.5
+penkridge_cfr_14,die_area_um2,29932
+penkridge_cfr_14,die_aspect,1.50108
+penkridge_cfr_14,excepted_endpoints,0
+penkridge_cfr_14,exceptions,2
+penkridge_cfr_14,hold_slack_ns,0.009575
+penkridge_cfr_14,period_ns,1.1626
+penkridge_cfr_14,power_mw,39.6949
+penkridge_cfr_14,setup_slack_ns,0.051834
+penkridge_cfr_14,synth_cells,70549
+penkridge_cfr_14,timed_endpoints,59778
+penkridge_cfr_14,wire_length_um,574407
 penkridge_cfr_983,bench_latency_cycles,1364
 penkridge_cfr_983,bench_pick_cycles,22
 penkridge_cfr_983,bench_window_cycles,448

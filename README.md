@@ -9,11 +9,17 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Routed block, registers coloured by unit](runs/layout.png)
 
-**State: release 1.3, signed off.** Release 1.3 is release 1.1's function laid out
-afresh at 860.16 MHz by the grade's flow, in release 1.1's outline with the same pins in
-the same places and order, with 39 islands of spare cells (936 cells) for logic fixes
-in the metal layers alone. It supersedes release 1.1 at 860.16 MHz (runs 801 to 804).
-Release 1.3 is commit 90ab40f.
+**State: release 1.4, signed off.** Release 1.4 makes the output range symmetric: a
+sample part that would leave as -32768 leaves as -32767, and status words leave
+unchanged (specification, section 3.3). It was made as a post-tape-out fix on release
+1.3's routed database, in the metal and via layers alone, from 29 of its spare cells:
+no cell was added, removed, resized or moved, and of the masks only M2, M3, V1 and V2
+change. It supersedes release 1.3 at 860.16 MHz (run 901).
+Release 1.4 is the commit named in run 902.
+Release 1.3 is release 1.1's function laid out afresh at 860.16 MHz by the grade's flow,
+in release 1.1's outline with the same pins in the same places and order, with 39
+islands of spare cells (936 cells) for logic fixes in the metal layers alone (runs 801
+to 804). Release 1.3 is commit 90ab40f.
 Release 1.2 is a 983.04 MHz speed grade of
 release 1.1: the same RTL, testbench and cycle counts, laid out afresh at 1,017.3 ps in
 the same outline, with the same pins in the same places and within the same 50 mW
@@ -21,9 +27,10 @@ power budget, so that it drops into release 1.1's place at the top (runs 701 to 
 Release 1.2 is commit e9f7f2f.
 Release 1.1 is the first ECO of release 1.0: a clock gate in front of each of the 13
 memory clock pins, put in on the routed 1.0 database, which brings the power on the
-workload from 62.4 to 39.6 mW (runs 601 to 605). One `make signoff` from a clean
-checkout rebuilds and signs off all four, each with its record, and runs every own
-check and the full equivalence proof of the routed netlist on each. The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
+workload from 62.4 to 39.6 mW (runs 601 to 605). Releases 1.0 to 1.3, 1.2 included,
+keep the full-range output. One `make signoff` from a clean checkout rebuilds and signs
+off all five, each with its record, and runs every own check and the full equivalence
+proof of the routed netlist on each. The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
 the patch in `eco/`. The die outline is 211.968 x 141.210 um (29,932 um2), 1.5 to 1 at
 50% utilization of the first placement.
 
@@ -37,13 +44,19 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 1.02% | 51.6% | 603 to 605 |
 | 1.2 | `signoff/penkridge_cfr_983.toml` | e9f7f2f | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
 | 1.3 | `signoff/penkridge_cfr_13.toml` | 90ab40f | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 1.12% | 52.3% | 801, 803, 804 |
+| 1.4 | `signoff/penkridge_cfr_14.toml` | see run 902 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 1.12% | 52.3% | 901, 902 |
 
 Cells are the synthesized count of the configuration's RTL; release 1.3's spare cells
-are placed with the design and counted apart. The ECO's routed block keeps every cell
+are placed with the design and counted apart. Release 1.4's layout holds release 1.3's
+cells, with 29 spares joined to the logic; its count is that of its patched RTL's
+synthesis, the reference of its equivalence checks. Of release 1.4's masks, M2, M3, V1
+and V2 change against release 1.3's and every other is the same (run 901). The ECO's routed block keeps every cell
 of 1.0 in its place and adds the 13 gates. The grade and release 1.3 are synthesized,
 placed and routed anew from 1.1's RTL, in 1.1's outline, pins and power grid. Release
-1.3 supersedes release 1.1 at 860.16 MHz. `make handoff RELEASE=1.3` delivers the views
-of release 1.3 with its spare cell list, `make handoff` those of release 1.1,
+1.3 supersedes release 1.1 at 860.16 MHz, and release 1.4 supersedes release 1.3.
+Release 1.2 keeps the full-range output. `make handoff RELEASE=1.4` delivers the views
+of release 1.4 with its spare cell list, the used spares marked, and its list of changed
+masks, `make handoff RELEASE=1.3` those of release 1.3, `make handoff` those of release 1.1,
 `make handoff RELEASE=1.2` those of the grade and `make handoff RELEASE=1.0` those of
 1.0. The integration notes give the spare cells and the procedure of a metal-only fix
 (section 7.6).
@@ -74,6 +87,10 @@ estimates.
 | Grade frozen against 1.1 | ports, pins, order, outline | 0 changes | 703 (`frozen`) |
 | Release 1.3 frozen against 1.1 | ports, pins, order, outline | 0 changes | 803 (`frozen`) |
 | Release 1.3 spare cells | about 1% of the cells, at most 2%; every cell within 30 um of each kind | 936 cells in 39 islands, 1.2% of 77,797 placed cells, 126.2 um2, 1.19 uW leakage at TT; reach 25.9 um | 803 (own check) |
+| Release 1.4 output range | no sample part of -32768 at the output, status words unchanged | 12 of 12 runs on release 1.4's cases, RTL and both netlists; 47 beats changed against the locked cases, every one a part of -32768 sent as -32767 | 901 (`bench`, `gatesim`, case comparison) |
+| Release 1.4 frozen against 1.3 | base layers, ports, pins, order, outline, V3 to Pad | 0 changes; 0 cells added, removed, resized or moved; 64 nets rerouted, the nets of the fix's map | 901 (`frozen`) |
+| Release 1.4 masks | metal and via masks only | M2, M3, V1 and V2 change; every base layer the same in the GDS | 901 (own check) |
+| Release 1.4 spare cells | the map's spares wired as listed, the others tied; unused spares within 30 um of every cell | 29 used in islands i04 and i07; reach of the unused 27.9 um | 901 (own check) |
 | ECO frozen against 1.0 | ports, pins, order, outline, placement, logic | 13 cells added, none moved or removed, 76 nets routed again | 603, 605 (`frozen`) |
 | Global route overflow | no edge over the adjusted capacity | 0 (5 edges over it before the last repair rounds) | 702 |
 | Hold buffers | explained by class | 1,036 (966), of which 187 on scan hops | 702 |
@@ -129,20 +146,31 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
   power and drop rest on typical-only views, so those figures are estimates.
 - Run 802 read run 602's wire-derate table again at 10 fF, and every figure came out
   the same. 20 of the 43 outputs start their tables above 10 fF, so their figures lie
-  below the first point, on the line of the first two. The largest input hold of the
-  views of releases 1.1 and 1.2 in section 7.2 was read another way than
-  `scripts/view_figures.py` reads it, and how was not recorded.
+  below the first point, on the line of the first two.
 - Release 1.3's global routing leaves 18 edges over the adjusted capacity, each with
   free tracks, because its congestion repair stops after seven rounds: with the larger
   repair margin, later rounds spread the hot spots (run 801). Detailed routing ended
   with 0 violations.
-- Release 1.3 has 1,123 hold buffers against 1.1's 966, 430 of them between units
-  against 211; those paths were not analysed one by one (run 803).
-- The spare cell check fails on a used spare, whose inputs are no longer tied, and has
-  no list of used spares yet: the first metal-only fix must add one. The procedure of
-  section 7.6 has not been tried on the layout.
-- DRC is sampled: each run checks a fifth of the die's windows, and three seeds were
-  run on the 1.0 layout (run 501) and on the grade's (run 703).
+- Release 1.3 (and 1.4) has 1,123 hold buffers against 1.1's 966, 430 of them between
+  units against 211. 350 of those sit on `u_ingress` to `u_loader` paths (114 in 1.1),
+  in 193 trees, at a mean clock arrival difference of 23 ps; the next full layout
+  should bring the loader's clock branch closer to the ingress's (run 901). This cause
+  is inferred from the tables, not tested by a layout.
+- Release 1.4's fix cuts bit 0 of each half at its driver, and the register's old input
+  wire, about 45 um up to M7, now hangs unloaded at the driver's end on the AND-OR's
+  output, because taking it out would change M4 to M7 (run 901).
+- The sign-off draws no DRC window over the memories. Five windows beside and below
+  `g_ram[2]` and `g_ram[3]` hold wires of the fix and were checked at no seed of 29
+  read; the router's own DRC check of the fix region (0 faults) and the splice's check
+  of new vias beside kept ones stand in (run 901).
+- One hand-made mutant of release 1.4's logic, the status select held at 0, survives:
+  only a status word of window number 32,768 tells it apart, which no case can reach
+  in the bench's cycle limit (run 901).
+- The sign-off's `frozen` check counts the fix's 61 new V1 vias under M1, so M1 is not
+  in its list of unchanged layers, though the GDS's M1 mask is unchanged (run 901).
+- DRC is sampled: each run checks a fifth of the die's windows. Three seeds were run on
+  the 1.0 layout (run 501), the grade's (run 703) and release 1.3's (run 803), and six
+  on release 1.4's (run 901).
 
 ## Layout of the repository
 
@@ -158,7 +186,8 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence programs |
 | `eco/` | the ECO's RTL patch, its design description and make include |
 | `grade/` | the 983.04 MHz grade's design description, flow settings and make include |
-| `signoff/` | sign-off configurations of 1.0, the ECO and the grade, and the locked limits |
+| `r13/`, `r14/` | release 1.3's design description, flow settings and make include; release 1.4's RTL patch, fix map, design description and make include |
+| `signoff/` | sign-off configurations of every release, and the locked limits |
 | `runs/` | run table and a record of each run that decided something |
 
 ## Tools needed
@@ -171,7 +200,8 @@ programs listed with their versions in `tools/README.rst`.
 ## Use
 
     make test          # model unit tests, case check, reset runs from random states,
-                       # sign-off lock, design, bench and mutants, and the ECO's bench
+                       # sign-off lock, design, bench and mutants, the ECO's bench, and
+                       # release 1.4's bench, reset runs and case comparison
     make reset-random  # the three reset cases from random register and memory values, six seeds
     make flow-ci       # synthesis, floorplan, global placement, checks, equivalence, early sign-off
     make place         # detailed placement and its timing report
@@ -190,8 +220,12 @@ programs listed with their versions in `tools/README.rst`.
     make congestion-report  # cells under the global route's hot spot, with a picture
     make path-classes  # setup endpoints by unit and path class, slack histogram and
                        # cells and Vt by unit (PATHS_STAGE=place, cts or final)
-    make signoff       # 1.0, its ECO and the grade from the sources to GDS, the
-                       # sign-off command and the own checks on each
+    make r13-final     # release 1.3 from synthesis to GDS with its spares into build/r13/final
+    make r14-final     # release 1.4's metal-only fix on release 1.3's routed database
+                       # into build/r14/final; r14-cones, r14-masks, r14-paths and
+                       # r14-picture check and show it
+    make signoff       # every release from the sources to GDS, the sign-off command,
+                       # the own checks and the equivalence proof on each, in three lanes
     make sim           # every testbench run in the simulator, without the sign-off command
 
 `make test` is the test command that CI runs, followed by `make flow-ci`. The
