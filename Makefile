@@ -71,11 +71,13 @@ signoff-run:
 # proof of the routed netlist. Every part runs even when one before it
 # failed, so that one run shows every fault, and the target fails if any
 # did. The three lanes run side by side, each flow on NUM_CORES threads, and
-# at most SIGNOFF_SLOTS sign-off runs at once, which bounds the memory.
+# at most SIGNOFF_SLOTS sign-off runs at once, which bounds the memory. Each
+# lane runs its steps with -j 1, because the layout flow's own make has
+# files that one rule writes for another and breaks under the jobserver.
 SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS  ?= 6
-LANE           = $(MAKE) --no-print-directory SIGNOFF_ARGS="-j $(SIGNOFF_JOBS)" \
+LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JOBS)" \
                  SIGNOFF="$(CURDIR)/scripts/run_slot.sh $(CURDIR)/$(BUILD)/signoff-slots $(SIGNOFF_SLOTS) $(SIGNOFF)"
 
 .PHONY: $(SIGNOFF_LANES)
@@ -87,7 +89,7 @@ signoff:
 
 # 1.0 and its ECO, release 1.1
 signoff-lane-block:
-	$(MAKE) --no-print-directory final
+	$(LANE) final
 	status=0; \
 	$(LANE) signoff-run || status=1; \
 	$(LANE) eco-final || status=1; \
