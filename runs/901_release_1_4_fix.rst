@@ -257,9 +257,18 @@ mostly over the memories are never drawn, among them (16,0), (16,1), (16,4), (17
 (18,0), beside and below ``g_ram[2]`` and ``g_ram[3]``. The default seed and seeds 2, 3,
 14, 18 and 20 cover the other 14.
 
-The default seed passed in the run of section 6. Seeds 2, 3, 14, 18 and 20 run on the
-same GDS, each with ``--only drc --seed N -j 1`` and its own output folder, beside
-run 902; their results are given in run 902.
+The default seed passed in the run of section 6. Seeds 2, 3, 14, 18 and 20 ran on the
+same GDS, each with ``--only drc --seed N -j 1`` and its own output folder, 64 to 66
+minutes each side by side, and each passed with 0 markers in the judged rules::
+
+    seed  2   PASS  drc          3 of 3 items passed, 3930 s
+    seed  3   PASS  drc          3 of 3 items passed, 3858 s
+    seed 14   PASS  drc          3 of 3 items passed, 3984 s
+    seed 18   PASS  drc          3 of 3 items passed, 3878 s
+    seed 20   PASS  drc          3 of 3 items passed, 3898 s
+
+Together the six seeds checked 238 of the 330 windows, among them all 14 drawable
+windows of the fix's wires; the five others were checked at no seed.
 
 8 Hold buffers by unit pair
 ===========================

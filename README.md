@@ -90,6 +90,7 @@ estimates.
 | Release 1.4 output range | no sample part of -32768 at the output, status words unchanged | 12 of 12 runs on release 1.4's cases, RTL and both netlists; 47 beats changed against the locked cases, every one a part of -32768 sent as -32767 | 901 (`bench`, `gatesim`, case comparison) |
 | Release 1.4 frozen against 1.3 | base layers, ports, pins, order, outline, V3 to Pad | 0 changes; 0 cells added, removed, resized or moved; 64 nets rerouted, the nets of the fix's map | 901 (`frozen`) |
 | Release 1.4 masks | metal and via masks only | M2, M3, V1 and V2 change; every base layer the same in the GDS | 901 (own check) |
+| Release 1.4 DRC over the fix | every drawn window that holds the fix's wires checked | 0 markers at six seeds, 14 of the 19 windows of the fix; 5 beside the memories never drawn | 901 (`drc`) |
 | Release 1.4 spare cells | the map's spares wired as listed, the others tied; unused spares within 30 um of every cell | 29 used in islands i04 and i07; reach of the unused 27.9 um | 901 (own check) |
 | ECO frozen against 1.0 | ports, pins, order, outline, placement, logic | 13 cells added, none moved or removed, 76 nets routed again | 603, 605 (`frozen`) |
 | Global route overflow | no edge over the adjusted capacity | 0 (5 edges over it before the last repair rounds) | 702 |
