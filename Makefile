@@ -83,16 +83,23 @@ LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JO
 .PHONY: $(SIGNOFF_LANES)
 
 # The patched RTL copies are shared by the lanes, so they are made first.
+# The grade's and release 1.3's sign-off compare their layout with release
+# 1.1's final DEF ([frozen]), so they wait for the block lane to mark it made
+# (or failed).
+ECO_FINAL_MARK := $(BUILD)/signoff-lanes/eco1-final.done
+wait_eco_final  = while [ ! -f $(ECO_FINAL_MARK) ]; do sleep 30; done
+
 signoff:
+	rm -f $(ECO_FINAL_MARK)
+	mkdir -p $(dir $(ECO_FINAL_MARK))
 	$(MAKE) --no-print-directory eco-rtl r14-rtl
 	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_LANES)
 
 # 1.0 and its ECO, release 1.1
 signoff-lane-block:
-	$(LANE) final
+	$(LANE) final && $(LANE) eco-final; status=$$?; touch $(ECO_FINAL_MARK); exit $$status
 	status=0; \
 	$(LANE) signoff-run || status=1; \
-	$(LANE) eco-final || status=1; \
 	$(LANE) eco-signoff-run || status=1; \
 	$(LANE) -k signoff-checks || status=1; \
 	$(LANE) equivalence-final FINAL_GIVEN=1 || status=1; \
@@ -103,6 +110,7 @@ signoff-lane-block:
 signoff-lane-grade:
 	status=0; \
 	$(LANE) grade-final || status=1; \
+	$(wait_eco_final); \
 	$(LANE) grade-signoff-run || status=1; \
 	$(LANE) -k grade-signoff-checks || status=1; \
 	$(LANE) grade-equivalence-final FINAL_GIVEN=1 || status=1; \
@@ -112,6 +120,7 @@ signoff-lane-grade:
 signoff-lane-spares:
 	status=0; \
 	$(LANE) r13-final || status=1; \
+	$(wait_eco_final); \
 	$(LANE) r13-signoff-run || status=1; \
 	$(LANE) r14-final || status=1; \
 	$(LANE) r14-signoff-run || status=1; \
