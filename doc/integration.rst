@@ -647,8 +647,15 @@ metal layers of release 1.3's routed database and signed off with its own config
 (``signoff/penkridge_cfr_14.toml``, run 901). It supersedes release 1.3 at 860.16 MHz,
 and release 1.2 keeps the full-range output. ``make signoff`` rebuilds and signs off all
 five releases in three lanes side by side (1.0 and 1.1, the grade, 1.3 and 1.4), with at
-most two sign-off runs at once. The clean run from the release commit, the release bars
-and ``make handoff RELEASE=1.4`` on the same build are run 902.
+most two sign-off runs at once. Release 1.4 is commit b73d376. One ``make signoff`` from
+a clean checkout of that commit took 159 minutes and signed off 1.0, 1.1 and 1.4 with
+their records, and passed every own check and the full equivalence proof of the routed
+netlist on all five. It started the grade's and release 1.3's sign-off before release
+1.1's final DEF, which their ``[frozen]`` tables read, had been made, so both failed
+``frozen``; both were signed off again on the same build and passed, and the lanes now
+wait for that DEF. The release bars passed on release 1.4's configuration, and
+``make handoff RELEASE=1.4`` delivered its views, spare list and list of changed masks
+with the read-in at 860.16 MHz, on the same build (run 902).
 
 Release 1.3 is release 1.1's function laid out afresh at 860.16 MHz with spare cells
 (section 6.3), signed off with its own configuration (``signoff/penkridge_cfr_13.toml``,

@@ -41,24 +41,42 @@ checks ran. The GDS files differ in their time stamps.
 =========================================
 
 Release 1.3's sign-off was repeated with ``signoff run signoff/penkridge_cfr_13.toml
--j 7``, the grade's with ``signoff/penkridge_cfr_983.toml``, and the release bars with
-``signoff run signoff/penkridge_cfr_14.toml --release -j 7`` and an output folder of
-their own, each waiting for one of the two sign-off slots. None of the three had ended
-when this record was written.
+-j 7``, the grade's with ``signoff/penkridge_cfr_983.toml``, and the release bars ran
+with ``signoff run signoff/penkridge_cfr_14.toml --release -j 7`` and an output folder of
+their own, each through the same slot script on the same build::
+
+    SIGNOFF PASS penkridge_cfr_13: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS penkridge_cfr_983: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS penkridge_cfr_14: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+
+``make signoff`` itself ran 159 minutes and ended with exit 2, on the two ``frozen``
+failures alone. In its lanes every own check of the five releases passed, with the
+full equivalence proof of each routed netlist (exit 0 for 1.0, 1.1, the grade, 1.3 and
+1.4), release 1.4's cone comparison (2 registers against release 1.3, 0 against its own
+synthesis), its masks (M2, M3, V1, V2; 17 base layer/datatypes unchanged) and the
+router's rule check over the fix region (0 violations).
 
 3 Hand-off
 ==========
 
-``make handoff RELEASE=1.4`` was not yet run on this build when this record was
-written. Release 1.4's views, their checks and the read-in at the fixture top passed in
-the spares lane of ``make signoff`` (``r14-signoff-checks``): -1.0 ps slow and -0.7 ps
-fast against 5.0 ps, as in run 901.
+``make handoff RELEASE=1.4`` on the same build ran 18 minutes and ended with exit 0. It
+delivered the LEF, the Liberty views of both corners, the netlist, the SPEF, the SDC of
+both modes at 860.16 MHz and the GDS, with ``penkridge_cfr.spares.csv`` (936 spares, 29
+marked used, checked against the delivered netlist) and ``penkridge_cfr.masks.txt``::
+
+    PASS views: 0 failed
+    PASS timing slow: 88 pins, worst difference -1.0 ps (m_axis_tdata[11] setup), tolerance 5.0 ps
+    PASS timing fast: 88 pins, worst difference -0.8 ps (scan_in[5] setup), tolerance 5.0 ps
+    compare gds: masks changed: M2, M3, V1, V2
+    abstract: equal to release 1.3's
+
+The read-in's self-test ran in the spares lane of ``make signoff`` and failed on each of
+its broken views, as it should.
 
 4 Not run or open
 =================
 
-- A full ``make signoff`` with the lane order of b8bd993 was not run.
-- The repeated sign-off runs of release 1.3 and the grade, the release bars and the
-  hand-off had not ended when this record was written.
-- Every own check and full equivalence proof of 1.0, 1.1, the grade and release 1.3
-  passed in the lanes; release 1.4's were still running.
+- A full ``make signoff`` with the lane order of b8bd993 was not run; the two sign-off
+  runs that the old order broke were repeated on the same build and passed.
+- CI (``.ci/run``) ran on a clean clone of 38114a9 with an empty HOME and passed in 17
+  minutes; the later commits change the lanes of ``make signoff`` and documents only.

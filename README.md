@@ -15,7 +15,7 @@ unchanged (specification, section 3.3). It was made as a post-tape-out fix on re
 1.3's routed database, in the metal and via layers alone, from 29 of its spare cells:
 no cell was added, removed, resized or moved, and of the masks only M2, M3, V1 and V2
 change. It supersedes release 1.3 at 860.16 MHz (run 901).
-Release 1.4 is the commit named in run 902.
+Release 1.4 is commit b73d376.
 Release 1.3 is release 1.1's function laid out afresh at 860.16 MHz by the grade's flow,
 in release 1.1's outline with the same pins in the same places and order, with 39
 islands of spare cells (936 cells) for logic fixes in the metal layers alone (runs 801
@@ -30,7 +30,9 @@ memory clock pins, put in on the routed 1.0 database, which brings the power on 
 workload from 62.4 to 39.6 mW (runs 601 to 605). Releases 1.0 to 1.3, 1.2 included,
 keep the full-range output. One `make signoff` from a clean checkout rebuilds and signs
 off all five, each with its record, and runs every own check and the full equivalence
-proof of the routed netlist on each. The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
+proof of the routed netlist on each, in three lanes side by side; from a clean checkout
+of b73d376 it took 159 minutes, and two of its sign-off runs had to be repeated on the
+same build because of the lanes' order, since fixed (run 902). The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
 the patch in `eco/`. The die outline is 211.968 x 141.210 um (29,932 um2), 1.5 to 1 at
 50% utilization of the first placement.
 
@@ -44,7 +46,7 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 1.02% | 51.6% | 603 to 605 |
 | 1.2 | `signoff/penkridge_cfr_983.toml` | e9f7f2f | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
 | 1.3 | `signoff/penkridge_cfr_13.toml` | 90ab40f | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 1.12% | 52.3% | 801, 803, 804 |
-| 1.4 | `signoff/penkridge_cfr_14.toml` | see run 902 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 1.12% | 52.3% | 901, 902 |
+| 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 1.12% | 52.3% | 901, 902 |
 
 Cells are the synthesized count of the configuration's RTL; release 1.3's spare cells
 are placed with the design and counted apart. Release 1.4's layout holds release 1.3's
