@@ -256,6 +256,91 @@ The solver's tail, from the last update to the last result written, takes at mos
 cycles. The pursuit slot then holds the load (about 38 cycles), eight iterations of 22
 cycles and the tail, 334 cycles of 448 with two lanes.
 
+The figures above hold for releases 1.0 to 1.4. Release 1.5 keeps the arithmetic of
+sections 6.2 and 6.3 and changes only where the factors live and how the steps are
+issued.
+
+6.4.1 Release 1.5 steps
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The solver of release 1.5 has one complex multiply-accumulate unit and issues one
+operation a cycle, in program order. Every value of section 6 is a step: ``L[k][j]``, the
+pivot of row ``k``, ``y_k`` and ``d_k``. A step is one base operation, which starts the
+exact sum, then one operation per term. Each operation reads at most one active-set RAM
+word (section 11) and one entry of the row register bank ``V``, so the RAM's single read
+port serves the whole step. The steps run in the order below.
+
+============== =================== ================================ ===============================
+Step           Base                Terms, in issue order            Scale, result
+============== =================== ================================ ===============================
+``L[k][j]``    ``G[k][j]``, RAM    ``V[i] * conj(L[j][i])``,        ``inv[j]``, into ``V[j]`` and
+                                   i = 0 .. j-1, L from RAM         the RAM
+pivot ``k``    ``G[k][k]``, bank   ``abs(V[i])^2``, i = 0 .. k-1    inverse root, into ``inv[k]``
+``y_k``        ``r_k``, RAM        ``L[k][i] * V[i]``,              ``inv[k]``, into ``V[k]``
+                                   i = 0 .. k-1, L from RAM
+``d_k``        ``V[k]`` (``y_k``)  ``conj(L[i][k]) * V[i]``,        ``inv[k]``, into ``V[k]``, then
+                                   i = K-1 down to k+1, L from RAM  ``A_k`` into the result area
+============== =================== ================================ ===============================
+
+Rows run for ``k`` from 0 as the picks arrive, each as ``L[k][0]`` to ``L[k][k-1]`` and then
+its pivot. The forward steps ``y_0`` to ``y_(K-1)`` follow the last row, and the backward
+steps ``d_(K-1)`` to ``d_0`` follow them. ``V`` holds the current row of ``L`` during the
+rows, and ``y`` and then ``d`` during the substitution, in place. After each backward step
+one more operation reads the pick's word from the result area, and the step's result
+writes ``{position, A_k}`` over it.
+
+In every step only the last term needs the result of the step before it (``L[k][j-1]``,
+``y_(k-1)`` or ``d_(k+1)``), so the base operation and the other terms of a step are issued
+while the step before it is still in the pipeline. An operation reads its operands one
+cycle after issue and a result is available to the operand stage six cycles after its
+last term was issued, so dependent last terms are at least five cycles apart. A step of
+``n`` operations therefore takes ``max(5, n)`` cycles. A step that also needs ``inv[j]`` waits
+until the inverse root of pivot ``j`` lands, as in releases 1.0 to 1.4, and a base
+operation that reads a RAM word waits until that word has been written in this window.
+
+6.4.2 Release 1.5 writes
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RAM's single write port takes the Gram entries of both lanes, the residuals, the
+picks' words, the rows of ``L`` and the final amplitudes. The solver's own results (rows
+of ``L`` and amplitudes) come out of its pipeline and always take the port. The other
+writes wait in a queue of six entries, filled by up to two lanes a cycle and emptied one
+a cycle whenever the port is free. Pick ``k`` brings at most ``k`` off-diagonal Gram
+entries, at most two a cycle, and the solver's results take at most one cycle in five
+while rows run, so the queue never holds more than five entries. The diagonal entry
+``G[k][k]`` goes straight into ``inv[k]``'s register, which holds it until the pivot replaces
+it.
+
+6.4.3 Release 1.5 tail
+^^^^^^^^^^^^^^^^^^^^^^
+
+The worst case is a full file of 24 candidates, ``K = 8``, no pick excluded, and the last
+Gram entry of pick 7 at the end of its stream. Pick ``k`` starts about ``38 + 22k`` cycles
+into the slot and its last Gram entry lands about 16 cycles later. The step durations of
+section 6.4.1 give the cycles from the start of each row to its pivot below.
+
+===== ============================================== ==========
+Row   Steps and their cycles                         Start to pivot
+===== ============================================== ==========
+1     ``L[1][0]`` 1, pivot 5                         6
+2     1, 5, pivot 5                                  11
+3     1, 5, 5, pivot 5                               16
+4     1, 5, 5, 5, pivot 5                            21
+5     1, 5, 5, 5, 5, pivot 6                         27
+6     1, 5, 5, 5, 5, 6, pivot 7                      34
+7     1, 5, 5, 5, 5, 6, 7, pivot 8                   42
+===== ============================================== ==========
+
+Rows up to 5 finish within their pick. Row 6 starts when row 5 ends, at about cycle 191,
+and row 7 at about 226, so the last pivot is issued at about cycle 268. The forward
+steps take 1, 5, 5, 5, 5, 6, 7 and 8 cycles (42), the backward steps, with the pick reads,
+5, 5, 5, 5, 6, 7, 8 and 9 (50), and the last amplitude is written nine cycles after the
+last backward step is issued. The last result is then written at about cycle 370 of the
+slot, about 150 cycles after the last update. The RTL asserts that the pursuit cycles
+stay at most 447, and the margin of about 77 cycles covers write-port waits, which delay
+only the queue, and the inverse root's waits. The measured worst case is given by the
+directed case of the worst tail (run 1002).
+
 7 Inverse square root
 =====================
 
@@ -438,6 +523,31 @@ in bits 43:0. The pulse adder copies its eight entries in the first cycles of it
 before the solver's first read. The memory Liberty is a typical view only, so its
 timing is derated by 10%, and every figure that rests on it is an estimate.
 
+In release 1.5 the solver keeps its factors, residuals and the picks' words in the
+active-set RAM, and only the current row or vector (``V``, eight entries of 36 bits), the
+diagonal and inverse roots (eight of 18 bits) and the write queue stay in registers. The
+words are used as listed below.
+
+=========== =========================================================================
+Words       Content in release 1.5
+=========== =========================================================================
+0 to 15     result areas, entry ``k`` of window ``N`` at ``8 * (N mod 2) + k``, first
+            ``{position, a_k}`` from the pick, then ``{position, A_k}``
+16 to 43    ``G[k][j]`` from the lanes, replaced by ``L[k][j]``, at
+            ``16 + k (k - 1) / 2 + j`` for ``j < k``, bits 35:0
+44 to 51    residual ``r_k`` at ``44 + k``, bits 35:0
+52 to 63    unused
+=========== =========================================================================
+
+The pulse adder reads its result area in cycles 8 to 15 of its slot, and the solver
+issues no read before its first Gram entry, so the two never read in one cycle (an
+assertion checks it). Window N's picks and results are written into area ``N mod 2``
+during slot N+1, while the pulse adder reads area ``(N-1) mod 2``. A solve that does not
+complete leaves the picks field of its window at zero (Penkridge-CFR Interface, section
+3), so a partly written area is never used. Every word that a window's solve reads has
+been written in that window, because a base operation waits for its word's written flag
+and every row, forward and backward step reads only rows that are complete.
+
 12 Clocks, reset and test
 =========================
 
@@ -446,6 +556,11 @@ with ``scan_en`` held at 0 and at 1 by case analysis. Every flip-flop is a scan 
 one of eight chains, stitched by placement. Register banks with a common enable (file
 entries per lane, solver rows, the ingress candidate list, the pulse staging registers)
 are clock gated through ``cfr_clock_gate``, whose test enable is ``scan_en``.
+
+In release 1.5 the solver's banks ``V`` and ``inv``, its write queue entries and its
+partial sum are gated by their write enables. The active-set RAM's read clock runs in
+every cycle in which the pulse adder or the solver reads, and its write clock in every
+cycle in which the solver writes a result or the queue writes an entry.
 
 13 Unit interfaces
 ==================
