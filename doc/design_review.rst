@@ -156,3 +156,42 @@ its checks as first made. Each fix is in the fix's map, its scripts or its check
    five windows of the fix's wires beside and below                 fix region and the splice's via check stand in
    ``g_ram[2]`` and ``g_ram[3]`` are checked at no seed
 == ======================================================= ======== ================================================= ===========================
+
+7 Release 1.5
+=============
+
+Release 1.5 keeps release 1.4's function and moves the solver's factors into the
+active-set RAM (Penkridge-CFR Block Specification, sections 6.4 and 11). Its plan was
+reviewed first, and its detailed schedule was then read against the specification for
+faults between the parts before the RTL was written. Rows 32 to 36 are the plan's
+findings 14 to 18, and rows 37 to 40 those of the schedule.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+32 A pursuit still running at the next slot start was      serious  The worst tail is derived with its margin, and    case ``r15/worst_tail``
+   aborted with its picks field already set, so the                 the picks field is set only when the solve        (at most 389 of 447),
+   window was corrected with window N-2's results                   completes                                         assertions on the bound
+                                                                                                                      and the slot start
+33 A ceiling of 28,000 um2 fell between two band periods   serious  The ceiling is 28,900 um2, and the outline is     outline derivation and
+   and quietly asked for 44 of them                                 the whole number of periods nearest 50%           sign-off ``goals``
+34 A longer load or pick step takes its cycles from the    serious  Release 1.5 changes the solver alone, and other   pursuit-slot table,
+   solver's new tail, since all share one slot                      units are listed with their cost for later        run 1001
+35 CI placed, checked and proved release 1.0 only, so      serious  CI's flow, checks, proof and early sign-off run   CI on the landing
+   release 1.5's outline, pins and chains waited for                on release 1.5
+   make signoff
+36 A congestion repair that stops on no progress keeps     serious  Each round is saved, the repair stops at the      release 1.5's layout run
+   the padding of its failed rounds (run 801: 9 edges               first round without progress and restores the
+   grew to 271)                                                     best one, with seven rounds as the ceiling
+37 The pivot took G[k][k] from inv[k]'s register with no   serious  The pivot's base waits for the diagonal's flag    case ``r15/worst_tail``
+   wait, and in the worst-tail case G[1][1] lands 11                of this window, as in releases 1.0 to 1.4
+   cycles after G[1][0], so pivot 1 read the last
+   window's inverse root
+38 The tail derivation started pick 0 at cycle 38, 24      minor    Rebased on the measured pick timing (pick k at    run 1001
+   cycles early, and counted no write-port wait                     62 + 22k), with five cycles for queue waits
+39 The base of d_(K-1) is the step before it's result,     minor    The base operand takes the result bypass, so the  every bench case
+   against the rule that only last terms depend on it               step takes five cycles
+40 A window cut short by a slot start kept UNCORRECTED     minor    Penkridge-CFR Interface, section 3 states its     assertion on the slot start
+   clear and its longest iteration in word 1, which the             status; the bound rules the case out
+   interface did not describe
+== ======================================================= ======== ================================================= ===========================

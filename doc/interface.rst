@@ -170,6 +170,14 @@ Word   Bits    Field
 Word 1 is zero for an uncorrected window. The longest iteration is held to
 ``10 + ceil(min(found, 24) / LANES)`` and the pursuit cycles to 447.
 
+In release 1.5 the picks field is written only when the window's solve completes, in the
+same cycle as the excluded picks and the pursuit cycles. A window whose solve were cut
+short by a slot start would leave with no picks, excluded picks and pursuit cycles of
+zero, its longest iteration, UNCORRECTED clear and its samples unchanged. The pursuit
+cycles are bounded at 447 (Penkridge-CFR Block Specification, section 6.4.3), so this
+does not occur at any input rate. The status format and every other field are the same
+in every release.
+
 4 Timing at the ports
 =====================
 

@@ -291,12 +291,15 @@ writes ``{position, A_k}`` over it.
 
 In every step only the last term needs the result of the step before it (``L[k][j-1]``,
 ``y_(k-1)`` or ``d_(k+1)``), so the base operation and the other terms of a step are issued
-while the step before it is still in the pipeline. An operation reads its operands one
-cycle after issue and a result is available to the operand stage six cycles after its
-last term was issued, so dependent last terms are at least five cycles apart. A step of
-``n`` operations therefore takes ``max(5, n)`` cycles. A step that also needs ``inv[j]`` waits
-until the inverse root of pivot ``j`` lands, as in releases 1.0 to 1.4, and a base
-operation that reads a RAM word waits until that word has been written in this window.
+while the step before it is still in the pipeline. The one exception is ``d_(K-1)``,
+whose base ``y_(K-1)`` is the result of the step just before it. An operation reads its
+operands one cycle after issue and a result reaches the operand stage through a bypass
+six cycles after its last term was issued, so dependent operations, the base of
+``d_(K-1)`` included, are at least five cycles apart. A step of ``n`` operations therefore
+takes ``max(5, n)`` cycles. A step that also needs ``inv[j]`` waits until the inverse root
+of pivot ``j`` lands, as in releases 1.0 to 1.4. A base operation waits until its word has
+been written in this window: a RAM word by the queue, and the diagonal of a pivot by its
+lane.
 
 6.4.2 Release 1.5 writes
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -315,9 +318,9 @@ it.
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The worst case is a full file of 24 candidates, ``K = 8``, no pick excluded, and the last
-Gram entry of pick 7 at the end of its stream. Pick ``k`` starts about ``38 + 22k`` cycles
-into the slot and its last Gram entry lands about 16 cycles later. The step durations of
-section 6.4.1 give the cycles from the start of each row to its pivot below.
+Gram entry of pick 7 at the end of its stream. Pick ``k`` starts about ``62 + 22k`` cycles
+into the slot, and the last Gram entry of pick 7 lands at about cycle 230. The step
+durations of section 6.4.1 give the cycles from the start of each row to its pivot below.
 
 ===== ============================================== ==========
 Row   Steps and their cycles                         Start to pivot
@@ -331,15 +334,19 @@ Row   Steps and their cycles                         Start to pivot
 7     1, 5, 5, 5, 5, 6, 7, pivot 8                   42
 ===== ============================================== ==========
 
-Rows up to 5 finish within their pick. Row 6 starts when row 5 ends, at about cycle 191,
-and row 7 at about 226, so the last pivot is issued at about cycle 268. The forward
-steps take 1, 5, 5, 5, 5, 6, 7 and 8 cycles (42), the backward steps, with the pick reads,
-5, 5, 5, 5, 6, 7, 8 and 9 (50), and the last amplitude is written nine cycles after the
-last backward step is issued. The last result is then written at about cycle 370 of the
-slot, about 150 cycles after the last update. The RTL asserts that the pursuit cycles
-stay at most 447, and the margin of about 77 cycles covers write-port waits, which delay
-only the queue, and the inverse root's waits. The measured worst case is given by the
-directed case of the worst tail (run 1002).
+Up to row 4 the rows wait for their Gram entries. From row 5 on each row starts when
+the one before it ends, so rows 5 to 7 run as one chain of about 104 cycles from about
+cycle 184, and the last pivot is issued at about cycle 288. The forward steps then take
+1, 5, 5, 5, 5, 6, 7 and 8 cycles (42), the backward steps, with the pick reads, 5, 5, 5,
+5, 6, 7, 8 and 9 (50), and the last amplitude is written eight cycles after the last
+backward step is issued. The last result is therefore written at about cycle 388, about
+158 cycles after the last Gram entry. A write-port wait can hold a base operation back by
+a cycle where a Gram entry queues behind a result.
+
+The directed case of the worst tail gives at most 389 pursuit cycles (run 1001). Other
+placements of the eight picks among the 24 entries move the Gram entries' queue waits by
+up to five cycles, so the bound of 447 holds with a margin of at least 53 cycles. The RTL
+asserts the bound and that no slot start cuts a solve short.
 
 7 Inverse square root
 =====================
