@@ -153,3 +153,4 @@ include tools/simulation.mk
 -include grade/grade.mk
 -include r13/r13.mk
 -include r14/r14.mk
+-include r15/r15.mk
