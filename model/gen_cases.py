@@ -1085,6 +1085,432 @@ def check_symmetric(name, stimulus, outputs, windows, release):
     return claims
 
 
+# ============================================================================
+# Release 1.5: the solver's schedule
+# ============================================================================
+
+# Release 1.5 changes only the solver's schedule, so its cases are computed
+# with release 1.4's function.
+SCHEDULE_RELEASES = {"1.5": "1.4"}
+
+SCHEDULE_THRESHOLD = 4000
+TAIL_LEVEL = 9000
+MID_LEVEL = 9010
+SPACING = 9
+
+
+def polar(magnitude, angle):
+    value = magnitude * np.exp(1j * angle)
+    return (int(round(value.real)), int(round(value.imag)))
+
+
+def growing(kernel, distance, magnitude, turn=0.0):
+    """A sample that grows when the update by a real positive winner reaches it."""
+    i, q = model.kernel_value(kernel, distance)
+    return polar(magnitude, float(np.arctan2(q, i)) + np.pi + turn)
+
+
+def file_order(kept):
+    """Kept positions in the order of the candidate file."""
+    # The loader fills the file from the ingress list, which is held by m
+    # descending, then position ascending. The model holds its entries in
+    # position order, which gives the same result but other entry numbers.
+    return [position for position, _ in sorted(kept, key=lambda entry: (-entry[1], entry[0]))]
+
+
+def pursuit_window(peaks, tails=(), mids=0, dropped=0, kernel=STANDARD_KERNEL, seed=0):
+    """A quiet window with large peaks, the smallest kept candidates and small ones.
+
+    peaks maps positions to magnitudes of real samples, or to samples. tails
+    lists (position, booster, turn) for the two smallest kept candidates, the
+    first one larger. Each is set against the update by the peak at booster,
+    turned by turn radians, so that it grows when that peak is picked; with no
+    booster it is left real. mids small candidates, and dropped ones below the
+    tails, fill the free places.
+    """
+    window = flat(model.WINDOW, 40)
+    placed = {}
+    for position, value in peaks.items():
+        placed[position] = value if isinstance(value, tuple) else (value, 0)
+    for index, (position, booster, turn) in enumerate(tails):
+        magnitude = TAIL_LEVEL + 3 * (len(tails) - 1 - index)
+        if booster is None:
+            placed[position] = (magnitude, 0)
+        else:
+            placed[position] = growing(kernel, position - booster, magnitude, turn)
+
+    # small candidates spread over the free places
+    places = []
+    for position in range(3, model.WINDOW - 3):
+        if all(abs(position - other) >= SPACING for other in list(placed) + places[-1:]):
+            places.append(position)
+    count = mids + dropped
+    if len(places) < count:
+        raise ValueError("no room for %d small candidates" % count)
+    ranks = np.random.default_rng(seed).permutation(count)
+    for index in range(count):
+        position = places[index * len(places) // count]
+        rank = int(ranks[index])
+        if rank < mids:
+            magnitude = MID_LEVEL + 15 * rank
+        else:
+            magnitude = TAIL_LEVEL - 10 * (rank - mids + 1)
+        placed[position] = polar(magnitude, 1.3 * index)
+
+    for position, value in placed.items():
+        window[position] = value
+    return window
+
+
+def full_window(peaks, tails=(), dropped=0, kernel=STANDARD_KERNEL, seed=0):
+    """A pursuit window with 24 kept candidates."""
+    return pursuit_window(peaks, tails, model.FILE_SIZE - len(peaks) - len(tails), dropped,
+                          kernel, seed)
+
+
+def lane_tails(entries, picks):
+    """Gram entries in the last stream cycle of the last pick, one text per lane."""
+    last = len(picks) - 1
+    depth = (len(entries) + 1) // 2
+    texts = []
+    for lane in range(2):
+        entry = 2 * (depth - 1) + lane
+        if entry >= len(entries):
+            texts.append("lane %d idle" % lane)
+        elif entry in picks[:last + 1]:
+            texts.append("lane %d G[%d][%d]" % (lane, last, picks.index(entry)))
+        else:
+            texts.append("lane %d no Gram" % lane)
+    return texts
+
+
+def pursuit_of(window):
+    """The model's pursuit of a window, also for one that passes uncorrected."""
+    if window["result"] is not None:
+        return window["result"]
+    return model.process_window(window["in_samples"], window["threshold"], window["budget"],
+                                window["kernel"], window["taps"])
+
+
+class Plan:
+    """What each window of a case is built for, checked against the model."""
+
+    def __init__(self):
+        self.windows = {}
+        self.kernel_starts = {}
+
+    def expect(self, number, what, count, loaded, found=None, tails=None, excluded=0,
+               pivots=None, flags=0, kernel_slot=None):
+        self.windows[number] = {"what": what, "count": count, "loaded": loaded,
+                                "found": loaded if found is None else found,
+                                "tails": dict(tails or {}), "excluded": excluded,
+                                "pivots": dict(pivots or {}), "flags": flags,
+                                "kernel_slot": kernel_slot}
+
+
+def check_plan(name, stimulus, outputs, windows, release):
+    """Fails unless every planned window is drained as planned; returns its lines."""
+    claims = []
+
+    def require(condition, text):
+        if not condition:
+            raise ValueError("%s: %s" % (name, text))
+
+    plan = stimulus.plan
+    drained_windows = {w["number"]: w for w in windows if w["drain_start"] is not None}
+    require(len({w["epoch"] for w in windows}) == 1, "one epoch")
+    beats = {}
+    for beat in outputs:
+        beats[beat["window"]] = beats.get(beat["window"], 0) + 1
+
+    for number, expected in sorted(plan.windows.items()):
+        require(number in drained_windows and beats.get(number) == model.WINDOW + 3,
+                "window %d is not drained in full" % number)
+        window = drained_windows[number]
+        require(window["flags"] == expected["flags"], "window %d has flags %#x, not %#x"
+                % (number, window["flags"], expected["flags"]))
+        result = pursuit_of(window)
+        entries = file_order(result["kept"])
+        picks = [entries.index(pick[0]) for pick in result["picks"]]
+        require(result["found"] == expected["found"] and len(entries) == expected["loaded"],
+                "window %d has %d found and %d loaded, not %d and %d"
+                % (number, result["found"], len(entries), expected["found"], expected["loaded"]))
+        require(result["count"] == expected["count"], "window %d has %d picks, not %d"
+                % (number, result["count"], expected["count"]))
+        require(result["excluded_mask"] == expected["excluded"],
+                "window %d has excluded picks %#04x, not %#04x"
+                % (number, result["excluded_mask"], expected["excluded"]))
+        for entry, pick in expected["tails"].items():
+            actual = picks.index(entry) if entry in picks else None
+            require(actual == pick, "entry %d of window %d is pick %s, not %s"
+                    % (entry, number, actual, pick))
+        for pick, pivot in expected["pivots"].items():
+            require(result["pivots"][pick] == pivot, "pick %d of window %d has pivot %d, not %d"
+                    % (pick, number, result["pivots"][pick], pivot))
+
+        line = "window %2d  found %2d  L %2d  K %d  entries %-24s lanes %-16s" % (
+            number, result["found"], len(entries), result["count"],
+            " ".join("%d" % entry for entry in picks),
+            " ".join("%d" % (entry % 2) for entry in picks))
+        line += "  excluded %-8s" % (" ".join("%d" % k for k in range(result["count"])
+                                             if result["excluded_mask"] >> k & 1) or "none")
+        if result["count"]:
+            line += "  last cycle: " + ", ".join(lane_tails(entries, picks))
+        shown = set(expected["pivots"]) | {k for k in range(result["count"])
+                                            if result["excluded_mask"] >> k & 1}
+        if shown:
+            line += "  pivots " + ", ".join("P%d %d" % (pick, result["pivots"][pick])
+                                            for pick in sorted(shown))
+        if expected["kernel_slot"] is not None:
+            slot = plan.kernel_starts[number] - window["boundary"]
+            low, high = expected["kernel_slot"]
+            require(low <= slot <= high, "the kernel packet of window %d starts in slot cycle "
+                    "%d, not %d to %d" % (number, slot, low, high))
+            following = next(w for w in windows if w["number"] == number + 1)
+            require(following["kernel_ready"], "window %d finds the kernel table open"
+                    % (number + 1))
+            line += "  kernel header in slot cycle %d" % slot
+        claims.append(line + "  (%s)" % expected["what"])
+    return claims
+
+
+# ----------------------------------------------------------------------------
+# Solver tail
+# ----------------------------------------------------------------------------
+
+# Large real peaks by position, picked in the order of their magnitudes
+EARLY_PEAKS = {40: 30000, 100: 12000, 140: 11500, 180: 11000, 220: 10500, 250: 10000}
+LATE_PEAKS = {20: 30000, 70: 27000, 120: 24000, 170: 21000, 220: 18000}
+SPLIT_PEAKS = {20: 30000, 70: 12000, 120: 11500, 170: 11000, 220: 10500, 250: 10000}
+THIRD_PEAKS = {20: 30000, 70: 27000, 120: 24000, 170: 12000, 220: 11500, 250: 11000}
+SECOND_PEAKS = {20: 30000, 70: 27000, 120: 12000, 170: 11500, 220: 11000, 250: 10500}
+LAST_PEAKS = {20: 30000, 70: 13500, 120: 13200, 170: 12900, 220: 12600, 250: 12300}
+PLAIN_PEAKS = {20: 30000, 60: 28000, 100: 26000, 140: 24000, 180: 22000, 220: 20000}
+
+# Windows of 24 kept candidates and eight picks, with the picks that the
+# file's last entries (22 in lane 0, 23 in lane 1) are meant to be:
+# (peaks, tails, dropped candidates, {entry: pick})
+TAIL_WINDOWS = [
+    (EARLY_PEAKS, [(42, 40, 0.0), (38, 40, 0.0)], 0, {22: 1, 23: 2}),
+    (EARLY_PEAKS, [(38, 40, 0.9), (42, 40, 0.0)], 0, {22: 2, 23: 1}),
+    (LATE_PEAKS, [(222, 220, 0.0), (218, 220, 0.0)], 0, {22: 5, 23: 6}),
+    (LATE_PEAKS, [(218, 220, 0.9), (222, 220, 0.0)], 0, {22: 6, 23: 5}),
+    (SPLIT_PEAKS, [(22, 20, 0.0), (172, 170, 0.0)], 0, {22: 1, 23: 5}),
+    (SPLIT_PEAKS, [(222, 220, 0.0), (22, 20, 0.0)], 0, {22: 6, 23: 1}),
+    (THIRD_PEAKS, [(122, 120, 0.0), (118, 120, 0.0)], 0, {22: 3, 23: 4}),
+    (SPLIT_PEAKS, [(22, 20, 0.0), (145, None, 0.0)], 0, {22: 1, 23: None}),
+    (SPLIT_PEAKS, [(145, None, 0.0), (222, 220, 0.0)], 0, {22: None, 23: 5}),
+    (THIRD_PEAKS, [(122, 120, 0.0), (248, 250, 0.0)], 0, {22: 3, 23: 7}),
+    (LAST_PEAKS, [(248, 250, 0.0), (22, 20, 0.0)], 0, {22: 7, 23: 1}),
+    (SECOND_PEAKS, [(72, 70, 0.0), (122, 120, 0.0)], 2, {22: 2, 23: 4}),
+    (PLAIN_PEAKS, [(120, None, 0.0), (200, None, 0.0)], 0, {22: None, 23: None}),
+]
+
+
+def tail_window(index, seed=None):
+    peaks, tails, dropped, _ = TAIL_WINDOWS[index]
+    return full_window(peaks, tails, dropped, seed=index if seed is None else seed)
+
+
+def expect_tail(plan, number, index, what=None, flags=0):
+    _, _, dropped, picks = TAIL_WINDOWS[index]
+    text = ", ".join("entry %d %s" % (entry, "pick %d" % pick if pick is not None else "not picked")
+                     for entry, pick in sorted(picks.items()))
+    plan.expect(number, what or text, 8, model.FILE_SIZE, found=model.FILE_SIZE + dropped,
+                tails=picks, flags=flags)
+
+
+def schedule_stimulus(kernel=STANDARD_KERNEL, budget=8):
+    stimulus = Stimulus()
+    stimulus.start()
+    configure(stimulus, SCHEDULE_THRESHOLD, budget, kernel=kernel)
+    stimulus.plan = Plan()
+    return stimulus
+
+
+def run_worst_tail():
+    rng = np.random.default_rng(22)
+    stimulus = schedule_stimulus()
+
+    # every tail window back to back, then the first ones again in turn
+    order = list(range(len(TAIL_WINDOWS))) + [1, 0, 5, 4]
+    windows = []
+    for number, index in enumerate(order):
+        windows.append(tail_window(index, seed=number))
+        expect_tail(stimulus.plan, number, index)
+
+    stimulus.stream([x for window in windows for x in window] + padding(rng))
+    stimulus.finish()
+    return stimulus
+
+
+# ----------------------------------------------------------------------------
+# No picks
+# ----------------------------------------------------------------------------
+
+def zero_excess_window(count=model.FILE_SIZE, threshold=SCHEDULE_THRESHOLD):
+    """Candidates a small fraction of an LSB above the threshold, whose excess is zero."""
+    window = flat(model.WINDOW, 40)
+    for index in range(count):
+        part = 1 + index
+        window[5 + 10 * index] = [(threshold, part), (-threshold, part), (part, threshold),
+                                  (part, -threshold)][index % 4]
+    return window
+
+
+def run_k_zero():
+    rng = np.random.default_rng(23)
+    stimulus = schedule_stimulus()
+    plan = stimulus.plan
+
+    # (window, plan): quiet windows find nothing, zero-excess windows stop
+    # before pick 0 with a full file, and window 5 has a threshold above
+    # every magnitude
+    layout = [
+        (tail_window(0), lambda n: expect_tail(plan, n, 0)),
+        (noise(rng, model.WINDOW, 300), lambda n: plan.expect(n, "quiet", 0, 0)),
+        (tail_window(1), lambda n: expect_tail(plan, n, 1)),
+        (zero_excess_window(), lambda n: plan.expect(n, "zero excess", 0, model.FILE_SIZE)),
+        (tail_window(2), lambda n: expect_tail(plan, n, 2)),
+        (tail_window(4), lambda n: plan.expect(n, "threshold 0xffff", 0, 0)),
+        (tail_window(5), lambda n: expect_tail(plan, n, 5, "budget 0 refused, budget 8 kept",
+                                               flags=model.FLAG_PACKET_ERROR)),
+        (noise(rng, model.WINDOW, 300), lambda n: plan.expect(n, "quiet", 0, 0)),
+        (noise(rng, model.WINDOW, 300), lambda n: plan.expect(n, "quiet", 0, 0)),
+        (tail_window(0, seed=9), lambda n: expect_tail(plan, n, 0)),
+        (zero_excess_window(), lambda n: plan.expect(n, "zero excess", 0, model.FILE_SIZE)),
+        (tail_window(1, seed=11), lambda n: expect_tail(plan, n, 1)),
+        (tail_window(9), lambda n: expect_tail(plan, n, 9)),
+    ]
+    for number, (_, expect_window) in enumerate(layout):
+        expect_window(number)
+
+    # The budget packet of 0 is refused (the budget is 1 to 8) and flags
+    # the window that is filling.
+    inserts = {before_window(5): [threshold_packet(NO_CANDIDATE_THRESHOLD)],
+               before_window(6): [threshold_packet(SCHEDULE_THRESHOLD)],
+               window_start(6) + 100: [budget_packet(0)]}
+    samples = [x for window, _ in layout for x in window] + padding(rng)
+    stimulus.stream(samples, inserts=inserts)
+    stimulus.finish()
+    return stimulus
+
+
+# ----------------------------------------------------------------------------
+# Excluded picks
+# ----------------------------------------------------------------------------
+
+# The standard kernel with R[2] to R[4] close to 1.0, so that a pick two to
+# four places from an earlier one meets the pivot floor. Alone with one
+# earlier pick, R[2] gives a pivot of 4095 (excluded), R[3] one of exactly
+# 4096 (kept) and R[4] one far below the floor.
+EXCLUSION_KERNEL = list(STANDARD_KERNEL)
+EXCLUSION_KERNEL[2] = (15868, 189)
+EXCLUSION_KERNEL[3] = (15868, 175)
+EXCLUSION_KERNEL[4] = (16300, -500)
+
+
+def exclusion_window(peaks, tails=(), mids=None):
+    return pursuit_window(peaks, tails,
+                          model.FILE_SIZE - len(peaks) - len(tails) if mids is None else mids,
+                          kernel=EXCLUSION_KERNEL)
+
+
+def run_excluded():
+    rng = np.random.default_rng(24)
+    stimulus = schedule_stimulus(kernel=EXCLUSION_KERNEL)
+    plan = stimulus.plan
+    kernel = EXCLUSION_KERNEL
+
+    def near(distance, magnitude):
+        return growing(kernel, distance, magnitude)
+
+    # (budget, window, plan); every pick other than the close pairs is at
+    # least 48 places from the others in windows 3 and 4, where R is zero
+    layout = [
+        (8, exclusion_window({20: 30000, 80: 27000, 84: near(4, 12000), 140: 24000,
+                              200: 21000, 204: near(4, 12000), 250: 12000}),
+         lambda n: plan.expect(n, "picks 2 and 5 excluded", 8, 24, excluded=0x24)),
+        (3, exclusion_window({40: 30000, 44: near(4, 12000), 150: 20000}),
+         lambda n: plan.expect(n, "budget 3, pick 1 excluded", 3, 24, excluded=0x02)),
+        (8, exclusion_window({30: 30000, 34: near(4, 12000), 130: 20000, 126: near(-4, 11000),
+                              220: 12000}, mids=0),
+         lambda n: plan.expect(n, "five candidates, picks 1 and 3 excluded", 5, 5,
+                               excluded=0x0A)),
+        (5, exclusion_window({20: 30000, 100: 25000, 103: near(3, 12000), 170: 20000,
+                              230: 18000}),
+         lambda n: plan.expect(n, "budget 5, pick 2 at the pivot floor", 5, 24,
+                               pivots={2: model.PIVOT_FLOOR})),
+        (3, exclusion_window({20: 30000, 120: 25000, 122: near(2, 12000)}),
+         lambda n: plan.expect(n, "budget 3, pick 2 one below the floor", 3, 24,
+                               excluded=0x04, pivots={2: model.PIVOT_FLOOR - 1})),
+        (8, exclusion_window(LAST_PEAKS, [(24, 20, 0.0), (248, 250, 0.0)]),
+         lambda n: plan.expect(n, "entries 22 and 23 picked and excluded", 8, 24,
+                               tails={22: 1, 23: 7}, excluded=0x82)),
+        (8, exclusion_window({20: 30000, 80: 27000, 84: near(4, 12000), 140: 24000,
+                              200: 21000, 202: near(2, 12000), 250: 12000}),
+         lambda n: plan.expect(n, "picks 2 and 5 excluded", 8, 24, excluded=0x24)),
+    ]
+    inserts = {}
+    budget = 8
+    for number, (window_budget, _, expect_window) in enumerate(layout):
+        expect_window(number)
+        if window_budget != budget:
+            inserts[before_window(number)] = [budget_packet(window_budget)]
+            budget = window_budget
+
+    samples = [x for _, window, _ in layout for x in window] + padding(rng)
+    stimulus.stream(samples, inserts=inserts)
+    stimulus.finish()
+    return stimulus
+
+
+# ----------------------------------------------------------------------------
+# Kernel packet during the solve
+# ----------------------------------------------------------------------------
+
+# Slot cycle of the header of a kernel packet in the pursuit slot of a
+# window, with the range that the plan accepts. A kernel beat reaches the
+# pursuit controller eight cycles after its port cycle, as the sample that
+# ends a window reaches it as slot_start, so the slot cycle of a beat is its
+# port cycle less that of the window's 256th sample.
+KERNEL_SLOTS = {1: (316, (300, 330)), 3: (440, (400, 440)), 5: (400, (400, 440)),
+                7: (250, (214, 334))}
+
+
+def run_kernel_mid_solve():
+    rng = np.random.default_rng(25)
+    stimulus = schedule_stimulus()
+    plan = stimulus.plan
+
+    order = [0, 0, 1, 0, 10, 0, 1, 9, 0, 1]
+    windows = [tail_window(index, seed=number) for number, index in enumerate(order)]
+    for number, index in enumerate(order):
+        flags = 0
+        if number in KERNEL_SLOTS:
+            flags = model.FLAG_KERNEL_WRITE | model.FLAG_UNCORRECTED
+        expect_tail(plan, number, index, flags=flags)
+        if number in KERNEL_SLOTS:
+            plan.windows[number]["kernel_slot"] = KERNEL_SLOTS[number][1]
+
+    # The input pauses for the packet, which ends within the slot, so the
+    # next window finds the table configured.
+    samples = [x for window in windows for x in window] + padding(rng)
+    sent = 0
+    for number, (slot, _) in sorted(KERNEL_SLOTS.items()):
+        end = window_start(number + 1)
+        stimulus.stream(samples[sent:end])
+        sent = end
+        boundary = len(stimulus.cycles) - 1
+        sent += stimulus.stream_until(samples[sent:], boundary + slot)
+        plan.kernel_starts[number] = len(stimulus.cycles)
+        for last, data in kernel_packet(STANDARD_KERNEL):
+            stimulus.config(last, data)
+    stimulus.stream(samples[sent:])
+    stimulus.finish()
+    return stimulus
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1103,21 +1529,32 @@ RUNS = {
 # holds every beat it is built for.
 DIRECTED = {
     "symmetric": (run_symmetric, check_symmetric),
+    "worst_tail": (run_worst_tail, check_plan),
+    "k_zero": (run_k_zero, check_plan),
+    "excluded": (run_excluded, check_plan),
+    "kernel_mid_solve": (run_kernel_mid_solve, check_plan),
 }
 
 # The case sets: releases 1.0 to 1.3 share the locked cases in the case folder,
 # release 1.4 has every locked case again with its own output range, and its
-# directed cases, in the subfolder r14.
+# directed case, in the subfolder r14. Release 1.5 adds directed cases of the
+# solver's schedule in the subfolder r15.
 CASE_SETS = {
     "locked": {"folder": "", "release": model.DEFAULT_RELEASE, "runs": list(RUNS),
                "header": HEADER},
-    "r14": {"folder": "r14", "release": "1.4", "runs": list(RUNS) + list(DIRECTED),
+    "r14": {"folder": "r14", "release": "1.4", "runs": list(RUNS) + ["symmetric"],
             "header": "// generated by model/gen_cases.py --release 1.4, do not edit"},
+    "r15": {"folder": "r15", "release": SCHEDULE_RELEASES["1.5"],
+            "runs": ["worst_tail", "k_zero", "excluded", "kernel_mid_solve"],
+            "header": "// generated by model/gen_cases.py --release 1.5, do not edit"},
 }
+RELEASE_CHOICES = model.RELEASES + tuple(SCHEDULE_RELEASES)
 
 
 def case_set(release):
     """Name of the case set that holds a release's cases."""
+    if release in SCHEDULE_RELEASES:
+        return "r15"
     return "r14" if model.symmetric_output(release) else "locked"
 
 
@@ -1196,11 +1633,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", default=CASES,
-                        help="case folder; release 1.4's cases are in its subfolder r14")
-    parser.add_argument("--release", choices=model.RELEASES,
+                        help="case folder; releases 1.4 and 1.5 have subfolders r14 and r15")
+    parser.add_argument("--release", choices=RELEASE_CHOICES,
                         help="write or check one release's cases: 1.0 to 1.3 the locked "
-                             "cases, 1.4 those of r14 (default: the locked cases, and "
-                             "with --check both sets)")
+                             "cases, 1.4 those of r14, 1.5 those of r15 (default: the "
+                             "locked cases, and with --check every set)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing")
     parser.add_argument("--verbose", action="store_true",

@@ -611,6 +611,119 @@ class DirectedCaseTest(unittest.TestCase):
             gen_cases.SATURATING_PEAKS, gen_cases.EDGE_SAMPLES = saved
 
 
+class ScheduleCaseTest(unittest.TestCase):
+
+    def build(self, name):
+        stimulus, outputs, windows = gen_cases.build(name, gen_cases.SCHEDULE_RELEASES["1.5"])
+        return stimulus, windows
+
+    def planned(self, stimulus, windows):
+        drained_windows = {w["number"]: w for w in windows if w["drain_start"] is not None}
+        for number in sorted(stimulus.plan.windows):
+            window = drained_windows[number]
+            result = gen_cases.pursuit_of(window)
+            entries = gen_cases.file_order(result["kept"])
+            yield number, window, result, [entries.index(pick[0]) for pick in result["picks"]]
+
+    def test_file_order(self):
+        kept = [(10, 500), (20, 900), (30, 500), (40, 700)]
+        self.assertEqual(gen_cases.file_order(kept), [20, 40, 10, 30])
+
+    def test_lane_tails(self):
+        entries = list(range(24))
+        self.assertEqual(gen_cases.lane_tails(entries, [0, 22, 23, 1, 2, 3, 4, 5]),
+                         ["lane 0 G[7][1]", "lane 1 G[7][2]"])
+        self.assertEqual(gen_cases.lane_tails(entries, [0, 1, 2, 3, 4, 5, 6, 23]),
+                         ["lane 0 no Gram", "lane 1 G[7][7]"])
+        self.assertEqual(gen_cases.lane_tails(entries[:5], [0, 3, 1, 4, 2]),
+                         ["lane 0 G[4][3]", "lane 1 idle"])
+
+    def test_zero_excess_window(self):
+        window = gen_cases.zero_excess_window()
+        result = model.process_window(window, gen_cases.SCHEDULE_THRESHOLD, 8,
+                                      gen_cases.STANDARD_KERNEL, gen_cases.STANDARD_TAPS)
+        self.assertEqual(result["found"], model.FILE_SIZE)
+        self.assertEqual(result["count"], 0)
+        self.assertTrue(all(entry[1:] == (0, 0) for entry in result["entries"]))
+
+    def test_worst_tail(self):
+        stimulus, windows = self.build("worst_tail")
+        both = set()
+        single = set()
+        for number, window, result, picks in self.planned(stimulus, windows):
+            self.assertEqual((result["count"], len(result["kept"]), result["excluded_mask"]),
+                             (8, 24, 0))
+            early = [picks.index(entry) for entry in (22, 23) if entry in picks[:7]]
+            if len(early) == 2:
+                both.add(tuple(early))
+            elif early:
+                single.add((picks.index(22) if 22 in picks[:7] else None, early[0]))
+        # both last entries before pick 7, each lane first, at early and late picks
+        self.assertGreaterEqual(len(both), 6)
+        self.assertTrue({(1, 2), (2, 1), (5, 6), (6, 5)} <= both)
+        self.assertEqual(len(single), 4)
+
+    def test_k_zero(self):
+        stimulus, windows = self.build("k_zero")
+        counts = [result["count"] for _, _, result, _ in self.planned(stimulus, windows)]
+        self.assertIn((0, 0), zip(counts, counts[1:]))
+        loaded = [len(result["kept"]) for _, _, result, _ in self.planned(stimulus, windows)
+                  if result["count"] == 0]
+        self.assertIn(0, loaded)
+        self.assertIn(model.FILE_SIZE, loaded)
+        flagged = [window for _, window, _, _ in self.planned(stimulus, windows)
+                   if window["flags"] & model.FLAG_PACKET_ERROR]
+        self.assertEqual([window["budget"] for window in flagged], [8])
+
+    def test_excluded(self):
+        stimulus, windows = self.build("excluded")
+        masks = {result["count"]: set() for _, _, result, _ in self.planned(stimulus, windows)}
+        pivots = set()
+        for _, _, result, _ in self.planned(stimulus, windows):
+            masks[result["count"]].add(result["excluded_mask"])
+            pivots.update(result["pivots"])
+        self.assertIn(0x24, masks[8])
+        self.assertIn(0x02, masks[3])
+        self.assertIn(0x0A, masks[5])
+        self.assertTrue({model.PIVOT_FLOOR - 1, model.PIVOT_FLOOR} <= pivots)
+
+    def test_kernel_mid_solve(self):
+        stimulus, windows = self.build("kernel_mid_solve")
+        slots = []
+        for number, window, result, _ in self.planned(stimulus, windows):
+            if number in stimulus.plan.kernel_starts:
+                self.assertEqual(window["flags"], model.FLAG_KERNEL_WRITE | model.FLAG_UNCORRECTED)
+                slots.append(stimulus.plan.kernel_starts[number] - window["boundary"])
+            else:
+                self.assertEqual(window["flags"], 0)
+            self.assertEqual(result["count"], 8)
+        self.assertTrue(any(300 <= slot <= 330 for slot in slots))
+        self.assertTrue(any(400 <= slot <= 440 for slot in slots))
+
+    def test_plan_check_fails_on_a_wrong_plan(self):
+        for name, change in (
+                ("worst_tail", lambda plan: plan.windows[0]["tails"].update({22: 2})),
+                ("k_zero", lambda plan: plan.windows[6].update({"flags": 0})),
+                ("excluded", lambda plan: plan.windows[3]["pivots"].update({2: 4095})),
+                ("kernel_mid_solve", lambda plan: plan.windows[1].update(
+                    {"kernel_slot": (400, 440)}))):
+            stimulus = gen_cases.stimulus_of(name)
+            gen_cases.expect(name, stimulus, "1.4")
+            change(stimulus.plan)
+            with self.assertRaises(ValueError, msg=name):
+                gen_cases.expect(name, stimulus, "1.4")
+
+    def test_release_15_files(self):
+        self.assertEqual(gen_cases.case_set("1.5"), "r15")
+        header = "// generated by model/gen_cases.py --release 1.5, do not edit"
+        for name in gen_cases.CASE_SETS["r15"]["runs"]:
+            for suffix in (".stim", ".exp"):
+                lines = gen_cases.read_text(
+                    os.path.join(gen_cases.CASES, "r15", name + suffix)).splitlines()
+                self.assertEqual(lines[0], header)
+                self.assertEqual(int(lines[1], 16), len(lines) - 2)
+
+
 # ============================================================================
 # Stream model
 # ============================================================================
