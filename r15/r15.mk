@@ -131,3 +131,9 @@ reset-random-r15: r15-rtl
 	done; \
 	echo "reset-random-r15: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Release 1.4's unit sizes and solver schedule (run 1001)
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/r15/measure.mk
