@@ -45,7 +45,6 @@ R15_FLOORPLAN = $(PROJECT_ROOT)/r15/floorplan.mk
 R15_CONTEXT = FLOW_BUILD=$(R15_BUILD) RTL_FILES="$(R15_RTL_FILES)" \
               CONSTRAINTS=$(PROJECT_ROOT)/constraints \
               FLOW_CONFIG=$(R15_CONFIG) FLOW_EXTRA_INPUTS="$(R15_CONFIG) $(R15_FLOORPLAN)" \
-              FLOORPLAN_MK=$(R15_FLOORPLAN) \
               SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R15_NAME).toml VT_RECOVERY=1 \
               VIEWS_DESIGN_FILE=$(R15_DESIGN)
 
@@ -137,3 +136,31 @@ reset-random-r15: r15-rtl
 # ----------------------------------------------------------------------------
 
 include $(PROJECT_ROOT)/r15/measure.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.5's cases
+# ----------------------------------------------------------------------------
+
+# The locked testbench on the worst tail, K = 0, excluded picks and kernel
+# beats in mid-solve, on release 1.5's RTL and on release 1.4's
+R15_CASES = worst_tail k_zero excluded kernel_mid_solve
+
+.PHONY: cases-r15
+
+cases-r15: r14-rtl r15-rtl
+	DESIGN_FILE=$(R14_DESIGN) BENCH_RUNS="$(addprefix +test=r15/,$(R15_CASES))" \
+	    scripts/run_bench.sh $(R15_BUILD)/cases/r14
+	DESIGN_FILE=$(R15_DESIGN) BENCH_RUNS="$(addprefix +test=r15/,$(R15_CASES))" \
+	    scripts/run_bench.sh $(R15_BUILD)/cases/r15
+
+# ----------------------------------------------------------------------------
+# Window 32,768's status word, outside CI
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/r15/long_status.mk
+
+# The same run on release 1.5's RTL, whose function is release 1.4's
+.PHONY: long-status-r15
+
+long-status-r15:
+	$(MAKE) --no-print-directory long-status LONG_STATUS_DESIGN=r15/$(R15_NAME).json LONG_STATUS_RTL=r15-rtl

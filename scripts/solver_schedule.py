@@ -23,7 +23,7 @@ WINDOW_FIELDS = ("epoch", "slot", "window", "end", "loaded", "load_done", "picks
                  "solver_done", "abort", "first_write", "last_write", "writes", "descriptor_picks",
                  "descriptor_cycles", "descriptor_flags")
 WINDOW_LINE = re.compile(r"^SCHEDULE window " + " ".join(f"{field}=(\\S+)" for field in WINDOW_FIELDS) + "$")
-RAM_LINE = re.compile(r"^SCHEDULE ram epoch=(\d+) slot=(-?\d+) cycle=(-?\d+) port=(read|write) user=(\w+) address=(\d+)$")
+RAM_LINE = re.compile(r"^SCHEDULE ram epoch=(\d+) slot=(-?\d+) cycle=(-?\d+) port=(read|write) user=\s*(\w+) address=(\d+)$")
 STATUS_LINE = re.compile(r"^SCHEDULE status epoch=(\d+) window=(\d+) word1=(\d+) cycles=(\d+) uncorrected=([01])$")
 FINISH_LINE = re.compile(r"^SCHEDULE finish epochs=(\d+) errors=(\d+)$")
 

@@ -183,7 +183,7 @@ module solver_schedule_monitor;
                 if (`SM_TOP.pursuit_abort === 1'b1) begin
                     abort_cycle = slot_cycle;
                 end
-                if (`SM_SOLVER.write_valid === 1'b1) begin
+                if (`SM_SOLVER.write_valid === 1'b1 && `SM_RAM.write_address < 6'd16) begin
                     if (first_write < 0) first_write = slot_cycle;
                     last_write = slot_cycle;
                     writes++;
@@ -194,7 +194,7 @@ module solver_schedule_monitor;
             if (`SM_RAM.read_enable === 1'b1) begin
                 $display("SCHEDULE ram epoch=%0d slot=%0d cycle=%0d port=read user=%s address=%0d",
                          epoch, slot, slot_cycle,
-                         `SM_ADDER.result_read_enable === 1'b1 ? "pulse_adder" : "other",
+                         `SM_ADDER.result_read_enable === 1'b1 ? "pulse_adder" : "solver",
                          `SM_RAM.read_address);
             end
             if (`SM_RAM.write_enable === 1'b1) begin
