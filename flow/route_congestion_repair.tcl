@@ -11,11 +11,25 @@
 # so cells near the edges with little setup slack are locked in place for
 # each round and are not padded, and the step stops the flow when setup at
 # global routing fails all the same.
+#
+# Rounds past the best one can undo the repair, as in run 801, where 9 edges
+# grew to 271 by round 12. With CONGESTION_REPAIR_STOP = progress the rounds
+# also stop at the first one that leaves as many edges as the round before
+# or more, and the best round is put back. The default, fixed, runs the
+# rounds until no edge is left or the ceiling is reached, as releases 1.0 to
+# 1.4 were built, and release 1.4's fix depends on 1.3's database as it is.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 set reach  [expr {int($::env(CONGESTION_REPAIR_REACH) * $dbu)}]
 set guard  [expr {int($::env(CONGESTION_REPAIR_GUARD) * $dbu)}]
+set stop   fixed
+if {[info exists ::env(CONGESTION_REPAIR_STOP)]} {
+    set stop $::env(CONGESTION_REPAIR_STOP)
+}
+if {$stop ni {fixed progress}} {
+    error "congestion repair: CONGESTION_REPAIR_STOP is '$stop', not fixed or progress"
+}
 
 # Least setup slack at any signal pin of a cell
 proc cell_slack {inst} {
@@ -46,6 +60,46 @@ proc overfull_boxes {report} {
     set text [read $handle]
     close $handle
     return [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text]
+}
+
+# A route that leaves no edge over stores no markers, and its report
+# would repeat the old ones, so these are cleared before each route.
+proc clear_route_markers {block} {
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+}
+
+proc placement_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        lappend state $inst [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+    }
+    return $state
+}
+
+proc file_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+# Best round so far, from the route before the first
+if {$stop eq "progress"} {
+    set kept_guides $::env(RESULTS_DIR)/congestion_repair_kept.guide
+    set padding     {}
+    set edges       [expr {[llength [overfull_boxes $report]] / 5}]
+    set history     [list [list 0 $edges - -]]
+    set best        [dict create round 0 edges $edges report $report \
+                         places [placement_state $block] padding {}]
+    write_guides $kept_guides
+    if {$edges == 0} {
+        set stop_reason "no edge was over before the first round"
+    } else {
+        set stop_reason "the ceiling of $::env(CONGESTION_REPAIR_ROUNDS) rounds was reached"
+    }
 }
 
 for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
@@ -102,12 +156,7 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
     puts "congestion repair: round $round, [expr {[llength $boxes] / 5}] edges,\
  [llength $cells] cells padded, [llength $locked] locked"
 
-    # A route that leaves no edge over stores no markers, and its report
-    # would repeat the old ones, so these are cleared first.
-    set markers [$block findMarkerCategory "Global route"]
-    if {$markers ne "NULL"} {
-        odb::dbMarkerCategory_destroy $markers
-    }
+    clear_route_markers $block
 
     global_route -start_incremental
     if {[llength $cells]} {
@@ -123,6 +172,112 @@ for {set round 1} {$round <= $::env(CONGESTION_REPAIR_ROUNDS)} {incr round} {
     set report $::env(REPORTS_DIR)/congestion_repair_$round.rpt
     file delete $report
     global_route -end_incremental -congestion_report_file $report
+
+    # Progress stop
+    if {$stop eq "progress"} {
+        foreach inst $cells {
+            dict set padding $inst [expr {2 * $round}]
+        }
+        set edges [expr {[llength [overfull_boxes $report]] / 5}]
+        lappend history [list $round $edges [llength $cells] [llength $locked]]
+        if {$edges >= [dict get $best edges]} {
+            set stop_reason "round $round left $edges edges against [dict get $best edges] before it"
+            break
+        }
+        set best [dict create round $round edges $edges report $report \
+                      places [placement_state $block] padding $padding]
+        write_guides $kept_guides
+        if {$edges == 0} {
+            set stop_reason "round $round left no edge over"
+            break
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Best round put back
+# ----------------------------------------------------------------------------
+
+# Cells go back to their places of the best round within an incremental
+# route, and the padding of the later rounds is undone. The nets rerouted
+# around the congestion keep the routes of the later rounds, so the router
+# reads the best round's guides afterwards. The restore must reproduce that
+# round's edges and guides exactly, or the flow stops.
+if {$stop eq "progress"} {
+    set taken    [lindex $history end 0]
+    set restored [dict get $best round]
+    if {$restored != $taken} {
+        clear_route_markers $block
+        global_route -start_incremental
+        foreach {inst location orient status} [dict get $best places] {
+            if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+                $inst setOrient $orient
+                $inst setLocation {*}$location
+            }
+            if {[$inst getPlacementStatus] ne $status} {
+                $inst setPlacementStatus $status
+            }
+        }
+        set report $::env(REPORTS_DIR)/congestion_repair_restored.rpt
+        file delete $report
+        global_route -end_incremental -congestion_report_file $report
+
+        set groups {}
+        dict for {inst sites} $padding {
+            set kept_sites $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+            if {[dict exists [dict get $best padding] $inst]} {
+                set kept_sites [dict get $best padding $inst]
+            }
+            if {$kept_sites != $sites} {
+                dict lappend groups $kept_sites $inst
+            }
+        }
+        dict for {sites insts} $groups {
+            set_placement_padding -instances $insts -left $sites -right $sites
+        }
+
+        clear_route_markers $block
+        read_guides $kept_guides
+        global_route -start_incremental
+        file delete $report
+        global_route -end_incremental -congestion_report_file $report
+
+        # Restore check
+        set restored_guides $::env(RESULTS_DIR)/congestion_repair_restored.guide
+        write_guides $restored_guides
+        set boxes    [overfull_boxes $report]
+        set expected [overfull_boxes [dict get $best report]]
+        set faults   {}
+        if {[llength $boxes] != [llength $expected]} {
+            lappend faults "[expr {[llength $boxes] / 5}] edges, not [dict get $best edges]"
+        } elseif {$boxes ne $expected} {
+            lappend faults "other edges than round $restored"
+        }
+        if {[file_text $restored_guides] ne [file_text $kept_guides]} {
+            lappend faults "guides differ from round $restored"
+        }
+        if {[llength $faults]} {
+            write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+            error "congestion repair: restoring round $restored failed: [join $faults {, }]"
+        }
+        file delete $restored_guides
+    }
+    file delete $kept_guides
+
+    # Rounds report
+    set lines [list "stop on progress, ceiling $::env(CONGESTION_REPAIR_ROUNDS) rounds"]
+    lappend lines [format "%-6s %6s %7s %7s" round edges padded locked]
+    foreach entry $history {
+        lappend lines [format "%-6s %6s %7s %7s" {*}$entry]
+    }
+    lappend lines "rounds taken $taken, stopped because $stop_reason"
+    lappend lines "round $restored kept, [dict get $best edges] edges left"
+    set handle [open $::env(REPORTS_DIR)/congestion_repair_rounds.rpt w]
+    foreach line $lines {
+        puts "congestion repair: $line"
+        puts $handle $line
+    }
+    close $handle
 }
 
 # The edges left over, for the congestion report of flow.mk
