@@ -54,3 +54,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 901,2026-12-25,5662653,signoff,51.8,0,9.6,0,0,12609.2,70549,release 1.4 sign-off with --record: SIGNOFF PASS 29 checks; bit 0 cut at its driver and new branches joined at M2 pins with the Q half in island i07; frozen 0 cells and 64 nets; masks M2 M3 V1 V2 and base layers unchanged; power 39.69 mW; drop 0.98%; spare reach 27.9 um; full equivalence proof exit 0
 902,2026-12-25,b73d376,signoff,51.8,0,9.6,0,0,12609.2,70549,make signoff from a clean checkout in three lanes: SIGNOFF PASS for 1.0 (29 checks) 1.1 (30) and release 1.4 (30) with their records equal; release 1.3 and the grade failed frozen because their sign-off started before release 1.1's final DEF was made (lane order fixed in b8bd993); release 1.3 and 1.4's DEF and netlist byte-identical to run 901's
 902,2026-12-25,b73d376,release,51.8,0,9.6,0,0,12609.2,70549,on the build of the clean make signoff: release 1.3 and the grade signed off again (SIGNOFF PASS 30 checks each); release bars on release 1.4's configuration SIGNOFF PASS with 30 checks; make handoff RELEASE=1.4 passed with its read-in at 860.16 MHz (worst -1.0 ps) the spare list of 936 with 29 used the masks list and the LEF abstract equal to 1.3's
+1001,2026-12-25,f58ada0,synth,,,,,,9112.4,60815,release 1.5 synthesis: solver 20175 -> 10024 cells (modules kept apart); block 70557 -> 60815 flat; worst pursuit 389 of 447 cycles
