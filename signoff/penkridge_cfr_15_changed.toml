@@ -5,7 +5,9 @@
 # Release 1.5 rewrites the solver and patches the pursuit controller. This
 # configuration draws mutants from those two modules alone and is run with
 # --only mutants,coverage; release 1.5's own configuration draws them over
-# every module. The top cannot be kept, so its mutants are drawn too.
+# every module. The top cannot be kept, so its mutants are drawn too, and
+# the wrappers of the window, kernel and pulse RAMs have no instances of
+# their own to keep.
 include = "signoff/penkridge_cfr_15.toml"
 name    = "penkridge_cfr_15_changed"
 
@@ -50,9 +52,15 @@ module = "cfr_egress"
 reason = "unchanged from release 1.4"
 
 [[mutants.keep]]
-module = "cfr_*_ram"
-reason = "memory wrappers, unchanged from release 1.4"
+module = "cfr_active_ram"
+reason = "memory wrapper, unchanged from release 1.4"
 
 [[mutants.keep]]
 module = "cfr_clock_gate"
 reason = "clock gate wrapper, unchanged"
+
+# Release 1.5's own cases, which the block's bench of twelve runs has no room for
+[[extra_bench]]
+top      = "penkridge_cfr_tb"
+files    = ["tb/penkridge_cfr_tb.sv"]
+plusargs = ["+test=r15/worst_tail", "+test=r15/k_zero", "+test=r15/excluded", "+test=r15/kernel_mid_solve"]
