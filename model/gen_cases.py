@@ -1210,15 +1210,20 @@ class Plan:
 
 def check_plan(name, stimulus, outputs, windows, release):
     """Fails unless every planned window is drained as planned; returns its lines."""
+    if len({w["epoch"] for w in windows}) != 1:
+        raise ValueError("%s: one epoch" % name)
+    return plan_claims(name, stimulus.plan, outputs, windows)
+
+
+def plan_claims(name, plan, outputs, windows):
+    """Lines of the planned windows of one epoch; fails unless each is drained as planned."""
     claims = []
 
     def require(condition, text):
         if not condition:
             raise ValueError("%s: %s" % (name, text))
 
-    plan = stimulus.plan
     drained_windows = {w["number"]: w for w in windows if w["drain_start"] is not None}
-    require(len({w["epoch"] for w in windows}) == 1, "one epoch")
     beats = {}
     for beat in outputs:
         beats[beat["window"]] = beats.get(beat["window"], 0) + 1
@@ -1511,6 +1516,148 @@ def run_kernel_mid_solve():
     return stimulus
 
 
+# ----------------------------------------------------------------------------
+# Reset during the solve
+# ----------------------------------------------------------------------------
+
+# The slot of a window starts eight cycles after the port cycle B of its 256th
+# sample. For a reset first low in port cycle R, the own reset registers of
+# the solver and of the pursuit controller are low from port cycle R + 3,
+# after the top's two reset registers, so the solver samples the reset in
+# slot cycle R + 3 - (B + 8).
+RESET_SLOT_OFFSET = 5
+
+# Tail window 1 has the longest solve of the tail windows. Release 1.5's
+# solver runs it in these slot cycles, as simulated on release 1.5's RTL with
+# r15/worst_tail (windows 1 and 13): rows while the picks run, forward steps,
+# backward steps with their pick reads, then the last result writes, the last
+# in slot cycle 388.
+LONGEST_TAIL = 1
+SOLVE_PARTS = {"rows": (3, 288), "forward": (289, 330), "backward": (331, 381),
+               "writes": (382, 388)}
+
+# Each epoch but the last fills windows 0 to 4, tail window 1 last, and is
+# reset in window 4's pursuit slot, while window 3 is in correction and
+# window 2 drains. Windows 0 and 1 drain in full before the reset.
+RESET_WINDOW = 4
+
+# (slot cycle in which the solver samples the reset, reset length in cycles,
+# part of the solve). In the same simulation slot cycle 330 is the last
+# forward step, 341 one of the pick reads between backward steps and 388 the
+# last result write.
+MID_SOLVE_RESETS = [
+    (150, model.RESET_MINIMUM, "rows"),
+    (200, 12, "rows"),
+    (300, model.RESET_MINIMUM, "forward"),
+    (330, model.RESET_MINIMUM, "forward"),
+    (341, model.RESET_MINIMUM, "backward"),
+    (345, model.RESET_MINIMUM, "backward"),
+    (370, 12, "backward"),
+    (385, model.RESET_MINIMUM, "writes"),
+    (388, 12, "writes"),
+]
+
+# windows of the last epoch, each drained in full
+CLOSING_TAILS = [LONGEST_TAIL, 3, 6, LONGEST_TAIL, 10]
+
+
+def run_reset_mid_solve():
+    rng = np.random.default_rng(26)
+    stimulus = schedule_stimulus()
+    stimulus.plans = [stimulus.plan]
+    stimulus.resets = []
+
+    for epoch, (slot, length, part) in enumerate(MID_SOLVE_RESETS):
+        plan = stimulus.plans[epoch]
+        order = [(2 * epoch + k) % len(TAIL_WINDOWS) for k in range(RESET_WINDOW)]
+        windows = [tail_window(index, seed=5 * epoch + number)
+                   for number, index in enumerate(order)]
+        windows.append(tail_window(LONGEST_TAIL))
+        for number, index in enumerate(order[:RESET_WINDOW - 2]):
+            expect_tail(plan, number, index)
+
+        # the input goes on at the rate into the next window until the reset
+        stimulus.stream([x for window in windows for x in window])
+        boundary = len(stimulus.cycles) - 1
+        first_low = boundary + RESET_SLOT_OFFSET + slot
+        stimulus.stream_until(padding(rng, windows=1), first_low)
+        stimulus.reset(length)
+        stimulus.resets.append({"epoch": epoch, "window": RESET_WINDOW, "first_low": first_low,
+                                "length": length, "slot": slot, "part": part})
+
+        # beats are dropped up to the first TLAST after the reset
+        stimulus.config(1, 0)
+        configure(stimulus, SCHEDULE_THRESHOLD, 8)
+        stimulus.plans.append(Plan())
+
+    # tail window 1 as in r15/worst_tail
+    plan = stimulus.plans[-1]
+    windows = []
+    for number, index in enumerate(CLOSING_TAILS):
+        windows.append(tail_window(index, seed=None if index == LONGEST_TAIL else 50 + number))
+        expect_tail(plan, number, index)
+    stimulus.stream([x for window in windows for x in window] + padding(rng))
+    stimulus.finish()
+    return stimulus
+
+
+def check_resets(name, stimulus, outputs, windows, release):
+    """Fails unless each reset meets its part of a full solve and every epoch drains as
+    planned; returns the lines of both."""
+
+    def require(condition, text):
+        if not condition:
+            raise ValueError("%s: %s" % (name, text))
+
+    require(len(stimulus.resets) + 1 == len(stimulus.plans), "one plan per epoch")
+    require({w["epoch"] for w in windows} == set(range(len(stimulus.plans))),
+            "%d epochs" % len(stimulus.plans))
+    claims = []
+    for epoch, plan in enumerate(stimulus.plans):
+        lines = plan_claims(name, plan, [b for b in outputs if b["epoch"] == epoch],
+                            [w for w in windows if w["epoch"] == epoch])
+        claims += ["epoch %d %s" % (epoch, line) for line in lines]
+
+    for number, reset in enumerate(stimulus.resets):
+        epoch = reset["epoch"]
+        own = {w["number"]: w for w in windows if w["epoch"] == epoch}
+        target = reset["window"]
+        window = own.get(target)
+        require(window is not None and target + 1 not in own,
+                "reset %d is not in the pursuit slot of window %d of epoch %d"
+                % (number, target, epoch))
+        slot = reset["first_low"] - window["boundary"] - RESET_SLOT_OFFSET
+        low, high = SOLVE_PARTS[reset["part"]]
+        require(slot == reset["slot"], "reset %d is sampled in slot cycle %d, not %d"
+                % (number, slot, reset["slot"]))
+        require(low <= slot <= high, "reset %d in slot cycle %d is outside the %s, slot "
+                "cycles %d to %d" % (number, slot, reset["part"], low, high))
+        require(window["settings_ready"] and window["kernel_ready"],
+                "window %d of epoch %d is not configured" % (target, epoch))
+
+        # the taps change only the correction, not the picks
+        result = model.process_window(window["in_samples"], window["threshold"],
+                                      window["budget"], window["kernel"], STANDARD_TAPS)
+        require(result["count"] == 8 and len(result["kept"]) == model.FILE_SIZE,
+                "window %d of epoch %d has %d picks of %d loaded, not 8 of %d"
+                % (target, epoch, result["count"], len(result["kept"]), model.FILE_SIZE))
+
+        draining = own[target - 2]
+        sent = sum(1 for b in outputs if b["epoch"] == epoch and b["window"] == target - 2)
+        require(draining["cut"] and 0 < sent < model.WINDOW + 3,
+                "window %d of epoch %d is not cut by reset %d" % (target - 2, epoch, number))
+        require(own[target - 1]["drain_start"] is None and window["drain_start"] is None,
+                "windows %d and %d of epoch %d are drained" % (target - 1, target, epoch))
+        claims.append("reset %d  port cycles %d to %d  solver in slot cycle %d of window %d "
+                      "of epoch %d (%s, found %d, L %d, K %d)  window %d cut after %d of %d "
+                      "beats, windows %d and %d lost"
+                      % (number, reset["first_low"], reset["first_low"] + reset["length"] - 1,
+                         slot, target, epoch, reset["part"], result["found"],
+                         len(result["kept"]), result["count"], target - 2, sent,
+                         model.WINDOW + 3, target - 1, target))
+    return claims
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1533,6 +1680,7 @@ DIRECTED = {
     "k_zero": (run_k_zero, check_plan),
     "excluded": (run_excluded, check_plan),
     "kernel_mid_solve": (run_kernel_mid_solve, check_plan),
+    "reset_mid_solve": (run_reset_mid_solve, check_resets),
 }
 
 # The case sets: releases 1.0 to 1.3 share the locked cases in the case folder,
@@ -1545,7 +1693,8 @@ CASE_SETS = {
     "r14": {"folder": "r14", "release": "1.4", "runs": list(RUNS) + ["symmetric"],
             "header": "// generated by model/gen_cases.py --release 1.4, do not edit"},
     "r15": {"folder": "r15", "release": SCHEDULE_RELEASES["1.5"],
-            "runs": ["worst_tail", "k_zero", "excluded", "kernel_mid_solve"],
+            "runs": ["worst_tail", "k_zero", "excluded", "kernel_mid_solve",
+                     "reset_mid_solve"],
             "header": "// generated by model/gen_cases.py --release 1.5, do not edit"},
 }
 RELEASE_CHOICES = model.RELEASES + tuple(SCHEDULE_RELEASES)

@@ -700,6 +700,60 @@ class ScheduleCaseTest(unittest.TestCase):
         self.assertTrue(any(300 <= slot <= 330 for slot in slots))
         self.assertTrue(any(400 <= slot <= 440 for slot in slots))
 
+    def test_reset_mid_solve(self):
+        stimulus, windows = self.build("reset_mid_solve")
+        resets = stimulus.resets
+        self.assertEqual(len({window["epoch"] for window in windows}), len(resets) + 1)
+        slots = [reset["slot"] for reset in resets]
+        for low, high in ((120, 200), (289, 330), (331, 381), (382, 388)):
+            self.assertTrue(any(low <= slot <= high for slot in slots), (low, high))
+        self.assertIn(388, slots)
+        lengths = {reset["length"] for reset in resets}
+        self.assertIn(model.RESET_MINIMUM, lengths)
+        self.assertGreater(max(lengths), model.RESET_MINIMUM)
+
+        for reset in resets:
+            own = {w["number"]: w for w in windows if w["epoch"] == reset["epoch"]}
+            window = own[reset["window"]]
+            self.assertEqual(reset["first_low"] - window["boundary"]
+                             - gen_cases.RESET_SLOT_OFFSET, reset["slot"])
+            self.assertEqual(stimulus.cycles[reset["first_low"] - 1][0], 1)
+            lows = [cycle[0] for cycle in
+                    stimulus.cycles[reset["first_low"]:reset["first_low"] + reset["length"] + 1]]
+            self.assertEqual(lows, [0] * reset["length"] + [1])
+            self.assertEqual(window["in_samples"],
+                             gen_cases.tail_window(gen_cases.LONGEST_TAIL))
+            self.assertIsNone(window["drain_start"])
+            self.assertTrue(own[reset["window"] - 2]["cut"])
+
+            # windows before the reset and after it drain in full, corrected
+            for epoch in (reset["epoch"], reset["epoch"] + 1):
+                first = [w for w in windows if w["epoch"] == epoch and w["number"] < 2]
+                self.assertEqual([(w["flags"], w["count"], w["cut"]) for w in first],
+                                 [(0, 8, False), (0, 8, False)])
+
+    def test_reset_check_fails_on_a_wrong_plan(self):
+        for change in (lambda s: s.resets[0].update({"slot": 151}),
+                       lambda s: s.resets[2].update({"part": "rows"}),
+                       lambda s: s.resets[1].update({"window": 3}),
+                       lambda s: s.plans[3].windows[1].update({"flags": model.FLAG_UNCORRECTED}),
+                       lambda s: s.plans.pop()):
+            stimulus = gen_cases.stimulus_of("reset_mid_solve")
+            gen_cases.expect("reset_mid_solve", stimulus, "1.4")
+            change(stimulus)
+            with self.assertRaises(ValueError):
+                gen_cases.expect("reset_mid_solve", stimulus, "1.4")
+
+        # a reset one slot later lets window 4 of that epoch reach its correction
+        saved = gen_cases.MID_SOLVE_RESETS
+        try:
+            gen_cases.MID_SOLVE_RESETS = [(slot + (448 if number == 0 else 0), length, part)
+                                          for number, (slot, length, part) in enumerate(saved)]
+            with self.assertRaisesRegex(ValueError, "not in the pursuit slot"):
+                gen_cases.build("reset_mid_solve", "1.4")
+        finally:
+            gen_cases.MID_SOLVE_RESETS = saved
+
     def test_plan_check_fails_on_a_wrong_plan(self):
         for name, change in (
                 ("worst_tail", lambda plan: plan.windows[0]["tails"].update({22: 2})),

@@ -142,8 +142,9 @@ include $(PROJECT_ROOT)/r15/measure.mk
 # ----------------------------------------------------------------------------
 
 # The locked testbench on the worst tail, K = 0, excluded picks and kernel
-# beats in mid-solve, on release 1.5's RTL and on release 1.4's
-R15_CASES = worst_tail k_zero excluded kernel_mid_solve
+# beats in mid-solve and resets in mid-solve, on release 1.5's RTL and on
+# release 1.4's
+R15_CASES = worst_tail k_zero excluded kernel_mid_solve reset_mid_solve
 
 .PHONY: cases-r15
 
