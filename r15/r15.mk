@@ -106,8 +106,10 @@ r15-%: r15-rtl
 # Reset runs from random start states
 # ----------------------------------------------------------------------------
 
-# The Makefile's reset-random on release 1.5's RTL and release 1.4's cases
+# The Makefile's reset-random on release 1.5's RTL, release 1.4's reset
+# cases and release 1.5's resets in mid-solve
 R15_RANDOM_BUILD = $(R15_BUILD)/reset-random
+R15_RANDOM_RUNS  = $(addprefix r14/,$(RANDOM_RUNS)) r15/reset_mid_solve
 R15_BENCH_FILES  = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(R15_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: reset-random-r15
@@ -116,14 +118,14 @@ reset-random-r15: r15-rtl
 	mkdir -p $(R15_RANDOM_BUILD)
 	@passed=0; failed=0; \
 	for seed in $(RANDOM_SEEDS); do \
-	    for run in $(RANDOM_RUNS); do \
-	        log=$(R15_RANDOM_BUILD)/$$run.seed$$seed.log; \
+	    for run in $(R15_RANDOM_RUNS); do \
+	        log=$(R15_RANDOM_BUILD)/$$(echo $$run | tr / _).seed$$seed.log; \
 	        if $(call two_state_run,$$log,$$seed,penkridge_cfr,penkridge_cfr_tb, \
-	               macros/*.v $(R15_BENCH_FILES) +test=r14/$$run +period_ns=1.1626) \
+	               macros/*.v $(R15_BENCH_FILES) +test=$$run +period_ns=1.1626) \
 	           && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	            passed=$$((passed + 1)); echo "seed $$seed r14/$$run: pass"; \
+	            passed=$$((passed + 1)); echo "seed $$seed $$run: pass"; \
 	        else \
-	            failed=$$((failed + 1)); echo "seed $$seed r14/$$run: FAIL, see $$log"; \
+	            failed=$$((failed + 1)); echo "seed $$seed $$run: FAIL, see $$log"; \
 	            grep -m 5 -E 'MISMATCH|BENCH|rror' $$log; \
 	        fi; \
 	    done; \
@@ -165,3 +167,28 @@ include $(PROJECT_ROOT)/r15/long_status.mk
 
 long-status-r15:
 	$(MAKE) --no-print-directory long-status LONG_STATUS_DESIGN=r15/$(R15_NAME).json LONG_STATUS_RTL=r15-rtl
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# Sign-off of release 1.5, and the block's own checks on it with the endpoint
+# classes of the final layout and the spare cell checks. The layout is taken
+# as built.
+.PHONY: r15-signoff-run r15-signoff-checks r15-handoff
+
+r15-signoff-run: r15-rtl
+	$(SIGNOFF) run signoff/$(R15_NAME).toml $(SIGNOFF_ARGS)
+
+r15-signoff-checks: r15-rtl
+	$(MAKE) --no-print-directory -k signoff-checks hold-report path-classes spare-checks \
+	    $(R15_CONTEXT) FINAL_GIVEN=1 PATHS_STAGE=final
+
+r15-handoff: r15-final
+	$(MAKE) --no-print-directory views spare-list $(R15_CONTEXT)
+
+# ----------------------------------------------------------------------------
+# Long random run against the solver's low product bits, outside CI
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/r15/long_random.mk
