@@ -18,11 +18,20 @@ set m4_pitch   [expr {[lindex $m4_tracks 1] - $m4_origin}]
 # Plan, in um from the core's west edge
 # ----------------------------------------------------------------------------
 
-# The sizes behind these figures are derived in the floorplan document.
-set window_pair_west  32.0
-set window_pair_east  [expr {$core_x2 - $core_x1 - 34.0}]
-set lanes_west        32.0
-set lanes_east        133.0
+# The sizes behind these figures are derived in the floorplan document. A
+# release with an outline of its own sets them in its floorplan settings.
+proc plan_um {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set window_pair_west  [plan_um WINDOW_PAIR_WEST 32.0]
+set window_pair_east  [expr {$core_x2 - $core_x1 - [plan_um WINDOW_PAIR_EAST 34.0]}]
+set lanes_west        [plan_um LANES_WEST 32.0]
+set lanes_east        [plan_um LANES_EAST 133.0]
+set pulse_ram_gap     [plan_um PULSE_RAM_GAP 4.0]
 
 # ----------------------------------------------------------------------------
 # Grid and snapping
@@ -86,6 +95,29 @@ proc under_m9_pair {x1 x2} {
     return 0
 }
 
+# True when no M9 strap crosses an edge of the macro spanning x1 to x2, with
+# the clearance M9_STRAP_EDGE_CLEAR (um). Without the setting any strap may.
+# A strap at the pin edge lands its via stacks beside the M5 obstruction
+# that route_pin_access.tcl lays over the pin column, closer than M5's
+# spacing.
+proc clear_of_straps {x1 x2} {
+    if {![info exists ::env(M9_STRAP_EDGE_CLEAR)] || $::env(M9_STRAP_EDGE_CLEAR) eq ""} {
+        return 1
+    }
+    set clearance $::env(M9_STRAP_EDGE_CLEAR)
+    foreach centre [fp_m9_pair_centres] {
+        foreach strap [fp_m9_pair_straps $centre] {
+            lassign $strap left right
+            foreach edge [list $x1 $x2] {
+                if {$left - $clearance < $edge && $right + $clearance > $edge} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
 # Moves a row of macros, west edge at x, by the least number of sites that
 # puts every one of them under an M9 pair. Each macro starts on the first
 # site at or after the east edge of the one before, since the macro widths
@@ -101,7 +133,8 @@ proc onto_m9_pairs {x widths {towards 0}} {
             set left  $start
             set fits  1
             foreach width $widths {
-                if {![under_m9_pair $left [expr {$left + $width}]]} {
+                if {![under_m9_pair $left [expr {$left + $width}]]
+                    || ![clear_of_straps $left [expr {$left + $width}]]} {
                     set fits 0
                     break
                 }
@@ -207,7 +240,7 @@ set pulse [lindex $pulse_rams 0]
 lassign [macro_size $pulse] width height
 set centre [expr {($pair_west + 2 * $window_width + $pair_east) / 2.0}]
 set x [onto_m9_pairs [expr {$centre - $width / 2.0}] [list $width]]
-set y [snap_y [$pulse getMaster] [expr {$window_y + $window_height + 4.0}] 1]
+set y [snap_y [$pulse getMaster] [expr {$window_y + $window_height + $pulse_ram_gap}] 1]
 place $pulse $x $y MY
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] cts_macro_leaves.tcl]
+if {[info exists ::env(CTS_UNIT_LEAVES)] && $::env(CTS_UNIT_LEAVES) ne ""} {
+    source [file join [file dirname [info script]] cts_unit_leaves.tcl]
+}
 source [file join [file dirname [info script]] cts_scan_order.tcl]
 
 # The port delays count from the mean arrival at the registers, which only

@@ -30,7 +30,7 @@ FACING_LOGIC_UM = 30.0
 SCAN_CHAINS = 8
 RESERVED_SHARE = 1.0 / 3.0
 SETTINGS = ("MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "M7_BAND_TRACKS",
-            "M7_BAND_PERIOD_TRACKS", "PLACE_DENSITY")
+            "M7_BAND_PERIOD_TRACKS", "PLACE_DENSITY", "DIE_AREA", "CORE_AREA")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -134,6 +134,36 @@ def flow_settings(config, given):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+def check_outline(report, block, dbu, settings):
+    """Die and core as the configuration sets them, the die a whole number
+    of M7 band periods wide and the core of whole sites and rows."""
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    for name, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        try:
+            wanted = [round(float(value) * dbu) for value in settings.get(name, "").split()]
+        except ValueError:
+            wanted = []
+        actual = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+        report.item(len(wanted) == 4 and all(abs(a - b) <= 1 for a, b in zip(actual, wanted)),
+                    f"outline {name.split('_')[0].lower()}",
+                    " ".join(f"{value / dbu:.3f}" for value in actual) + f" um (setting {name} {settings.get(name)})")
+
+    m7 = block.getTech().findLayer("M7")
+    tracks = block.findTrackGrid(m7).getGridX()
+    period = int(settings.get("M7_BAND_PERIOD_TRACKS", 0)) * (tracks[1] - tracks[0]) if len(tracks) > 1 else 0
+    periods = die.dx() / period if period else 0.0
+    report.item(period > 0 and die.dx() % period == 0, "outline periods",
+                f"die {die.dx() / dbu:.3f} um wide, {periods:g} M7 band periods of {period / dbu:.3f} um")
+
+    rows = block.getRows()
+    site = rows[0].getSite() if rows else None
+    whole = site is not None and core.dx() % site.getWidth() == 0 and core.dy() % site.getHeight() == 0
+    report.item(whole, "outline core grid",
+                f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um"
+                + (f", {core.dx() / site.getWidth():g} sites by {core.dy() / site.getHeight():g} rows" if site else ", no rows"))
+
 
 def check_area(report, block, dbu):
     die = block.getDieArea()
@@ -618,6 +648,7 @@ def main():
         return 1
     dbu = block.getDbUnitsPerMicron()
 
+    check_outline(report, block, dbu, settings)
     check_area(report, block, dbu)
     check_supplies(report, block)
     check_pins(report, block, dbu)

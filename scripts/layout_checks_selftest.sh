@@ -5,10 +5,11 @@
 
 # Usage: scripts/layout_checks_selftest.sh PLACED_OR_ROUTED.def [FOLDER]
 # Passes only if the unbroken DEF passes each check and every broken copy
-# fails the check it is meant for.
+# fails the check it is meant for. LAYOUT_CONFIG names a release's own flow
+# configuration (the block's by default).
 set -u
 here="$(cd "$(dirname "$0")" && pwd)"
-config="$here/../flow/config.mk"
+config="${LAYOUT_CONFIG:-$here/../flow/config.mk}"
 layout="$1"
 folder="${2:-${TMPDIR:-/tmp}/layout_checks_selftest}"
 mkdir -p "$folder"
@@ -51,7 +52,8 @@ sed -E 's/(_ASAP7_75t_)L /\1SL /' "$layout" > "$folder/slvt.def"
 expect slvt fail vt_mix "$folder/slvt.def"
 
 # one read-port register of the file moved to the south-east corner
-sed -E '0,/(u_candidate_rf\.g_lane\\\[0\\\]\.position\\\[0\\\]\S* \S+ \+ PLACED) \( [0-9]+ [0-9]+ \)/s//\1 ( 205000 5000 )/' \
+east=$(awk '/^DIEAREA/ {print $7 - 6968; exit}' "$layout")
+sed -E "0,/(u_candidate_rf\.g_lane\\\\\[0\\\\\]\.position\\\\\[0\\\\\]\S* \S+ \+ PLACED) \( [0-9]+ [0-9]+ \)/s//\1 ( $east 5000 )/" \
     "$layout" > "$folder/far_register.def"
 expect far_register fail distance "$folder/far_register.def"
 
@@ -59,6 +61,10 @@ expect far_register fail distance "$folder/far_register.def"
 sed -E 's/(g_ram\\\[1\\\]\.u_ram\.u_macro fakeregfile_128x64 \+ FIXED \( [0-9]+ [0-9]+ \)) FN/\1 N/' \
     "$layout" > "$folder/macro_turned.def"
 expect macro_turned fail floorplan "$folder/macro_turned.def"
+
+# the die one site wider than the configuration's outline
+awk '/^DIEAREA/ && !done {$7 += 54; done = 1} {print}' "$layout" > "$folder/die_wider.def"
+expect die_wider fail floorplan "$folder/die_wider.def"
 
 # the first SI connection removed, which cuts a chain
 sed -E '0,/ \( [^ ]+ SI \)/s///' "$layout" > "$folder/chain_cut.def"
