@@ -400,3 +400,89 @@ the macros, ports and M7 bands, and the placement density map.
   input fit in front of each pin edge is seen only then.
 - The die is sized for the netlist of run 304. The spec's estimate of 50,000 cells is
   exceeded by 40%, so a large change of the netlist needs a new size (section 2).
+
+11 Release 1.5
+==============
+
+Release 1.5 has a smaller solver and is laid out afresh in an outline of its own
+(``r15/floorplan.mk``). Its pins stand on the same edges and in the same order as in
+releases 1.0 to 1.4, and the macro plan, the M7 reservation, the supply mesh and the
+scan settings are the block's, scaled to the outline. The figures below are from run
+1002.
+
+11.1 Die and core
+-----------------
+
+The outline is derived as in section 2, from a trial placement of release 1.5's netlist
+at 44 periods. The whole number of periods nearest 50% is 43.
+
+============================================= ==============================================
+Quantity                                      Value
+============================================= ==============================================
+cell area at placement, 44-period trial       10,518 um2 (scan flops, taps, repair buffers
+                                              and 38 spare islands)
+macro area                                    2,148 um2
+core area at 50%                              2 x 12,666 = 25,332 um2
+core width at 1.5:1, die width                194.9 um, 199.3 um = 43.24 periods
+die width, 43 periods of the M7 bands         43 x 4.608 = 198.144 um
+core width, whole sites of 0.054 um           3,589 sites = 193.806 um
+core height, whole rows of 0.27 um            473 rows = 127.710 um
+die height, 2.16 um margin                    132.030 um (198.144 / 132.030 = 1.501)
+die area                                      26,161 um2 (at most 28,900)
+core area, utilization at placement           24,751 um2, 51.1% (48.7% at 44 periods)
+============================================= ==============================================
+
+The core spans (2.160, 2.160) to (195.966, 129.870). ``scripts/check_floorplan.py``
+holds the die and core to the release's settings, the die to a whole number of band
+periods and the core to whole sites and rows.
+
+11.2 Macros and units
+---------------------
+
+The plan distances of section 3.1 are kept, and count from the core's edges as before
+(``WINDOW_PAIR_WEST``, ``WINDOW_PAIR_EAST``, ``LANES_WEST``, ``LANES_EAST`` and
+``PULSE_RAM_GAP`` in the release's settings, whose defaults are the block's). No M9
+strap stands within 0.3 um of a macro's edge (``M9_STRAP_EDGE_CLEAR``): a VDD strap
+across the pulse RAM's pin edge, and one 0.1 um inside window RAM 2's, put via stacks
+beside the M5 obstruction over the pin column, with 8 and then 41 M5 spacing faults.
+The places are listed below.
+
+======================= ================= ======= =========== ===============
+Macro                   Lower left (um)   Orient  Pins face   Logic in front
+======================= ================= ======= =========== ===============
+window RAM 0            35.208, 2.160     R0      west        33.0 um
+window RAM 1            43.632, 2.160     MY      east        89.6 um
+window RAM 2            141.588, 2.160    R0      west        89.6 um
+window RAM 3            150.012, 2.160    MY      east        37.6 um
+kernel RAM, lane 0      34.344, 86.400    MY      east        84.1 um
+kernel RAM, lane 1      126.792, 86.400   R0      west        84.1 um
+active-set RAM          187.596, 101.520  R0      west        52.4 um
+pulse RAM               89.424, 41.040    MY      east        91.9 um
+======================= ================= ======= =========== ===============
+
+The solver's registers lie in the east, from x 138 to 187 um, beside the active-set
+RAM's pins, with 2,199 of its cells within 30 um of them. The candidate file's
+registers lie within 32.1 um of the lanes' registers.
+
+11.3 Bands, grid and scan
+-------------------------
+
+The M7 reservation is 43 bands of 24 tracks every 72 (1,032 of 3,096 tracks, a
+third), with 42 pairs of M9 straps between them. The eight chains hold 1,598 or 1,599
+flops each. The spare islands of section 4 are kept: 38 islands of 24 cells, 912 cells
+in all (1.4% of the cells), every cell within 26.8 um of a spare of every kind.
+
+11.4 Loader clock leaves
+------------------------
+
+In releases 1.3 and 1.4, 350 hold buffers sat between the ingress and the loader. On
+release 1.5's layout without a change, 217 loader registers take their data from one
+ingress register each, mostly the candidate list's positions behind the ingress's
+clock gate. The loader's leaves were later than those registers by only 6.1 ps at the
+fast corner, but their clock paths part at the tree's second level, so the timing
+derates of the two branches added about 23 ps to the 29 ps that the hold report
+showed. ``flow/cts_unit_leaves.tcl`` (``CTS_UNIT_LEAVES = u_ingress:u_loader``) hangs
+each later loader register, in groups of at most 16, on a new leaf driven from the net
+above the ingress's clock gate, no later than its launch register. It moved 210
+registers onto 24 leaves, and the hold buffers between the two units fell from 266 to
+0 (run 1002).

@@ -29,6 +29,12 @@ from the abstract of the build.
 
 .. include:: pin_table.rst
 
+Release 1.5's abstract is smaller, and its pins stand on the same edges and layers in
+the same order at the places listed below (``make r15-pin-table``, and ``make handoff
+RELEASE=1.5`` fails when they differ).
+
+.. include:: pin_table_15.rst
+
 4 Routing over the block
 ========================
 
@@ -193,6 +199,37 @@ where 29 spare cells are joined to the port registers of ``m_axis_tdata[0]`` and
 (section 7.2). Its LEF abstract is identical to release 1.3's. The clock, the port
 budgets and the reference of section 5.1 are release 1.3's, and its power on the
 workload is 39.7 mW an instance.
+
+6.5 Release 1.5
+---------------
+
+Release 1.5 is release 1.4's function with a smaller solver, laid out afresh in a
+smaller outline at 860.16 MHz. Its function, status words, port budgets, cycle counts
+and power budget are release 1.4's, and its status fields that count cycles stay within
+the same bounds (Penkridge-CFR Interface, section 3). It is the block for a new top at
+860.16 MHz, and release 1.4 stays for a top built on the old footprint.
+
+At the top, release 1.5 differs from release 1.4 in the items below.
+
+================== ================================= =================================
+Item               Release 1.4                       Release 1.5
+================== ================================= =================================
+outline            211.968 x 141.210 um, 46 periods  198.144 x 132.030 um, 43 periods
+                   of the M7 bands                   of the M7 bands
+pins               their places in the pin table of  the same edges, layers and order,
+                   section 3                         at the places of the pin table
+                                                     ``pin_table_15.rst``
+M7 bands           46                                43, at the same period from the
+                                                     west edge
+M9 straps          45 pairs                          42 pairs
+LEF, Liberty,      release 1.4's                     release 1.5's (section 7.2)
+SPEF, netlist, GDS
+spare cells        936, 29 used                      912, none used
+================== ================================= =================================
+
+The clock, the port budgets and the reference of section 5.1 are release 1.4's. A top
+that takes release 1.5 must place the new abstract and route to its pin places, and its
+buses over the block find the bands at the same offsets from the block's west edge.
 
 7 Hand-off views
 ================

@@ -55,3 +55,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 902,2026-12-25,b73d376,signoff,51.8,0,9.6,0,0,12609.2,70549,make signoff from a clean checkout in three lanes: SIGNOFF PASS for 1.0 (29 checks) 1.1 (30) and release 1.4 (30) with their records equal; release 1.3 and the grade failed frozen because their sign-off started before release 1.1's final DEF was made (lane order fixed in b8bd993); release 1.3 and 1.4's DEF and netlist byte-identical to run 901's
 902,2026-12-25,b73d376,release,51.8,0,9.6,0,0,12609.2,70549,on the build of the clean make signoff: release 1.3 and the grade signed off again (SIGNOFF PASS 30 checks each); release bars on release 1.4's configuration SIGNOFF PASS with 30 checks; make handoff RELEASE=1.4 passed with its read-in at 860.16 MHz (worst -1.0 ps) the spare list of 936 with 29 used the masks list and the LEF abstract equal to 1.3's
 1001,2026-12-25,f58ada0,synth,,,,,,9112.4,60815,release 1.5 synthesis: solver 20175 -> 10024 cells (modules kept apart); block 70557 -> 60815 flat; worst pursuit 389 of 447 cycles
+1002,2026-12-25,3064ef5,final,45.8,0,9.7,0,0,10783,60815,release 1.5 layout: 43 periods 198.144 x 132.030 um at 51.1% placed; congestion repair stopped on progress after 3 rounds with round 2 kept (11 edges); loader leaves took ingress-to-loader hold buffers from 266 to 0 (561 in all against 1123 in release 1.3); router rule check 0 after M9 straps kept 0.3 um off macro edges
