@@ -171,7 +171,7 @@ $(HANDOFF_BUILD)/penkridge_cfr.gds: $(FINAL_BLOCK_GDS)
 # Checks of the views
 # ----------------------------------------------------------------------------
 
-LEF_CHECK           = python3 $(PROJECT_ROOT)/scripts/check_lef_bands.py --config $(PROJECT_ROOT)/flow/config.mk
+LEF_CHECK           = python3 $(PROJECT_ROOT)/scripts/check_lef_bands.py --config $(FLOW_CONFIG)
 VIEWS_CHECK         = python3 $(PROJECT_ROOT)/scripts/check_views.py
 # The design file of the configuration whose views are checked: the top's
 # name and the functional period (a speed grade passes its own)
@@ -224,9 +224,10 @@ views-check-selftest: $(HANDOFF_VIEWS)
 # Pin table of the abstract
 # ----------------------------------------------------------------------------
 
-PIN_TABLE           = $(PROJECT_ROOT)/doc/pin_table.rst
+PIN_TABLE          ?= $(PROJECT_ROOT)/doc/pin_table.rst
 PIN_TABLE_LEF      ?= $(HANDOFF_BUILD)/penkridge_cfr.lef
-PIN_TABLE_RUN       = python3 $(PROJECT_ROOT)/scripts/pin_table.py --shown-as build/handoff/penkridge_cfr.lef
+PIN_TABLE_SHOWN    ?= build/handoff/penkridge_cfr.lef
+PIN_TABLE_RUN       = python3 $(PROJECT_ROOT)/scripts/pin_table.py --shown-as $(PIN_TABLE_SHOWN)
 
 pin-table: $(PIN_TABLE_LEF)
 	$(PIN_TABLE_RUN) $< --write $(PIN_TABLE)
@@ -345,7 +346,8 @@ readin-selftest: $(HANDOFF_VIEWS)
 	            } {print} END {exit !shifted}' \
 	        $(HANDOFF_BUILD)/penkridge_cfr.slow.lib > penkridge_cfr.slow.lib
 	cd $(READIN_FAULTS)/closed_band && rm penkridge_cfr.lef \
-	    && awk 'obs && /^ *LAYER M7 ;/ {print; print "     RECT  93.624 0.000 95.272 141.210 ;"; next} \
+	    && awk '/^ *SIZE / {height = $$4} \
+	            obs && /^ *LAYER M7 ;/ {print; printf "     RECT  93.624 0.000 95.272 %s ;\n", height; next} \
 	            /^ *OBS/ {obs = 1} {print}' $(HANDOFF_BUILD)/penkridge_cfr.lef > penkridge_cfr.lef
 	cd $(READIN_FAULTS)/pin_layer && rm penkridge_cfr.lef \
 	    && awk '/PIN rst_n/ {pin = 1} pin && /LAYER M4/ {sub("M4", "M3"); pin = 0} {print}' \
