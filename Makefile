@@ -13,7 +13,8 @@ BUILD   := build
 all: test
 
 # Tests run by CI
-test: model-test cases-check reset-random bench bench-eco bench-r14 reset-random-r14 compare-r14 compare-r14-selftest
+test: model-test cases-check reset-random bench bench-eco bench-r14 reset-random-r14 compare-r14 compare-r14-selftest \
+      bench-r15 cases-r15 reset-random-r15
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -v
@@ -65,16 +66,16 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
 # From the sources to GDS for 1.0, then its ECO on the routed database, the
-# 983.04 MHz grade and release 1.3 from their own synthesis, release 1.4's
-# metal-only fix on release 1.3's database, the sign-off command on each,
-# and on each the own checks of flow/checks.mk and the full equivalence
-# proof of the routed netlist. Every part runs even when one before it
-# failed, so that one run shows every fault, and the target fails if any
-# did. The three lanes run side by side, each flow on NUM_CORES threads, and
+# 983.04 MHz grade, release 1.3 and release 1.5 from their own synthesis,
+# release 1.4's metal-only fix on release 1.3's database, the sign-off
+# command on each, and on each the own checks of flow/checks.mk and the full
+# equivalence proof of the routed netlist. Every part runs even when one
+# before it failed, so that one run shows every fault, and the target fails
+# if any did. The four lanes run side by side, each flow on NUM_CORES threads, and
 # at most SIGNOFF_SLOTS sign-off runs at once, which bounds the memory. Each
 # lane runs its steps with -j 1, because the layout flow's own make has
 # files that one rule writes for another and breaks under the jobserver.
-SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares
+SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares signoff-lane-r15
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS  ?= 6
 LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JOBS)" \
@@ -86,14 +87,18 @@ LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JO
 # The grade's and release 1.3's sign-off compare their layout with release
 # 1.1's final DEF ([frozen]), so they wait for the block lane to mark it made
 # (or failed).
+# Release 1.5's sign-off compares its pins with release 1.4's final DEF, so
+# it waits for the spares lane to mark that one made (or failed).
 ECO_FINAL_MARK := $(BUILD)/signoff-lanes/eco1-final.done
+R14_FINAL_MARK := $(BUILD)/signoff-lanes/r14-final.done
 wait_eco_final  = while [ ! -f $(ECO_FINAL_MARK) ]; do sleep 30; done
+wait_r14_final  = while [ ! -f $(R14_FINAL_MARK) ]; do sleep 30; done
 
 signoff:
-	rm -f $(ECO_FINAL_MARK)
+	rm -f $(ECO_FINAL_MARK) $(R14_FINAL_MARK)
 	mkdir -p $(dir $(ECO_FINAL_MARK))
-	$(MAKE) --no-print-directory eco-rtl r14-rtl
-	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_LANES)
+	$(MAKE) --no-print-directory eco-rtl r14-rtl r15-rtl
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_LANES)
 
 # 1.0 and its ECO, release 1.1
 signoff-lane-block:
@@ -123,12 +128,23 @@ signoff-lane-spares:
 	$(wait_eco_final); \
 	$(LANE) r13-signoff-run || status=1; \
 	$(LANE) r14-final || status=1; \
+	touch $(R14_FINAL_MARK); \
 	$(LANE) r14-signoff-run || status=1; \
 	$(LANE) -k r13-signoff-checks || status=1; \
 	$(LANE) r13-equivalence-final FINAL_GIVEN=1 || status=1; \
 	$(LANE) -k r14-signoff-checks || status=1; \
 	$(LANE) r14-equivalence-final || status=1; \
 	$(LANE) r14-cones r14-masks r14-paths r14-fix-drc || status=1; \
+	exit $$status
+
+# Release 1.5, laid out afresh in its own outline
+signoff-lane-r15:
+	status=0; \
+	$(LANE) r15-final || status=1; \
+	$(wait_r14_final); \
+	$(LANE) r15-signoff-run || status=1; \
+	$(LANE) -k r15-signoff-checks || status=1; \
+	$(LANE) r15-equivalence-final FINAL_GIVEN=1 || status=1; \
 	exit $$status
 
 clean:

@@ -170,7 +170,8 @@ eco-picture: $(ECO_BUILD)/final/penkridge_cfr.def
 # build/g983/handoff, with its constraints, design file and period, and
 # RELEASE=1.3 those of release 1.3 (r13/r13.mk) into build/r13/handoff, with
 # its list of spare cells, and RELEASE=1.4 those of release 1.4 (r14/r14.mk)
-# into build/r14/handoff, with the spares it uses and its changed masks.
+# into build/r14/handoff, with the spares it uses and its changed masks, and
+# RELEASE=1.5 those of release 1.5 (r15/r15.mk) into build/r15/handoff.
 RELEASE        ?= 1.1
 
 handoff:
@@ -187,6 +188,8 @@ else ifeq ($(RELEASE),1.3)
 	$(MAKE) --no-print-directory views spare-list $(R13_CONTEXT)
 else ifeq ($(RELEASE),1.4)
 	$(MAKE) --no-print-directory r14-handoff
+else ifeq ($(RELEASE),1.5)
+	$(MAKE) --no-print-directory r15-handoff
 else
-	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3 and 1.4"; exit 1
+	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5"; exit 1
 endif
