@@ -247,6 +247,9 @@ READIN_BUILD       ?= $(HANDOFF_BUILD)/readin
 READIN_CORNERS     ?= slow fast
 READIN_TOP          = cfr_path_top
 READIN_FIXTURES     = $(PROJECT_ROOT)/tests/fixtures
+# A release with another band count takes a netlist of its own (its bus has
+# two nets a band), written by scripts/fixture_top.py.
+READIN_TOP_NETLIST ?= $(READIN_FIXTURES)/$(READIN_TOP).v
 READIN_BLOCK_SPEF   = $(FLOW_BUILD)/final/penkridge_cfr.spef
 # The top clocks the block at the functional period of its design file, in
 # ps: 1162.6 for the block, 1017.3 for the 983.04 MHz grade.
@@ -265,7 +268,7 @@ define readin_run
 	mkdir -p $(READIN_BUILD)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
 	    NUM_CORES=$(HANDOFF_THREADS) READIN_VIEWS=$(READIN_VIEWS) READIN_DIR=$(READIN_BUILD) \
-	    READIN_TOP=$(READIN_TOP) READIN_TOP_NETLIST=$(READIN_FIXTURES)/$(READIN_TOP).v \
+	    READIN_TOP=$(READIN_TOP) READIN_TOP_NETLIST=$(READIN_TOP_NETLIST) \
 	    READIN_TOP_SDC=$(READIN_FIXTURES)/$(READIN_TOP).sdc READIN_PERIOD=$(READIN_PERIOD) \
 	    READIN_BLOCK_ODB=$(FINAL_ODB) \
 	    READIN_BLOCK_SPEF=$(READIN_BLOCK_SPEF) $(4) > $(2) 2>&1 \

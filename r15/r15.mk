@@ -47,7 +47,8 @@ R15_CONTEXT = FLOW_BUILD=$(R15_BUILD) RTL_FILES="$(R15_RTL_FILES)" \
               FLOW_CONFIG=$(R15_CONFIG) FLOW_EXTRA_INPUTS="$(R15_CONFIG) $(R15_FLOORPLAN)" \
               SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R15_NAME).toml VT_RECOVERY=1 \
               VIEWS_DESIGN_FILE=$(R15_DESIGN) PIN_TABLE=$(PROJECT_ROOT)/doc/pin_table_15.rst \
-              PIN_TABLE_SHOWN=build/r15/handoff/penkridge_cfr.lef
+              PIN_TABLE_SHOWN=build/r15/handoff/penkridge_cfr.lef \
+              READIN_TOP_NETLIST=$(PROJECT_ROOT)/tests/fixtures/cfr_path_top_43.v
 
 r15-synth: r15-rtl
 	$(MAKE) --no-print-directory synth $(R15_CONTEXT)
