@@ -64,6 +64,47 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
 set handle [open $setup_file]
 set setup_text [string trim [read $handle]]
 close $handle
+
+# Spare flip-flops have their clock pins tied off, so they are unclocked on
+# purpose. Only register pins on a net that no tie cell drives count.
+set kept {}
+set unclocked {}
+set tied 0
+set in_unclocked 0
+foreach line [split $setup_text "\n"] {
+    if {[regexp {unclocked register/latch pins} $line]} {
+        set in_unclocked 1
+        continue
+    }
+    if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+        set iterm [$block findITerm $pin_name]
+        set driver_master ""
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            foreach net_iterm [[$iterm getNet] getITerms] {
+                if {[$net_iterm isOutputSignal]} {
+                    set driver_master [[[$net_iterm getInst] getMaster] getName]
+                }
+            }
+        }
+        if {[string match TIE* $driver_master]} {
+            incr tied
+        } else {
+            lappend unclocked $pin_name
+        }
+        continue
+    }
+    set in_unclocked 0
+    if {[string trim $line] ne ""} {
+        lappend kept $line
+    }
+}
+if {$tied} {
+    puts "ci_checks: $tied register clock pins tied off by tie cells (spare cells), not counted"
+}
+if {[llength $unclocked]} {
+    fault "unclocked register pins in $mode: [llength $unclocked], [join [lrange $unclocked 0 9]]"
+}
+set setup_text [join $kept "\n"]
 if {$setup_text ne ""} {
     fault "check_setup in $mode:\n$setup_text"
 }

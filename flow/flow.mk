@@ -351,7 +351,8 @@ ci-checks: $(GP_ODB)
 
 # Each check must fail once on a database or constraints broken on purpose,
 # and say why: FAULT:MESSAGE pairs.
-CI_FAULTS = sdc:"matches nothing" unconstrained:"check_setup in" supply:"supply pin" \
+CI_FAULTS = sdc:"matches nothing" unconstrained:"check_setup in" unclocked:"unclocked register pins" \
+            supply:"supply pin" \
             macro:"overlap" slvt:"SLVT cells are"
 
 ci-checks-selftest: $(GP_ODB)

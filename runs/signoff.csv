@@ -47,6 +47,22 @@ penkridge_cfr_14,setup_slack_ns,0.051834
 penkridge_cfr_14,synth_cells,70549
 penkridge_cfr_14,timed_endpoints,59778
 penkridge_cfr_14,wire_length_um,574407
+penkridge_cfr_15,bench_latency_cycles,1364
+penkridge_cfr_15,bench_pick_cycles,22
+penkridge_cfr_15,bench_window_cycles,448
+penkridge_cfr_15,cell_area_um2,10678.3
+penkridge_cfr_15,core_area_um2,24751
+penkridge_cfr_15,die_area_um2,26161
+penkridge_cfr_15,die_aspect,1.50075
+penkridge_cfr_15,excepted_endpoints,0
+penkridge_cfr_15,exceptions,2
+penkridge_cfr_15,hold_slack_ns,0.009921
+penkridge_cfr_15,period_ns,1.1626
+penkridge_cfr_15,power_mw,39.7089
+penkridge_cfr_15,setup_slack_ns,0.053729
+penkridge_cfr_15,synth_cells,60807
+penkridge_cfr_15,timed_endpoints,52850
+penkridge_cfr_15,wire_length_um,431084
 penkridge_cfr_983,bench_latency_cycles,1364
 penkridge_cfr_983,bench_pick_cycles,22
 penkridge_cfr_983,bench_window_cycles,448
