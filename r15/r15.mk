@@ -35,6 +35,15 @@ $(R15_BUILD)/rtl/.patched: $(RTL_PATHS) $(ECO_PATCH) $(R14_PATCH) $(R15_SOLVER) 
 bench-r15: r15-rtl
 	$(SIGNOFF) run signoff/$(R15_NAME).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/r15-bench
 
+# Mutants and coverage of the changed modules alone (the solver and the
+# pursuit controller), with release 1.5's own cases as an extra bench; about
+# three minutes at four threads, outside make test
+.PHONY: r15-changed
+
+r15-changed: r15-rtl
+	$(SIGNOFF) run signoff/$(R15_NAME)_changed.toml --only lock,design,mutants,coverage -j 4 \
+	    --out $(BUILD)/signoff/r15-changed
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
