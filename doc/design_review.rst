@@ -173,16 +173,17 @@ findings 14 to 18, and rows 37 to 40 those of the schedule.
    aborted with its picks field already set, so the                 the picks field is set only when the solve        (at most 389 of 447),
    window was corrected with window N-2's results                   completes                                         assertions on the bound
                                                                                                                       and the slot start
-33 A ceiling of 28,000 um2 fell between two band periods   serious  The ceiling is 28,900 um2, and the outline is     outline derivation and
-   and quietly asked for 44 of them                                 the whole number of periods nearest 50%           sign-off ``goals``
+33 A ceiling of 28,000 um2 fell between two band periods   serious  The ceiling is 28,900 um2, and the outline is     outline derivation (run
+   and quietly asked for 44 of them                                 the whole number of periods nearest 50%           1002), sign-off ``goals``
+                                                                                                                      (run 1004)
 34 A longer load or pick step takes its cycles from the    serious  Release 1.5 changes the solver alone, and other   pursuit-slot table,
    solver's new tail, since all share one slot                      units are listed with their cost for later        run 1001
-35 CI placed, checked and proved release 1.0 only, so      serious  CI's flow, checks, proof and early sign-off run   CI on the landing
-   release 1.5's outline, pins and chains waited for                on release 1.5
+35 CI placed, checked and proved release 1.0 only, so      serious  CI's flow, checks, proof and early sign-off run   ``make r15-flow-ci`` in
+   release 1.5's outline, pins and chains waited for                on release 1.5                                    ``.ci/run`` (run 1004)
    make signoff
-36 A congestion repair that stops on no progress keeps     serious  Each round is saved, the repair stops at the      release 1.5's layout run
-   the padding of its failed rounds (run 801: 9 edges               first round without progress and restores the
-   grew to 271)                                                     best one, with seven rounds as the ceiling
+36 A congestion repair that stops on no progress keeps     serious  Each round is saved, the repair stops at the      run 1002: stopped after 3
+   the padding of its failed rounds (run 801: 9 edges               first round without progress and restores the     of 7 rounds, round 2 put
+   grew to 271)                                                     best one, with seven rounds as the ceiling        back, 11 edges left
 37 The pivot took G[k][k] from inv[k]'s register with no   serious  The pivot's base waits for the diagonal's flag    case ``r15/worst_tail``
    wait, and in the worst-tail case G[1][1] lands 11                of this window, as in releases 1.0 to 1.4
    cycles after G[1][0], so pivot 1 read the last
