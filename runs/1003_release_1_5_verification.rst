@@ -19,7 +19,8 @@ hold +9.9 ps, power 39.709 mW, cell area 10,678.3 um2, die 26,161 um2 (aspect 1.
 release 1.4's final DEF. The full equivalence proof of its routed netlist against
 release 1.5's RTL ended with exit 0. That build was on a machine that was then
 replaced, and its report files were lost with it; run 1004 rebuilt the block from a
-clean checkout of 7bfb5a0, and its sign-off excerpts stand for both.
+clean checkout of 758e01a (7bfb5a0 with a make target and records added), and its
+sign-off excerpts stand for both.
 
 The runs of sections 2 to 5 were made again in this session on commit 7bfb5a0's
 files in the development checkout (RTL copies made by ``make r14-rtl r15-rtl``), and
@@ -77,8 +78,8 @@ release 1.4        pass    ``CHECKED window 32768 status 00058000 0a70d005 00000
                            ``SUMMARY ... windows 32772 checked 14 of 14 ... failures 0``
 release 1.5        pass    ``CHECKED window 32768 status 00058000 0b50d005 00000000``,
                            ``failures 0``
-status-select      fail    ``MISMATCH window 32768 status word 0 cycle 14682188: got
-mutant                     00058001 ..., expected 00058000``, ``failures 1``
+status-select      fail    ``MISMATCH window 32768 status word 0 cycle 14682188``,
+mutant                     ``got 00058001 ..., expected 00058000``, ``failures 1``
 ================== ======= ================================================================
 
 Status word 1 differs between the releases only in its pursuit cycles field, as the

@@ -56,3 +56,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 902,2026-12-25,b73d376,release,51.8,0,9.6,0,0,12609.2,70549,on the build of the clean make signoff: release 1.3 and the grade signed off again (SIGNOFF PASS 30 checks each); release bars on release 1.4's configuration SIGNOFF PASS with 30 checks; make handoff RELEASE=1.4 passed with its read-in at 860.16 MHz (worst -1.0 ps) the spare list of 936 with 29 used the masks list and the LEF abstract equal to 1.3's
 1001,2026-12-25,f58ada0,synth,,,,,,9112.4,60815,release 1.5 synthesis: solver 20175 -> 10024 cells (modules kept apart); block 70557 -> 60815 flat; worst pursuit 389 of 447 cycles
 1002,2026-12-25,3064ef5,final,45.8,0,9.7,0,0,10783,60815,release 1.5 layout: 43 periods 198.144 x 132.030 um at 51.1% placed; congestion repair stopped on progress after 3 rounds with round 2 kept (11 edges); loader leaves took ingress-to-loader hold buffers from 266 to 0 (561 in all against 1123 in release 1.3); router rule check 0 after M9 straps kept 0.3 um off macro edges
+1003,2026-12-25,7bfb5a0,signoff,53.7,0,9.9,0,0,10678.3,60807,release 1.5 development sign-off with --record: SIGNOFF PASS 29 checks (its build lost with the machine); verification made again: own cases pass on 1.4 and 1.5; 24 random-start resets pass; window 32768 passes on both and kills the status-select mutant; 8192 random windows pass on both and kill the product-bit mutant from window 106; changed modules' mutants 86.7% and 85% and coverage 99.7% and 98.9%
+1004,2026-12-25,758e01a,signoff,53.7,0,9.9,0,0,10678.3,60807,make signoff from a clean checkout in four lanes in 146 minutes: SIGNOFF PASS for 1.0 (29 checks) 1.1 1.2 1.3 1.4 and 1.5 (30 each) with every record equal and none repeated; every own check and the six full equivalence proofs passed
+1004,2026-12-25,758e01a,release,53.7,0,9.9,0,0,10678.3,60807,on the same build: release bars on release 1.5's configuration SIGNOFF PASS 30 checks; --record left runs/signoff.csv unchanged; DRC seeds 2 and 3 pass; make handoff RELEASE=1.5 passed with its read-in at 860.16 MHz (slow -1.9 ps fast -1.4 ps) and the spare list of 912; drop 0.86%; power 39.71 mW
