@@ -14,9 +14,11 @@ predistortion of its path. All instances are identical and take no parameter at 
 
 The hand-off views are built by ``make handoff`` from the routed block of release 1.1
 into ``build/eco1/handoff``, and section 7 lists them with their content.
-``make handoff RELEASE=1.2`` builds those of the 983.04 MHz grade into
-``build/g983/handoff``, and ``make handoff RELEASE=1.0`` those of release 1.0 into
-``build/handoff``. Section 9 names the releases. The constraints of both modes are kept
+``make handoff RELEASE=1.5`` builds those of release 1.5 into ``build/r15/handoff``,
+``RELEASE=1.4`` and ``RELEASE=1.3`` those of releases 1.4 and 1.3 into
+``build/r14/handoff`` and ``build/r13/handoff``, ``make handoff RELEASE=1.2`` those of
+the 983.04 MHz grade into ``build/g983/handoff``, and ``make handoff RELEASE=1.0`` those
+of release 1.0 into ``build/handoff``. Section 9 names the releases. The constraints of both modes are kept
 in ``constraints/``, and the grade's in ``constraints/penkridge_cfr_983/``.
 
 3 Pins
@@ -96,7 +98,8 @@ reset is dropped up to its last beat, so the upstream sends a one-beat packet fi
 --------
 
 The block holds eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, four of
-1,814 and four of 1,813 flops in every release (section 7.4). They shift at 200 MHz while ``scan_en`` is
+1,814 and four of 1,813 flops in releases 1.0 to 1.4, and seven of 1,599 and one of
+1,598 in release 1.5 (section 7.4). They shift at 200 MHz while ``scan_en`` is
 high, under the ``shift`` constraints. The chains are stitched again after the clock
 tree in the order of its leaves, so that neighbours in a chain mostly share a leaf
 (run 106).
@@ -236,7 +239,7 @@ buses over the block find the bands at the same offsets from the block's west ed
 
 The views of a routed block are written by ``make handoff`` into the ``handoff`` folder
 of its build, from the final DEF, netlist and GDS that its routing stage leaves in the
-``final`` folder beside it: ``build/r14/`` for release 1.4, ``build/r13/`` for release
+``final`` folder beside it: ``build/r15/`` for release 1.5, ``build/r14/`` for release 1.4, ``build/r13/`` for release
 1.3, ``build/eco1/`` for release 1.1, ``build/g983/`` for release 1.2 and ``build/`` for
 release 1.0 (section 2). Every file is named after the block, and the files are listed
 below.
@@ -255,8 +258,9 @@ File                         View                  Written from
 ``penkridge_cfr.fast.spef``  parasitics            extraction in the fast session
 ``penkridge_cfr.func.sdc``   constraints, func     the release's constraints on the routed layout
 ``penkridge_cfr.shift.sdc``  constraints, shift    the release's constraints on the routed layout
-``penkridge_cfr.spares.csv`` spare cells           final DEF, releases 1.3 and 1.4, with the
-                                                   spares that release 1.4 uses (section 7.6)
+``penkridge_cfr.spares.csv`` spare cells           final DEF, releases 1.3, 1.4 and 1.5, with
+                                                   the spares that release 1.4 uses
+                                                   (section 7.6)
 ``penkridge_cfr.masks.txt``  changed masks         release 1.4's GDS against release 1.3's
 ============================ ===================== ==============================================
 
@@ -277,15 +281,15 @@ under the strips.
 The bands of the abstract are listed below. Band ``n`` (``n`` from 0) starts at the
 first band's edge plus ``n`` pitches.
 
-================================== ===================================
-Figure                             Value
-================================== ===================================
-bands                              46, north to south over the die
-width                              1.504 um, 24 tracks of 64 nm pitch
-pitch                              4.608 um, 72 tracks
-first band                         x from 1.536 to 3.040 um
-free M7 tracks                     1,104 of 3,312 (one third)
-================================== ===================================
+================================== =================================== ===================================
+Figure                             Releases 1.0 to 1.4                 Release 1.5
+================================== =================================== ===================================
+bands                              46, north to south over the die     43, north to south over the die
+width                              1.504 um, 24 tracks of 64 nm pitch  the same
+pitch                              4.608 um, 72 tracks                 the same
+first band                         x from 1.536 to 3.040 um            the same
+free M7 tracks                     1,104 of 3,312 (one third)          1,032 of 3,096 (one third)
+================================== =================================== ===================================
 
 7.2 Timing views
 ----------------
@@ -374,6 +378,24 @@ Release 1.4's fix lies behind the port registers of ``m_axis_tdata``, so its vie
 the same figures as release 1.3's to 0.1 ps, and its read-in at the fixture top passes
 with the worst difference at -1.0 ps (slow) and -0.7 ps (fast), as release 1.3's (run 901).
 
+The views of release 1.5, as run 1004 wrote them, give the figures below. Its clock
+tree is shorter than release 1.4's, in a smaller outline, and its outputs leave
+earlier.
+
+================================== ============================= =============================
+Figure                             1.5, slow                     1.5, fast
+================================== ============================= =============================
+clock tree path, min to max        158.8 to 272.1 ps             96.6 to 167.5 ps
+clock to output, early to late     296.6 to 404.5 ps             173.5 to 226.6 ps
+largest setup at an input          197.2 ps (``scan_en``)        123.6 ps (``scan_en``)
+largest hold at an input           184.6 ps (``scan_in[4]``)     116.0 ps (``s_axis_tdata[31]``)
+================================== ============================= =============================
+
+Release 1.5's read-in at the 43-band fixture top passes with the worst difference at
+-1.9 ps (slow) and -1.4 ps (fast), both at ``s_axis_tdata[30]`` setup, against the
+5.0 ps tolerance, and its clock tree path at the top lies within 0.4 ps of the block's
+own at both ends (run 1004).
+
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that
 the mean arrival at the block's registers meets its own, sees the port budgets of
@@ -404,14 +426,17 @@ layout only.
 The netlist holds eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift
 while ``scan_en`` is high. Every scan flop passes its scan input to its inverted output,
 so a chain of odd length delivers the complement of what was shifted in. The chains of
-every release have the lengths listed below (runs 501, 605 and 702).
+releases 1.0 to 1.4 and of release 1.5 have the lengths listed below (runs 501, 605,
+702 and 1004).
 
-============ ============ =========================
-Chains       Flops each   ``scan_out`` gives
-============ ============ =========================
-0 to 3       1,814        the bits as shifted in
-4 to 7       1,813        the bits inverted
-============ ============ =========================
+========= ============ ============ =========================
+Releases  Chains       Flops each   ``scan_out`` gives
+========= ============ ============ =========================
+1.0 to    0 to 3       1,814        the bits as shifted in
+1.4       4 to 7       1,813        the bits inverted
+1.5       0 to 6       1,599        the bits inverted
+          7            1,598        the bits as shifted in
+========= ============ ============ =========================
 
 7.5 Checks of the views
 -----------------------
@@ -493,6 +518,13 @@ used spare), written by ``scripts/spare_list.py`` from the final DEF and checked
 against the delivered netlist. After release 1.4's fix, the unused spares still reach
 every cell within 27.9 um (run 901).
 
+Release 1.5 carries 38 islands of the same 24 cells, 912 cells in all (1.4% of its
+cells), on the same staggered lattice over its own core, tied off in the same way and
+all unused. Every cell lies within 26.8 um of a spare of every kind
+(runs 1002 and 1004), and ``make handoff RELEASE=1.5`` delivers its spare list. A logic fix
+of release 1.5 follows the procedure below on its own routed database, with a patch and
+fix map of its own; none has been made.
+
 A logic fix is made on the routed database of release 1.3 as release 1.4's was
 (run 901), by ``make r14-final`` and the checks after it.
 
@@ -553,6 +585,12 @@ north of the block and received by one south of it. The block's pins face ports 
 than cells of the top, so that the top sets the block's driver and load in the same form
 as the block's own constraints. A buffer of the top in their place would add its delay
 at zero load, which the block's driving cell leaves out.
+
+Release 1.5's read-in (``make handoff RELEASE=1.5``) takes the views of
+``build/r15/handoff/`` into the same sessions with the fixture
+``tests/fixtures/cfr_path_top_43.v``, which carries 86 bus nets, two in each of its 43
+bands, and the same constraints. Both fixtures are written by
+``scripts/fixture_top.py`` (``--bands 46`` gives the first one exactly).
 
 8.1 Link and pins
 -----------------
@@ -631,12 +669,14 @@ pitches, so that the block's pins and bands lie on the top's tracks.
 ============================== ================================================
 Item                           Value
 ============================== ================================================
-die                            263.808 x 184.410 um
+die                            263.808 x 184.410 um (release 1.5: 249.984 x
+                               175.230 um), the block's size and the margins
 block                          ``u_cfr`` at (25.920, 21.600) um, R0, by
                                ``place_macro``
 ports facing the block         on the die edge straight out from each pin, on
                                the pin's layer
-bus                            two nets in each of the 46 bands, pins on M7
+bus                            two nets in each of the 46 bands (release 1.5:
+                               43), pins on M7
 routing layers                 M2 to M7
 ============================== ================================================
 
@@ -679,12 +719,24 @@ Fault                 Broken view                                   Part that fa
 9 Release
 =========
 
+Release 1.5 is release 1.4's function with the smaller solver of section 6.5, laid out
+afresh in its own outline at 860.16 MHz and signed off with its own configuration
+(``signoff/penkridge_cfr_15.toml``). It is the block for a new top at 860.16 MHz, and
+release 1.4 stays for a top built on the old footprint. Release 1.5 is commit 758e01a.
+One ``make signoff`` from a clean checkout of that commit rebuilt and signed off all
+six releases in four lanes side by side in 146 minutes, each with its record equal,
+and passed every own check and the full equivalence proof of the routed netlist on
+all six. On the same build the release bars passed on release 1.5's configuration,
+``--record`` left every recorded figure unchanged, DRC passed at two more seeds, and
+``make handoff RELEASE=1.5`` delivered its views and spare list with the read-in at
+860.16 MHz (run 1004).
+
 Release 1.4 is release 1.3 with the symmetric output range of section 6.4, made in the
 metal layers of release 1.3's routed database and signed off with its own configuration
 (``signoff/penkridge_cfr_14.toml``, run 901). It supersedes release 1.3 at 860.16 MHz,
-and release 1.2 keeps the full-range output. ``make signoff`` rebuilds and signs off all
-five releases in three lanes side by side (1.0 and 1.1, the grade, 1.3 and 1.4), with at
-most two sign-off runs at once. Release 1.4 is commit b73d376. One ``make signoff`` from
+and release 1.2 keeps the full-range output. At release 1.4, ``make signoff`` rebuilt
+and signed off five releases in three lanes side by side (1.0 and 1.1, the grade, 1.3
+and 1.4), with at most two sign-off runs at once. Release 1.4 is commit b73d376. One ``make signoff`` from
 a clean checkout of that commit took 159 minutes and signed off 1.0, 1.1 and 1.4 with
 their records, and passed every own check and the full equivalence proof of the routed
 netlist on all five. It started the grade's and release 1.3's sign-off before release

@@ -7,9 +7,23 @@ threshold, picks up to eight by matching pursuit, re-fits their amplitudes by le
 squares and subtracts a 48-tap cancellation pulse at each. It is hardened as one flat
 block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
-![Routed block, registers coloured by unit](runs/layout.png)
+![Routed block of release 1.5, registers coloured by unit](runs/layout.png)
 
-**State: release 1.4, signed off.** Release 1.4 makes the output range symmetric: a
+**State: release 1.5, signed off.** Release 1.5 is release 1.4's function, bit for
+bit, with the least-squares solver's Cholesky factors, residuals and picks moved from
+registers into the active-set RAM and one complex multiply-accumulate unit in place of
+two, laid out afresh at 860.16 MHz in a smaller outline: 60,807 cells against 70,549,
+and a die of 198.144 x 132.030 um (26,161 um2) against 211.968 x 141.210 um
+(29,932 um2), with its pins on the same edges in the same order (runs 1001 to 1004).
+Its clock, port budgets, status words and cycle bounds are release 1.4's. Release 1.5
+is the block for a new top at 860.16 MHz; release 1.4 stays for a top built on the old
+footprint. Release 1.5 is commit 758e01a.
+One `make signoff` from a clean checkout rebuilds and signs off all six releases, each
+with its record, and runs every own check and the full equivalence proof of the routed
+netlist on each, in four lanes side by side; from a clean checkout of 758e01a it took
+146 minutes (run 1004).
+
+Release 1.4 makes the output range symmetric: a
 sample part that would leave as -32768 leaves as -32767, and status words leave
 unchanged (specification, section 3.3). It was made as a post-tape-out fix on release
 1.3's routed database, in the metal and via layers alone, from 29 of its spare cells:
@@ -28,28 +42,29 @@ Release 1.2 is commit e9f7f2f.
 Release 1.1 is the first ECO of release 1.0: a clock gate in front of each of the 13
 memory clock pins, put in on the routed 1.0 database, which brings the power on the
 workload from 62.4 to 39.6 mW (runs 601 to 605). Releases 1.0 to 1.3, 1.2 included,
-keep the full-range output. One `make signoff` from a clean checkout rebuilds and signs
-off all five, each with its record, and runs every own check and the full equivalence
-proof of the routed netlist on each, in three lanes side by side; from a clean checkout
-of b73d376 it took 159 minutes, and two of its sign-off runs had to be repeated on the
-same build because of the lanes' order, since fixed (run 902). The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's RTL change is
-the patch in `eco/`. The die outline is 211.968 x 141.210 um (29,932 um2), 1.5 to 1 at
-50% utilization of the first placement.
+keep the full-range output. The RTL of 1.0 is frozen at commit f5c8e13, and the ECO's
+RTL change is the patch in `eco/`. The die outline of releases 1.0 to 1.4 is 211.968 x
+141.210 um (29,932 um2), 1.5 to 1 at 50% utilization of the first placement, and
+release 1.5's is derived in the same way from its own placement (floorplan document,
+section 11).
 
 ## Releases
 
 The releases are listed below with their sign-off configuration and main figures.
 
-| Release | Configuration | Commit | Clock | Setup, SS | Hold, FF | Power | Drop | Cells | SLVT | Utilization | Runs |
-|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1.0 | `signoff/penkridge_cfr.toml` | 34b195d | 860.16 MHz | +47.8 ps | +9.1 ps | 62.4 mW | 1.21% | 70,325 | 1.02% | 51.6% | 501, 502 |
-| 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 1.02% | 51.6% | 603 to 605 |
-| 1.2 | `signoff/penkridge_cfr_983.toml` | e9f7f2f | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 2.39% | 52.3% | 701 to 704 |
-| 1.3 | `signoff/penkridge_cfr_13.toml` | 90ab40f | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 1.12% | 52.3% | 801, 803, 804 |
-| 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 1.12% | 52.3% | 901, 902 |
+| Release | Configuration | Commit | Clock | Setup, SS | Hold, FF | Power | Drop | Cells | Die area | SLVT | Utilization | Runs |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | `signoff/penkridge_cfr.toml` | 34b195d | 860.16 MHz | +47.8 ps | +9.1 ps | 62.4 mW | 1.21% | 70,325 | 29,932 um2 | 1.02% | 51.6% | 501, 502 |
+| 1.1 | `signoff/penkridge_cfr_eco1.toml` | f90da6e | 860.16 MHz | +44.8 ps | +6.1 ps | 39.6 mW | 0.98% | 70,478 | 29,932 um2 | 1.02% | 51.6% | 603 to 605 |
+| 1.2 | `signoff/penkridge_cfr_983.toml` | e9f7f2f | 983.04 MHz | +31.7 ps | +9.2 ps | 43.3 mW | 1.05% | 72,407 | 29,932 um2 | 2.39% | 52.3% | 701 to 704 |
+| 1.3 | `signoff/penkridge_cfr_13.toml` | 90ab40f | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 29,932 um2 | 1.12% | 52.3% | 801, 803, 804 |
+| 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 29,932 um2 | 1.12% | 52.3% | 901, 902 |
+| 1.5 | `signoff/penkridge_cfr_15.toml` | 758e01a | 860.16 MHz | +53.7 ps | +9.9 ps | 39.7 mW | 0.86% | 60,807, and 912 spares | 26,161 um2 | 0.31% | 52.2% | 1001 to 1004 |
 
-Cells are the synthesized count of the configuration's RTL; release 1.3's spare cells
-are placed with the design and counted apart. Release 1.4's layout holds release 1.3's
+Cells are the synthesized count of the configuration's RTL; the spare cells of
+releases 1.3 and 1.5 are placed with the design and counted apart. Release 1.5's
+utilization is that of its routed core (51.1% at placement), and releases 1.0 to 1.4
+share one outline. Release 1.4's layout holds release 1.3's
 cells, with 29 spares joined to the logic; its count is that of its patched RTL's
 synthesis, the reference of its equivalence checks. Of release 1.4's masks, M2, M3, V1
 and V2 change against release 1.3's and every other is the same (run 901). The ECO's routed block keeps every cell
@@ -60,15 +75,76 @@ Release 1.2 keeps the full-range output. `make handoff RELEASE=1.4` delivers the
 of release 1.4 with its spare cell list, the used spares marked, and its list of changed
 masks, `make handoff RELEASE=1.3` those of release 1.3, `make handoff` those of release 1.1,
 `make handoff RELEASE=1.2` those of the grade and `make handoff RELEASE=1.0` those of
-1.0. The integration notes give the spare cells and the procedure of a metal-only fix
-(section 7.6).
+1.0. `make handoff RELEASE=1.5` delivers release 1.5's views with its spare cell list.
+The integration notes give the spare cells and the procedure of a metal-only fix
+(section 7.6), and what differs at the top between releases 1.4 and 1.5 (section 6.5).
+
+Release 1.5 changes the solver and the pursuit controller, which shares the active-set
+RAM with it, and no other unit. Its cells and flip-flops by unit, before and after,
+are listed below from the synthesis with every module kept apart, which gives about 3%
+more cells than the flat netlist of the layout (run 1001). The flat synthesis gives
+70,557 and 60,815 cells, and the sign-off's own count 70,549 and 60,807.
+
+| Unit | Cells, 1.4 | Cells, 1.5 | Flip-flops, 1.4 | Flip-flops, 1.5 | Area, 1.4 | Area, 1.5 |
+|---|---|---|---|---|---|---|
+| solver | 20,175 | 10,024 | 3,516 | 1,799 | 3,154.8 um2 | 1,509.6 um2 |
+| other units | 52,617 | 52,737 | 10,992 | 10,992 | 7,725.9 um2 | 7,735.9 um2 |
+| block | 72,792 | 62,761 | 14,508 | 12,791 | 10,880.7 um2 | 9,245.5 um2 |
+
+In the solver, the factor storage (2,414 cells), the substitution vectors (665), the
+partial-sum contexts (410), most of the operand multiplexers (3,403 to 551) and half of
+the product stage of the multipliers (5,405 to 2,812) are gone; the RAM's write queue
+(1,058) is the new cost of its single write port (run 1001).
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`), and is that of release
-1.2, with release 1.1's in parentheses where it differs. Figures that rest on the
+Each figure names the run that gave it (records in `runs/`). Figures that rest on the
 memories' typical-only views (timing, power and drop through the macros) are
 estimates.
+
+### Release 1.5
+
+Figures are release 1.5's, with release 1.4's in parentheses where it differs.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Function, bit for bit against the model | every run passes | 12 of 12 runs of release 1.4's cases, RTL, synthesis and final netlist | 1004 (`bench`, `gatesim`) |
+| Release 1.5's own cases: worst tail, K = 0, excluded picks, kernel beats and resets in mid-solve | every run passes, on releases 1.5 and 1.4 | 5 of 5 on each | 1003 |
+| Resets from random start states | every run passes | 24 of 24: release 1.4's three reset cases and the mid-solve resets at six seeds | 1003 |
+| Status word of window 32,768 | passes on 1.4 and 1.5, fails on the status-select mutant | as the limit; the mutant fails at word 0 of window 32,768 | 1003 |
+| Random windows with eight picks | passes on 1.4 and 1.5 | 8,192 windows; the product-bit mutant fails from window 106 | 1003 |
+| Pick iteration | at most 22 cycles | 22 | 1004 (`bench_pick_cycles`) |
+| Input to output latency | at most 1,850 cycles | 1,364 | 1004 (`bench_latency_cycles`) |
+| Slot length at the input rate | at most 448 cycles | 448 | 1004 (`bench_window_cycles`) |
+| Pursuit cycles | at most 447 | 389 in the worst-tail case (330) | 1001 |
+| Clock | 860.16 MHz | 1,162.6 ps | 1004 |
+| Setup, SS, func and shift | slack >= 0 | +53.7 ps (+51.8), +2,485 ps | 1004 |
+| Hold, FF and SS | slack >= 0 | +9.9 ps (+9.6), +29.6 ps | 1004 |
+| Uncertainty, derates, port budgets | as the limits | as the limits | 1004 (`sdc`) |
+| Clock tree | built tree, slew at most 60 ps, port skew at most 58.1 ps | skew 31.5 ps, port skew 15.9 ps, slew 24.1 ps | 1004 (`clocks`) |
+| Static IR drop | at most 2% per rail | 0.86% (0.98%) | 1004 (`ir`) |
+| Power on the workload | at most 50.0 mW | 39.7 mW | 1004 (`power`) |
+| DRC, LVS, routing | clean | 0 markers in 56 of 280 windows at each of three seeds; LVS and routing pass | 1004 |
+| Die outline | at most 28,900 um2, aspect 1.49 to 1.51 | 26,161 um2 (29,932), 1.501 | 1004 (`goals`) |
+| Frozen against release 1.4 | ports, pin order | 0 changes, across the two outlines | 1004 (`frozen`) |
+| Spare cells | about 1% of the cells; every cell within 30 um of each kind | 912 cells in 38 islands, 123.0 um2; reach 26.8 um | 1002, 1004 (own check) |
+| Global route | no edge over the adjusted capacity | 11 edges of one track each (18), after 3 of 7 repair rounds with round 2 put back | 1002 |
+| Hold buffers | explained by class | 561 (1,123): 21 across units (430), 0 from the ingress to the loader (350) | 1002, 1004 |
+| SLVT share | at most 25% of cells | 0.31% of 65,836 placed cells (1.12%) | 1004 own checks |
+| Register-file distance | at most 60 um | 32.1 um | 1004 own checks |
+| Utilization | 50% at first placement | 51.1% placed, 52.2% routed | 1002, 1004 |
+| M7 reservation | a third of the tracks | 1,032 of 3,096 tracks in 43 bands, bands empty | 1004 own checks |
+| Scan | eight chains, every flop | seven chains of 1,599 flops and one of 1,598, shift passes | 1004 own checks |
+| Cells | about 50,000, ceiling 100,000 | 60,807 synthesized (70,549) | 1004 (`size`) |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 80% over every module; 86.7%, 85% of the changed modules | 1004 (`mutants`), 1003 |
+| RTL coverage | 90% lines and branches | 99.4%, 97.3%; 99.7%, 98.9% of the changed modules | 1004 (`coverage`), 1003 |
+| Routed netlist against the RTL | full proof | equivalent (exit 0) | 1004 own checks |
+| Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | pass at both corners at 860.16 MHz, worst -1.9 ps; the self-test fails on each of its seven broken views | 1004 |
+
+### Releases 1.0 to 1.4
+
+Figures are release 1.2's, with release 1.1's in parentheses where it differs, and the
+rows of releases 1.3 and 1.4 give their own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -109,10 +185,58 @@ estimates.
 
 The lane count was chosen by trial synthesis (run 001): one lane gives 65,190 cells,
 two 70,566 and three 78,297. One lane is nearest the estimate but overruns the
-448-cycle pursuit slot (design review, finding 10), so `LANES` stays 2. The block is
-about 40% larger than the plan's estimate, mostly in the least-squares solver.
+448-cycle pursuit slot (design review, finding 10), so `LANES` stays 2. Releases 1.0
+to 1.4 are about 40% larger than the plan's estimate, mostly in the least-squares
+solver; release 1.5 is about 22% larger (60,807 cells). Its pursuit slot leaves 58 of
+447 cycles in the worst case, and run 1001 lists the other units that a later release
+could shrink, with their cost in that slot.
 
 ## Known weaknesses
+
+Release 1.5:
+
+- The loader's registers that take data from the ingress hang on 24 leaves of their own
+  above the ingress's clock gate, which took the hold buffers between the two units
+  from 266 to 0 (561 in all against release 1.3's 1,123, 21 across units against 430).
+  The leaves cost clock skew: 31.0 ps at SS against 17.1 ps without them, and port skew
+  16.1 ps against 8.3 ps, under its limit of 58.1 ps. The change was tested on one
+  placement only (run 1002).
+- Hold buffers and congested edges move from run to run: a first layout from nearly the
+  same placement had 462 hold buffers and 1 edge, the final one 561 and 11 (run 1002).
+- Global routing leaves 11 edges over the adjusted capacity, each short of one track:
+  the congestion repair stopped after 3 of its 7 rounds, when round 3 did not lower the
+  count, and put round 2 back. Detailed routing ended with 0 violations and the router's
+  rule check with 0 faults (run 1002). The stop on progress is release 1.5's setting
+  only; releases 1.0 to 1.4 keep seven fixed rounds, byte for byte.
+- The mutants drawn from the changed modules leave seven survivors of 50: the pursuit
+  controller's local reset held released, which no output shows; the solver's product
+  bit `product_qq_low[1]` held at 0, which the bench's cases do not reach and the long
+  random run kills in window 106; two redundant entry and diagonal flags of word 5; the
+  pivot request's hold state, which changes only power; `pursuit_seen` inverted, which
+  the pick count already covers; and the controller's lane-entry test held true,
+  whose extra stream beats the lanes mask (run 1003). Only the product bit has a test
+  that kills it; the others' reasons come from reading the RTL, not from a proof.
+- The sign-off's own draw of mutants over every module leaves six survivors in release
+  1.5 (run 1004): four in the solver and the pursuit controller, explained in runs
+  1003 and 1004, and two in the window bank and the egress, which release 1.5 does not
+  change; those two survive release 1.4's run in the same build as well and were not
+  analysed.
+- DRC is sampled: three seeds of 56 of the die's 280 windows each, and no window over
+  the memories (run 1004).
+- The long status and long random runs are outside CI (about one and two minutes each
+  here, with the model's stimulus); `make long-status`, `long-random` and their mutant
+  targets run them (run 1003).
+- The case `r15/reset_mid_solve` places its nine resets at cycles taken from the
+  present schedule; a schedule change moves the phases it reaches.
+- The solver's write queue is read at its head, a 3-bit index into six entries that
+  wraps at six, so the values 6 and 7 are never reached. The simulator warns of the
+  read past the array, and the equivalence proof takes its value as a don't-care
+  (the RTL leaves it open); no assertion holds the head below six.
+- The development build of run 1003, on which the sign-off record of release 1.5 was
+  written, was lost when the machine was replaced; the release run (run 1004) rebuilt
+  the block from a clean checkout and its figures are compared with that record.
+
+Releases 1.0 to 1.4:
 
 - Nearly all of the ECO's saving rests on the kit's memory views, which charge the
   clock pins' energy at every edge whatever the enables. A memory whose energy follows
@@ -182,14 +306,15 @@ about 40% larger than the plan's estimate, mostly in the least-squares solver.
 | `doc/` | specification, interface, design review, constraints, floorplan, integration notes |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/`, `macros/` | SystemVerilog RTL, one module per file; simulation models of the macros |
-| `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases |
-| `tests/fixtures/` | fixture top that reads the hand-off views (integration notes, section 8) |
+| `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases (release 1.4's in `r14/`, release 1.5's own in `r15/`); the long-run benches and the solver's schedule monitor |
+| `tests/fixtures/` | fixture tops that read the hand-off views (integration notes, section 8), of 46 bands and, for release 1.5, 43 |
 | `constraints/` | SDC for the `func` and `shift` modes; the grade's in `constraints/penkridge_cfr_983/` |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and check scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence programs |
 | `eco/` | the ECO's RTL patch, its design description and make include |
 | `grade/` | the 983.04 MHz grade's design description, flow settings and make include |
 | `r13/`, `r14/` | release 1.3's design description, flow settings and make include; release 1.4's RTL patch, fix map, design description and make include |
+| `r15/` | release 1.5's rewritten solver, its patch of the pursuit controller, design description, flow and floorplan settings, make includes of its measurements and long runs, and the hand-made mutants of the long runs |
 | `signoff/` | sign-off configurations of every release, and the locked limits |
 | `runs/` | run table and a record of each run that decided something |
 
@@ -203,10 +328,12 @@ programs listed with their versions in `tools/README.rst`.
 ## Use
 
     make test          # model unit tests, case check, reset runs from random states,
-                       # sign-off lock, design, bench and mutants, the ECO's bench, and
-                       # release 1.4's bench, reset runs and case comparison
+                       # sign-off lock, design, bench and mutants, the ECO's bench,
+                       # release 1.4's bench, reset runs and case comparison, and
+                       # release 1.5's bench, own cases on 1.4 and 1.5, and reset runs
     make reset-random  # the three reset cases from random register and memory values, six seeds
     make flow-ci       # synthesis, floorplan, global placement, checks, equivalence, early sign-off
+    make r15-flow-ci   # the same on release 1.5, as CI runs it
     make place         # detailed placement and its timing report
     make final         # clock tree, routing, filler and GDS of 1.0 into build/final
     make eco-final     # the ECO on the routed 1.0 database into build/eco1/final
@@ -227,9 +354,22 @@ programs listed with their versions in `tools/README.rst`.
     make r14-final     # release 1.4's metal-only fix on release 1.3's routed database
                        # into build/r14/final; r14-cones, r14-masks, r14-paths and
                        # r14-picture check and show it
+    make r15-final     # release 1.5 from its synthesis to GDS with its spares into
+                       # build/r15/final; any flow or check target runs on it as r15-TARGET
+    make handoff RELEASE=1.5  # release 1.5's views and spare list into build/r15/handoff,
+                       # with the read-in at the 43-band fixture top
+    make r15-units     # cells, flops and area by unit and by solver part (run 1001)
+    make r15-schedule  # the solver's cycles and RAM port use on every case (run 1001)
+    make r15-changed   # mutants and coverage of release 1.5's changed modules
+    make long-status   # window 32,768's status word on release 1.4 (long-status-r15 on
+                       # 1.5, long-status-mutant on the status-select mutant); each
+                       # simulates 14.7 million cycles, outside make test
+    make long-random   # 8,192 random windows with eight picks on release 1.5
+                       # (long-random-r14 on 1.4, long-random-mutant on the product-bit
+                       # mutant), outside make test
     make signoff       # every release from the sources to GDS, the sign-off command,
-                       # the own checks and the equivalence proof on each, in three lanes
+                       # the own checks and the equivalence proof on each, in four lanes
     make sim           # every testbench run in the simulator, without the sign-off command
 
-`make test` is the test command that CI runs, followed by `make flow-ci`. The
+`make test` is the test command that CI runs, followed by `make r15-flow-ci`. The
 programs of each step are listed in `tools/README.rst`.
