@@ -190,7 +190,9 @@ bench, its cases on both releases and its random-start resets) and ``make
 r15-flow-ci``, release 1.5's synthesis, floorplan, global placement, floorplan and scan
 checks with their self-tests, the equivalence proof of its netlist and the ``--early``
 sign-off on its placement (5 checks passed). 758e01a adds a make target and records
-to 7bfb5a0 and no file that CI runs.
+to 7bfb5a0 and no file that CI runs. After these records and the README had landed,
+``.ci/run`` passed again on a clean clone of 65cd6c1 with an empty home folder, alone
+on the machine, in 923 s.
 
 7 Not run or open
 =================
