@@ -36,3 +36,19 @@ memory_duty_case_defined := 1
 memory-duty-case:
 	$(call memory_duty_run,$(DUTY_LOG),$(DUTY_ARGUMENTS))
 endif
+
+# $(call register_duty_run,LOG,ARGUMENTS): one shell command that compiles and
+# runs the testbench with the register duty monitor, which
+# scripts/register_duty.py writes into its build folder, as a second top, from
+# the current folder, with the files, defines and plusargs listed in the file
+# ARGUMENTS, and its log in LOG. The command fails on $fatal and on a register
+# path that the block does not have.
+register_duty_run = TMPDIR=/tmp poppy sim -f $(2) --top penkridge_cfr_tb --top register_duty_monitor \
+                    --seed 1 --threads $(SIM_THREADS) > $(1) 2>&1
+
+ifndef register_duty_case_defined
+register_duty_case_defined := 1
+.PHONY: register-duty-case
+register-duty-case:
+	$(call register_duty_run,$(DUTY_LOG),$(DUTY_ARGUMENTS))
+endif
