@@ -62,6 +62,7 @@ def run_case(case, files, args, faults):
     """Simulate one case and return {(window, pin, role): count}, {window: span}."""
     log = os.path.join(args.out, case + ".log")
     arguments = os.path.join(args.out, case + ".args")
+    os.makedirs(os.path.dirname(log), exist_ok=True)
     last = stimulus_cycles(case) - 1
     with open(arguments, "w") as handle:
         for path in files:
@@ -110,8 +111,8 @@ def check_case(case, counts, spans, faults):
                               f"for {access} accesses in {cycles} cycles")
             if window == "steady" and counts[window, pin, "unknown"]:
                 faults.append(f"{case}: steady {pin}: enable unknown in {counts[window, pin, 'unknown']} cycles")
-            if window == "steady" and case == "workload" and access == 0:
-                faults.append(f"workload: {pin} has no access in the steady part")
+            if window == "steady" and os.path.basename(case) == "workload" and access == 0:
+                faults.append(f"{case}: {pin} has no access in the steady part")
 
 
 def percent(count, cycles):
@@ -194,16 +195,17 @@ def main():
     header, rows = ["Pin"], []
     for case in results:
         header += [f"{case} access", f"{case} no access"]
-    if "workload" in results:
-        header += ["workload whole run access"]
+    workload = next((c for c in results if os.path.basename(c) == "workload"), None)
+    if workload:
+        header += [f"{workload} whole run access"]
     for pin, name, _ in PINS:
         row = [name]
         for case, (counts, spans) in results.items():
             cycles = spans.get("steady", (0, 0, 0))[2] or 1
             access = counts.get(("steady", pin, "access"), 0)
             row += [percent(access, cycles), percent(cycles - access, cycles)]
-        if "workload" in results:
-            counts, spans = results["workload"]
+        if workload:
+            counts, spans = results[workload]
             cycles = spans.get("run", (0, 0, 0))[2] or 1
             row.append(percent(counts.get(("run", pin, "access"), 0), cycles))
         rows.append(row)
