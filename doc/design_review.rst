@@ -196,3 +196,55 @@ findings 14 to 18, and rows 37 to 40 those of the schedule.
    clear and its longest iteration in word 1, which the             status; the bound rules the case out
    interface did not describe
 == ======================================================= ======== ================================================= ===========================
+
+8 Release 1.6
+=============
+
+Release 1.6 keeps release 1.5's function and puts every register bank that release 1.5
+clocks in every cycle behind a clock gate (Penkridge-CFR Block Specification, section
+12). Rows 41 to 45 are the plan's findings 19 to 23. The detailed plan of sections 12.1
+to 12.8 was then read against the specification and release 1.5's RTL for faults between
+the parts before the RTL was written, with a probe on release 1.5's RTL in 17 cases.
+Rows 46 to 52 are that reading's findings. It found no fault that would change an
+output bit or a cycle.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+41 Gates shut outside a phase of the slot missed the       serious  Each enable is the valid bit of the stage that    the locked cases of 1.4
+   inverse root's loader requests, the rows computed                feeds the bank, or a flop of its own clients'     and 1.5 with every status
+   during the picks, the kernel writes between windows              work, written beside the bank in sections 12.2    word equal to 1.5's, the
+   and the adder's result copy at the slot start                    to 12.6                                           lockstep checker
+42 A unit gated whole missed its synchronous reset, and    serious  Registers with a reset stay on ``clk``; the one   four-state checks, case
+   its valid pipelines kept unknown values                          gated (``commit_shift``) is forced open in reset  ``r16/reset_phases`` from
+                                                                                                                      random start states
+43 A proof register by register found every newly gated    serious  Banks held under the same enable are proved       the proof report, the
+   bank different from release 1.5's                                register by register, the others are checked at   lockstep checker, the
+                                                                    their reader conditions against a lockstep copy   enable mutants
+                                                                    of release 1.5
+44 An enable taken from the selection adds a cycle to the  serious  The loop's enables are flops that the pursuit     bench_pick_cycles 22, the
+   pick loop, and gates high in the tree split its clock            controller sets a cycle ahead from its timer;     post-tree stop of the flow,
+                                                                    the gates take release 1.5's latency at           loop paths after the tree
+                                                                    placement and the flow stops after the tree on a  and routing
+                                                                    lost margin
+45 The whole run's power counts 831 cycles of reset,       serious  The steady part's power is reported beside the    the steady-part power check
+   configuration and idle tail                                      sign-off's figure and held to 35.0 mW             on three cases
+46 The plan compared its saving with the whole run only,   serious  Section 12.8 gives the steady part of release     run 1101, the steady-part
+   and its units' duties rested on three different bases           1.5 and the duties of one window (run 1101) for   power check
+                                                                    every unit, and the expected steady part of 1.6
+47 A delayed enable of a bank that keeps its ``if`` was    minor    The ``if`` is a one-cycle pulse, so the delayed   enable mutants
+   said to go unseen (pick word) or to load late (word 2);          gate never loads the bank; every such mutant is
+   it never loads                                                   expected to be caught by the testbench
+48 A delayed history enable was said to be unkillable      minor    Listed as caught; a stale index with its valid    enable mutants (the
+                                                                    bit set can match a later read, so the            testbench fails
+                                                                    testbench sees it too                             ``r14/edges``)
+49 A delayed tap-data enable was said to leave tap 47; it  minor    The text is corrected; a table with ``g[0] = 0``  enable mutants on
+   leaves 0, which a table with ``g[0] = 0`` cannot show            hides the delay from the testbench and checker    ``r14/tables``
+50 The proof of proved banks rests on the checked banks'   minor    Section 12.1 states the argument and lists the    the proof report
+   reader conditions for every reader, which was written            readers outside each unit
+   for two banks only
+51 Existing gate enables and memory input pins now launch  minor    These paths join the checks after the clock tree  the post-tree timing report
+   from newly gated leaves, and were not on the timing list                                                           against release 1.5
+52 The queue head's safe read changes a D expression for   minor    The proof assumes ``queue_head < 6``, which an    the solver's proof, the
+   the unreachable heads 6 and 7                                    assertion covers                                  assertion
+== ======================================================= ======== ================================================= ===========================

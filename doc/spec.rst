@@ -555,6 +555,11 @@ complete leaves the picks field of its window at zero (Penkridge-CFR Interface, 
 been written in that window, because a base operation waits for its word's written flag
 and every row, forward and backward step reads only rows that are complete.
 
+Release 1.6 keeps every memory access of release 1.5, in the same cycles. The memory clock
+gates stay on branches of their own, never under a unit's gate, and the banks that feed
+the memories' input pins are gated as section 12 lists, so their values at each access
+are release 1.5's.
+
 12 Clocks, reset and test
 =========================
 
@@ -568,6 +573,267 @@ In release 1.5 the solver's banks ``V`` and ``inv``, its write queue entries and
 partial sum are gated by their write enables. The active-set RAM's read clock runs in
 every cycle in which the pulse adder or the solver reads, and its write clock in every
 cycle in which the solver writes a result or the queue writes an entry.
+
+12.1 Clock gates of release 1.6
+-------------------------------
+
+Release 1.6 keeps release 1.5's function, schedule and every D expression, and puts every
+register bank without a reset that release 1.5 clocks in every cycle behind a
+``cfr_clock_gate``. A bank that release 1.5 already held under an enable keeps its ``if``
+inside the gated block, behind a gate with that enable. A pipeline stage opens with the
+valid bit of the stage that feeds it, so it loads exactly when a token enters it. Each
+enable below follows the work of every client of its bank, never a phase of the slot.
+
+The rules for every gate are these:
+
+- Registers with a reset stay on ``clk``, so every unit sees its local reset within the
+  four-cycle minimum. The exceptions, ``commit_shift`` and the table events' kernel and
+  pulse bits in the configuration, sit behind gates that are forced open while the
+  unit's reset is asserted, and hold exactly their next value while shut.
+- The pick loop's enables come from flops that the pursuit controller sets a cycle ahead
+  from its selection timer (``stream_enable``, ``tree_enable``, ``select_ahead``) or from the
+  lanes' valid flops, never from ``go``, ``select_read`` or the tree's result. The loop
+  keeps 22 cycles per iteration.
+- Every gate hangs from ``clk``, never under another gate. The memory gates keep their own
+  branches. The loader's window copy, which takes the ingress's fill outputs, keeps clock
+  leaves no later than the ingress's.
+- ``scan_en`` opens every gate, so the chains shift through every gated flop.
+
+A bank is "proved" when release 1.5 held it under the same enable, so that it equals
+release 1.5's register in every cycle. A "checked" bank equals release 1.5's only in the
+cycles of its reader condition, the cycles in which some reader samples it. Its checker
+compares it there with a copy of release 1.5 that runs in lockstep with the same port
+inputs. A proved bank rests on the checked banks that it reads. Its register-by-register
+proof takes the checked banks as cut points, and holds because every reader of a checked
+bank, gated or not, samples it only inside the bank's reader condition, which is the
+union over all of its readers. The readers outside the bank's own unit are the file's
+entries (loader stage 18 under ``load_hit``, the lanes' square stage under
+``write_hit``), ``pick_entry`` (the tree's result at ``go``), ``word_2``
+(``status_word_1`` at ``status_1``), the solver's ``V``, ``inv``, queue, partial sum,
+pivot and flags, ``load_done``, ``candidate_valid``, ``kernel_ready``, ``taps_armed``
+and the pulse staging words.
+
+12.2 Loader
+-----------
+
+The loader's window copy and read registers are held as in release 1.5. Stage ``k`` of the
+entry pipeline is the set of registers aligned with ``stage_valid[k]``, and its gate opens
+with ``stage_valid[k-1]`` (``loader_read_enable`` for stage 0). The banks are listed below.
+
+=========== ======================================================= ===== =========================== =========================== =======
+Gate        Registers                                               Flops Enable                      Reader condition            Proof
+=========== ======================================================= ===== =========================== =========================== =======
+window      ``positions``, ``threshold``, ``entry_count``,          217   ``slot_start``              every cycle                 proved
+            ``pick_budget``
+read        ``read_entry``, ``loader_read_address``, ``read_half``  13    ``next_read``               every cycle                 proved
+stage 0     ``stage_index[0]``, ``stage_half``                      6     ``loader_read_enable``      ``stage_valid[0]``          checked
+stage k,    ``stage_sample[k]``, ``stage_index[k]`` and the stage's 37 to ``stage_valid[k-1]``        ``stage_valid[k]``          checked
+1 to 17     products (``power_*`` in 2, ``rsqrt_value`` in 3,       151
+            ``inverse_*`` in 10, ``threshold_*`` in 11, ``scaled*``
+            in 12, ``ratio`` in 13, ``excess_*`` in 14 and 15,
+            ``correlation_*`` in 16, ``square_*`` in 17)
+stage 18    ``load_index``, ``load_position``, ``load_c_*``,        85    ``stage_valid[17]``         ``load_write``              checked
+            ``load_magnitude``
+=========== ======================================================= ===== =========================== =========================== =======
+
+The inverse copy (``inverse_mantissa``, ``inverse_shift``) takes the root's answer at
+``stage_valid[9]``, where ``rsqrt_valid`` is asserted, and ``rsqrt_value`` is read by the root
+at ``rsqrt_request`` (stage 3). The lanes and the pursuit controller read ``entry_count`` and
+``pick_budget`` all through the slot. Twenty-one gates hold 1,437 flops.
+
+12.3 Pick loop
+--------------
+
+The pursuit controller sets three flops from its timer, each cleared by reset, an abort or
+a slot start. ``select_ahead`` is set when the state is ``SELECT`` with ``select_timer`` at 1, so
+it is high in every selection cycle. ``stream_enable`` is high in the selection cycle and in
+every cycle of ``stream_running`` that streams an entry. ``tree_enable`` is high in the three
+cycles before each selection (timer at 3, 2 and 1, after the load's end and after every
+``go``). The banks are listed below, those of the update lanes once for each lane.
+
+=========== ======================================================= ===== =========================== =========================== =======
+Gate        Registers                                               Flops Enable                      Reader condition            Proof
+=========== ======================================================= ===== =========================== =========================== =======
+operand     ``operand_*``                                           53    ``stream_enable``           ``operand_valid``           checked
+offset      ``offset_*``                                            45    ``operand_valid``           ``offset_valid``            checked
+kernel      ``kernel_*``, ``amplitude_high_*``, ``amplitude_low_*`` 148   ``offset_valid``            ``kernel_valid``            checked
+product     ``product_*``                                           257   ``kernel_valid``            ``product_valid``           checked
+rounded     ``rounded_*``                                           87    ``product_valid``           ``rounded_valid``           checked
+update      ``update_*``                                            41    ``rounded_valid``           ``update_valid``            checked
+square      ``square_*``                                            151   ``update_valid``            ``square_valid``            checked
+tree first  ``first_key``, ``first_live``, ``first_index``         306   ``tree_enable``             timer at 2 in ``SELECT``    checked
+tree second ``second_key``, ``second_live``, ``second_index``       102   ``tree_enable``             timer at 1 in ``SELECT``    checked
+tree final  ``winner_index``, ``winner_live``                       6     ``tree_enable``             ``select_now``              checked
+picks       ``pick_entry``, ``pick_number``                         43    ``select_ahead``            every cycle                 proved
+=========== ======================================================= ===== =========================== =========================== =======
+
+The tree's result at a selection is a function of the file three cycles before, so three
+open cycles give release 1.5's result whatever the file does in other cycles. The
+amplitude copies take the winner in the cycles of ``offset_valid``, which are exactly the
+cycles in which release 1.5's copies take a value that the product stage uses. The kernel
+RAM keeps its own memory gate. Eighteen gates hold 2,021 flops.
+
+12.4 Solver and inverse root
+----------------------------
+
+The solver's issue pipeline has one client, its own sequencer, which issues the rows while
+the picks run and the steps of the tail after them. Each stage opens with the D expression
+of the next stage's valid flop, so it loads exactly when an operation enters it. The
+inverse root serves the loader (requests at loader stage 3) and the solver's pivots, and
+its stages open with its own request pipeline ``stage_valid``, which carries both clients'
+requests. The banks are listed below.
+
+=========== ======================================================= ===== =========================== =========================== =======
+Gate        Registers                                               Flops Enable                      Reader condition            Proof
+=========== ======================================================= ===== =========================== =========================== =======
+fetch       ``fetch_op``, ``fetch_pick_index``                      23    ``issue``                   ``fetch_valid || fetch_pick`` checked
+operand     ``operand_op``, ``operand_a``, ``operand_b``,           122   ``fetch_valid``             ``operand_valid``           checked
+            ``operand_base``
+product     ``product_op``, ``subtract_*``, ``product_base``,       269   ``operand_valid``           ``product_valid``           checked
+            ``product_*_low``, ``product_*_high``
+sum         ``sum_*``                                               91    ``product_valid`` and the   ``sum_valid``               checked
+                                                                          final term
+scale       ``scale_*``                                             62    ``sum_valid``, not a pivot  ``scale_valid``             checked
+result      ``result_*``                                            118   ``scale_valid``             ``result_valid``            checked
+amplitude   ``amplitude_index``, ``amplitude_correction``           39    ``result_valid``, backward  ``amplitude_valid``         checked
+write       ``write_address``, ``write_data``                       50    ``amplitude_valid``, or     ``write_valid``             checked
+                                                                          ``result_valid`` of a row
+pick        ``pick_word``                                           44    ``fetch_pick``              every cycle                 proved
+pivot       ``pivot_value``, ``pivot_low``                          19    ``sum_valid`` of a pivot    every cycle                 proved
+root input  ``q_1``, ``shift_1``                                    22    root request                ``stage_valid[0]``          checked
+root k,     the stage's products, ``y0_*``, ``shift_*``,            21 to ``stage_valid[k-2]``        ``stage_valid[k-1]``        checked
+2 to 6      ``mantissa``, ``shift``                                 64
+=========== ======================================================= ===== =========================== =========================== =======
+
+The root's ``stage_valid`` and reset register, which synthesis removed in release 1.5, are
+kept on ``clk`` to drive the gates. The write queue's head counts modulo six from its reset,
+and the front entry is selected among the six entries only, with an assertion that the
+head stays below six. Sixteen gates hold 1,082 flops.
+
+12.5 Correction and drain
+-------------------------
+
+The pulse adder's stages 1 to 6 carry one burst of valid taps a slot, from slot cycle 16
+for ``K`` x 48 cycles. The forwarding history shifts while any of its entries or stage 6
+is valid, and every forwarding match is qualified by the valid bit of its entry. The
+banks are listed below.
+
+=========== ======================================================= ===== =========================== =========================== =======
+Gate        Registers                                               Flops Enable                      Reader condition            Proof
+=========== ======================================================= ===== =========================== =========================== =======
+descriptor  ``adder_descriptor``                                    75    ``slot_start``              every cycle                 proved
+results     ``pick_position``, ``pick_amplitude_*``, entry select   352   ``capture_valid``           every cycle                 proved
+            kept inside
+stage k,    the stage's index, sample, word, taps, amplitudes,      40 to ``issue_valid`` (stage 1),  ``valid_k``                 checked
+1 to 6      products, deltas and result                             244   ``valid_(k-1)``
+history     ``history_index``, ``history_value``                    192   ``valid_6`` or any of       ``history_valid[k]`` for    checked
+                                                                          ``history_valid[1..4]``     entry k
+pending     ``pending_descriptor``                                  75    ``slot_start``              every cycle                 proved
+drain       ``drain_descriptor``                                    75    ``drain_begin``             every cycle                 proved
+status      ``status_word_1``                                       32    ``issue_status``            ``status_1``                checked
+word        ``word_2``                                              64    ``status_1 | read_1``       every cycle                 proved
+=========== ======================================================= ===== =========================== =========================== =======
+
+The egress's port registers stay on ``clk``, so ``m_axis_tdata`` equals release 1.5's in
+every cycle, inside valid beats and outside them. Thirteen gates hold 1,521 flops.
+
+12.6 Ingress and configuration
+------------------------------
+
+A sample enters the ingress in four of every seven cycles. The threshold square of a
+window is taken from the threshold at its sample 0, as before, so its two stages load at
+``window_start`` and one cycle later. The configuration's table events pass four stages,
+and each stage opens with the kernel or pulse bit of the stage before it. The banks are
+listed below.
+
+=========== ======================================================= ===== =========================== =========================== =======
+Gate        Registers                                               Flops Enable                      Reader condition            Proof
+=========== ======================================================= ===== =========================== =========================== =======
+window      ``window_threshold``, ``window_budget``,                69    ``window_start``            every cycle (settings),     proved,
+            ``window_ready``, ``threshold_*_square``,                                                 ``square_valid &            checked
+            ``threshold_cross``                                                                       square_first`` (squares)
+sample      ``ingress_write_*``, ``write_sample``, ``write_odd``,   146   ``sample_accept``           every cycle (write),        proved,
+            ``square_*``                                                                              ``square_valid`` (squares)  checked
+magnitude   ``magnitude*``                                          42    ``square_valid``            ``magnitude_valid``         checked
+threshold   ``threshold_square_live``, ``threshold_square_window``  64    ``square_valid &            ``magnitude_valid &         checked,
+                                                                          square_first`` or           magnitude_first``, every    proved
+                                                                          ``magnitude_valid &         cycle
+                                                                          magnitude_first``
+previous    ``previous_*``                                          42    ``magnitude_valid``         every cycle                 proved
+candidate   ``candidate_value``, ``candidate_position``             40    ``peak_previous |           ``candidate_valid``         checked
+                                                                          peak_last``
+insert      ``insert_ahead``, ``insert_value``, ``insert_position`` 64    ``candidate_valid``         ``insert_valid``            checked
+fill        ``fill_*``                                              68    ``window_end |              every cycle                 proved
+                                                                          candidate_end``
+events      ``delayed[0]`` to ``delayed[3]``, their kernel and      184   any kernel or pulse bit of  kernel or pulse bit of      checked
+            pulse bits included                                           the arriving event and the  ``delayed[k]`` for stage k
+                                                                          four stages, or reset
+kernel      ``kernel_write_address``, ``kernel_write_data``         40    ``current.kernel &          ``kernel_write_enable``     checked
+write                                                                     current.write``
+commit      ``commit_shift``, ``taps_write_data``                   75    commit select, or reset     every cycle (shift),        checked
+                                                                                                      ``taps_write_enable`` (data)
+=========== ======================================================= ===== =========================== =========================== =======
+
+Eleven gates hold 834 flops. The candidate gate's enable is the deepest new enable (the
+peak decision's two 32-bit compares), and it is timed after the clock tree.
+
+12.7 Banks left on their enables
+--------------------------------
+
+The banks below keep release 1.5's clocking, for the reasons given.
+
+====================================================== ===== =================================================================
+Bank                                                   Flops Reason
+====================================================== ===== =================================================================
+every register with a reset                            about rule of section 12.1
+                                                       460
+file winner registers (``winner_*``)                   44    held under ``select_read``, which contains ``go``; they launch the
+                                                             loop's winner paths
+``loader_read_ram``, ``residual_pick``,                 about loaded in every cycle, each under 25 flops, a gate saves under
+``lane_entries``, ``next_start``, ``sample_index``,     70    25 uW and would need a checker of its own
+``capture_index``, ``odd_*``, ``last_*``, ``pivot_row``,
+``area``, ``solver_area``
+``u_config.delayed`` valid bits, port, delay and beat  about reset registers or ports; the top's input registers take the
+registers                                              170   pins in every cycle
+====================================================== ===== =================================================================
+
+12.8 Expected saving
+--------------------
+
+The saving of each unit is estimated as the flops behind its new gates times 1.1 uW times
+the share of cycles in which their gates are shut, counted over the workload's steady
+part on release 1.5 (cycles 319 to 9,423, run 1101). The estimates are listed below in
+mW, with the enable path that costs timing.
+
+================================ ===== ======= ====== =============================================
+Units                            Gates Flops   Saving Enable timing
+================================ ===== ======= ====== =============================================
+loader                           21    1,437   1.51   valid flops; ``next_read`` about eight levels
+update lanes (two)               14    1,564   1.35   ``stream_enable`` and valid flops
+pick tree and picks              4     457     0.47   ``tree_enable``, ``select_ahead`` (flops)
+solver and inverse root          16    1,082   0.95   ``issue`` (the RAM read gate's cone), flops
+pulse adder                      9     1,279   0.75   valid flops, ``issue_valid``
+egress                           4     246     0.25   ``slot_start``, ``drain_begin``, ``issue_status``
+ingress                          8     535     0.44   peak decision (two 32-bit compares), flops
+configuration                    3     299     0.29   beat decode of the table events
+clock tree below the gates       -     -       0.5 to leaf buffers stop with their gates
+                                                1.0
+gates' own clock pins            79    -       -0.08  about 1 uW a gate
+total                            79    6,899   6.4 to
+                                               6.9
+================================ ===== ======= ====== =============================================
+
+Every saving is in the standard cells. No memory access is dropped or moved: 13 reads of
+the workload's adder fetch a sample that the forwarding then replaces, and removing them
+would save about 3 uW for six compares in the window RAM's read enable. The memory views'
+power (9.52 mW whole run, 10.16 mW steady, run 1101) therefore stays. Operands at idle
+multipliers are held by the gates of the registers that feed them.
+
+Release 1.5 draws 39.81 mW over the workload's whole run and 40.90 mW over its steady
+part by the project's own power run (run 1101; the sign-off's whole-run figure is 39.71
+mW). The expected power of release 1.6 is about 33 mW over the whole run and 34.0 to
+34.5 mW over the steady part, against 35.0 mW for both. The steady part leaves under 1 mW
+of margin, so the clock tree's share decides it.
 
 13 Unit interfaces
 ==================
