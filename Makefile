@@ -170,4 +170,5 @@ include tools/simulation.mk
 -include r13/r13.mk
 -include r14/r14.mk
 -include r15/r15.mk
+-include r16/r16.mk
 -include r16/measure.mk
