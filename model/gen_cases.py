@@ -1658,6 +1658,307 @@ def check_resets(name, stimulus, outputs, windows, release):
     return claims
 
 
+# ============================================================================
+# Release 1.6: resets in the phases of the gated units
+# ============================================================================
+
+# Release 1.6 gates the clocks of release 1.5's register banks and keeps its
+# function, so its cases are computed with release 1.4's function.
+POWER_RELEASES = {"1.6": "1.4"}
+
+GATED_UNITS = ["ingress", "config", "loader", "lanes", "pick tree", "pursuit controller",
+               "solver and inverse root", "pulse adder", "egress"]
+
+# Every reset is of the minimum length and is placed by the slot cycle in
+# which the units sample it (RESET_SLOT_OFFSET), in the slot that follows the
+# boundary of the window named as in pursuit. That slot holds the window
+# before it in correction and the one before that in drain. With no window
+# in pursuit the reset falls after that many samples of window 0.
+#
+# Traffic from the boundary to the reset:
+#   rate      samples go on at the rate, also during the reset
+#   commit    as rate, with a pulse packet in the window's fill, so that the
+#             pulse RAM is copied from the first cycle of the slot
+#   kernel    as rate, with a kernel packet open from the boundary
+#   paused    no beat at all
+#
+# (window in pursuit, slot cycle, traffic, claimed phases)
+PHASE_RESETS = [
+    (3, 30, "commit", {"ingress": "busy", "config": "busy", "loader": "busy",
+                       "pursuit controller": "busy", "pulse adder": "idle", "egress": "busy"}),
+    (3, 150, "rate", {"ingress": "busy", "config": "idle", "loader": "idle", "lanes": "busy",
+                      "pick tree": "busy", "pursuit controller": "busy",
+                      "solver and inverse root": "busy", "pulse adder": "busy", "egress": "busy"}),
+    (3, 300, "rate", {"ingress": "busy", "lanes": "idle", "pick tree": "idle",
+                      "solver and inverse root": "busy", "pulse adder": "busy", "egress": "busy"}),
+    (3, 425, "rate", {"ingress": "busy", "config": "idle", "loader": "idle", "lanes": "idle",
+                      "pick tree": "idle", "pursuit controller": "idle",
+                      "solver and inverse root": "idle", "pulse adder": "idle", "egress": "busy"}),
+    (1, 150, "rate", {"ingress": "busy", "loader": "idle", "lanes": "busy", "pick tree": "busy",
+                      "pursuit controller": "busy", "solver and inverse root": "busy",
+                      "pulse adder": "busy", "egress": "busy"}),
+    (3, 150, "paused", {"ingress": "idle", "config": "idle", "lanes": "busy", "pick tree": "busy",
+                        "pursuit controller": "busy", "solver and inverse root": "busy",
+                        "pulse adder": "busy", "egress": "busy"}),
+    (3, 200, "kernel", {"ingress": "busy", "config": "busy", "loader": "idle",
+                        "pulse adder": "busy", "egress": "busy"}),
+    (3, 500, "paused", {unit: "idle" for unit in GATED_UNITS}),
+    (None, 150, "rate", {"ingress": "busy", "config": "idle", "loader": "idle", "lanes": "idle",
+                         "pick tree": "idle", "pursuit controller": "idle",
+                         "solver and inverse root": "idle", "pulse adder": "idle",
+                         "egress": "idle"}),
+]
+
+PHASE_TRAFFIC = ("rate", "commit", "kernel", "paused")
+
+
+def run_reset_phases():
+    rng = np.random.default_rng(27)
+    stimulus = schedule_stimulus()
+    stimulus.plans = [stimulus.plan]
+    stimulus.resets = []
+    epoch_start = model.RESET_MINIMUM
+
+    for epoch, (pursuit, slot, traffic, claims) in enumerate(PHASE_RESETS):
+        if traffic not in PHASE_TRAFFIC:
+            raise ValueError("reset %d: unknown traffic %s" % (epoch, traffic))
+        plan = stimulus.plans[epoch]
+
+        if pursuit is None:
+            samples = tail_window(0, seed=90 + epoch)
+            stimulus.stream(samples[:slot])
+            following = samples[slot:]
+        else:
+            order = [(3 * epoch + k) % len(TAIL_WINDOWS) for k in range(pursuit)] + [LONGEST_TAIL]
+            windows = [tail_window(index, seed=10 * epoch + number)
+                       for number, index in enumerate(order)]
+            drained = pursuit - 2 if traffic == "paused" and slot > 470 else pursuit - 3
+            for number, index in enumerate(order[:max(drained + 1, 0)]):
+                expect_tail(plan, number, index)
+            inserts = {}
+            if traffic == "commit":
+                inserts[stimulus.offered + window_start(pursuit) + 40] = [pulse_packet(STANDARD_TAPS)]
+            stimulus.stream([x for window in windows for x in window], inserts=inserts)
+            following = tail_window(0, seed=90 + epoch)
+
+        # from the boundary to the reset
+        boundary = len(stimulus.cycles) - 1
+        first_low = boundary + RESET_SLOT_OFFSET + slot if pursuit is not None else boundary + 1
+        if traffic == "kernel":
+            stimulus.send(kernel_packet(STANDARD_KERNEL))
+        if traffic == "paused":
+            stimulus.idle(first_low - len(stimulus.cycles))
+            stimulus.reset()
+        else:
+            sent = stimulus.stream_until(following, first_low)
+            stimulus.queue.clear()
+            stimulus.reset_offering(sample_beats(following[sent:sent + model.RESET_MINIMUM]))
+        stimulus.resets.append({"epoch": epoch, "epoch_start": epoch_start, "first_low": first_low,
+                                "length": model.RESET_MINIMUM, "pursuit": pursuit, "slot": slot,
+                                "traffic": traffic, "claims": claims})
+
+        # beats are dropped up to the first TLAST after the reset
+        epoch_start = len(stimulus.cycles)
+        stimulus.config(1, 0)
+        configure(stimulus, SCHEDULE_THRESHOLD, 8)
+        stimulus.plans.append(Plan())
+
+    plan = stimulus.plans[-1]
+    windows = []
+    for number, index in enumerate(CLOSING_TAILS):
+        windows.append(tail_window(index, seed=70 + number))
+        expect_tail(plan, number, index)
+    stimulus.stream([x for window in windows for x in window] + padding(rng))
+    stimulus.finish()
+    return stimulus
+
+
+def epoch_traffic(cycles, start, end):
+    """Sample and configuration beats of an epoch up to a cycle."""
+    samples = []
+    packet_open = False
+    dropping = True
+    last_config = None
+    kernel_beats = []
+    item = None
+    for cycle in range(start, end):
+        rst_n, valid, user, last, data = cycles[cycle]
+        if not rst_n or not valid:
+            continue
+        if not user:
+            samples.append(cycle)
+            continue
+        last_config = cycle
+        if dropping:
+            dropping = not last
+            continue
+        if not packet_open:
+            item = data & 0xFF
+            packet_open = True
+        if item == model.ITEM_KERNEL:
+            kernel_beats.append(cycle)
+        if last:
+            packet_open = False
+    return {"samples": samples, "packet_open": packet_open or dropping,
+            "last_config": last_config, "kernel_beats": kernel_beats}
+
+
+def reset_context(stimulus, windows, reset):
+    """What each stage of the pipeline holds when the units sample a reset."""
+    epoch = reset["epoch"]
+    first_low = reset["first_low"]
+    own = {w["number"]: w for w in windows if w["epoch"] == epoch}
+    filled = [number for number, w in own.items() if w["boundary"] < first_low]
+    traffic = epoch_traffic(stimulus.cycles, reset["epoch_start"], first_low)
+    context = {"first_low": first_low, "slot": None, "pursuit": None, "correction": None,
+               "commit": False, "packet_open": traffic["packet_open"],
+               "config_quiet": first_low - traffic["last_config"]
+               if traffic["last_config"] is not None else first_low}
+
+    samples = traffic["samples"]
+    context["sample_quiet"] = first_low - samples[-1] if samples else first_low
+    context["filling"] = len(samples) % model.WINDOW
+
+    if filled:
+        number = max(filled)
+        window = own[number]
+        slot = first_low - window["boundary"] - RESET_SLOT_OFFSET
+        result = model.process_window(window["in_samples"], window["threshold"],
+                                      window["budget"], window["kernel"], STANDARD_TAPS)
+        kernel_beat = any(cycle > window["boundary"] for cycle in traffic["kernel_beats"])
+        context["slot"] = slot
+        context["pursuit"] = {"number": number, "loaded": len(result["kept"]),
+                              "picks": result["count"],
+                              "runs": window["settings_ready"] and window["kernel_ready"]
+                              and not kernel_beat}
+        if number - 1 in own:
+            leaving = own[number - 1]
+            context["correction"] = {"number": number - 1, "picks": leaving["count"],
+                                     "corrected": not leaving["flags"] & model.FLAG_UNCORRECTED}
+            context["commit"] = bool(leaving["flags"] & model.FLAG_PULSE_WRITE)
+
+    # The egress samples the reset three cycles after the port, as every unit.
+    # Its drain sequencer runs after every boundary, also in the first slots
+    # after reset where no window drains and no beat leaves, so its registers
+    # are loaded in those drains too.
+    sampled = first_low + 3
+    starts = [w["boundary"] + model.DRAIN_OFFSET for w in own.values()
+              if w["boundary"] is not None and w["boundary"] < first_low]
+    context["drain_running"] = any(start + 8 <= sampled <= start + 439 for start in starts)
+    context["drain_clear"] = all(sampled < start - 16 or sampled > start + 455 for start in starts)
+    return context
+
+
+def gated_phases(context):
+    """Phase of each gated unit at a reset by the slot schedule, None where it is not clear."""
+    slot = context["slot"]
+    phases = dict.fromkeys(GATED_UNITS)
+
+    def phase(busy, idle):
+        return "busy" if busy else "idle" if idle else None
+
+    phases["ingress"] = phase(context["sample_quiet"] <= 7 and context["filling"] > 0,
+                              context["sample_quiet"] >= 32)
+    commit = context["commit"] and slot is not None
+    phases["config"] = phase(context["packet_open"] or (commit and slot <= 40),
+                             not context["packet_open"] and context["config_quiet"] >= 64
+                             and not (commit and slot < 64))
+
+    # pursuit slot: load from cycle 16, pick k from about 62 + 22k, solver tail
+    pursuit = context["pursuit"]
+    if pursuit is None:
+        for unit in ("loader", "lanes", "pick tree", "pursuit controller",
+                     "solver and inverse root"):
+            phases[unit] = "idle"
+    else:
+        loaded, picks, runs = pursuit["loaded"], pursuit["picks"], pursuit["runs"]
+        stopped = not runs and slot >= 20
+        picks_end = 62 + 22 * picks
+        phases["loader"] = phase(runs and 16 <= slot < 16 + loaded,
+                                 stopped or slot >= 16 + loaded + 60)
+        for unit in ("lanes", "pick tree"):
+            phases[unit] = phase(runs and picks > 0 and 16 + loaded + 30 <= slot <= picks_end - 22,
+                                 stopped or (picks == 0 and slot >= 16 + loaded + 30)
+                                 or slot >= picks_end + 30)
+        phases["pursuit controller"] = phase(
+            runs and 16 <= slot <= (picks_end + 60 if picks else 16 + loaded),
+            stopped or slot >= 410)
+        phases["solver and inverse root"] = phase(runs and picks >= 2 and 100 <= slot <= picks_end + 80,
+                                                  stopped or picks == 0 or slot >= 410)
+
+    # correction slot: taps from cycle 16, 48 a pick
+    correction = context["correction"]
+    if correction is None:
+        phases["pulse adder"] = "idle"
+    else:
+        working = correction["corrected"] and correction["picks"] > 0
+        phases["pulse adder"] = phase(working and 20 <= slot <= 16 + 48 * correction["picks"] - 4,
+                                      (not working and slot >= 30)
+                                      or slot >= 16 + 48 * correction["picks"] + 16)
+
+    phases["egress"] = phase(context["drain_running"], context["drain_clear"])
+    return phases
+
+
+def check_phases(name, stimulus, outputs, windows, release):
+    """Fails unless every reset meets the phases it claims, every unit is reset busy and
+    idle, and every epoch drains as planned; returns the lines of all three."""
+
+    def require(condition, text):
+        if not condition:
+            raise ValueError("%s: %s" % (name, text))
+
+    # an epoch reset in the fill of window 0 has no window at all
+    require(len(stimulus.resets) + 1 == len(stimulus.plans), "one plan per epoch")
+    require({w["epoch"] for w in windows} <= set(range(len(stimulus.plans))),
+            "%d epochs" % len(stimulus.plans))
+    claims = []
+    for epoch, plan in enumerate(stimulus.plans):
+        lines = plan_claims(name, plan, [b for b in outputs if b["epoch"] == epoch],
+                            [w for w in windows if w["epoch"] == epoch])
+        claims += ["epoch %d %s" % (epoch, line) for line in lines]
+
+    seen = {unit: set() for unit in GATED_UNITS}
+    for number, reset in enumerate(stimulus.resets):
+        require(reset["length"] == model.RESET_MINIMUM, "reset %d is %d cycles long"
+                % (number, reset["length"]))
+        low = [cycle for cycle in range(reset["first_low"], reset["first_low"] + 6)
+               if not stimulus.cycles[cycle][0]]
+        require(low == list(range(reset["first_low"], reset["first_low"] + model.RESET_MINIMUM)),
+                "reset %d is not low for exactly %d cycles" % (number, model.RESET_MINIMUM))
+        context = reset_context(stimulus, windows, reset)
+        if reset["pursuit"] is not None:
+            require(context["pursuit"] is not None
+                    and context["pursuit"]["number"] == reset["pursuit"]
+                    and context["slot"] == reset["slot"],
+                    "reset %d is not in slot cycle %d of window %d"
+                    % (number, reset["slot"], reset["pursuit"]))
+        else:
+            require(context["pursuit"] is None and context["filling"] == reset["slot"],
+                    "reset %d is not after %d samples of window 0" % (number, reset["slot"]))
+        phases = gated_phases(context)
+        for unit, claimed in reset["claims"].items():
+            require(unit in phases, "reset %d claims unknown unit %s" % (number, unit))
+            require(phases[unit] == claimed, "reset %d finds the %s %s, not %s"
+                    % (number, unit, phases[unit] or "in no clear phase", claimed))
+            seen[unit].add(claimed)
+
+        if reset["pursuit"] is None:
+            place = "after %d samples of window 0" % reset["slot"]
+        else:
+            place = "slot cycle %d of window %d" % (reset["slot"], reset["pursuit"])
+        listed = ", ".join("%s %s" % (unit, reset["claims"][unit]) for unit in GATED_UNITS
+                           if unit in reset["claims"])
+        claims.append("reset %d  port cycles %d to %d  %s, %s  %s"
+                      % (number, reset["first_low"], reset["first_low"] + model.RESET_MINIMUM - 1,
+                         place, reset["traffic"], listed))
+
+    for unit, phases in seen.items():
+        require(phases == {"busy", "idle"}, "the %s is never reset %s" % (
+            unit, " or ".join(sorted({"busy", "idle"} - phases))))
+    return claims
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1681,12 +1982,14 @@ DIRECTED = {
     "excluded": (run_excluded, check_plan),
     "kernel_mid_solve": (run_kernel_mid_solve, check_plan),
     "reset_mid_solve": (run_reset_mid_solve, check_resets),
+    "reset_phases": (run_reset_phases, check_phases),
 }
 
 # The case sets: releases 1.0 to 1.3 share the locked cases in the case folder,
 # release 1.4 has every locked case again with its own output range, and its
 # directed case, in the subfolder r14. Release 1.5 adds directed cases of the
-# solver's schedule in the subfolder r15.
+# solver's schedule in the subfolder r15, and release 1.6 resets in the phases
+# of its gated units in the subfolder r16.
 CASE_SETS = {
     "locked": {"folder": "", "release": model.DEFAULT_RELEASE, "runs": list(RUNS),
                "header": HEADER},
@@ -1696,12 +1999,16 @@ CASE_SETS = {
             "runs": ["worst_tail", "k_zero", "excluded", "kernel_mid_solve",
                      "reset_mid_solve"],
             "header": "// generated by model/gen_cases.py --release 1.5, do not edit"},
+    "r16": {"folder": "r16", "release": POWER_RELEASES["1.6"], "runs": ["reset_phases"],
+            "header": "// generated by model/gen_cases.py --release 1.6, do not edit"},
 }
-RELEASE_CHOICES = model.RELEASES + tuple(SCHEDULE_RELEASES)
+RELEASE_CHOICES = model.RELEASES + tuple(SCHEDULE_RELEASES) + tuple(POWER_RELEASES)
 
 
 def case_set(release):
     """Name of the case set that holds a release's cases."""
+    if release in POWER_RELEASES:
+        return "r16"
     if release in SCHEDULE_RELEASES:
         return "r15"
     return "r14" if model.symmetric_output(release) else "locked"
@@ -1782,11 +2089,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", default=CASES,
-                        help="case folder; releases 1.4 and 1.5 have subfolders r14 and r15")
+                        help="case folder; releases 1.4 to 1.6 have subfolders r14 to r16")
     parser.add_argument("--release", choices=RELEASE_CHOICES,
                         help="write or check one release's cases: 1.0 to 1.3 the locked "
-                             "cases, 1.4 those of r14, 1.5 those of r15 (default: the "
-                             "locked cases, and with --check every set)")
+                             "cases, 1.4 those of r14, 1.5 those of r15, 1.6 those of r16 "
+                             "(default: the locked cases, and with --check every set)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing")
     parser.add_argument("--verbose", action="store_true",
