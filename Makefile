@@ -172,3 +172,4 @@ include tools/simulation.mk
 -include r15/r15.mk
 -include r16/r16.mk
 -include r16/measure.mk
+include tools/power_window.mk

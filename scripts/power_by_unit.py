@@ -6,11 +6,13 @@
 
 Reads SIGNOFF_DIR/report.json, SIGNOFF_DIR/power/instances.tsv (one row per
 leaf instance, in watts), SIGNOFF_DIR/power/clocks.log (GROUP lines) and the
-memory views SIGNOFF_DIR/power/macro*.lib (clock pins). The sign-off's
-power_mw is the Liberty power of every instance plus a stated power for each
-macro (--macro-mw) on top of its Liberty power, so the per-instance sum must
-equal power_mw less the stated power, within --tolerance-mw. The exit code is
-1 on a missing file, a line that does not parse or a sum that disagrees.
+memory views SIGNOFF_DIR/power/macro*.lib (clock pins). A folder of
+scripts/power_window.py serves as well, whose window.json stands for
+report.json and names the memory views. The sign-off's power_mw is the
+Liberty power of every instance plus a stated power for each macro
+(--macro-mw) on top of its Liberty power, so the per-instance sum must equal
+power_mw less the stated power, within --tolerance-mw. The exit code is 1 on
+a missing file, a line that does not parse or a sum that disagrees.
 
 A unit is the first part of an instance's hierarchical name (u_solver,
 lane[0], ...). Instances without one are grouped as the clock tree (clock
@@ -88,12 +90,29 @@ def read_groups(path):
     return groups
 
 
-def read_clock_pins(folder):
+def read_figures(folder):
+    """Figures, their file's name and the memory views of a sign-off or power window folder."""
+    window = os.path.join(folder, "window.json")
+    if os.path.isfile(window) and not os.path.isfile(os.path.join(folder, "report.json")):
+        try:
+            data = json.load(open(window))
+            return data["figures"], "window.json", [need(v) for v in data["macro_views"]]
+        except (ValueError, KeyError, TypeError) as error:
+            raise Fault(f"{window}: {error}")
+    report_path = need(os.path.join(folder, "report.json"))
+    try:
+        figures = json.load(open(report_path))["figures"]
+    except (ValueError, KeyError) as error:
+        raise Fault(f"{report_path}: {error}")
+    views = sorted(glob.glob(os.path.join(folder, "power", "macro*.lib")))
+    if not views:
+        raise Fault(f"missing file {os.path.join(folder, 'power', 'macro*.lib')}")
+    return figures, "report.json", views
+
+
+def read_clock_pins(views):
     """{macro cell: [clock pin names]} from the memory views of the power check."""
     pins = {}
-    views = sorted(glob.glob(os.path.join(folder, "macro*.lib")))
-    if not views:
-        raise Fault(f"missing file {os.path.join(folder, 'macro*.lib')}")
     for view in views:
         text = open(view).read()
         library = re.search(r"^\s*library\s*\(\s*(\w+)\s*\)", text, re.M)
@@ -143,19 +162,16 @@ def main():
     parser.add_argument("--duty-window", default="run", help="run (the power check's span) or steady")
     parser.add_argument("--target-mw", type=float, default=50.0)
     parser.add_argument("--out", help="also write the tables to this file")
+    parser.add_argument("--csv", help="also write the group and unit tables as CSV, with this prefix")
     args = parser.parse_args()
 
-    report_path = need(os.path.join(args.signoff, "report.json"))
-    try:
-        figures = json.load(open(report_path))["figures"]
-    except (ValueError, KeyError) as error:
-        raise Fault(f"{report_path}: {error}")
+    figures, source, views = read_figures(args.signoff)
     missing = [f for f in FIGURES if f not in figures]
     if missing:
-        raise Fault(f"{report_path}: figures missing: {' '.join(missing)}")
+        raise Fault(f"{source}: figures missing: {' '.join(missing)}")
     rows = read_instances(os.path.join(args.signoff, "power", "instances.tsv"))
     groups = read_groups(os.path.join(args.signoff, "power", "clocks.log"))
-    clock_pins = read_clock_pins(os.path.join(args.signoff, "power"))
+    clock_pins = read_clock_pins(views)
     unknown = sorted(set(groups) - {r[0] for r in rows})
     if unknown:
         raise Fault(f"clocks.log names {len(unknown)} instances that instances.tsv lacks, e.g. {unknown[0]}")
@@ -191,8 +207,9 @@ def main():
                       mw(total + extra), f"{figures[g + '_power_mw']:.3f}"])
     table.append(["total", len(rows), mw(liberty[0]), mw(liberty[1]), mw(liberty[2]), mw(liberty[3]),
                   mw(stated / 1e3), mw(liberty[3] + stated / 1e3), f"{figures['power_mw']:.3f}"])
-    out.append(rst_table(["Group", "Cells", "Internal", "Switching", "Leakage", "Liberty", "Stated",
-                          "Total", "report.json"], table))
+    group_header = ["Group", "Cells", "Internal", "Switching", "Leakage", "Liberty", "Stated", "Total", source]
+    out.append(rst_table(group_header, table))
+    csv_tables = [("groups", group_header, table)]
     out.append(f"\npower_mw {figures['power_mw']:.3f} = Liberty {liberty[3] * 1e3:.3f} (internal "
                f"{liberty[0] * 1e3:.3f} + switching {liberty[1] * 1e3:.3f} + leakage {liberty[2] * 1e3:.3f})"
                f" + stated {stated:.3f} ({len(macros)} macros x {args.macro_mw} mW);"
@@ -205,7 +222,7 @@ def main():
     for g in GROUPS:
         extra = stated if g == "macro" else 0.0
         if abs(by_group[g][3] * 1e3 + extra - figures[g + "_power_mw"]) > args.tolerance_mw:
-            faults.append(f"{g} group {by_group[g][3] * 1e3 + extra:.3f} mW against report.json "
+            faults.append(f"{g} group {by_group[g][3] * 1e3 + extra:.3f} mW against {source} "
                           f"{figures[g + '_power_mw']:.3f} mW")
     for i, figure in enumerate(("internal_power_mw", "switching_power_mw", "leakage_power_mw")):
         if abs(liberty[i] * 1e3 - figures[figure]) > args.tolerance_mw:
@@ -220,8 +237,9 @@ def main():
         table.append([unit, values["cells"]] + [mw(values[g]) for g in GROUPS]
                      + [mw(total), f"{100 * total / liberty[3]:.1f}"])
     out.append("\nBy unit, Liberty power in mW (the stated macro power not included)\n\n")
-    out.append(rst_table(["Unit", "Cells", "Clock", "Sequential", "Combinational", "Macro", "Total",
-                          "Share %"], table))
+    unit_header = ["Unit", "Cells", "Clock", "Sequential", "Combinational", "Macro", "Total", "Share %"]
+    out.append(rst_table(unit_header, table))
+    csv_tables.append(("units", unit_header, table))
 
     # ------------------------------------------------------------------------
     # Memory macros
@@ -280,6 +298,12 @@ def main():
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(text)
+    if args.csv:
+        for name, header, table in csv_tables:
+            with open(f"{args.csv}{name}.csv", "w", newline="") as handle:
+                writer = csv.writer(handle)
+                writer.writerow(header)
+                writer.writerows(table)
     if faults:
         print("power-report: FAIL\n  " + "\n  ".join(faults))
         return 1
