@@ -59,3 +59,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 1003,2026-12-25,7bfb5a0,signoff,53.7,0,9.9,0,0,10678.3,60807,release 1.5 development sign-off with --record: SIGNOFF PASS 29 checks (its build lost with the machine); verification made again: own cases pass on 1.4 and 1.5; 24 random-start resets pass; window 32768 passes on both and kills the status-select mutant; 8192 random windows pass on both and kill the product-bit mutant from window 106; changed modules' mutants 86.7% and 85% and coverage 99.7% and 98.9%
 1004,2026-12-25,758e01a,signoff,53.7,0,9.9,0,0,10678.3,60807,make signoff from a clean checkout in four lanes in 146 minutes: SIGNOFF PASS for 1.0 (29 checks) 1.1 1.2 1.3 1.4 and 1.5 (30 each) with every record equal and none repeated; every own check and the six full equivalence proofs passed
 1004,2026-12-25,758e01a,release,53.7,0,9.9,0,0,10678.3,60807,on the same build: release bars on release 1.5's configuration SIGNOFF PASS 30 checks; --record left runs/signoff.csv unchanged; DRC seeds 2 and 3 pass; make handoff RELEASE=1.5 passed with its read-in at 860.16 MHz (slow -1.9 ps fast -1.4 ps) and the spare list of 912; drop 0.86%; power 39.71 mW
+1101,2026-12-25,2cb5409,measure,,,,,,,60807,release 1.5 by window (own power run): workload 39.81 mW whole run and 40.90 mW steady part; 4.32 mW of the clock tree feeds the 7659 ungated flops; register duty 20.4% of ungated flops; plan of 79 gates on 6899 flops read before the RTL (7 findings)
