@@ -130,6 +130,48 @@ proc distance {iterm x y} {
     return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
+# Names of the clock gates between a clock net and the root
+proc branch_gates {net} {
+    set gates {}
+    for {set depth 0} {$depth < 48 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} {
+            break
+        }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend gates [[$driver getInst] getName]
+        }
+        set net [[clock_input [$driver getInst]] getNet]
+    }
+    return $gates
+}
+
+# With CTS_MACRO_LEAF_GATING set, a pin whose nearest register sits behind a
+# register gate hangs above that gate instead, so that no memory is clocked
+# through another bank's enable. The net returned carries the pin's own
+# gating, that of the net it was taken from.
+proc ungated_parent {peer parent net_name} {
+    if {![info exists ::env(CTS_MACRO_LEAF_GATING)] || !$::env(CTS_MACRO_LEAF_GATING)} {
+        return $parent
+    }
+    set own [branch_gates [[ord::get_db_block] findNet $net_name]]
+    set net [$peer getNet]
+    if {[branch_gates $net] eq $own} {
+        return $parent
+    }
+    for {set depth 0} {$depth < 48} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} {
+            break
+        }
+        set net [[clock_input [$driver getInst]] getNet]
+        if {[branch_gates $net] eq $own} {
+            return $net
+        }
+    }
+    error "macro leaves: no net of the gating {$own} above [[$peer getInst] getName]"
+}
+
 # ----------------------------------------------------------------------------
 # One buffer a pin
 # ----------------------------------------------------------------------------
@@ -160,6 +202,7 @@ foreach entry $::macro_clock_pins {
         }
         if {$nearest eq "" || [distance $peer $pin_x $pin_y] < $nearest_distance} {
             set nearest [$driver getInst]
+            set nearest_peer $peer
             set nearest_distance [distance $peer $pin_x $pin_y]
         }
     }
@@ -167,6 +210,7 @@ foreach entry $::macro_clock_pins {
     # The net above the nearest leaf, and those above it that tree buffers
     # drive
     set parent [[clock_input $nearest] getNet]
+    set parent [ungated_parent $nearest_peer $parent $net_name]
     set levels [list $parent]
     set reach [expr {$gate_name ne "" ? $::leaf_levels + 1 : $::leaf_levels}]
     while {[llength $levels] < $reach} {

@@ -27,6 +27,13 @@ set ::unit_leaf_levels  3
 set ::unit_leaf_depth   3
 set ::unit_leaf_trunk   BUFx12f_ASAP7_75t_L
 
+# With CTS_UNIT_LEAF_GATES set, a capture register behind a clock gate of its
+# own unit, which no net of the launch branch carries, keeps that gate: the
+# gate's clock pin moves to the anchor found for the gating above it, and
+# the register's leaf hangs on the gate's output. The gate then stands as
+# the trunk of all its groups.
+set ::unit_leaf_gates   [expr {[info exists ::env(CTS_UNIT_LEAF_GATES)] && $::env(CTS_UNIT_LEAF_GATES)}]
+
 proc unit_leaf_plain {name} {
     return [string map {\\ {}} $name]
 }
@@ -177,19 +184,44 @@ proc unit_leaf_groups {block} {
                     break
                 }
             }
-            if {$anchor eq ""} {
+            set key ""
+            if {$anchor ne ""} {
+                set key [$anchor getName]
+            } elseif {$::unit_leaf_gates && [llength $gates]
+                      && [string match "${capture_unit}.*" [unit_leaf_plain [lindex $gates 0]]]} {
+                set gate [lindex $gates 0]
+                if {![info exists gate_anchor($gate)]} {
+                    foreach step [unit_leaf_path [[lindex $launch_clocks 0] getNet]] {
+                        if {[lindex $step 1] eq [lrange $gates 1 end]} {
+                            set gate_anchor($gate) [[lindex $step 0] getName]
+                            break
+                        }
+                    }
+                }
+                if {[info exists gate_anchor($gate)]} {
+                    set key "gate:$gate"
+                }
+            }
+            if {$key eq ""} {
                 incr unanchored
                 continue
             }
-            lappend by_anchor([$anchor getName]) [list $inst {*}[unit_leaf_centre $inst] $own $launch_clocks $target]
+            lappend by_anchor($key) [list $inst {*}[unit_leaf_centre $inst] $own $launch_clocks $target]
         }
         set count 0
         foreach name [lsort [array names by_anchor]] {
+            set gate ""
+            set anchor $name
+            if {[string match gate:* $name]} {
+                set gate [$block findInst [string range $name 5 end]]
+                set anchor $gate_anchor([string range $name 5 end])
+            }
             foreach members [unit_leaf_split $by_anchor($name)] {
-                lappend groups [list $pair [$block findNet $name] $members]
+                lappend groups [list $pair [$block findNet $anchor] $members $gate]
                 incr count
             }
         }
+        array unset gate_anchor
         puts "unit leaves: $launch_unit -> $capture_unit, $fed registers fed, $late later than their launch,\
  $unanchored without a net of their gating, [array size by_anchor] anchors, $count groups"
     }
@@ -234,12 +266,33 @@ proc unit_leaf_leaves {groups dbu} {
     set leaves {}
     array set anchor_groups {}
     foreach group $groups {
-        lappend anchor_groups([[lindex $group 1] getName]) $group
+        set gate [lindex $group 3]
+        lappend anchor_groups([expr {$gate eq "" ? [[lindex $group 1] getName] : "gate:[$gate getName]"}]) $group
     }
     foreach name [lsort [array names anchor_groups]] {
         set trunk ""
         set source [[ord::get_db_block] findNet $name]
-        if {[llength $anchor_groups($name)] > 1} {
+        if {[string match gate:* $name]} {
+            set trunk  [lindex $anchor_groups($name) 0 3]
+            set source [[$trunk findITerm GCLK] getNet]
+            lappend ::unit_leaf_moved_gates [list $trunk [[$trunk findITerm CLK] getNet]]
+
+            # The gate is of the smallest size and left the leaf buffers'
+            # inputs over the slew limit, so a trunk buffer on its output
+            # drives them.
+            set all {}
+            foreach group $anchor_groups($name) {
+                foreach member [lindex $group 2] {
+                    set clock [[lindex $member 0] findITerm CLK]
+                    $clock disconnect
+                    $clock connect $source
+                    lappend all $member
+                }
+            }
+            set gate_buffer [unit_leaf_buffer [lmap member $all {unit_leaf_sta_pin [[lindex $member 0] findITerm CLK]}] \
+                {*}[unit_leaf_mean_place $all $dbu] $::unit_leaf_trunk]
+            set source [[$gate_buffer findITerm Y] getNet]
+        } elseif {[llength $anchor_groups($name)] > 1} {
             set all {}
             foreach group $anchor_groups($name) {
                 foreach member [lindex $group 2] {
@@ -254,7 +307,7 @@ proc unit_leaf_leaves {groups dbu} {
             set source [[$trunk findITerm Y] getNet]
         }
         foreach group $anchor_groups($name) {
-            lassign $group pair anchor members
+            lassign $group pair anchor members gate
             set clocks {}
             foreach member $members {
                 set clock [[lindex $member 0] findITerm CLK]
@@ -291,6 +344,9 @@ proc unit_leaf_head {leaf} {
 # head of its chain
 proc unit_leaf_top {leaf} {
     set trunk [lindex $leaf 6]
+    if {$trunk ne "" && [string match ICG* [[$trunk getMaster] getName]]} {
+        return [$trunk findITerm CLK]
+    }
     if {$trunk ne ""} {
         return [$trunk findITerm A]
     }
@@ -401,11 +457,95 @@ proc unit_leaf_unfeed {leaf} {
     return [lreplace $leaf 5 5 [lrange $feeds 1 end]]
 }
 
+# A gate that stands as a trunk adds its own delay, so its clock pin tries
+# the net it came from, the anchor and up to two nets above the anchor of
+# the same gating, and keeps the one that brings the latest of its leaves
+# nearest to their launch. Its leaves then search their sizes and depths at
+# that net alone.
+proc unit_leaf_gate_levels {leaves} {
+    set gates {}
+    foreach leaf $leaves {
+        set trunk [lindex $leaf 6]
+        if {$trunk ne "" && [string match ICG* [[$trunk getMaster] getName]] && $trunk ni $gates} {
+            lappend gates $trunk
+        }
+    }
+    foreach gate $gates {
+        set own {}
+        foreach leaf $leaves {
+            if {[lindex $leaf 6] eq $gate} {
+                lappend own $leaf
+            }
+        }
+        set anchor [lindex $own 0 2 0]
+        set gating [lindex [unit_leaf_path $anchor] 0 1]
+        set candidates {}
+        foreach moved $::unit_leaf_moved_gates {
+            if {[lindex $moved 0] eq $gate} {
+                lappend candidates [lindex $moved 1]
+            }
+        }
+        foreach step [unit_leaf_path $anchor] {
+            if {[llength $candidates] <= $::unit_leaf_levels && [lindex $step 1] eq $gating} {
+                lappend candidates [lindex $step 0]
+            }
+        }
+        set best ""
+        foreach net $candidates {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $net
+            estimate_parasitics -placement
+            set gap [tcl::mathfunc::max {*}[lmap leaf $own {unit_leaf_gap $leaf}]]
+            if {$best eq "" || [unit_leaf_better $gap [lindex $best 1]]} {
+                set best [list $net $gap]
+            }
+        }
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect [lindex $best 0]
+        puts [format "unit leaves: %s above %s, latest leaf %+.1f ps against its launch" \
+            [$gate getName] [[lindex $best 0] getName] [lindex $best 1]]
+        set chosen [list [lindex $best 0]]
+        set leaves [lmap leaf $leaves {
+            expr {[lindex $leaf 6] eq $gate ? [lreplace $leaf 2 2 $chosen] : $leaf}
+        }]
+    }
+    return $leaves
+}
+
+# A tree net left without loads, once a gate's clock pin has moved, loses
+# its driving buffer, and so on up the branch
+proc unit_leaf_prune {net} {
+    set removed 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                incr loads
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set above [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        $driver disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+    return $removed
+}
+
 # ----------------------------------------------------------------------------
 # Step
 # ----------------------------------------------------------------------------
 
 proc unit_leaf_run {} {
+    set ::unit_leaf_moved_gates {}
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     estimate_parasitics -placement
@@ -415,7 +555,7 @@ proc unit_leaf_run {} {
         puts "unit leaves: no register moved"
         return
     }
-    set leaves [unit_leaf_leaves $groups $dbu]
+    set leaves [unit_leaf_gate_levels [unit_leaf_leaves $groups $dbu]]
 
     # Chains of one to three buffers a leaf, searched in turn, and the best
     # depth of each leaf kept
@@ -445,6 +585,12 @@ proc unit_leaf_run {} {
     }
     foreach leaf $final choice $choices {
         unit_leaf_apply $leaf $choice
+    }
+    foreach moved $::unit_leaf_moved_gates {
+        lassign $moved gate old_net
+        set removed [unit_leaf_prune $old_net]
+        puts "unit leaves: [$gate getName] moved to [[[$gate findITerm CLK] getNet] getName],\
+ $removed tree buffers left without load removed"
     }
     estimate_parasitics -placement
 

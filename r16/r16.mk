@@ -28,4 +28,5 @@ $(R16_BUILD)/rtl/.patched: $(R15_BUILD)/rtl/.patched $(R16_UNITS) $(R16_PATCHES)
 	cd $(R16_BUILD) && for patch in $(R16_PATCHES); do \
 	    patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+include $(PROJECT_ROOT)/r16/layout.mk
 include $(PROJECT_ROOT)/r16/cases.mk
