@@ -28,5 +28,18 @@ $(R16_BUILD)/rtl/.patched: $(R15_BUILD)/rtl/.patched $(R16_UNITS) $(R16_PATCHES)
 	cd $(R16_BUILD) && for patch in $(R16_PATCHES); do \
 	    patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# Lock, design and the locked bench of release 1.6 on release 1.4's cases,
+# on the RTL
+.PHONY: bench-r16
+
+bench-r16: r16-rtl
+	$(SIGNOFF) run signoff/$(R16_NAME).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/r16-bench
+
 include $(PROJECT_ROOT)/r16/layout.mk
+include $(PROJECT_ROOT)/r16/verify.mk
 include $(PROJECT_ROOT)/r16/cases.mk
+include $(PROJECT_ROOT)/r16/proof.mk
