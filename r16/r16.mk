@@ -42,4 +42,3 @@ bench-r16: r16-rtl
 include $(PROJECT_ROOT)/r16/layout.mk
 include $(PROJECT_ROOT)/r16/verify.mk
 include $(PROJECT_ROOT)/r16/cases.mk
-include $(PROJECT_ROOT)/r16/proof.mk
