@@ -15,7 +15,7 @@ R16_VERIFY_BUILD ?= $(R16_BUILD)/verify
 R16_SHADOW        = $(R16_VERIFY_BUILD)/shadow
 R16_BANKS        ?= $(PROJECT_ROOT)/r16/checks/banks.tsv
 R16_SURVIVORS    ?= $(PROJECT_ROOT)/r16/checks/survivors.tsv
-R16_PROOFS       ?=
+R16_PROOFS       ?= $(R16_PROOF_BUILD)/gate_proof.tsv
 
 # Each run of the simulator keeps about two cores busy, so two at a time
 # stay within four.
