@@ -68,16 +68,17 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
 # From the sources to GDS for 1.0, then its ECO on the routed database, the
-# 983.04 MHz grade, release 1.3 and release 1.5 from their own synthesis,
+# 983.04 MHz grade, releases 1.3, 1.5 and 1.6 from their own synthesis,
 # release 1.4's metal-only fix on release 1.3's database, the sign-off
 # command on each, and on each the own checks of flow/checks.mk and the full
-# equivalence proof of the routed netlist. Every part runs even when one
+# equivalence proof of the routed netlist (for release 1.6 also its power by
+# window and the register proof against release 1.5). Every part runs even when one
 # before it failed, so that one run shows every fault, and the target fails
-# if any did. The four lanes run side by side, each flow on NUM_CORES threads, and
+# if any did. The five lanes run side by side, each flow on NUM_CORES threads, and
 # at most SIGNOFF_SLOTS sign-off runs at once, which bounds the memory. Each
 # lane runs its steps with -j 1, because the layout flow's own make has
 # files that one rule writes for another and breaks under the jobserver.
-SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares signoff-lane-r15
+SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares signoff-lane-r15 signoff-lane-r16
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS  ?= 6
 LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JOBS)" \
@@ -93,13 +94,15 @@ LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JO
 # it waits for the spares lane to mark that one made (or failed).
 ECO_FINAL_MARK := $(BUILD)/signoff-lanes/eco1-final.done
 R14_FINAL_MARK := $(BUILD)/signoff-lanes/r14-final.done
+R15_FINAL_MARK := $(BUILD)/signoff-lanes/r15-final.done
 wait_eco_final  = while [ ! -f $(ECO_FINAL_MARK) ]; do sleep 30; done
 wait_r14_final  = while [ ! -f $(R14_FINAL_MARK) ]; do sleep 30; done
+wait_r15_final  = while [ ! -f $(R15_FINAL_MARK) ]; do sleep 30; done
 
 signoff:
-	rm -f $(ECO_FINAL_MARK) $(R14_FINAL_MARK)
+	rm -f $(ECO_FINAL_MARK) $(R14_FINAL_MARK) $(R15_FINAL_MARK)
 	mkdir -p $(dir $(ECO_FINAL_MARK))
-	$(MAKE) --no-print-directory eco-rtl r14-rtl r15-rtl
+	$(MAKE) --no-print-directory eco-rtl r14-rtl r15-rtl r16-rtl
 	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_LANES)
 
 # 1.0 and its ECO, release 1.1
@@ -143,10 +146,23 @@ signoff-lane-spares:
 signoff-lane-r15:
 	status=0; \
 	$(LANE) r15-final || status=1; \
+	touch $(R15_FINAL_MARK); \
 	$(wait_r14_final); \
 	$(LANE) r15-signoff-run || status=1; \
 	$(LANE) -k r15-signoff-checks || status=1; \
 	$(LANE) r15-equivalence-final FINAL_GIVEN=1 || status=1; \
+	exit $$status
+
+# Release 1.6, release 1.5 with its banks clock gated, in release 1.5's
+# outline and pins
+signoff-lane-r16:
+	status=0; \
+	$(LANE) r16-final || status=1; \
+	$(wait_r15_final); \
+	$(LANE) r16-signoff-run || status=1; \
+	$(LANE) -k r16-signoff-checks || status=1; \
+	$(LANE) r16-equivalence-final FINAL_GIVEN=1 || status=1; \
+	$(LANE) proof-r16 checks-r16 gate-proof-r16 || status=1; \
 	exit $$status
 
 clean:

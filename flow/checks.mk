@@ -81,12 +81,14 @@ xcheck-final: $(FINAL_BLOCK_NETLIST) $(CELL_MODELS) $(XCHECK_TB)
 	$(call expect_pass,$(CHECKS_BUILD)/xcheck/final,XCHECK PASS)
 
 # The egress's port register of m_axis_tvalid loses its reset in a copy.
+# XCHECK_EGRESS names the egress whose ports the release's RTL expects.
 XCHECK_FAULT        = $(CHECKS_BUILD)/xcheck/selftest
+XCHECK_EGRESS      ?= $(PROJECT_ROOT)/rtl/cfr_egress.sv
 
 xcheck-selftest: $(RTL_PATHS) $(XCHECK_TB)
 	mkdir -p $(XCHECK_FAULT)
-	sed "/m_axis_tvalid <= 1'b0;/d" $(PROJECT_ROOT)/rtl/cfr_egress.sv > $(XCHECK_FAULT)/cfr_egress.sv
-	! cmp -s $(PROJECT_ROOT)/rtl/cfr_egress.sv $(XCHECK_FAULT)/cfr_egress.sv
+	sed "/m_axis_tvalid <= 1'b0;/d" $(XCHECK_EGRESS) > $(XCHECK_FAULT)/cfr_egress.sv
+	! cmp -s $(XCHECK_EGRESS) $(XCHECK_FAULT)/cfr_egress.sv
 	$(call four_state_run,$(XCHECK_FAULT),xcheck_tb,$(RTL_MODELS) \
 	    $(filter-out %/cfr_egress.sv,$(RTL_PATHS)) $(XCHECK_FAULT)/cfr_egress.sv $(XCHECK_TB)) \
 	$(call expect_fail,$(XCHECK_FAULT),tvalid x)

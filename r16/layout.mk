@@ -8,7 +8,8 @@ R16_GATE_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/gates/*.tcl) $(PROJECT_ROOT)/sc
 R16_GATE_PLAN  = $(PROJECT_ROOT)/flow/gates/floorplan.tcl $(PROJECT_ROOT)/flow/gates/clock_gates.tcl
 
 # The floorplan reads release 1.5's configuration and the gates' latency
-# hook, and the tree step the gating hooks as well as the stock ones.
+# hook, and the tree step the gating hooks as well as the stock ones. The
+# abstract's pin table must be release 1.5's, so it is named as that one.
 R16_CONTEXT = FLOW_BUILD=$(R16_BUILD) RTL_FILES="$(R16_RTL_FILES)" \
               CONSTRAINTS=$(PROJECT_ROOT)/constraints \
               FLOW_CONFIG=$(R16_CONFIG) \
@@ -16,7 +17,7 @@ R16_CONTEXT = FLOW_BUILD=$(R16_BUILD) RTL_FILES="$(R16_RTL_FILES)" \
               CTS_HOOKS="$(CTS_HOOKS) $(R16_GATE_HOOKS)" \
               SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R16_NAME).toml VT_RECOVERY=1 \
               VIEWS_DESIGN_FILE=$(R16_DESIGN) PIN_TABLE=$(PROJECT_ROOT)/doc/pin_table_15.rst \
-              PIN_TABLE_SHOWN=build/r16/handoff/penkridge_cfr.lef \
+              PIN_TABLE_SHOWN=build/r15/handoff/penkridge_cfr.lef XCHECK_EGRESS=$(R16_BUILD)/rtl/cfr_egress.sv \
               READIN_TOP_NETLIST=$(PROJECT_ROOT)/tests/fixtures/cfr_path_top_43.v
 
 # make passes no -o to a sub-make: R16_KEEP="-o FILE ..." names the

@@ -39,6 +39,34 @@ $(R16_BUILD)/rtl/.patched: $(R15_BUILD)/rtl/.patched $(R16_UNITS) $(R16_PATCHES)
 bench-r16: r16-rtl
 	$(SIGNOFF) run signoff/$(R16_NAME).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/r16-bench
 
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# Sign-off of release 1.6, and the block's own checks on it with the endpoint
+# classes, the hold buffers, the spares, the gates' record of the routed
+# block and the power of three cases over the whole run and the steady part,
+# each held to the limit. The layout is taken as built.
+.PHONY: r16-signoff-run r16-signoff-checks r16-handoff r16-power
+
+R16_POWER_OUT ?= $(FLOW_BUILD)/power-window
+
+r16-signoff-run: r16-rtl
+	$(SIGNOFF) run signoff/$(R16_NAME).toml $(SIGNOFF_ARGS)
+
+r16-signoff-checks: r16-rtl
+	$(MAKE) --no-print-directory -k signoff-checks hold-report path-classes spare-checks gate-report \
+	    $(R16_CONTEXT) FINAL_GIVEN=1 PATHS_STAGE=final
+	$(MAKE) --no-print-directory r16-power
+
+r16-power: r16-rtl
+	$(MAKE) --no-print-directory power-window RELEASE=1.6 POWER_WINDOW_ROOT=$(FLOW_BUILD) \
+	    POWER_WINDOW_OUT=$(R16_POWER_OUT) POWER_WINDOW_ARGS=--enforce-limit
+
+r16-handoff: r16-final
+	$(MAKE) --no-print-directory views spare-list $(R16_CONTEXT)
+
 include $(PROJECT_ROOT)/r16/layout.mk
 include $(PROJECT_ROOT)/r16/verify.mk
 include $(PROJECT_ROOT)/r16/cases.mk
+include $(PROJECT_ROOT)/r16/proof.mk
