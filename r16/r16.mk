@@ -66,6 +66,25 @@ r16-power: r16-rtl
 r16-handoff: r16-final
 	$(MAKE) --no-print-directory views spare-list $(R16_CONTEXT)
 
+# Units, spares and density of the final layout, and the routed block
+.PHONY: r16-picture
+
+R16_PICTURES = $(R16_BUILD)/pictures
+
+r16-picture: $(R16_BUILD)/final/penkridge_cfr.def
+	mkdir -p $(R16_PICTURES)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_WIDTH=1200 \
+	    LAYOUT_PNG=$(R16_PICTURES)/units.png LAYOUT_SPARES_PNG=$(R16_PICTURES)/spares.png \
+	    LAYOUT_DENSITY_PNG=$(R16_PICTURES)/density.png \
+	    openroad -no_splash -exit $(PROJECT_ROOT)/scripts/layout_picture.tcl > $(R16_PICTURES)/units.log 2>&1 \
+	    || { tail -n 20 $(R16_PICTURES)/units.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< \
+	    PICTURE_PNG=$(R16_PICTURES)/routed.png PICTURE_CLOCK_PNG=$(R16_PICTURES)/clock.png \
+	    PICTURE_M7_PNG=$(R16_PICTURES)/m7.png \
+	    openroad -no_splash -exit $(PROJECT_ROOT)/flow/finish_picture.tcl > $(R16_PICTURES)/routed.log 2>&1 \
+	    || { tail -n 20 $(R16_PICTURES)/routed.log; exit 1; }
+	ls $(R16_PICTURES)/*.png
+
 include $(PROJECT_ROOT)/r16/layout.mk
 include $(PROJECT_ROOT)/r16/verify.mk
 include $(PROJECT_ROOT)/r16/cases.mk

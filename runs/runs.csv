@@ -60,3 +60,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 1004,2026-12-25,758e01a,signoff,53.7,0,9.9,0,0,10678.3,60807,make signoff from a clean checkout in four lanes in 146 minutes: SIGNOFF PASS for 1.0 (29 checks) 1.1 1.2 1.3 1.4 and 1.5 (30 each) with every record equal and none repeated; every own check and the six full equivalence proofs passed
 1004,2026-12-25,758e01a,release,53.7,0,9.9,0,0,10678.3,60807,on the same build: release bars on release 1.5's configuration SIGNOFF PASS 30 checks; --record left runs/signoff.csv unchanged; DRC seeds 2 and 3 pass; make handoff RELEASE=1.5 passed with its read-in at 860.16 MHz (slow -1.9 ps fast -1.4 ps) and the spare list of 912; drop 0.86%; power 39.71 mW
 1101,2026-12-25,2cb5409,measure,,,,,,,60807,release 1.5 by window (own power run): workload 39.81 mW whole run and 40.90 mW steady part; 4.32 mW of the clock tree feeds the 7659 ungated flops; register duty 20.4% of ungated flops; plan of 79 gates on 6899 flops read before the RTL (7 findings)
+1102,2026-12-25,88badd8,rtl,,,,,,,61003,release 1.6 RTL: 79 new clock gates on 6895 flops; register proof 543 registers and 60 pins equal against release 1.5; lockstep checker 18 cases and 30 random-start resets and both long runs pass; 144 enable mutants 138 caught by the bench 2 by its two-state run 4 equivalent
+1103,2026-12-25,634672b,signoff,53.4,0,9.4,16,0,10767.8,61003,release 1.6 layout in release 1.5's outline and pins: gating checks lost 24.5 ps and the pick loop 28.1 ps after the tree (margin 30); 1781 hold buffers (561); skew 48.9 ps; power 30.74 mW (own run: workload 30.75 whole and 31.98 steady); SIGNOFF PASS 29 checks with --record; own checks and full proof pass

@@ -63,6 +63,22 @@ penkridge_cfr_15,setup_slack_ns,0.053729
 penkridge_cfr_15,synth_cells,60807
 penkridge_cfr_15,timed_endpoints,52850
 penkridge_cfr_15,wire_length_um,431084
+penkridge_cfr_16,bench_latency_cycles,1364
+penkridge_cfr_16,bench_pick_cycles,22
+penkridge_cfr_16,bench_window_cycles,448
+penkridge_cfr_16,cell_area_um2,10767.8
+penkridge_cfr_16,core_area_um2,24751
+penkridge_cfr_16,die_area_um2,26161
+penkridge_cfr_16,die_aspect,1.50075
+penkridge_cfr_16,excepted_endpoints,0
+penkridge_cfr_16,exceptions,2
+penkridge_cfr_16,hold_slack_ns,0.009422
+penkridge_cfr_16,period_ns,1.1626
+penkridge_cfr_16,power_mw,30.7366
+penkridge_cfr_16,setup_slack_ns,0.053417
+penkridge_cfr_16,synth_cells,61003
+penkridge_cfr_16,timed_endpoints,53044
+penkridge_cfr_16,wire_length_um,435459
 penkridge_cfr_983,bench_latency_cycles,1364
 penkridge_cfr_983,bench_pick_cycles,22
 penkridge_cfr_983,bench_window_cycles,448
