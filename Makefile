@@ -75,14 +75,16 @@ signoff-run:
 # window and the register proof against release 1.5). Every part runs even when one
 # before it failed, so that one run shows every fault, and the target fails
 # if any did. The five lanes run side by side, each flow on NUM_CORES threads, and
-# at most SIGNOFF_SLOTS sign-off runs at once, which bounds the memory. Each
+# at most SIGNOFF_SLOTS sign-off runs (or release 1.6's power runs, which
+# simulate and time the routed netlist) at once, which bounds the memory. Each
 # lane runs its steps with -j 1, because the layout flow's own make has
 # files that one rule writes for another and breaks under the jobserver.
 SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares signoff-lane-r15 signoff-lane-r16
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS  ?= 6
+SLOT_RUN       = $(CURDIR)/scripts/run_slot.sh $(CURDIR)/$(BUILD)/signoff-slots $(SIGNOFF_SLOTS)
 LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JOBS)" \
-                 SIGNOFF="$(CURDIR)/scripts/run_slot.sh $(CURDIR)/$(BUILD)/signoff-slots $(SIGNOFF_SLOTS) $(SIGNOFF)"
+                 SIGNOFF="$(SLOT_RUN) $(SIGNOFF)" SLOT="$(SLOT_RUN)"
 
 .PHONY: $(SIGNOFF_LANES)
 

@@ -50,6 +50,7 @@ bench-r16: r16-rtl
 .PHONY: r16-signoff-run r16-signoff-checks r16-handoff r16-power
 
 R16_POWER_OUT ?= $(FLOW_BUILD)/power-window
+SLOT          ?=
 
 r16-signoff-run: r16-rtl
 	$(SIGNOFF) run signoff/$(R16_NAME).toml $(SIGNOFF_ARGS)
@@ -60,7 +61,7 @@ r16-signoff-checks: r16-rtl
 	$(MAKE) --no-print-directory r16-power
 
 r16-power: r16-rtl
-	$(MAKE) --no-print-directory power-window RELEASE=1.6 POWER_WINDOW_ROOT=$(FLOW_BUILD) \
+	$(SLOT) $(MAKE) --no-print-directory power-window RELEASE=1.6 POWER_WINDOW_ROOT=$(FLOW_BUILD) \
 	    POWER_WINDOW_OUT=$(R16_POWER_OUT) POWER_WINDOW_ARGS=--enforce-limit
 
 r16-handoff: r16-final
