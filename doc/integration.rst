@@ -234,6 +234,39 @@ The clock, the port budgets and the reference of section 5.1 are release 1.4's. 
 that takes release 1.5 must place the new abstract and route to its pin places, and its
 buses over the block find the bands at the same offsets from the block's west edge.
 
+6.6 Release 1.6
+---------------
+
+Release 1.6 is release 1.5 with its register banks clock gated, laid out afresh in
+release 1.5's outline, pins, M7 bands and macro places. Its function, status words and
+every output beat are release 1.5's, bit for bit and cycle for cycle, and it takes
+release 1.5's place at the top with no change there. Its LEF abstract is release 1.5's
+byte for byte, and release 1.5's fixture top of 43 bands reads its views without an edit
+(run 1103).
+
+At the top, release 1.6 differs from release 1.5 in the items below.
+
+================== ================================= =================================
+Item               Release 1.5                       Release 1.6
+================== ================================= =================================
+power on the       39.71 mW (sign-off), 40.90 mW     30.74 mW (sign-off), 31.98 mW
+workload           over the steady part              over the steady part
+clock tree path    158.8 to 272.1 ps slow,           176.4 to 311.2 ps slow,
+                   96.6 to 167.5 ps fast             107.2 to 197.4 ps fast
+clock to output    296.6 to 404.5 ps slow            323.1 to 456.9 ps slow
+largest hold at    184.6 ps slow, 116.0 ps fast      220.1 ps slow, 140.5 ps fast
+an input                                             (``s_axis_tdata[31]``)
+scan chains        seven of 1,599, one of 1,598      eight of 1,600, as shifted in
+Liberty, SPEF,     release 1.5's                     release 1.6's (section 7.2)
+netlist, GDS
+================== ================================= =================================
+
+The outline, pins, bands, grid, spare cells (912) and the port budgets stay. The clock
+reaches release 1.6's registers about 20 to 40 ps later than release 1.5's, because the
+new gates stand in the tree. A top balanced for release 1.5 gets the latency of the new
+views from the read-in (section 8), which passes with it at both corners. The drop is
+0.86% of the supply as before, at 8.97 mW less current.
+
 7 Hand-off views
 ================
 
@@ -396,6 +429,23 @@ Release 1.5's read-in at the 43-band fixture top passes with the worst differenc
 5.0 ps tolerance, and its clock tree path at the top lies within 0.4 ps of the block's
 own at both ends (run 1004).
 
+The views of release 1.6, as the development build of run 1103 wrote them, give the
+figures below. Its clock gates lengthen the tree, so its outputs leave later and its
+inputs need more hold.
+
+================================== ============================= =============================
+Figure                             1.6, slow                     1.6, fast
+================================== ============================= =============================
+clock tree path, min to max        176.4 to 311.2 ps             107.2 to 197.4 ps
+clock to output, early to late     323.1 to 456.9 ps             193.9 to 264.7 ps
+largest setup at an input          174.6 ps (``scan_en``)        88.7 ps (``scan_en``)
+largest hold at an input           220.1 ps (``s_axis_tdata[31]``) 140.5 ps (``s_axis_tdata[31]``)
+================================== ============================= =============================
+
+Release 1.6's read-in at the same fixture top passes with the worst difference at
+-2.0 ps (slow, ``s_axis_tlast`` setup) and +2.2 ps (fast, ``s_axis_tlast`` hold), and
+its clock tree path at the top lies within 0.7 ps of the block's own (run 1103).
+
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that
 the mean arrival at the block's registers meets its own, sees the port budgets of
@@ -426,8 +476,8 @@ layout only.
 The netlist holds eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift
 while ``scan_en`` is high. Every scan flop passes its scan input to its inverted output,
 so a chain of odd length delivers the complement of what was shifted in. The chains of
-releases 1.0 to 1.4 and of release 1.5 have the lengths listed below (runs 501, 605,
-702 and 1004).
+releases 1.0 to 1.4 and of releases 1.5 and 1.6 have the lengths listed below (runs
+501, 605, 702, 1004 and 1103).
 
 ========= ============ ============ =========================
 Releases  Chains       Flops each   ``scan_out`` gives
@@ -436,6 +486,7 @@ Releases  Chains       Flops each   ``scan_out`` gives
 1.4       4 to 7       1,813        the bits inverted
 1.5       0 to 6       1,599        the bits inverted
           7            1,598        the bits as shifted in
+1.6       0 to 7       1,600        the bits as shifted in
 ========= ============ ============ =========================
 
 7.5 Checks of the views
@@ -718,6 +769,14 @@ Fault                 Broken view                                   Part that fa
 
 9 Release
 =========
+
+Release 1.6 is release 1.5 with its register banks clock gated (section 6.6), signed off
+with its own configuration (``signoff/penkridge_cfr_16.toml``) on the development build
+of run 1103, where ``make handoff``'s views and read-in passed as well. It takes release
+1.5's place at the top. Its release run, one ``make signoff`` of all seven releases from
+a clean checkout of commit ed400be with the release bars and ``make handoff
+RELEASE=1.6``, is recorded as run 1104 once it ends, and release 1.6 is released only
+then.
 
 Release 1.5 is release 1.4's function with the smaller solver of section 6.5, laid out
 afresh in its own outline at 860.16 MHz and signed off with its own configuration

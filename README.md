@@ -7,9 +7,24 @@ threshold, picks up to eight by matching pursuit, re-fits their amplitudes by le
 squares and subtracts a 48-tap cancellation pulse at each. It is hardened as one flat
 block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
-![Routed block of release 1.5, registers coloured by unit](runs/layout.png)
+![Routed block of release 1.6, registers coloured by unit](runs/layout.png)
 
-**State: release 1.5, signed off.** Release 1.5 is release 1.4's function, bit for
+**State: release 1.6, signed off on the development build.** Release 1.6 is release
+1.5's function, bit for bit and cycle for cycle, with 79 more clock gates, so that
+12,027 of its 12,800 flip-flops sit behind gates (5,132 in release 1.5), laid out in
+release 1.5's outline, pins, M7 bands and macro places (runs 1101 to 1103). It draws
+30.74 mW on the workload by the sign-off (39.71 mW in release 1.5), and 31.98 mW over
+the workload's steady part by the project's own power run (40.90 mW), against 35.0 mW
+for both. Release 1.6 takes release 1.5's place at the top with no change there: its
+LEF abstract is release 1.5's byte for byte, and its timing views differ in power,
+clock latency and pin timing (integration notes, section 6.6). The development build
+gave `SIGNOFF PASS` with `--record` (29 checks), and every own check, the full
+equivalence proof and the register proof against release 1.5 passed there (run 1103).
+The release run, one `make signoff` of all seven releases from a clean checkout with
+`--release` and `make handoff RELEASE=1.6`, was started on commit ed400be and is
+recorded as run 1104 once it ends; until then release 1.6 is not released.
+
+Release 1.5 is release 1.4's function, bit for
 bit, with the least-squares solver's Cholesky factors, residuals and picks moved from
 registers into the active-set RAM and one complex multiply-accumulate unit in place of
 two, laid out afresh at 860.16 MHz in a smaller outline: 60,807 cells against 70,549,
@@ -60,6 +75,7 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.3 | `signoff/penkridge_cfr_13.toml` | 90ab40f | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 29,932 um2 | 1.12% | 52.3% | 801, 803, 804 |
 | 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 29,932 um2 | 1.12% | 52.3% | 901, 902 |
 | 1.5 | `signoff/penkridge_cfr_15.toml` | 758e01a | 860.16 MHz | +53.7 ps | +9.9 ps | 39.7 mW | 0.86% | 60,807, and 912 spares | 26,161 um2 | 0.31% | 52.2% | 1001 to 1004 |
+| 1.6 | `signoff/penkridge_cfr_16.toml` | ed400be (release run pending) | 860.16 MHz | +53.4 ps | +9.4 ps | 30.7 mW | 0.86% | 61,003, and 912 spares | 26,161 um2 | 1.31% | 52.6% | 1101 to 1103 |
 
 Cells are the synthesized count of the configuration's RTL; the spare cells of
 releases 1.3 and 1.5 are placed with the design and counted apart. Release 1.5's
@@ -75,7 +91,9 @@ Release 1.2 keeps the full-range output. `make handoff RELEASE=1.4` delivers the
 of release 1.4 with its spare cell list, the used spares marked, and its list of changed
 masks, `make handoff RELEASE=1.3` those of release 1.3, `make handoff` those of release 1.1,
 `make handoff RELEASE=1.2` those of the grade and `make handoff RELEASE=1.0` those of
-1.0. `make handoff RELEASE=1.5` delivers release 1.5's views with its spare cell list.
+1.0. `make handoff RELEASE=1.5` delivers release 1.5's views with its spare cell list,
+and `make handoff RELEASE=1.6` release 1.6's. Release 1.6 takes release 1.5's place at
+the top, and its power, by group and by unit over the workload, is listed further below.
 The integration notes give the spare cells and the procedure of a metal-only fix
 (section 7.6), and what differs at the top between releases 1.4 and 1.5 (section 6.5).
 
@@ -96,11 +114,81 @@ partial-sum contexts (410), most of the operand multiplexers (3,403 to 551) and 
 the product stage of the multipliers (5,405 to 2,812) are gone; the RAM's write queue
 (1,058) is the new cost of its single write port (run 1001).
 
+Release 1.6 changes the clocking of every unit and no function. Its power on the
+workload, by group and by unit, before and after, is listed below in mW from the
+project's own power run (runs 1101 and 1103), over the whole run (the sign-off's span)
+and over the steady part (first sample to last stimulus). Each unit holds its memories'
+Liberty power, and the 12.0 mW stated for the eight macros is counted only in the total.
+
+| Group or unit | 1.5, whole run | 1.6, whole run | 1.5, steady part | 1.6, steady part |
+|---|---|---|---|---|
+| clock | 5.098 | 2.754 | 5.132 | 2.862 |
+| sequential | 10.012 | 3.804 | 10.169 | 4.056 |
+| combinational | 3.188 | 2.676 | 3.444 | 2.908 |
+| macros, Liberty | 9.515 | 9.515 | 10.156 | 10.156 |
+| total, with 12.0 stated | 39.814 | 30.750 | 40.901 | 31.981 |
+| window bank | 5.393 | 5.392 | 5.835 | 5.835 |
+| clock tree | 5.057 | 2.662 | 5.090 | 2.767 |
+| pulse adder | 3.518 | 2.761 | 3.682 | 2.990 |
+| solver and inverse root | 2.696 | 1.755 | 2.809 | 1.887 |
+| synthesized logic | 2.473 | 2.089 | 2.671 | 2.271 |
+| loader | 1.570 | 0.158 | 1.573 | 0.168 |
+| lanes (two) | 3.088 | 1.782 | 3.066 | 1.786 |
+| ingress | 0.931 | 0.462 | 0.954 | 0.495 |
+| repair buffers | 0.714 | 0.586 | 0.772 | 0.636 |
+| configuration | 0.694 | 0.095 | 0.715 | 0.083 |
+| candidate file | 0.502 | 0.500 | 0.543 | 0.542 |
+| pick tree | 0.424 | 0.028 | 0.425 | 0.030 |
+| egress | 0.386 | 0.145 | 0.391 | 0.151 |
+| pursuit controller and top registers | 0.367 | 0.333 | 0.372 | 0.339 |
+
+The crowded case falls from 32.49 to 22.62 mW over the whole run and from 33.12 to 23.34
+mW over its steady part, the random case from 31.74 to 20.73 and from 31.96 to 20.94 mW.
+The own run reads 0.1 mW above the sign-off's whole-run figure, from switching power
+(run 1101).
+
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Figures that rest on the
 memories' typical-only views (timing, power and drop through the macros) are
 estimates.
+
+### Release 1.6
+
+Figures are release 1.6's on the development build, with release 1.5's in parentheses
+where it differs.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Function, bit for bit against the model | every run passes | 12 of 12 runs of release 1.4's cases, RTL, synthesis and final netlist | 1103 (`bench`, `gatesim`) |
+| Release 1.5's own cases and the resets in each gated unit's idle and busy phase | every run passes, on releases 1.6 and 1.5 | 6 of 6 on each; 69 of 69 phase claims | 1102 |
+| Every output and every gated bank against release 1.5 in lockstep | no difference at a reader | 18 cases, 19.2 million compares; 30 random-start resets; window 32,768; 8,192 random windows | 1102 |
+| Registers held as in release 1.5 | proved register by register | 543 registers and 60 ports and macro pins proved equal | 1102 |
+| Enables one cycle late or with their first cycle dropped | caught | 140 of 144; 4 equivalent | 1102 |
+| Pick iteration | at most 22 cycles | 22 | 1103 (`bench_pick_cycles`) |
+| Input to output latency | at most 1,850 cycles | 1,364 | 1103 (`bench_latency_cycles`) |
+| Slot length at the input rate | at most 448 cycles | 448 | 1103 (`bench_window_cycles`) |
+| Setup, SS, func and shift | slack >= 0 | +53.4 ps (+53.7), +2,488.5 ps | 1103 |
+| Hold, FF and SS | slack >= 0 | +9.4 ps (+9.9), +25.0 ps (+29.6) | 1103 |
+| Clock tree | built tree, slew at most 60 ps, port skew at most 58.1 ps | skew 48.9 ps (31.5), port skew 8.6 ps, slew 22.6 ps | 1103 (`clocks`) |
+| Gates after the tree | gating checks and pick loop lose at most 30 ps against placement | 24.5 ps and 28.1 ps | 1103 |
+| Static IR drop | at most 2% per rail | 0.86% | 1103 (`ir`) |
+| Power on the workload | at most 35.0 mW | 30.74 mW (39.71) | 1103 (`power`) |
+| Power over the workload's steady part | at most 35.0 mW | 31.98 mW (40.90) | 1103 (own check) |
+| DRC, LVS, routing | clean | 0 markers in the sampled windows; LVS and routing pass | 1103 |
+| Die outline | 26,160 to 26,163 um2, aspect 1.49 to 1.51 | 26,161 um2, 1.501 | 1103 (`goals`) |
+| Frozen against release 1.5 | ports, pins, pin order, outline | 0 changes | 1103 (`frozen`) |
+| Spare cells | as release 1.5 | 912 cells in 38 islands, reach 27.0 um | 1103 (own check) |
+| Hold buffers | explained by class | 1,781 (561), cause and three attempts in run 1103 | 1103 |
+| SLVT share | at most 25% of cells | 1.31% of 67,235 placed cells (0.31%) | 1103 own checks |
+| Register-file distance | at most 60 um | 36.1 um (32.1) | 1103 own checks |
+| Utilization and M7 reservation | 50% at first placement; a third of the tracks | 52.6% routed; 1,032 of 3,096 tracks, bands empty | 1103 own checks |
+| Scan | eight chains, every flop | eight chains of 1,600, shift passes | 1103 own checks |
+| Cells | about 50,000, ceiling 100,000 | 61,003 synthesized (60,807) | 1103 (`size`) |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 80% over every module; 86.7%, 80% of the changed units (90% control with release 1.6's own benches) | 1103 (`mutants`), 1102 |
+| RTL coverage | 90% lines and branches | 99.4%, 95.1%; 99.4%, 95.0% of the changed units | 1103 (`coverage`), 1102 |
+| Routed netlist against the RTL | full proof | equivalent (exit 0) | 1103 own checks |
+| Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | pass at both corners at 860.16 MHz, slow -2.0 ps, fast +2.2 ps | 1103 |
 
 ### Release 1.5
 
@@ -192,6 +280,33 @@ solver; release 1.5 is about 22% larger (60,807 cells). Its pursuit slot leaves 
 could shrink, with their cost in that slot.
 
 ## Known weaknesses
+
+Release 1.6:
+
+- The release run (a clean `make signoff` of seven releases, `--release` and the
+  hand-off) had not ended when these figures were written; every figure of release 1.6
+  is from the development build (runs 1102 and 1103).
+- Release 1.6 has 1,781 hold buffers against release 1.5's 561 (0.83 against 0.34 mW)
+  and a clock skew of 48.9 against 31.5 ps. Successive pipeline stages hang behind
+  different gates whose branches part high in the tree, and the derates on the unshared
+  part get no reconvergence credit. Three attempts did not cure it (run 1103).
+- The loader's window copy is clocked no later than its ingress launch only nominally:
+  with the derates, 212 of its 217 registers are later at FF (+20.6 ps on average).
+- Four enable mutants of the pick tree survive, equivalent to the design, because the
+  tree's enable is open one cycle longer than its second and final stages need. The
+  pivot gate's two mutants pass the locked bench in the four-state simulator, whose beat
+  comparison takes an unknown bit as a match, and fail it in two states.
+- Of the changed units' mutants, bit 6 of an inverse-root product held at 1 and
+  `pivot_state == PIVOT_HOLD` held at 1 survive and were not analysed; `stream_enable`
+  held at 1 at a lane's operand gate opens the gate in every cycle, release 1.5's
+  clocking, and cannot be seen.
+- The register proof takes the macros' models and the RTL's unknown constants as 0, and
+  eight solver `inv` entries rely on an assertion and the checker rather than the proof.
+  The banks table of the checker is kept by hand.
+- The window bank's `loader_read_enable` held at 1 in `loader_hit` survives, since it
+  changes the output only between a reset and the first beat, where the data is not
+  defined; the egress's `issue_read` held at 1 is killed by the new output hold check,
+  which fixes behaviour that the interface does not state.
 
 Release 1.5:
 
@@ -306,7 +421,7 @@ Releases 1.0 to 1.4:
 | `doc/` | specification, interface, design review, constraints, floorplan, integration notes |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/`, `macros/` | SystemVerilog RTL, one module per file; simulation models of the macros |
-| `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases (release 1.4's in `r14/`, release 1.5's own in `r15/`); the long-run benches and the solver's schedule monitor |
+| `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases (release 1.4's in `r14/`, release 1.5's own in `r15/`, release 1.6's in `r16/`); the long-run benches, the solver's schedule monitor, release 1.6's gate checks, phase monitor and output hold check |
 | `tests/fixtures/` | fixture tops that read the hand-off views (integration notes, section 8), of 46 bands and, for release 1.5, 43 |
 | `constraints/` | SDC for the `func` and `shift` modes; the grade's in `constraints/penkridge_cfr_983/` |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and check scripts |
@@ -315,6 +430,7 @@ Releases 1.0 to 1.4:
 | `grade/` | the 983.04 MHz grade's design description, flow settings and make include |
 | `r13/`, `r14/` | release 1.3's design description, flow settings and make include; release 1.4's RTL patch, fix map, design description and make include |
 | `r15/` | release 1.5's rewritten solver, its patch of the pursuit controller, design description, flow and floorplan settings, make includes of its measurements and long runs, and the hand-made mutants of the long runs |
+| `r16/` | release 1.6's rewritten units and patches in `rtl/`, design description, flow and floorplan settings, make includes of its layout, cases, gate checks, proof and measurements, and the gate checks' banks table in `checks/` |
 | `signoff/` | sign-off configurations of every release, and the locked limits |
 | `runs/` | run table and a record of each run that decided something |
 
@@ -330,10 +446,12 @@ programs listed with their versions in `tools/README.rst`.
     make test          # model unit tests, case check, reset runs from random states,
                        # sign-off lock, design, bench and mutants, the ECO's bench,
                        # release 1.4's bench, reset runs and case comparison, and
-                       # release 1.5's bench, own cases on 1.4 and 1.5, and reset runs
+                       # release 1.5's bench, own cases on 1.4 and 1.5, and reset runs,
+                       # and release 1.6's bench, cases, reset runs, phase and output
+                       # hold checks and gate checks with their self-tests
     make reset-random  # the three reset cases from random register and memory values, six seeds
     make flow-ci       # synthesis, floorplan, global placement, checks, equivalence, early sign-off
-    make r15-flow-ci   # the same on release 1.5, as CI runs it
+    make r16-flow-ci   # the same on release 1.6, as CI runs it
     make place         # detailed placement and its timing report
     make final         # clock tree, routing, filler and GDS of 1.0 into build/final
     make eco-final     # the ECO on the routed 1.0 database into build/eco1/final
@@ -367,9 +485,19 @@ programs listed with their versions in `tools/README.rst`.
     make long-random   # 8,192 random windows with eight picks on release 1.5
                        # (long-random-r14 on 1.4, long-random-mutant on the product-bit
                        # mutant), outside make test
+    make r16-final     # release 1.6 from its synthesis to GDS into build/r16/final;
+                       # any flow or check target runs on it as r16-TARGET
+    make handoff RELEASE=1.6  # release 1.6's views and spare list into build/r16/handoff
+    make power-window  # power by group, unit and clock branch of a routed block over the
+                       # whole run and the steady part of three cases (RELEASE=1.6)
+    make register-duty # each register's load duty, flops and clock gate (release 1.5)
+    make checks-r16    # release 1.6 against release 1.5 in lockstep on 18 cases
+    make proof-r16     # release 1.6's registers proved against release 1.5's
+    make enable-mutants-r16  # each new gate's enable one cycle late and cut short
+    make r16-changed   # mutants and coverage of release 1.6's changed units
     make signoff       # every release from the sources to GDS, the sign-off command,
-                       # the own checks and the equivalence proof on each, in four lanes
+                       # the own checks and the equivalence proof on each, in five lanes
     make sim           # every testbench run in the simulator, without the sign-off command
 
-`make test` is the test command that CI runs, followed by `make r15-flow-ci`. The
+`make test` is the test command that CI runs, followed by `make r16-flow-ci`. The
 programs of each step are listed in `tools/README.rst`.
