@@ -215,8 +215,9 @@ output bit or a cycle.
    inverse root's loader requests, the rows computed                feeds the bank, or a flop of its own clients'     and 1.5 with every status
    during the picks, the kernel writes between windows              work, written beside the bank in sections 12.2    word equal to 1.5's, the
    and the adder's result copy at the slot start                    to 12.6                                           lockstep checker
-42 A unit gated whole missed its synchronous reset, and    serious  Registers with a reset stay on ``clk``; the one   four-state checks, case
-   its valid pipelines kept unknown values                          gated (``commit_shift``) is forced open in reset  ``r16/reset_phases`` from
+42 A unit gated whole missed its synchronous reset, and    serious  Registers with a reset stay on ``clk``; those    four-state checks, case
+   its valid pipelines kept unknown values                          gated in the configuration are forced open in     ``r16/reset_phases`` from
+                                                                    reset
                                                                                                                       random start states
 43 A proof register by register found every newly gated    serious  Banks held under the same enable are proved       the proof report, the
    bank different from release 1.5's                                register by register, the others are checked at   lockstep checker, the
@@ -248,3 +249,7 @@ output bit or a cycle.
 52 The queue head's safe read changes a D expression for   minor    The proof assumes ``queue_head < 6``, which an    the solver's proof, the
    the unreachable heads 6 and 7                                    assertion covers                                  assertion
 == ======================================================= ======== ================================================= ===========================
+
+The tests and runs of rows 41 to 45 and 47 to 52 are recorded in runs 1102 and 1103, and
+row 46 in runs 1101 and 1103. The delayed-enable mutants of rows 47 to 49 were caught as
+the rows state, and the proof of row 52 holds with its assumption (run 1102).

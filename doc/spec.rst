@@ -835,6 +835,11 @@ mW). The expected power of release 1.6 is about 33 mW over the whole run and 34.
 34.5 mW over the steady part, against 35.0 mW for both. The steady part leaves under 1 mW
 of margin, so the clock tree's share decides it.
 
+The routed block of release 1.6 draws 30.75 mW over the workload's whole run and 31.98
+mW over its steady part by the project's power run, and 30.74 mW by the sign-off (run
+1103). The clock tree gave 2.40 mW of the 9.06 mW saved, since most of its buffers fed
+the ungated leaves and now sit below the gates.
+
 13 Unit interfaces
 ==================
 
