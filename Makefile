@@ -105,7 +105,7 @@ signoff:
 	rm -f $(ECO_FINAL_MARK) $(R14_FINAL_MARK) $(R15_FINAL_MARK)
 	mkdir -p $(dir $(ECO_FINAL_MARK))
 	$(MAKE) --no-print-directory eco-rtl r14-rtl r15-rtl r16-rtl
-	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_LANES)
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES)
 
 # 1.0 and its ECO, release 1.1
 signoff-lane-block:
