@@ -99,8 +99,17 @@ at 1, the pulse RAM gate's test pin held at 0 and ``pursuit_seen`` inverted (as 
 release 1.5), and three new ones: bit 6 of the inverse root's ``q_2 * square_2``
 product held at 1, ``stream_enable`` held at 1 at lane 1's operand gate, and
 ``pivot_state == PIVOT_HOLD`` held at 1 in ``pivot_request``. The second opens a gate
-in every cycle, which is release 1.5's clocking, so it cannot change a value. The other
-two were not analysed.
+in every cycle, which is release 1.5's clocking, so it cannot change a value. The
+product bit lies in bits 8:0 of ``product_low_3``, which enter the root's sum where the
+other addends are zero and can never carry (a SAT proof of the stage against the mutant
+passed, and the same proof on bit 9 failed as it must); the 18 cases pass on it, and the
+lockstep checker fails it on 358 of 608 reads of the bank on the workload. The
+``pivot_request`` mutant requests the root in every cycle with the loader's tag, so
+``rsqrt_valid`` and the answers read at ``stage_valid[9]`` and ``inverse_write_enable``
+are unchanged, and only the root's gates stay open. The 18 cases and the checker pass
+on it. The stage tags and valids of two root copies, one with the mutant, were proved
+equal by k-induction at depth 12, and the proof of the data path was stopped undecided
+after about 20 minutes, so that part rests on reading the RTL.
 
 Release 1.5's two survivors were analysed. The egress's ``issue_read`` held at 1 in
 ``read_1`` changes ``m_axis_tdata`` only while ``m_axis_tvalid`` is low, and the new

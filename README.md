@@ -296,10 +296,13 @@ Release 1.6:
   tree's enable is open one cycle longer than its second and final stages need. The
   pivot gate's two mutants pass the locked bench in the four-state simulator, whose beat
   comparison takes an unknown bit as a match, and fail it in two states.
-- Of the changed units' mutants, bit 6 of an inverse-root product held at 1 and
-  `pivot_state == PIVOT_HOLD` held at 1 survive and were not analysed; `stream_enable`
-  held at 1 at a lane's operand gate opens the gate in every cycle, release 1.5's
-  clocking, and cannot be seen.
+- Three of the changed units' mutants survive the sign-off's benches, each analysed in
+  run 1102. Bit 6 of the inverse root's `product_low_3` held at 1 cannot change the sum,
+  whose other addends are zero in bits 8:0 (proved by SAT); the lockstep checker sees
+  it inside the block. `pivot_state == PIVOT_HOLD` held at 1 in `pivot_request`, and
+  `stream_enable` held at 1 at a lane's operand gate, open gates in every cycle, which
+  is release 1.5's clocking; for the first, the tags of every root stage were proved
+  equal by k-induction, and the proof of its data path did not finish.
 - The register proof takes the macros' models and the RTL's unknown constants as 0, and
   eight solver `inv` entries rely on an assertion and the checker rather than the proof.
   The banks table of the checker is kept by hand.
