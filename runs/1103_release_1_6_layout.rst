@@ -155,7 +155,22 @@ The register duty of release 1.6 (``scripts/register_duty.py`` on its RTL and ne
 finds 12,027 of its 12,800 flops behind gates (5,132 in release 1.5), whose gates open
 in 15.3% of the workload's cycles, flop-weighted.
 
-5 Pictures
+5 DRC seeds
+===========
+
+The two extra seeds ran on the development build's GDS with ``signoff run
+signoff/penkridge_cfr_16.toml --only drc --seed N -j 3``::
+
+    seed 2   PASS  drc  3 of 3 items passed; 56 of the die's 280 windows; 139851 markers in
+             19 rules that stock blocks break too, not judged
+    seed 3   PASS  drc  3 of 3 items passed; 56 of the die's 280 windows; 145898 markers in
+             19 rules that stock blocks break too, not judged
+
+With the sign-off's own draw, three seeds of 56 windows each were checked with no judged
+marker. How many windows the seeds share was not counted, and no window over the
+memories is drawn.
+
+6 Pictures
 ==========
 
 ``runs/1103_units.png`` shows the registers by unit, ``runs/1103_routed_block.png`` the
