@@ -62,3 +62,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 1101,2026-12-25,2cb5409,measure,,,,,,,60807,release 1.5 by window (own power run): workload 39.81 mW whole run and 40.90 mW steady part; 4.32 mW of the clock tree feeds the 7659 ungated flops; register duty 20.4% of ungated flops; plan of 79 gates on 6899 flops read before the RTL (7 findings)
 1102,2026-12-25,88badd8,rtl,,,,,,,61003,release 1.6 RTL: 79 new clock gates on 6895 flops; register proof 543 registers and 60 pins equal against release 1.5; lockstep checker 18 cases and 30 random-start resets and both long runs pass; 144 enable mutants 138 caught by the bench 2 by its two-state run 4 equivalent
 1103,2026-12-25,634672b,signoff,53.4,0,9.4,16,0,10767.8,61003,release 1.6 layout in release 1.5's outline and pins: gating checks lost 24.5 ps and the pick loop 28.1 ps after the tree (margin 30); 1781 hold buffers (561); skew 48.9 ps; power 30.74 mW (own run: workload 30.75 whole and 31.98 steady); SIGNOFF PASS 29 checks with --record; own checks and full proof pass
+1104,2026-12-25,ed400be,signoff,53.4,0,9.4,16,0,10767.8,61003,release 1.6 from a clean checkout: make signoff in 142 minutes with SIGNOFF PASS for all seven releases and every record equal; seven full equivalence proofs; power by window 30.75 and 31.98 mW; register proof and gate checks pass
+1104,2026-12-25,ed400be,release,53.4,0,9.4,16,0,10767.8,61003,on the same build: release bars SIGNOFF PASS 30 checks; --record left runs/signoff.csv unchanged; make handoff RELEASE=1.6 with its read-in (slow -2.0 ps fast +2.2 ps) and the spare list of 912
