@@ -429,7 +429,7 @@ Release 1.5's read-in at the 43-band fixture top passes with the worst differenc
 5.0 ps tolerance, and its clock tree path at the top lies within 0.4 ps of the block's
 own at both ends (run 1004).
 
-The views of release 1.6, as the development build of run 1103 wrote them, give the
+The views of release 1.6, as runs 1103 and 1104 wrote them (the same files), give the
 figures below. Its clock gates lengthen the tree, so its outputs leave later and its
 inputs need more hold.
 
@@ -771,12 +771,16 @@ Fault                 Broken view                                   Part that fa
 =========
 
 Release 1.6 is release 1.5 with its register banks clock gated (section 6.6), signed off
-with its own configuration (``signoff/penkridge_cfr_16.toml``) on the development build
-of run 1103, where ``make handoff``'s views and read-in passed as well. It takes release
-1.5's place at the top. Its release run, one ``make signoff`` of all seven releases from
-a clean checkout of commit ed400be with the release bars and ``make handoff
-RELEASE=1.6``, is recorded as run 1104 once it ends, and release 1.6 is released only
-then.
+with its own configuration (``signoff/penkridge_cfr_16.toml``). It takes release 1.5's
+place at the top. Release 1.6 is commit ed400be. One ``make signoff`` from a clean
+checkout of that commit rebuilt and signed off all seven releases in 142 minutes, each
+with its record equal, and passed every own check and the full equivalence proof of the
+routed netlist on all seven, with release 1.6's power by window, register proof and
+lockstep checks. On the same build the release bars passed on release 1.6's
+configuration, ``--record`` left every recorded figure unchanged, and ``make handoff
+RELEASE=1.6`` delivered its views and spare list with the read-in at 860.16 MHz (run
+1104). Its DEF and netlist are byte for byte those of run 1103, whose DRC seeds and
+figures therefore stand for it.
 
 Release 1.5 is release 1.4's function with the smaller solver of section 6.5, laid out
 afresh in its own outline at 860.16 MHz and signed off with its own configuration

@@ -54,8 +54,8 @@ run 1103 (MD5 154e196a... and a844f72c...), so the layout pictures and DRC seeds
 setup +53.4 ps, hold +9.4 ps, clock skew 48.9 ps and drop 0.86%.
 
 The lanes ran four at a time, since ``make signoff`` passed ``-j 4`` to five lanes, so
-release 1.6's lane started at 75 minutes, when the first lane ended. Commit 9542975
+release 1.6's lane started after about 75 minutes, when the first lane ended. Commit 9542975
 runs every lane at once. A one-minute sample of the machine's memory peaked at 41.9 of
 47 GB, at the time the four lanes' layouts and two sign-off runs met. The sign-off slots
-held at most two sign-off or power runs at once, and nothing else ran beside the build
-except a DRC run of one seed in its first half hour.
+held at most two sign-off or power runs at once. Beside the build ran only the DRC
+seeds of run 1103 and a few short simulations of mutants, in its first 35 minutes.

@@ -9,20 +9,20 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Routed block of release 1.6, registers coloured by unit](runs/layout.png)
 
-**State: release 1.6, signed off on the development build.** Release 1.6 is release
-1.5's function, bit for bit and cycle for cycle, with 79 more clock gates, so that
-12,027 of its 12,800 flip-flops sit behind gates (5,132 in release 1.5), laid out in
-release 1.5's outline, pins, M7 bands and macro places (runs 1101 to 1103). It draws
-30.74 mW on the workload by the sign-off (39.71 mW in release 1.5), and 31.98 mW over
-the workload's steady part by the project's own power run (40.90 mW), against 35.0 mW
-for both. Release 1.6 takes release 1.5's place at the top with no change there: its
-LEF abstract is release 1.5's byte for byte, and its timing views differ in power,
-clock latency and pin timing (integration notes, section 6.6). The development build
-gave `SIGNOFF PASS` with `--record` (29 checks), and every own check, the full
-equivalence proof and the register proof against release 1.5 passed there (run 1103).
-The release run, one `make signoff` of all seven releases from a clean checkout with
-`--release` and `make handoff RELEASE=1.6`, was started on commit ed400be and is
-recorded as run 1104 once it ends; until then release 1.6 is not released.
+**State: release 1.6, signed off.** Release 1.6 is release 1.5's function, bit for bit
+and cycle for cycle, with 79 more clock gates, so that 12,027 of its 12,800 flip-flops
+sit behind gates (5,132 in release 1.5), laid out in release 1.5's outline, pins, M7
+bands and macro places (runs 1101 to 1104). It draws 30.74 mW on the workload by the
+sign-off (39.71 mW in release 1.5), and 31.98 mW over the workload's steady part by the
+project's own power run (40.90 mW), against 35.0 mW for both. Release 1.6 takes release
+1.5's place at the top with no change there: its LEF abstract is release 1.5's byte for
+byte, and its timing views differ in clock latency and pin timing (integration notes,
+section 6.6). Release 1.6 is commit ed400be. One `make signoff` from a clean checkout of
+that commit rebuilt and signed off all seven releases, each with its record, and ran
+every own check and the full equivalence proof of the routed netlist on each, with
+release 1.6's power by window, register proof against release 1.5 and lockstep checks,
+in 142 minutes; the release bars passed and `make handoff RELEASE=1.6` delivered its
+views with the read-in (run 1104).
 
 Release 1.5 is release 1.4's function, bit for
 bit, with the least-squares solver's Cholesky factors, residuals and picks moved from
@@ -75,7 +75,7 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.3 | `signoff/penkridge_cfr_13.toml` | 90ab40f | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,478, and 936 spares | 29,932 um2 | 1.12% | 52.3% | 801, 803, 804 |
 | 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 29,932 um2 | 1.12% | 52.3% | 901, 902 |
 | 1.5 | `signoff/penkridge_cfr_15.toml` | 758e01a | 860.16 MHz | +53.7 ps | +9.9 ps | 39.7 mW | 0.86% | 60,807, and 912 spares | 26,161 um2 | 0.31% | 52.2% | 1001 to 1004 |
-| 1.6 | `signoff/penkridge_cfr_16.toml` | ed400be (release run pending) | 860.16 MHz | +53.4 ps | +9.4 ps | 30.7 mW | 0.86% | 61,003, and 912 spares | 26,161 um2 | 1.31% | 52.6% | 1101 to 1103 |
+| 1.6 | `signoff/penkridge_cfr_16.toml` | ed400be | 860.16 MHz | +53.4 ps | +9.4 ps | 30.7 mW | 0.86% | 61,003, and 912 spares | 26,161 um2 | 1.31% | 52.6% | 1101 to 1104 |
 
 Cells are the synthesized count of the configuration's RTL; the spare cells of
 releases 1.3 and 1.5 are placed with the design and counted apart. Release 1.5's
@@ -155,8 +155,9 @@ estimates.
 
 ### Release 1.6
 
-Figures are release 1.6's on the development build, with release 1.5's in parentheses
-where it differs.
+Figures are release 1.6's, with release 1.5's in parentheses where it differs. The
+release build's DEF and netlist are byte for byte the development build's of run 1103
+(run 1104).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -283,9 +284,9 @@ could shrink, with their cost in that slot.
 
 Release 1.6:
 
-- The release run (a clean `make signoff` of seven releases, `--release` and the
-  hand-off) had not ended when these figures were written; every figure of release 1.6
-  is from the development build (runs 1102 and 1103).
+- The release run passed `-j 4` to the five lanes of `make signoff`, so release 1.6's
+  lane waited about 75 minutes for the first lane to end; `make signoff` now runs every
+  lane at once, and a full run with that change was not made (run 1104).
 - Release 1.6 has 1,781 hold buffers against release 1.5's 561 (0.83 against 0.34 mW)
   and a clock skew of 48.9 against 31.5 ps. Successive pipeline stages hang behind
   different gates whose branches part high in the tree, and the derates on the unshared
