@@ -59,3 +59,12 @@ runs every lane at once. A one-minute sample of the machine's memory peaked at 4
 47 GB, at the time the four lanes' layouts and two sign-off runs met. The sign-off slots
 held at most two sign-off or power runs at once. Beside the build ran only the DRC
 seeds of run 1103 and a few short simulations of mutants, in its first 35 minutes.
+
+4 CI
+====
+
+``.ci/run`` with an empty home folder on a clean clone of commit 141afa9 (the code of
+9542975 and the records before this run's), alone on the machine, passed in 816 s. It
+ran ``make test`` with release 1.6's bench, cases, resets, phase, hold and lockstep
+checks, then ``make r16-flow-ci``. A first run on e320dfa, beside other runs, had passed
+in 931 s.
