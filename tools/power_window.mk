@@ -42,9 +42,12 @@ power-window-build:
 	    > $(WINDOW_WORK)/build.log 2>&1
 
 # One case over one span of cycles (WINDOW_TO = -1 runs to the end), run
-# from the project root, where the testbench finds its case files
+# from the project root, where the testbench finds its case files, at the
+# release's clock period (WINDOW_PERIOD, ns)
+WINDOW_PERIOD ?= 1.1626
+
 power-window-case:
 	$(WINDOW_WORK)/obj/window_sim +verilator+rand+reset+2 +verilator+seed+1 \
-	    +test=$(WINDOW_CASE) +period_ns=1.1626 \
+	    +test=$(WINDOW_CASE) +period_ns=$(WINDOW_PERIOD) \
 	    +power_window_from=$(WINDOW_FROM) +power_window_to=$(WINDOW_TO) \
 	    +power_window_saif=$(WINDOW_SAIF) > $(WINDOW_LOG) 2>&1

@@ -11,6 +11,35 @@ SIM_THREADS ?= 2
 four_state_run = mkdir -p $(1) && cd $(1) && TMPDIR=/tmp poppy sim -nospecify $(3) \
                  --top $(2) --seed 1 --threads $(SIM_THREADS) > $(1)/sim.log 2>&1
 
+# $(call four_state_cases,WORK,TOP,ARGUMENTS,RUNS): one shell command that
+# compiles TOP once with four_state_run's options and runs it from the current
+# folder once for each line of the file RUNS, which holds a run's name and
+# then its plusargs. SIM_JOBS runs go at once, each for at most
+# SIM_CASE_SECONDS. Run NAME leaves its output in WORK/NAME.log, the build's
+# messages first, and its exit code in WORK/NAME.status (124 after a
+# time-out, "unknown" for an end the simulator names otherwise). A run that
+# the simulator kept no record of gets no status file. The command fails if
+# any run failed.
+SIM_JOBS         ?= 2
+SIM_CASE_SECONDS ?= 300
+
+four_state_cases = ( mkdir -p $(1) && rm -rf $(1)/batch && cut -d ' ' -f 2- $(4) > $(1)/batch.runs \
+                     && TMPDIR=/tmp poppy batch --plain --lanes $(1)/batch.runs --out $(1)/batch \
+                            -j $(SIM_JOBS) --timeout $(SIM_CASE_SECONDS) -nospecify $(3) \
+                            --top $(2) --seed 1 --threads $(SIM_THREADS) > $(1)/batch.log 2>&1; \
+                     batch_status=$$?; row=0; \
+                     while read -r run_name run_plusargs; do \
+                         cat $(1)/batch/rows/$$row/stderr $(1)/batch/rows/$$row/stdout > $(1)/$$run_name.log 2>&1; \
+                         awk -v row=$$row '$$1 == row && $$2 == "V" { \
+                                 if ($$3 == "EXIT" && $$4 ~ /^status=[0-9]+$$/) print substr($$4, 8); \
+                                 else if ($$3 == "NONE" && $$4 == "timeout") print 124; \
+                                 else print "unknown"; exit }' \
+                             $(1)/batch/records.txt > $(1)/$$run_name.status 2> /dev/null; \
+                         [ -s $(1)/$$run_name.status ] || rm -f $(1)/$$run_name.status; \
+                         row=$$((row + 1)); \
+                     done < $(4); \
+                     [ $$batch_status -eq 0 ] )
+
 # $(call two_state_run,LOG,SEED,MODULE,TOP,ARGUMENTS): one shell command that
 # compiles and runs TOP in two states from the current folder, with every
 # register and memory inside MODULE at random values drawn from SEED, and its
