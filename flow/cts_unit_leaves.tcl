@@ -586,9 +586,16 @@ proc unit_leaf_run {} {
     foreach leaf $final choice $choices {
         unit_leaf_apply $leaf $choice
     }
+    # Several moved gates can leave the same net, and a pruned net is gone,
+    # so each net is looked up again by name.
+    set old_names {}
     foreach moved $::unit_leaf_moved_gates {
-        lassign $moved gate old_net
-        set removed [unit_leaf_prune $old_net]
+        lappend old_names [[lindex $moved 1] getName]
+    }
+    foreach moved $::unit_leaf_moved_gates name $old_names {
+        set gate [lindex $moved 0]
+        set old_net [$block findNet $name]
+        set removed [expr {$old_net eq "NULL" ? 0 : [unit_leaf_prune $old_net]}]
         puts "unit leaves: [$gate getName] moved to [[[$gate findITerm CLK] getNet] getName],\
  $removed tree buffers left without load removed"
     }

@@ -30,6 +30,12 @@ report_clock_skew -digits 1
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 
+# Where POWER_RECOVERY_PCT is set, the slack beyond the setup margin goes back
+# to smaller cells on that share of the paths that have it.
+if {[info exists ::env(POWER_RECOVERY_PCT)] && $::env(POWER_RECOVERY_PCT) ne ""} {
+    repair_timing -recover_power $::env(POWER_RECOVERY_PCT) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
+
 set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -45,6 +45,15 @@ def write_broken(placed_path, tree_path, margin, folder):
     record = load(tree_path)
     del record["pick_loop_worst_ps"]
     copies["missing"] = record
+    record = load(tree_path)
+    placed_each = placed.get("gating_each_ps", {})
+    if placed_each:
+        pin = min((pin for pin in placed_each if pin in record.get("gating_each_ps", {})), key=placed_each.get)
+        record["gating_each_ps"][pin] = placed_each[pin] - margin - 1
+        copies["each"] = record
+    record = load(tree_path)
+    record["pick_loop_worst_ps"] = -1.0
+    copies["floor"] = record
     for name, record in copies.items():
         with open(f"{folder}/{name}.json", "w") as handle:
             json.dump(record, handle, indent=2)
@@ -58,6 +67,10 @@ def main():
     parser.add_argument("--tree", required=True, help="record of the stage judged")
     parser.add_argument("--margin", required=True, type=float, help="largest loss allowed, ps")
     parser.add_argument("--reach", type=float, help="farthest a register gate may stand from its bank, um")
+    parser.add_argument("--judge-below", type=float,
+                        help="judge each gating check whose slack after the stage is under this, ps, by the margin")
+    parser.add_argument("--floor", type=float,
+                        help="least slack of the worst gating check and pick loop path after the stage, ps")
     parser.add_argument("--break", dest="broken", metavar="FOLDER",
                         help="write broken copies of the tree record for the self-test, and judge nothing")
     args = parser.parse_args()
@@ -88,8 +101,21 @@ def main():
     losses = sorted((each_placed[pin] - each_tree[pin], pin) for pin in each_placed if pin in each_tree)
     if losses:
         loss, pin = losses[-1]
+        judged = " (shown, not judged)" if args.judge_below is None else ""
         print(f"largest loss of one gating check {loss:+.1f} ps at {pin}, "
-              f"{each_tree[pin]:.1f} ps left (shown, not judged)")
+              f"{each_tree[pin]:.1f} ps left{judged}")
+    if args.judge_below is not None:
+        if not losses:
+            faults.append("no gating check of each gate in the records")
+        for loss, pin in losses:
+            if each_tree[pin] < args.judge_below and loss > args.margin:
+                faults.append(f"gating check at {pin} lost {loss:.1f} ps, over the margin of {args.margin:g} ps, "
+                              f"with {each_tree[pin]:.1f} ps left")
+    if args.floor is not None:
+        for figure, name in JUDGED:
+            if tree[figure] < args.floor:
+                faults.append(f"worst {name} {tree[figure]:.1f} ps after the {stage}, under the floor of "
+                              f"{args.floor:g} ps")
     if args.reach is not None:
         distance = tree.get("gate_distance_worst_um")
         if not isinstance(distance, (int, float)):
@@ -97,8 +123,12 @@ def main():
         elif distance > args.reach:
             faults.append(f"a register gate stands {distance:.1f} um from the centre of its bank, "
                           f"over the reach of {args.reach:g} um")
-    if placed["gates"] != tree["gates"]:
-        faults.append(f"{placed['gates']} clock gates at placement, {tree['gates']} in {stage}")
+    # A gate split by the tree plan counts once: its copies are named
+    # GATE_splitN and counted apart in the record.
+    copies = tree.get("split_copies", 0)
+    if placed["gates"] != tree["gates"] - copies:
+        faults.append(f"{placed['gates']} clock gates at placement, {tree['gates']} in {stage}"
+                      + (f" less {copies} copies of split gates" if copies else ""))
     if "memory_branch_faults" in tree:
         for fault in tree["memory_branch_faults"]:
             faults.append(f"memory clock pin {fault}")

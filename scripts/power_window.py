@@ -28,7 +28,9 @@ import power_by_unit  # noqa: E402
 
 MAKE_FILE = os.path.join(ROOT, "tools", "power_window.mk")
 TCL_SCRIPT = os.path.join(ROOT, "scripts", "power_window.tcl")
-SDC = os.path.join(ROOT, "constraints", "penkridge_cfr.func.sdc")
+# The release's functional constraints and clock period come from its design
+# file (flow.sdc and clocks), so that a grade is timed and simulated at its
+# own clock.
 TOP = "penkridge_cfr"
 BENCH_SCOPE = ("power_window_top", "bench", "dut")
 TAIL_CYCLES = 512
@@ -416,6 +418,7 @@ def simulate(work, window):
         if os.path.exists(stale):
             os.remove(stale)
     status = make("power-window-case", {"WINDOW_WORK": work, "WINDOW_CASE": window["case"],
+                                        "WINDOW_PERIOD": window["period_ns"],
                                         "WINDOW_FROM": window["first"], "WINDOW_TO": window["last"],
                                         "WINDOW_SAIF": window["raw"], "WINDOW_LOG": window["log"]})
     return status, time.time() - started
@@ -500,6 +503,8 @@ def run_openroad(args, windows, inputs, out, tag):
     environment = dict(os.environ, WINDOW_LEFS=" ".join(inputs["lefs"]), WINDOW_LIBS=" ".join(inputs["libs"]),
                        WINDOW_DEF=inputs["def"], WINDOW_SDC=inputs["sdc"], WINDOW_SPEF=inputs["spef"],
                        WINDOW_SCOPE=args.scope, WINDOW_REPORTS=reports,
+                       WINDOW_PLATFORM=os.path.join(args.flow_home, "platforms", "asap7"),
+                       WINDOW_CLOCK_LAYER=args.clock_layer,
                        WINDOW_LIST=" ".join(f"{w['name']} {w['saif']} {w['folder']}" for w in windows))
     started = time.time()
     with open(log, "w") as handle:
@@ -618,6 +623,12 @@ def clock_tree_table(window, cells, network, branch_of, power, groups):
     for instance, top in branch_of.items():
         below[top].append(instance)
 
+    # A gate that drives its registers directly has no buffer below it, and
+    # still gets a row for its own power.
+    for instance, kind in network["cells"].items():
+        if kind == "gate":
+            below[instance]
+
     gated_below = {}
 
     def feeds_gate(instance):
@@ -697,7 +708,7 @@ def clock_tree_table(window, cells, network, branch_of, power, groups):
     return text
 
 
-def summary(windows, out, limit_mw, macro_mw):
+def summary(windows, out, limit_mw, macro_mw, wires="routed parasitics"):
     header = ["Case", "Span", "First cycle", "Last cycle", "Cycles", "Duration ns", "Pins annotated %",
               "Clock", "Sequential", "Combinational", "Macro", "Liberty", "Stated", "Total mW"]
     table = []
@@ -711,7 +722,7 @@ def summary(windows, out, limit_mw, macro_mw):
         writer = csv.writer(handle)
         writer.writerow(header)
         writer.writerows(table)
-    text = ["Power by window, typical corner, routed parasitics, in mW. Total is the Liberty power of every "
+    text = [f"Power by window, typical corner, {wires}, in mW. Total is the Liberty power of every "
             f"instance plus {macro_mw} mW stated for each memory macro.\n\n", power_by_unit.rst_table(header, table)]
     for window in windows:
         if window["case"].endswith("workload") and window["span"] == "steady":
@@ -743,9 +754,13 @@ def main():
     parser.add_argument("--enforce-limit", action="store_true",
                         help="fail when the workload's whole run or steady part is over the limit")
     parser.add_argument("--scope", default=TOP, help="scope of the block in the activity files")
-    parser.add_argument("--spef", help="parasitics, instead of the release's own")
+    parser.add_argument("--spef", help="parasitics, instead of the release's own, or 'estimate' for wires "
+                                       "estimated from placement")
+    parser.add_argument("--block", help="folder with the block's DEF and netlist, instead of rNN/final "
+                                        "(an earlier stage's database, written out)")
     parser.add_argument("--reuse-activity", action="store_true",
                         help="take the simulations' logs and activity files already in the folder")
+    parser.add_argument("--clock-layer", default="M5", help="layer of the clock wires in an estimate")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     args = parser.parse_args()
     args.jobs = max(1, min(args.jobs, 4))
@@ -755,7 +770,7 @@ def main():
     tag = "r" + args.release.replace(".", "")
     design_path = os.path.join(ROOT, args.design or f"{tag}/penkridge_cfr_{tag[1:]}.json")
     design = json.load(open(need(design_path)))
-    final = os.path.join(os.path.abspath(args.root), tag, "final")
+    final = os.path.abspath(args.block) if args.block else os.path.join(os.path.abspath(args.root), tag, "final")
     out = os.path.join(os.path.abspath(args.out), args.release)
     os.makedirs(out, exist_ok=True)
 
@@ -764,8 +779,12 @@ def main():
     # ------------------------------------------------------------------------
     netlist = need(os.path.join(final, TOP + ".v"))
     inputs = {"def": need(os.path.join(final, TOP + ".def")),
-              "spef": need(os.path.abspath(args.spef) if args.spef else os.path.join(final, TOP + ".spef")),
-              "sdc": need(SDC)}
+              "spef": ("estimate" if args.spef == "estimate" else
+                       need(os.path.abspath(args.spef) if args.spef else os.path.join(final, TOP + ".spef"))),
+              "sdc": need(os.path.join(ROOT, design["flow"]["sdc"][0]))}
+    period_ns = float(design["clocks"][0]["period_ns"])
+    args.period_ns = period_ns
+    print(f"power-window: release {args.release}, clock period {period_ns} ns, constraints {design['flow']['sdc'][0]}")
     cells, nets = read_def(inputs["def"])
     flavours = sorted({m.group(1) for m in (re.search(r"_ASAP7_75t_(\w+)$", c) for c in set(cells.values())) if m})
     platform = os.path.join(args.flow_home, "platforms", "asap7")
@@ -808,7 +827,8 @@ def main():
             windows.append({"case": case, "span": span, "name": window_name(case, span), "folder": folder,
                             "first": first, "last": -1 if span == "run" else last, "last_cycle": last,
                             "cycles": last - first + 1, "raw": os.path.join(folder, "simulation.saif"),
-                            "saif": os.path.join(folder, "activity.saif"), "log": os.path.join(folder, "sim.log")})
+                            "saif": os.path.join(folder, "activity.saif"), "log": os.path.join(folder, "sim.log"),
+                            "period_ns": args.period_ns})
     for window in windows:
         print(f"power-window: {window['name']} cycles {window['first']} to {window['last_cycle']} "
               f"({window['cycles']} cycles)")
@@ -874,7 +894,8 @@ def main():
             faults.append(f"{window['name']}: instances add up to {window['total_mw']:.3f} mW, "
                           f"report_power to {figures['power_mw']:.3f} mW")
         clock_tree_table(window, cells, network, branch_of, power, groups)
-    print(summary(windows, out, args.limit_mw, args.macro_mw))
+    print(summary(windows, out, args.limit_mw, args.macro_mw,
+                  "wires estimated from placement" if args.spef == "estimate" else "routed parasitics"))
     if args.enforce_limit:
         for window in windows:
             if window["case"].endswith("workload") and window["total_mw"] > args.limit_mw:

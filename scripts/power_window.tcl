@@ -14,8 +14,17 @@ foreach lib $::env(WINDOW_LIBS) {
 }
 read_def $::env(WINDOW_DEF)
 read_sdc $::env(WINDOW_SDC)
-read_spef $::env(WINDOW_SPEF)
 set_propagated_clock [all_clocks]
+
+# A database before routing has no extracted parasitics: its wires are
+# estimated from placement, with the clock nets on the tree's layers.
+if {$::env(WINDOW_SPEF) eq "estimate"} {
+    source $::env(WINDOW_PLATFORM)/setRC.tcl
+    set_wire_rc -clock -layer $::env(WINDOW_CLOCK_LAYER)
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(WINDOW_SPEF)
+}
 
 # Pin count before any activity is read
 report_activity_annotation > $::env(WINDOW_REPORTS)/pins.txt

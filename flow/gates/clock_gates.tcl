@@ -128,13 +128,42 @@ proc gate_branch {net} {
 # Each gate's clock pin takes its class's latency, and its output takes 0,
 # so that every register and memory keeps the ideal clock and only the
 # gating checks move. Writes GATE_TABLE: gate, registers, macros, latency.
+# Where GATE_LATENCY_TABLE names a file of gate and latency lines (# for
+# comments), a gate found there takes its own latency instead of its class's.
+proc gate_latency_table {} {
+    set latencies [dict create]
+    if {![info exists ::env(GATE_LATENCY_TABLE)] || $::env(GATE_LATENCY_TABLE) eq ""} {
+        return $latencies
+    }
+    set handle [open $::env(GATE_LATENCY_TABLE)]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "clock gates: unread line '$line' in $::env(GATE_LATENCY_TABLE)"
+        }
+        dict set latencies [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    return $latencies
+}
+
 proc gate_set_latencies {table} {
     set handle [open $table w]
     puts $handle "gate\tregisters\tmacros\tlatency_ps"
     set count 0
+    set own [gate_latency_table]
+    set found 0
     foreach gate [gate_clock_gates] {
         lassign [gate_bank $gate] registers macros
-        set latency [gate_latency [llength $registers] [llength $macros]]
+        set name [string map {\\ {}} [$gate getName]]
+        if {[dict exists $own $name]} {
+            set latency [dict get $own $name]
+            incr found
+        } else {
+            set latency [gate_latency [llength $registers] [llength $macros]]
+        }
         set_clock_latency $latency [get_pins [$gate getName]/CLK]
         set_clock_latency 0 [get_pins [$gate getName]/GCLK]
         puts $handle "[$gate getName]\t[llength $registers]\t[llength $macros]\t$latency"
@@ -144,7 +173,10 @@ proc gate_set_latencies {table} {
     if {!$count} {
         error "clock gates: the design has no clock gate"
     }
-    puts "clock gates: $count clock pins given their placement latency, table $table"
+    if {[dict size $own] && $found != [dict size $own]} {
+        error "clock gates: [expr {[dict size $own] - $found}] gates of $::env(GATE_LATENCY_TABLE) are not in the design"
+    }
+    puts "clock gates: $count clock pins given their placement latency ($found from the gate table), table $table"
 }
 
 proc gate_unset_latencies {} {
@@ -226,6 +258,22 @@ proc gate_worst {paths} {
     return [format %.2f [get_property [lindex $paths 0] slack]]
 }
 
+# Lead of a gate's clock pin over the clock pin of the register that launches
+# its enable (launch minus gate, late arrivals at the path's corner); null
+# for an enable from a port
+proc gate_clock_lead {path} {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+        return null
+    }
+    set launch [get_pins -quiet "[get_full_name [get_property $start instance]]/CLK"]
+    set gate [get_pins "[get_full_name [get_property [get_property $path endpoint] instance]]/CLK"]
+    if {$launch eq ""} {
+        return null
+    }
+    return [format %.2f [expr {[get_property $launch arrival_max_rise] - [get_property $gate arrival_max_rise]}]]
+}
+
 # Memory clock pins whose branch passes a gate that also clocks registers
 proc gate_memory_branches {} {
     set faults {}
@@ -260,9 +308,11 @@ proc gate_record {stage file {branches 0}} {
     set gating [find_timing_paths -path_delay max -scenes $scene -to $enables \
         -group_path_count [llength $enables] -endpoint_path_count 1 -sort_by_slack]
     set each {}
+    set leads {}
     foreach path $gating {
-        lappend each "[gate_json_string [get_full_name [get_property $path endpoint]]]:\
- [format %.2f [get_property $path slack]]"
+        set endpoint [get_property $path endpoint]
+        lappend each "[gate_json_string [get_full_name $endpoint]]: [format %.2f [get_property $path slack]]"
+        lappend leads "[gate_json_string [get_full_name $endpoint]]: [gate_clock_lead $path]"
     }
     set pick [gate_pick_cells]
     set loop [find_timing_paths -path_delay max -scenes $scene -from $pick -to $pick \
@@ -278,8 +328,12 @@ proc gate_record {stage file {branches 0}} {
     }
 
     set memory 0
+    set copies 0
     foreach gate [gate_clock_gates] {
         incr memory [gate_is_memory $gate]
+        if {[regexp {_split[0-9]+$} [$gate getName]]} {
+            incr copies
+        }
     }
     lassign [gate_distances [file rootname $file].places.txt] register_gates distance
     set lines [list \
@@ -287,6 +341,7 @@ proc gate_record {stage file {branches 0}} {
         "\"corner\": [gate_json_string $scene]" \
         "\"gates\": [llength [gate_clock_gates]]" \
         "\"memory_gates\": $memory" \
+        "\"split_copies\": $copies" \
         "\"register_gates\": $register_gates" \
         "\"gate_distance_worst_um\": [format %.1f $distance]" \
         "\"enables\": [llength $enables]" \
@@ -297,6 +352,7 @@ proc gate_record {stage file {branches 0}} {
         "\"gating_worst_ps\": [gate_worst $gating]" \
         "\"gating_paths\": [gate_json_paths [lrange $gating 0 4]]" \
         "\"gating_each_ps\": \{[join $each {, }]\}" \
+        "\"gating_lead_ps\": \{[join $leads {, }]\}" \
         "\"pick_loop_worst_ps\": [gate_worst $loop]" \
         "\"pick_loop_paths\": [gate_json_paths $loop]"]
     if {$branches} {
