@@ -68,21 +68,28 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
 # From the sources to GDS for 1.0, then its ECO on the routed database, the
-# 983.04 MHz grade, releases 1.3, 1.5 and 1.6 from their own synthesis,
+# 983.04 MHz grade, releases 1.3, 1.5, 1.6 and 1.7 from their own synthesis,
 # release 1.4's metal-only fix on release 1.3's database, the sign-off
 # command on each, and on each the own checks of flow/checks.mk and the full
 # equivalence proof of the routed netlist (for release 1.6 also its power by
-# window and the register proof against release 1.5). Every part runs even when one
+# window and the register proof against release 1.5, for release 1.7 its
+# power by window, the byte compare of its RTL with release 1.6's and the
+# locked cases on its netlists). Every part runs even when one
 # before it failed, so that one run shows every fault, and the target fails
-# if any did. The five lanes run side by side, each flow on NUM_CORES threads, and
-# at most SIGNOFF_SLOTS sign-off runs (or release 1.6's power runs, which
-# simulate and time the routed netlist) at once, which bounds the memory. Each
-# lane runs its steps with -j 1, because the layout flow's own make has
-# files that one rule writes for another and breaks under the jobserver.
-SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares signoff-lane-r15 signoff-lane-r16
+# if any did. The six lanes start side by side. At most SIGNOFF_SLOTS sign-off
+# runs (or power runs of releases 1.6 and 1.7, which simulate and time the
+# routed netlist) run at once, which bounds the memory, and at most
+# LAYOUT_SLOTS layouts, each on NUM_CORES threads, which bounds the cores and
+# the rest of the memory. Each lane runs its steps with -j 1, because the
+# layout flow's own make has files that one rule writes for another and
+# breaks under the jobserver.
+SIGNOFF_LANES := signoff-lane-block signoff-lane-grade signoff-lane-spares signoff-lane-r15 signoff-lane-r16 \
+                 signoff-lane-r17
 SIGNOFF_SLOTS ?= 2
+LAYOUT_SLOTS  ?= 2
 SIGNOFF_JOBS  ?= 6
 SLOT_RUN       = $(CURDIR)/scripts/run_slot.sh $(CURDIR)/$(BUILD)/signoff-slots $(SIGNOFF_SLOTS)
+LAYOUT_SLOT    = $(CURDIR)/scripts/run_slot.sh $(CURDIR)/$(BUILD)/layout-slots $(LAYOUT_SLOTS)
 LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JOBS)" \
                  SIGNOFF="$(SLOT_RUN) $(SIGNOFF)" SLOT="$(SLOT_RUN)"
 
@@ -94,22 +101,26 @@ LANE           = $(MAKE) --no-print-directory -j 1 SIGNOFF_ARGS="-j $(SIGNOFF_JO
 # (or failed).
 # Release 1.5's sign-off compares its pins with release 1.4's final DEF, so
 # it waits for the spares lane to mark that one made (or failed).
+# Release 1.7's sign-off compares its pins with release 1.6's final DEF, so
+# it waits for the release 1.6 lane to mark that one made (or failed).
 ECO_FINAL_MARK := $(BUILD)/signoff-lanes/eco1-final.done
 R14_FINAL_MARK := $(BUILD)/signoff-lanes/r14-final.done
 R15_FINAL_MARK := $(BUILD)/signoff-lanes/r15-final.done
+R16_FINAL_MARK := $(BUILD)/signoff-lanes/r16-final.done
 wait_eco_final  = while [ ! -f $(ECO_FINAL_MARK) ]; do sleep 30; done
 wait_r14_final  = while [ ! -f $(R14_FINAL_MARK) ]; do sleep 30; done
 wait_r15_final  = while [ ! -f $(R15_FINAL_MARK) ]; do sleep 30; done
+wait_r16_final  = while [ ! -f $(R16_FINAL_MARK) ]; do sleep 30; done
 
 signoff:
-	rm -f $(ECO_FINAL_MARK) $(R14_FINAL_MARK) $(R15_FINAL_MARK)
+	rm -f $(ECO_FINAL_MARK) $(R14_FINAL_MARK) $(R15_FINAL_MARK) $(R16_FINAL_MARK)
 	mkdir -p $(dir $(ECO_FINAL_MARK))
-	$(MAKE) --no-print-directory eco-rtl r14-rtl r15-rtl r16-rtl
+	$(MAKE) --no-print-directory eco-rtl r14-rtl r15-rtl r16-rtl r17-rtl
 	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES)
 
 # 1.0 and its ECO, release 1.1
 signoff-lane-block:
-	$(LANE) final && $(LANE) eco-final; status=$$?; touch $(ECO_FINAL_MARK); exit $$status
+	$(LAYOUT_SLOT) $(LANE) final && $(LAYOUT_SLOT) $(LANE) eco-final; status=$$?; touch $(ECO_FINAL_MARK); exit $$status
 	status=0; \
 	$(LANE) signoff-run || status=1; \
 	$(LANE) eco-signoff-run || status=1; \
@@ -121,7 +132,7 @@ signoff-lane-block:
 # The 983.04 MHz grade, release 1.2
 signoff-lane-grade:
 	status=0; \
-	$(LANE) grade-final || status=1; \
+	$(LAYOUT_SLOT) $(LANE) grade-final || status=1; \
 	$(wait_eco_final); \
 	$(LANE) grade-signoff-run || status=1; \
 	$(LANE) -k grade-signoff-checks || status=1; \
@@ -131,10 +142,10 @@ signoff-lane-grade:
 # Release 1.3 and its metal-only fix, release 1.4
 signoff-lane-spares:
 	status=0; \
-	$(LANE) r13-final || status=1; \
+	$(LAYOUT_SLOT) $(LANE) r13-final || status=1; \
 	$(wait_eco_final); \
 	$(LANE) r13-signoff-run || status=1; \
-	$(LANE) r14-final || status=1; \
+	$(LAYOUT_SLOT) $(LANE) r14-final || status=1; \
 	touch $(R14_FINAL_MARK); \
 	$(LANE) r14-signoff-run || status=1; \
 	$(LANE) -k r13-signoff-checks || status=1; \
@@ -147,7 +158,7 @@ signoff-lane-spares:
 # Release 1.5, laid out afresh in its own outline
 signoff-lane-r15:
 	status=0; \
-	$(LANE) r15-final || status=1; \
+	$(LAYOUT_SLOT) $(LANE) r15-final || status=1; \
 	touch $(R15_FINAL_MARK); \
 	$(wait_r14_final); \
 	$(LANE) r15-signoff-run || status=1; \
@@ -159,12 +170,27 @@ signoff-lane-r15:
 # outline and pins
 signoff-lane-r16:
 	status=0; \
-	$(LANE) r16-final || status=1; \
+	$(LAYOUT_SLOT) $(LANE) r16-final || status=1; \
+	touch $(R16_FINAL_MARK); \
 	$(wait_r15_final); \
 	$(LANE) r16-signoff-run || status=1; \
 	$(LANE) -k r16-signoff-checks || status=1; \
 	$(LANE) r16-equivalence-final FINAL_GIVEN=1 || status=1; \
 	$(LANE) proof-r16 checks-r16 gate-proof-r16 || status=1; \
+	exit $$status
+
+# Release 1.7, release 1.6's RTL at 983.04 MHz in release 1.6's outline and
+# pins. Its layout stops after the tree on a gating, pick loop or power
+# figure (r17/layout.mk).
+signoff-lane-r17:
+	status=0; \
+	$(LANE) r17-rtl-compare || status=1; \
+	$(LAYOUT_SLOT) $(LANE) r17-final || status=1; \
+	$(wait_r16_final); \
+	$(LANE) r17-signoff-run || status=1; \
+	$(LANE) -k r17-signoff-checks || status=1; \
+	$(LANE) r17-equivalence-final FINAL_GIVEN=1 || status=1; \
+	$(LANE) netlist-cases-r17 netlist-cases-r17-selftest || status=1; \
 	exit $$status
 
 clean:
@@ -192,4 +218,5 @@ include tools/simulation.mk
 -include r15/r15.mk
 -include r16/r16.mk
 -include r16/measure.mk
+-include r17/r17.mk
 include tools/power_window.mk

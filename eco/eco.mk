@@ -172,7 +172,8 @@ eco-picture: $(ECO_BUILD)/final/penkridge_cfr.def
 # its list of spare cells, and RELEASE=1.4 those of release 1.4 (r14/r14.mk)
 # into build/r14/handoff, with the spares it uses and its changed masks, and
 # RELEASE=1.5 those of release 1.5 (r15/r15.mk) into build/r15/handoff, and
-# RELEASE=1.6 those of release 1.6 (r16/r16.mk) into build/r16/handoff.
+# RELEASE=1.6 those of release 1.6 (r16/r16.mk) into build/r16/handoff, and
+# RELEASE=1.7 those of release 1.7 (r17/r17.mk) into build/r17/handoff.
 RELEASE        ?= 1.1
 
 handoff:
@@ -193,6 +194,8 @@ else ifeq ($(RELEASE),1.5)
 	$(MAKE) --no-print-directory r15-handoff
 else ifeq ($(RELEASE),1.6)
 	$(MAKE) --no-print-directory r16-handoff
+else ifeq ($(RELEASE),1.7)
+	$(MAKE) --no-print-directory r17-handoff
 else
-	@echo "handoff: no release $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6"; exit 1
+	@echo "handoff: no release $(RELEASE); the releases are 1.0 to 1.7"; exit 1
 endif
