@@ -9,7 +9,9 @@
 #   SYNTH_DIR  folder of tools/synth.tcl's results (reference and stages)
 #   scan       the netlist has stitched chains: scan_out is taken off both sides
 # Environment: FLOW_HOME, EQCHECK_THREADS (4), EQCHECK_BUDGET (1800 s),
-#              SYNTH_FILES (for the reference without scan_out).
+#              SYNTH_FILES (for the reference without scan_out),
+#              EQCHECK_CLONED_GATES (refuse, or allow where the layout split a
+#              clock gate into copies; a pass then names it).
 set -euo pipefail
 
 work=$1
@@ -20,6 +22,7 @@ here=$(dirname "$(readlink -f "$0")")
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${EQCHECK_THREADS:-4}
 budget=${EQCHECK_BUDGET:-1800}
+cloned_gates=${EQCHECK_CLONED_GATES:-refuse}
 
 # eqcheck refuses a path through a link and inputs in its own folder
 mkdir -p "$work"
@@ -67,6 +70,7 @@ sed -e "s|@LIBERTY@|$liberty|" \
     -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" \
+    -e "s|@CLONED_GATES@|$cloned_gates|" \
     "$here/eqcheck.yaml.in" > "$work/job.yaml"
 
 cd "$work"

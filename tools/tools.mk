@@ -40,9 +40,14 @@ synthesis_summary = python3 $(PROJECT_ROOT)/tools/synth_summary.py
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET  ?= 1800
 
+# EQUIV_CLONED_GATES=allow lets the proof pair registers behind copies of one
+# clock gate (release 1.7's split window gate).
+EQUIV_CLONED_GATES ?= refuse
+
 # $(call check_equivalence,WORK,NETLIST,SYNTH_DIR[,scan]): exit 0 only if equal
 define check_equivalence
 	cd $(PROJECT_ROOT) && TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) SYNTH_FILES="$(RTL_FILES)" \
 	    EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET=$(EQCHECK_BUDGET) \
+	    EQCHECK_CLONED_GATES=$(EQUIV_CLONED_GATES) \
 	    tools/eqcheck.sh $(1) $(2) $(3) $(4)
 endef
