@@ -16,7 +16,8 @@ R17_CONTEXT = FLOW_BUILD=$(R17_BUILD) RTL_FILES="$(R17_RTL_FILES)" \
               SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R17_NAME).toml VT_RECOVERY=1 \
               VIEWS_DESIGN_FILE=$(R17_DESIGN) PIN_TABLE=$(PROJECT_ROOT)/doc/pin_table_15.rst \
               PIN_TABLE_SHOWN=build/r16/handoff/penkridge_cfr.lef XCHECK_EGRESS=$(R17_BUILD)/rtl/cfr_egress.sv \
-              READIN_TOP_NETLIST=$(PROJECT_ROOT)/tests/fixtures/cfr_path_top_43.v
+              READIN_TOP_NETLIST=$(PROJECT_ROOT)/tests/fixtures/cfr_path_top_43.v \
+              EQUIV_CLONED_GATES=allow
 
 R17_KEEP ?=
 
@@ -109,15 +110,15 @@ r17-gate-check:
 
 # The judgement must fail on tree records broken in six ways: a worst gating
 # check that lost 31 ps, one gate's check that did while the worst stayed, a
-# register gate 40 um from its bank, a memory under a register gate, no pick
+# register gate 15 um past the reach, a memory under a register gate, no pick
 # loop figure and a pick loop path under the floor.
 r17-gate-check-selftest:
 	mkdir -p $(R17_GATE_SELFTEST)
 	python3 $(PROJECT_ROOT)/scripts/gate_margin.py --placed $(R17_GATE_RECORDS)/gates_place.json \
 	    --tree $(R17_GATE_RECORDS)/gates_cts.json --margin $(call R17_GATE_SETTING,GATE_SLACK_MARGIN) \
-	    --break $(R17_GATE_SELFTEST)
+	    --reach $(call R17_GATE_SETTING,GATE_REACH) --break $(R17_GATE_SELFTEST)
 	for pair in loss:"worst gating check lost" each:"lost .* ps, over the margin of .* with" \
-	            distance:"stands 40.0 um" memory:"memory clock pin" missing:"no figure pick_loop_worst_ps" \
+	            distance:"stands .* um from the centre" memory:"memory clock pin" missing:"no figure pick_loop_worst_ps" \
 	            floor:"under the floor"; do \
 	    fault=$${pair%%:*}; message=$${pair#*:}; \
 	    if $(R17_GATE_MARGIN) --placed $(R17_GATE_RECORDS)/gates_place.json --tree $(R17_GATE_SELFTEST)/$$fault.json \

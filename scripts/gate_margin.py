@@ -29,7 +29,7 @@ def load(path):
     return record
 
 
-def write_broken(placed_path, tree_path, margin, folder):
+def write_broken(placed_path, tree_path, margin, folder, reach=None):
     """Tree records that must fail: each breaks one rule and keeps the rest."""
     placed = load(placed_path)
     copies = {}
@@ -37,7 +37,7 @@ def write_broken(placed_path, tree_path, margin, folder):
     record["gating_worst_ps"] = placed["gating_worst_ps"] - margin - 1
     copies["loss"] = record
     record = load(tree_path)
-    record["gate_distance_worst_um"] = 40.0
+    record["gate_distance_worst_um"] = 40.0 if reach is None or reach < 40.0 else reach + 15.0
     copies["distance"] = record
     record = load(tree_path)
     record["memory_branch_faults"] = ["u_pulse_adder.u_pulse_ram.u_macro/clk under a register gate"]
@@ -75,7 +75,7 @@ def main():
                         help="write broken copies of the tree record for the self-test, and judge nothing")
     args = parser.parse_args()
     if args.broken:
-        return write_broken(args.placed, args.tree, args.margin, args.broken)
+        return write_broken(args.placed, args.tree, args.margin, args.broken, args.reach)
 
     try:
         placed = load(args.placed)
