@@ -79,6 +79,22 @@ penkridge_cfr_16,setup_slack_ns,0.053417
 penkridge_cfr_16,synth_cells,61003
 penkridge_cfr_16,timed_endpoints,53044
 penkridge_cfr_16,wire_length_um,435459
+penkridge_cfr_17,bench_latency_cycles,1364
+penkridge_cfr_17,bench_pick_cycles,22
+penkridge_cfr_17,bench_window_cycles,448
+penkridge_cfr_17,cell_area_um2,10934.8
+penkridge_cfr_17,core_area_um2,24751
+penkridge_cfr_17,die_area_um2,26161
+penkridge_cfr_17,die_aspect,1.50075
+penkridge_cfr_17,excepted_endpoints,0
+penkridge_cfr_17,exceptions,2
+penkridge_cfr_17,hold_slack_ns,0.009906
+penkridge_cfr_17,period_ns,1.0173
+penkridge_cfr_17,power_mw,33.2047
+penkridge_cfr_17,setup_slack_ns,0.030541
+penkridge_cfr_17,synth_cells,61579
+penkridge_cfr_17,timed_endpoints,53070
+penkridge_cfr_17,wire_length_um,439067
 penkridge_cfr_983,bench_latency_cycles,1364
 penkridge_cfr_983,bench_pick_cycles,22
 penkridge_cfr_983,bench_window_cycles,448
