@@ -127,3 +127,24 @@ r17-gate-check-selftest:
 	        || { cat $(R17_GATE_SELFTEST)/$$fault.log; echo "gate margin failed on $$fault without naming it"; exit 1; }; \
 	    echo "gate margin failed on a broken $$fault record, as it should"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Pick loop's common clock point
+# ----------------------------------------------------------------------------
+
+# For the pick loop's worst paths on the routed block: the last clock cell
+# that launch and capture share, the cells below it on each side and its
+# late arrival at the slow corner
+COMMON_POINT_REPORT ?= $(FLOW_BUILD)/gates/common_point.txt
+COMMON_POINT_PATHS  ?= 10
+
+.PHONY: common-point
+
+common-point:
+	test -f $(FINAL_ODB) || { echo "common-point: no $(FINAL_ODB)"; exit 1; }
+	mkdir -p $(dir $(COMMON_POINT_REPORT))
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/gates/common_point.tcl RUN_LOG_NAME_STEM=common_point \
+	    GATE_ODB=$(FINAL_ODB) GATE_SPEF=$(ORFS_RESULTS)/6_final.spef COMMON_POINT_REPORT=$(COMMON_POINT_REPORT) \
+	    COMMON_POINT_PATHS=$(COMMON_POINT_PATHS) FLOW_SDC_FILE=$(CONSTRAINTS)/penkridge_cfr.flow.sdc \
+	    > $(COMMON_POINT_REPORT:.txt=.log) 2>&1 || { tail -n 20 $(COMMON_POINT_REPORT:.txt=.log); exit 1; }
+	cat $(COMMON_POINT_REPORT)

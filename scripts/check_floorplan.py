@@ -484,7 +484,7 @@ def check_scan(report, block):
             master = inst.getMaster()
             inputs = [t for t in inst.getITerms() if t.isInputSignal()]
             outputs = [t for t in inst.getITerms() if t.isOutputSignal()]
-            if repeater(master) is not None and len(inputs) == 1 and len(outputs) == 1 and depth < 8:
+            if repeater(master) is not None and len(inputs) == 1 and len(outputs) == 1 and depth < 32:
                 if outputs[0].getNet() is not None:
                     found += loads_through_buffers(outputs[0].getNet(), depth + 1)
             else:
@@ -495,7 +495,7 @@ def check_scan(report, block):
         ports = [plain(bterm.getName()) for bterm in net.getBTerms()]
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if iterm.isInputSignal() and repeater(inst.getMaster()) is not None and depth < 8:
+            if iterm.isInputSignal() and repeater(inst.getMaster()) is not None and depth < 32:
                 output = next((t for t in inst.getITerms() if t.isOutputSignal()), None)
                 if output is not None and output.getNet() is not None:
                     ports += ports_through_buffers(output.getNet(), depth + 1)
