@@ -7,7 +7,7 @@ R17_CONSTRAINTS = $(PROJECT_ROOT)/constraints/penkridge_cfr_983
 
 # Release 1.6's context with the grade's constraints, configuration and
 # sign-off configuration. The abstract's pin table stays release 1.5's,
-# which release 1.6's LEF equals.
+# which release 1.6's LEF equals, and is shown under release 1.5's name.
 R17_CONTEXT = FLOW_BUILD=$(R17_BUILD) RTL_FILES="$(R17_RTL_FILES)" \
               CONSTRAINTS=$(R17_CONSTRAINTS) \
               FLOW_CONFIG=$(R17_CONFIG) \
@@ -15,7 +15,7 @@ R17_CONTEXT = FLOW_BUILD=$(R17_BUILD) RTL_FILES="$(R17_RTL_FILES)" \
               CTS_HOOKS="$(CTS_HOOKS) $(R16_GATE_HOOKS)" \
               SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(R17_NAME).toml VT_RECOVERY=1 \
               VIEWS_DESIGN_FILE=$(R17_DESIGN) PIN_TABLE=$(PROJECT_ROOT)/doc/pin_table_15.rst \
-              PIN_TABLE_SHOWN=build/r16/handoff/penkridge_cfr.lef XCHECK_EGRESS=$(R17_BUILD)/rtl/cfr_egress.sv \
+              PIN_TABLE_SHOWN=build/r15/handoff/penkridge_cfr.lef XCHECK_EGRESS=$(R17_BUILD)/rtl/cfr_egress.sv \
               READIN_TOP_NETLIST=$(PROJECT_ROOT)/tests/fixtures/cfr_path_top_43.v \
               EQUIV_CLONED_GATES=allow
 

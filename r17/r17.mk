@@ -80,3 +80,27 @@ r17-ci: r17-rtl-compare
 
 include $(PROJECT_ROOT)/r17/layout.mk
 -include r17/verify.mk
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Units, spares and density of the final layout, and the routed block with
+# its clock tree
+.PHONY: r17-picture
+
+R17_PICTURES = $(R17_BUILD)/pictures
+
+r17-picture: $(R17_BUILD)/final/penkridge_cfr.def
+	mkdir -p $(R17_PICTURES)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_WIDTH=1200 \
+	    LAYOUT_PNG=$(R17_PICTURES)/units.png LAYOUT_SPARES_PNG=$(R17_PICTURES)/spares.png \
+	    LAYOUT_DENSITY_PNG=$(R17_PICTURES)/density.png \
+	    openroad -no_splash -exit $(PROJECT_ROOT)/scripts/layout_picture.tcl > $(R17_PICTURES)/units.log 2>&1 \
+	    || { tail -n 20 $(R17_PICTURES)/units.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< \
+	    PICTURE_PNG=$(R17_PICTURES)/routed.png PICTURE_CLOCK_PNG=$(R17_PICTURES)/clock.png \
+	    PICTURE_M7_PNG=$(R17_PICTURES)/m7.png \
+	    openroad -no_splash -exit $(PROJECT_ROOT)/flow/finish_picture.tcl > $(R17_PICTURES)/routed.log 2>&1 \
+	    || { tail -n 20 $(R17_PICTURES)/routed.log; exit 1; }
+	ls $(R17_PICTURES)/*.png
