@@ -215,7 +215,7 @@ output bit or a cycle.
    inverse root's loader requests, the rows computed                feeds the bank, or a flop of its own clients'     and 1.5 with every status
    during the picks, the kernel writes between windows              work, written beside the bank in sections 12.2    word equal to 1.5's, the
    and the adder's result copy at the slot start                    to 12.6                                           lockstep checker
-42 A unit gated whole missed its synchronous reset, and    serious  Registers with a reset stay on ``clk``; those    four-state checks, case
+42 A unit gated whole missed its synchronous reset, and    serious  Registers with a reset stay on ``clk``; those     four-state checks, case
    its valid pipelines kept unknown values                          gated in the configuration are forced open in     ``r16/reset_phases`` from
                                                                     reset
                                                                                                                       random start states
@@ -231,7 +231,7 @@ output bit or a cycle.
 45 The whole run's power counts 831 cycles of reset,       serious  The steady part's power is reported beside the    the steady-part power check
    configuration and idle tail                                      sign-off's figure and held to 35.0 mW             on three cases
 46 The plan compared its saving with the whole run only,   serious  Section 12.8 gives the steady part of release     run 1101, the steady-part
-   and its units' duties rested on three different bases           1.5 and the duties of one window (run 1101) for   power check
+   and its units' duties rested on three different bases            1.5 and the duties of one window (run 1101) for   power check
                                                                     every unit, and the expected steady part of 1.6
 47 A delayed enable of a bank that keeps its ``if`` was    minor    The ``if`` is a one-cycle pulse, so the delayed   enable mutants
    said to go unseen (pick word) or to load late (word 2);          gate never loads the bank; every such mutant is
@@ -245,7 +245,7 @@ output bit or a cycle.
    reader conditions for every reader, which was written            readers outside each unit
    for two banks only
 51 Existing gate enables and memory input pins now launch  minor    These paths join the checks after the clock tree  the post-tree timing report
-   from newly gated leaves, and were not on the timing list                                                           against release 1.5
+   from newly gated leaves, not on the timing list                                                                    against release 1.5
 52 The queue head's safe read changes a D expression for   minor    The proof assumes ``queue_head < 6``, which an    the solver's proof, the
    the unreachable heads 6 and 7                                    assertion covers                                  assertion
 == ======================================================= ======== ================================================= ===========================
@@ -253,3 +253,64 @@ output bit or a cycle.
 The tests and runs of rows 41 to 45 and 47 to 52 are recorded in runs 1102 and 1103, and
 row 46 in runs 1101 and 1103. The delayed-enable mutants of rows 47 to 49 were caught as
 the rows state, and the proof of row 52 holds with its assumption (run 1102).
+
+9 Release 1.7
+=============
+
+Release 1.7 is release 1.6's RTL laid out at 983.04 MHz (Penkridge-CFR Block
+Specification, section 12.9). Rows 53 to 57 are the plan's findings 24 to 28. The first
+draft of the tree plan, with one root buffer a pipeline, was then read with the
+specification, the records of releases 1.2 and 1.6 and the trials of run 1201, for
+faults between the parts at the faster clock, before the layout. Rows 58 to 70 are that
+reading's findings 29 to 41. The reading found that the draft answered findings 24 to 26
+in part and 27 and 28 not at all. The roots were later left out on the post-tree power
+stop (run 1201), which changes the fixes of rows 53 and 58 to 60.
+
+== ======================================================= ======== ================================================= ===========================
+#  Failing case                                            Severity Fix                                               Covered by
+== ======================================================= ======== ================================================= ===========================
+53 One root per unit splits the pick loop again: its       serious  Open in part. A root for the whole loop was laid  the loop's paths after the
+   launch and capture share only the top tree                       out and left out on power (35.07 to 35.15 mW at   tree and routed, the stop's
+                                                                    the tree step); the loop keeps release 1.6's      self-test on a seeded loss
+                                                                    tree, its gates take their own latencies, and     and on a path under the
+                                                                    the stop also fails under 0 ps                    floor (runs 1201, 1202)
+54 Gates at the unit roots take time from their enables    serious  Every gating check under 60 ps after the tree is  the tree step's record of
+                                                                    judged by the margin, and a gate with a late      each gate with its lead
+                                                                    enable (under 30 ps) is split into leaves; none   (run 1202)
+                                                                    is late at the grade
+55 The steady-part margin cannot pay for the tree          serious  The steady part is simulated after the tree and   the post-tree power stop,
+                                                                    the layout stops over 35.0 mW; the forms that     power by window with the
+                                                                    stopped were left out                             tree by branch (run 1202)
+56 The loader's window copy loses release 1.5's fix        serious  The window gate is split into leaf copies that    hold buffers from the
+                                                                    the unit leaf step moves above the ingress's      ingress to the loader
+                                                                    gate                                              (runs 1201, 1202)
+57 An eighth lane runs ``make signoff`` out of memory      serious  Layouts take slots of their own                   one clean ``make signoff``
+                                                                    (``LAYOUT_SLOTS``) beside the sign-off and power  of eight with memory
+                                                                    slots; the post-tree power run takes one too      sampled each minute
+58 The placement latencies were release 1.6's class        serious  Each gate takes its own latency from the adopted  the tree step's per-gate
+   figures; on the planned tree single gates were up to             tree (``r17/gate_latency.tsv``)                   judgement (run 1202)
+   94 ps off their class
+59 The planned tree (trial G) tripped its own power stop   serious  The roots are left out; repair margin and SLVT    the post-tree estimate and
+   (35.09 mW) and no routed figure of it existed                    floor 25 ps; routed power of trial G measured     routed power (runs 1201,
+                                                                    (34.87 mW steady, 0.22 mW under its estimate)     1202)
+60 The roots leave the hold buffers within a unit where    serious  Open: a cure needs successive stages behind one   hold buffers by class
+   they were (864 in A, 839 in G)                                   gate or gates at one level, at a power cost that  (run 1202)
+                                                                    the trials showed the budget cannot pay
+61 The window copy kept the form that failed at the        serious  Split into leaf copies, moved above the           ingress to loader hold
+   grade (917 and 374 buffers)                                      ingress's gate                                    buffers (run 1202)
+62 The stop judged only the worst gating check             minor    Each check under 60 ps after the tree is judged   the stop's self-test
+                                                                    by the margin
+63 The memory branches' roots are not enforced             minor    Open; without roots the memory branches hang as   memory input hold buffers
+                                                                    in release 1.6, and their hold class is reported  (run 1202)
+64 A root pattern that misses its units went unseen        minor    Any clock pin left on the clock net that          the tree step of trials
+                                                                    ``TREE_ROOT_KEEP`` does not name stops the step   G to P6 (run 1201)
+65 Pipelines that exchange data every cycle part at the    minor    Without roots the pipelines share the tree as in  sign-off hold at both
+   clock pin, and hold was counted at FF only                       release 1.6; hold is signed off at FF and SS      corners (run 1202)
+66 The rule for a late gate was not defined                minor    A gating check under 30 ps after the tree; the    section 12.9
+                                                                    copies are ICGx4
+67 The lower repair margin was not in the plan             minor    Stated with its reason; the stop's floor of 0 ps  section 12.9
+68 The post-tree power run took no slot                    minor    It runs in a power slot                           ``make signoff``
+69 The spare flops' reach under the roots was not stated   minor    Without roots the free-running nets are release   the spare check (run 1202)
+                                                                    1.6's, and the reach is measured as before
+70 Some figures of the draft had no source or mixed stages minor    Corrected, each with its run                      section 12.9
+== ======================================================= ======== ================================================= ===========================

@@ -486,3 +486,45 @@ each later loader register, in groups of at most 16, on a new leaf driven from t
 above the ingress's clock gate, no later than its launch register. It moved 210
 registers onto 24 leaves, and the hold buffers between the two units fell from 266 to
 0 (run 1002).
+
+12 Release 1.7
+==============
+
+Release 1.7 keeps release 1.6's floorplan whole: outline, pins, M7 bands, macro places,
+supply grid, spare islands and scan settings (``r16/floorplan.mk``), so its abstract
+drops into release 1.6's place at the top. What changes is the clock tree of section
+12.9 of the specification. The figures below are from the development build of run
+1202.
+
+12.1 Clock tree
+---------------
+
+The gates hang on the clock pin's tree as in release 1.6, and the loader's window gate is
+split into 14 ICGx4 leaf copies, which the unit leaf step moved above the ingress's gate.
+The tree and the hold buffers compare with earlier releases as listed below (hold
+buffers at FF in func on the routed block).
+
+================================== =========== =========== =========== ===========
+Figure                             Release 1.2 Release 1.5 Release 1.6 Release 1.7
+================================== =========== =========== =========== ===========
+clock                              983.04 MHz  860.16 MHz  860.16 MHz  983.04 MHz
+hold buffers, ports                206         170         158         454
+hold buffers, memory inputs        49          29          30          122
+hold buffers, scan stitch          187         126         170         229
+hold buffers, within a unit        262         215         1,201       1,076
+hold buffers, across units         332         21          222         161
+hold buffers, total                1,036       561         1,781       2,042
+of these, ingress to loader        -           0           88          148
+power of the hold buffers          -           0.34 mW     0.83 mW     0.77 mW
+register clock skew (sign-off)     30.2 ps     31.5 ps     48.9 ps     89.9 ps
+clock group, workload, whole run   -           5.10 mW     2.75 mW     3.06 mW
+================================== =========== =========== =========== ===========
+
+Against release 1.6's flow at the grade (run 1201, trial A: 2,288 buffers, 917 of them
+from the ingress to the loader), the split window gate took the ingress-to-loader class
+to 148, and the hold buffers' power from 1.31 to 0.77 mW. The buffers within a unit stay
+where release 1.6 left them, because successive stages still hang behind gates whose
+branches part high in the tree; the roots that were to cure this cost more power than
+the budget allowed (section 12.9). The port class grew from 178 (trial A) to 454. The
+sign-off's register skew of 89.9 ps, against 48.9 ps in release 1.6, was not analysed;
+the port skew is 27.0 ps against its limit of 50.9 ps (run 1202, ``clocks``).

@@ -840,6 +840,81 @@ mW over its steady part by the project's power run, and 30.74 mW by the sign-off
 1103). The clock tree gave 2.40 mW of the 9.06 mW saved, since most of its buffers fed
 the ungated leaves and now sit below the gates.
 
+12.9 Clock tree of release 1.7
+------------------------------
+
+Release 1.7 is release 1.6's RTL at 983.04 MHz (1,017.3 ps), and its tree is release
+1.6's with four changes made for the grade: the loader's window copy is clocked beside
+the ingress that feeds it, every gate takes its own placement latency from the tree, the
+tree step judges every gate, and the steady part's power is checked after the tree.
+
+Each register gate hangs on the clock pin's tree at the head of its bank's subtree,
+beside its bank, where the tree builder puts it. The memory gates keep their own branches
+at their macros' pins, hung after the tree beside their nearest registers.
+
+The loader's window gate (217 registers, which take the ingress's candidate list) is
+split into ICGx4 copies of at most 16 registers, each a leaf of the tree beside its group.
+The unit leaf step then moves each copy whose registers are later than their ingress
+launch to the net above the ingress's gate. A gate whose enable is late, with a gating
+check under 30 ps after the tree, would be split the same way. At the grade none is: the
+worst gating check after the tree was 44.8 ps or more in every layout of run 1201.
+
+The plan first gave each pipeline a root buffer of its own (pick loop, solver, pulse
+adder, stream, egress and configuration), so that a pipeline's paths would share their
+clock down to that root (``TREE_ROOTS`` in ``flow/gates/tree_plan.tcl``). The roots were
+laid out in four forms and left out, because each put the workload's steady part over
+35.0 mW at the tree step. The ungated registers, spread over six subtrees, took 187 leaf
+buffers against 73 and 0.90 mW against 0.59. The estimates are listed below (run 1201).
+
+=========================================== =================== =====================
+Tree                                        Steady part, mW     Clock group, mW
+=========================================== =================== =====================
+six roots (trial G)                         35.09               3.59
+six roots, 25 ps repair margin (trial P2)   35.15               3.61
+six roots, power recovery, clusters of 32   35.07               3.56
+roots for the pick loop and stream only     35.07               3.51
+no roots, the window gate split (adopted)   34.87               3.39
+=========================================== =================== =====================
+
+Splitting more gates costs power too, because the tree above the copies then runs in
+every cycle. The pick loop's gates split as leaves took the estimate to 35.73 mW, and
+every gate split as leaves added 2.29 mW to the routed clock group over the whole run
+(run 1201, trials H and E).
+
+At placement the clocks are ideal, and each gate's clock pin takes the latency that the
+adopted tree gave it against the registers' mean arrival, gate by gate
+(``r17/gate_latency.tsv``, written by ``make r17-gate-latency-table`` from the tree step
+of run 1201's trial A2). By class the gates spread widely on that tree, as listed below
+in ps, so a latency by class would be up to 87 ps off for a single gate.
+
+=================== ===== ====== ====== ======
+Class               Gates Mean   Least  Most
+=================== ===== ====== ====== ======
+memory gates        13    -130.3 -216.8 -74.1
+up to 24 registers  29    -81.4  -142.0 -31.9
+25 to 256 registers 129   -86.4  -115.9 -61.5
+over 256 registers  8     -134.9 -165.7 -113.1
+=================== ===== ====== ====== ======
+
+The layout stops after the tree on any of these:
+
+- the worst gating check or the worst pick loop path lost more than 30 ps against
+  placement, or either ends under 0 ps;
+- any gating check under 60 ps after the tree lost more than 30 ps;
+- a register gate stands over 45 um from its bank, or a memory clock pin hangs under a
+  register gate;
+- the workload's steady part, simulated on the tree step's netlist with wires estimated
+  from placement, is over 35.0 mW.
+
+The margin of 30 ps is the tree's skew bound of 25 ps and 5 ps of wire, as in release
+1.6, and holds at the grade because each gate now has its own latency. The reach is
+release 1.6's 25 um raised to 45 um, because the unit leaf step hangs the loader's first
+stage registers beside the ingress, 41 um from their gate. The repairs keep 25 ps of setup
+slack in hand, and the SLVT recovery the same floor, against release 1.6's 45 ps. At the
+grade release 1.6's flow met setup by 45.2 ps in the flow and 48.8 ps at sign-off with
+the larger margin (run 1201, trial A), and the floor of 0 ps after the tree stands for the
+margin that was given up.
+
 13 Unit interfaces
 ==================
 
