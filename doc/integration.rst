@@ -267,6 +267,36 @@ new gates stand in the tree. A top balanced for release 1.5 gets the latency of 
 views from the read-in (section 8), which passes with it at both corners. The drop is
 0.86% of the supply as before, at 8.97 mW less current.
 
+6.7 Release 1.7
+---------------
+
+Release 1.7 is release 1.6's RTL laid out afresh at 983.04 MHz in release 1.6's outline,
+pins, M7 bands, macro places, grid and spares. Its function, status words, cycle counts
+and every output beat are release 1.6's, and its port budgets stay 523 ps in and 465 ps
+out, so the top's paths to the neighbours keep their time while the cycle is 145 ps
+shorter. Its LEF abstract is release 1.6's byte for byte, and release 1.5's fixture top
+of 43 bands reads its views at 983.04 MHz without an edit (run 1202).
+
+At the top, release 1.7 differs from release 1.6 in the items below.
+
+================== ================================= =================================
+Item               Release 1.6                       Release 1.7
+================== ================================= =================================
+clock              860.16 MHz (1,162.6 ps)           983.04 MHz (1,017.3 ps)
+power on the       30.74 mW (sign-off), 31.98 mW     33.21 mW (sign-off), 34.64 mW
+workload           over the steady part              over the steady part
+clock tree path    176.4 to 311.2 ps slow,           173.2 to 335.9 ps slow,
+                   107.2 to 197.4 ps fast            105.8 to 213.8 ps fast
+static drop        0.86%                             0.92%
+Liberty, SPEF,     release 1.6's                     release 1.7's (section 7.2)
+netlist, GDS
+================== ================================= =================================
+
+The outline, pins, bands, grid, spare cells (912) and scan chains (eight of 1,600) stay.
+The clock tree paths are those that the read-in found in the views (section 8). A top
+that drops release 1.7 into release 1.6's place must itself close at 983.04 MHz, and
+reads the new latencies from the views.
+
 7 Hand-off views
 ================
 
@@ -445,6 +475,13 @@ largest hold at an input           220.1 ps (``s_axis_tdata[31]``) 140.5 ps (``s
 Release 1.6's read-in at the same fixture top passes with the worst difference at
 -2.0 ps (slow, ``s_axis_tlast`` setup) and +2.2 ps (fast, ``s_axis_tlast`` hold), and
 its clock tree path at the top lies within 0.7 ps of the block's own (run 1103).
+
+The views of release 1.7 are written in the same way from its ``func`` constraints at
+1,017.3 ps. Its read-in at the same fixture top at 983.04 MHz passes with the worst
+difference at -1.8 ps (slow) and -1.7 ps (fast), both at ``s_axis_tdata[31]`` setup,
+and its clock tree path at the top lies within 0.9 ps of the block's own, 173.2 to
+335.9 ps slow and 105.8 to 213.8 ps fast (run 1202). The other figures of the table
+above were not read from release 1.7's views.
 
 The hold values at the inputs are large because the clock reaches the registers only
 after the block's tree. A top that clocks the block early by the tree's delay, so that
@@ -769,6 +806,12 @@ Fault                 Broken view                                   Part that fa
 
 9 Release
 =========
+
+Release 1.7 is release 1.6's RTL at 983.04 MHz (section 6.7), signed off with its own
+configuration (``signoff/penkridge_cfr_17.toml``) on the development build (run 1202).
+It is the 983.04 MHz grade for a top on release 1.5's footprint; release 1.2, with the
+full-range output and no spares, stays only for a top on release 1.4's. Its release run,
+one ``make signoff`` of all eight releases from a clean checkout, is run 1203.
 
 Release 1.6 is release 1.5 with its register banks clock gated (section 6.6), signed off
 with its own configuration (``signoff/penkridge_cfr_16.toml``). It takes release 1.5's

@@ -9,7 +9,22 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Routed block of release 1.6, registers coloured by unit](runs/layout.png)
 
-**State: release 1.6, signed off.** Release 1.6 is release 1.5's function, bit for bit
+**State: release 1.7 laid out and signed off on the development build; its release run
+from a clean checkout is recorded in run 1203.** Release 1.7 is release 1.6's RTL,
+unchanged (a byte compare runs in `make signoff`), laid out afresh at 983.04 MHz
+(1,017.3 ps) in release 1.6's outline, pins, M7 bands, macro places, grid and spares, so
+that it takes release 1.6's place at a top whose path runs the stream faster. It is the
+983.04 MHz grade for a top on release 1.5's footprint; release 1.2 (full-range output, no
+spares) stays only for a top on release 1.4's. On the development build (run 1202) the
+sign-off passed with 29 checks: setup +30.5 ps at SS, hold +9.9 ps at FF, 33.21 mW on the
+workload, and 34.64 mW over its steady part by the project's own power run, against 35.0
+mW for both. Its clock tree is release 1.6's with the loader's window gate split into
+leaf copies beside the ingress, a latency for each gate at placement from the tree, and
+a stop after the tree on each gate's check and on the steady part's power (specification,
+section 12.9); one root buffer a pipeline, the plan's first form, was laid out four times
+and left out on power (run 1201). Release 1.7's commit is that of run 1203.
+
+**Release 1.6, signed off.** Release 1.6 is release 1.5's function, bit for bit
 and cycle for cycle, with 79 more clock gates, so that 12,027 of its 12,800 flip-flops
 sit behind gates (5,132 in release 1.5), laid out in release 1.5's outline, pins, M7
 bands and macro places (runs 1101 to 1104). It draws 30.74 mW on the workload by the
@@ -76,6 +91,7 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 29,932 um2 | 1.12% | 52.3% | 901, 902 |
 | 1.5 | `signoff/penkridge_cfr_15.toml` | 758e01a | 860.16 MHz | +53.7 ps | +9.9 ps | 39.7 mW | 0.86% | 60,807, and 912 spares | 26,161 um2 | 0.31% | 52.2% | 1001 to 1004 |
 | 1.6 | `signoff/penkridge_cfr_16.toml` | ed400be | 860.16 MHz | +53.4 ps | +9.4 ps | 30.7 mW | 0.86% | 61,003, and 912 spares | 26,161 um2 | 1.31% | 52.6% | 1101 to 1104 |
+| 1.7 | `signoff/penkridge_cfr_17.toml` | run 1203 | 983.04 MHz | +30.5 ps | +9.9 ps | 33.2 mW | 0.92% | 61,579, and 912 spares | 26,161 um2 | 1.71% | 53.3% | 1201 to 1203 |
 
 Cells are the synthesized count of the configuration's RTL; the spare cells of
 releases 1.3 and 1.5 are placed with the design and counted apart. Release 1.5's
@@ -92,8 +108,9 @@ of release 1.4 with its spare cell list, the used spares marked, and its list of
 masks, `make handoff RELEASE=1.3` those of release 1.3, `make handoff` those of release 1.1,
 `make handoff RELEASE=1.2` those of the grade and `make handoff RELEASE=1.0` those of
 1.0. `make handoff RELEASE=1.5` delivers release 1.5's views with its spare cell list,
-and `make handoff RELEASE=1.6` release 1.6's. Release 1.6 takes release 1.5's place at
-the top, and its power, by group and by unit over the workload, is listed further below.
+`make handoff RELEASE=1.6` release 1.6's and `make handoff RELEASE=1.7` release 1.7's.
+Release 1.7's figures are those of its development build (run 1202). Release 1.6 takes
+release 1.5's place at the top, and its power, by group and by unit over the workload, is listed further below.
 The integration notes give the spare cells and the procedure of a metal-only fix
 (section 7.6), and what differs at the top between releases 1.4 and 1.5 (section 6.5).
 
@@ -152,6 +169,39 @@ The own run reads 0.1 mW above the sign-off's whole-run figure, from switching p
 Each figure names the run that gave it (records in `runs/`). Figures that rest on the
 memories' typical-only views (timing, power and drop through the macros) are
 estimates.
+
+### Release 1.7
+
+Figures are release 1.7's development build (run 1202), with release 1.6's in
+parentheses where it differs.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| RTL | release 1.6's, unchanged | 18 files byte for byte equal | 1202 (`r17-rtl-compare`) |
+| Function, bit for bit against the model | every run passes | 12 of 12 runs of release 1.4's cases on the RTL, synthesis and final netlist | 1202 (`bench`, `gatesim`) |
+| The locked cases of releases 1.4, 1.5 and 1.6 on both netlists | every run passes | 36 of 36 | 1202 (`netlist-cases-r17`) |
+| Pick iteration, latency, slot | 22, 1,850, 448 cycles | 22, 1,364, 448 | 1202 (`goals`) |
+| Clock | 983.04 MHz | 1,017.3 ps | 1202 |
+| Setup, SS, func and shift | slack >= 0 | +30.5 ps (+53.4 at 860.16 MHz), +2,387.6 ps | 1202 |
+| Hold, FF and SS | slack >= 0 | +9.9 ps, +27.0 ps | 1202 |
+| Clock tree | built tree, slew at most 60 ps, port skew at most 50.9 ps | register skew 89.9 ps (48.9), port skew 27.0 ps, slew 41.4 ps | 1202 (`clocks`) |
+| Tree step | each gating check and the pick loop lose at most 30 ps, none under 0 ps; steady part at most 35.0 mW | gating +76.7 to +61.0 ps, loop +37.1 to +45.1 ps; 34.88 mW estimated | 1202 |
+| Tree and hold buffers | about 4.1 mW | 3.06 + 0.77 = 3.83 mW (whole run) | 1202 |
+| Hold buffers | by class | 2,042 (1,781): ingress to loader 148 (88), within a unit 1,076 (1,201) | 1202 |
+| Static IR drop | at most 2% per rail | 0.92% | 1202 (`ir`) |
+| Power on the workload | at most 35.0 mW | 33.21 mW (30.74 at 860.16 MHz) | 1202 (`power`) |
+| Power over the workload's steady part | at most 35.0 mW | 34.64 mW (31.98); crowded 24.74, random 22.03 | 1202 (own check) |
+| DRC, LVS, routing | clean | 0 judged markers in 56 sampled windows; LVS and routing pass | 1202 |
+| Die outline | 26,160 to 26,163 um2, aspect 1.49 to 1.51 | 26,161 um2, 1.501 | 1202 (`goals`) |
+| Frozen against release 1.6 | ports, pins, pin order, outline | 0 changes; LEF byte for byte release 1.6's | 1202 (`frozen`) |
+| Spare cells | as release 1.6 | 912 cells in 38 islands, reach 27.1 um | 1202 own checks |
+| SLVT share | at most 25% of cells | 1.71% of 69,218 placed cells (1.31%); 22.7 against 2.2 nW a cell at TT | 1202 own checks, 1201 |
+| Register-file distance | at most 60 um | 36.6 um (36.1) | 1202 own checks |
+| Scan | eight chains, every flop | eight chains of 1,600, shift passes | 1202 own checks |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 80% | 1202 (`mutants`) |
+| RTL coverage | 90% lines and branches | 99.4%, 95.1% | 1202 (`coverage`) |
+| Routed netlist against the RTL | full proof | the sign-off's `equiv` proves every register; the own full proof ends without an answer (exit 2) on the split gate's copies | 1202 |
+| Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | pass at both corners at 983.04 MHz, slow -1.8 ps, fast -1.7 ps | 1202 |
 
 ### Release 1.6
 
@@ -281,6 +331,31 @@ solver; release 1.5 is about 22% larger (60,807 cells). Its pursuit slot leaves 
 could shrink, with their cost in that slot.
 
 ## Known weaknesses
+
+Release 1.7:
+
+- The own full proof of the routed netlist (the equivalence program's job) ends without
+  an answer: the 13 copies of the split window gate have no partner among the
+  synthesized registers, with the job's pairing of cloned gates and (run 1203) as
+  enables. The sign-off's `equiv` check proves all 12,813 registers' next states and
+  clocks equal to the synthesized netlist, and `rtl` passes.
+- One root buffer a pipeline, which findings 24 and 27 asked for, was laid out in four
+  forms and left out: each put the steady part after the tree at 35.07 to 35.15 mW,
+  over the stop at 35.0 mW, although the estimate reads 0.22 to 0.24 mW above the routed
+  figure. The pick loop keeps release 1.6's tree, and its worst paths share the clock down
+  to a buffer five cells above the registers (run 1202).
+- Hold buffers within a unit (1,076) stay near release 1.6's (1,201), and the register
+  skew at sign-off is 89.9 ps against 48.9 ps, not analysed. The port class grew to 454
+  buffers, with 10 and 12 on `scan_in[0]` and `scan_in[1]`.
+- The copy's registers to their readers were not counted as a hold class of their own,
+  and hold buffers are counted at FF only.
+- The memory branches' place in the tree is not checked beyond release 1.6's rule (no
+  memory pin under a register gate).
+- The post-tree stop judges a gating check only where it ends under 60 ps, and the
+  register gates' reach was raised from 25 to 45 um for the loader's first stage.
+- The steady part is 34.64 mW against 35.0 mW: a layout that moves it by the 0.2 mW seen
+  between placements can fail the own check.
+- CI runs release 1.7's synthesis, placement and early sign-off only.
 
 Release 1.6:
 
@@ -492,6 +567,12 @@ programs listed with their versions in `tools/README.rst`.
     make r16-final     # release 1.6 from its synthesis to GDS into build/r16/final;
                        # any flow or check target runs on it as r16-TARGET
     make handoff RELEASE=1.6  # release 1.6's views and spare list into build/r16/handoff
+    make r17-final     # release 1.7 at 983.04 MHz: synthesis, tree step, power after the
+                       # tree, then routing to GDS into build/r17/final; any flow or check
+                       # target runs on it as r17-TARGET
+    make handoff RELEASE=1.7  # release 1.7's views and spare list into build/r17/handoff
+    make netlist-cases-r17    # the locked cases of 1.4 to 1.6 on release 1.7's netlists
+    make r17-gate-check-selftest  # the tree step's judgement fails on six broken records
     make power-window  # power by group, unit and clock branch of a routed block over the
                        # whole run and the steady part of three cases (RELEASE=1.6)
     make register-duty # each register's load duty, flops and clock gate (release 1.5)
@@ -500,8 +581,9 @@ programs listed with their versions in `tools/README.rst`.
     make enable-mutants-r16  # each new gate's enable one cycle late and cut short
     make r16-changed   # mutants and coverage of release 1.6's changed units
     make signoff       # every release from the sources to GDS, the sign-off command,
-                       # the own checks and the equivalence proof on each, in five lanes
+                       # the own checks and the equivalence proof on each, in six lanes
     make sim           # every testbench run in the simulator, without the sign-off command
 
-`make test` is the test command that CI runs, followed by `make r16-flow-ci`. The
+`make test` is the test command that CI runs, followed by `make r16-flow-ci` and `make
+r17-ci` (release 1.7's synthesis, placement and early sign-off). The
 programs of each step are listed in `tools/README.rst`.
