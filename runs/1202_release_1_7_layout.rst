@@ -111,8 +111,10 @@ and their self-tests, and the power by window with the steady part held to 35.0 
 The LEF abstract is release 1.6's byte for byte.
 
 The full proof of the routed netlist against the synthesized one ended without an
-answer (exit 2) twice: the 13 copies of the split window gate have no partner among the
-synthesized registers, which the job's pairing of cloned gates did not change. The
+answer (exit 2) three times: the 13 copies of the split window gate have no partner among
+the synthesized registers, and 7,144 registers of the reference stay unrelated. Neither
+the job's pairing of cloned gates nor, in a copy of the job, the library gates read as
+enables changed that. The
 sign-off's ``equiv`` and ``rtl`` checks passed on the same netlist.
 
 The first floorplan check of this build failed two scan chains wrongly: the hold repair

@@ -335,9 +335,10 @@ could shrink, with their cost in that slot.
 Release 1.7:
 
 - The own full proof of the routed netlist (the equivalence program's job) ends without
-  an answer: the 13 copies of the split window gate have no partner among the
-  synthesized registers, with the job's pairing of cloned gates and (run 1203) as
-  enables. The sign-off's `equiv` check proves all 12,813 registers' next states and
+  an answer (exit 2): the 13 copies of the split window gate have no partner among the
+  synthesized registers, with the job's pairing of cloned gates and again with the
+  library gates read as enables (a copy of the job on the development build, run 1202),
+  and 7,144 registers of the reference stay unrelated. The sign-off's `equiv` check proves all 12,813 registers' next states and
   clocks equal to the synthesized netlist, and `rtl` passes.
 - One root buffer a pipeline, which findings 24 and 27 asked for, was laid out in four
   forms and left out: each put the steady part after the tree at 35.07 to 35.15 mW,
