@@ -469,7 +469,8 @@ Figure                             1.6, slow                     1.6, fast
 clock tree path, min to max        176.4 to 311.2 ps             107.2 to 197.4 ps
 clock to output, early to late     323.1 to 456.9 ps             193.9 to 264.7 ps
 largest setup at an input          174.6 ps (``scan_en``)        88.7 ps (``scan_en``)
-largest hold at an input           220.1 ps (``s_axis_tdata[31]``) 140.5 ps (``s_axis_tdata[31]``)
+largest hold at an input           220.1 ps                      140.5 ps
+                                   (``s_axis_tdata[31]``)        (``s_axis_tdata[31]``)
 ================================== ============================= =============================
 
 Release 1.6's read-in at the same fixture top passes with the worst difference at

@@ -661,7 +661,7 @@ product     ``product_*``                                           257   ``kern
 rounded     ``rounded_*``                                           87    ``product_valid``           ``rounded_valid``           checked
 update      ``update_*``                                            41    ``rounded_valid``           ``update_valid``            checked
 square      ``square_*``                                            151   ``update_valid``            ``square_valid``            checked
-tree first  ``first_key``, ``first_live``, ``first_index``         306   ``tree_enable``             timer at 2 in ``SELECT``    checked
+tree first  ``first_key``, ``first_live``, ``first_index``          306   ``tree_enable``             timer at 2 in ``SELECT``    checked
 tree second ``second_key``, ``second_live``, ``second_index``       102   ``tree_enable``             timer at 1 in ``SELECT``    checked
 tree final  ``winner_index``, ``winner_live``                       6     ``tree_enable``             ``select_now``              checked
 picks       ``pick_entry``, ``pick_number``                         43    ``select_ahead``            every cycle                 proved
@@ -686,7 +686,8 @@ requests. The banks are listed below.
 =========== ======================================================= ===== =========================== =========================== =======
 Gate        Registers                                               Flops Enable                      Reader condition            Proof
 =========== ======================================================= ===== =========================== =========================== =======
-fetch       ``fetch_op``, ``fetch_pick_index``                      23    ``issue``                   ``fetch_valid || fetch_pick`` checked
+fetch       ``fetch_op``, ``fetch_pick_index``                      23    ``issue``                   ``fetch_valid`` or          checked
+                                                                                                      ``fetch_pick``
 operand     ``operand_op``, ``operand_a``, ``operand_b``,           122   ``fetch_valid``             ``operand_valid``           checked
             ``operand_base``
 product     ``product_op``, ``subtract_*``, ``product_base``,       269   ``operand_valid``           ``product_valid``           checked
@@ -771,7 +772,8 @@ events      ``delayed[0]`` to ``delayed[3]``, their kernel and      184   any ke
 kernel      ``kernel_write_address``, ``kernel_write_data``         40    ``current.kernel &          ``kernel_write_enable``     checked
 write                                                                     current.write``
 commit      ``commit_shift``, ``taps_write_data``                   75    commit select, or reset     every cycle (shift),        checked
-                                                                                                      ``taps_write_enable`` (data)
+                                                                                                      ``taps_write_enable``
+                                                                                                      (data)
 =========== ======================================================= ===== =========================== =========================== =======
 
 Eleven gates hold 834 flops. The candidate gate's enable is the deepest new enable (the
@@ -789,10 +791,10 @@ every register with a reset                            about rule of section 12.
                                                        460
 file winner registers (``winner_*``)                   44    held under ``select_read``, which contains ``go``; they launch the
                                                              loop's winner paths
-``loader_read_ram``, ``residual_pick``,                 about loaded in every cycle, each under 25 flops, a gate saves under
-``lane_entries``, ``next_start``, ``sample_index``,     70    25 uW and would need a checker of its own
-``capture_index``, ``odd_*``, ``last_*``, ``pivot_row``,
-``area``, ``solver_area``
+``loader_read_ram``, ``residual_pick``,                about loaded in every cycle, each under 25 flops, a gate saves under
+``lane_entries``, ``next_start``, ``sample_index``,    70    25 uW and would need a checker of its own
+``capture_index``, ``odd_*``, ``last_*``,
+``pivot_row``, ``area``, ``solver_area``
 ``u_config.delayed`` valid bits, port, delay and beat  about reset registers or ports; the top's input registers take the
 registers                                              170   pins in every cycle
 ====================================================== ===== =================================================================
