@@ -811,8 +811,10 @@ Fault                 Broken view                                   Part that fa
 Release 1.7 is release 1.6's RTL at 983.04 MHz (section 6.7), signed off with its own
 configuration (``signoff/penkridge_cfr_17.toml``) on the development build (run 1202).
 It is the 983.04 MHz grade for a top on release 1.5's footprint; release 1.2, with the
-full-range output and no spares, stays only for a top on release 1.4's. Its release run,
-one ``make signoff`` of all eight releases from a clean checkout, is run 1203.
+full-range output and no spares, stays only for a top on release 1.4's. One ``make
+signoff`` of all eight releases from a clean checkout of commit 6d0b77e gave SIGNOFF PASS
+for each, with its record, but did not end within its session, so release 1.7's release
+run is still to be made (run 1203).
 
 Release 1.6 is release 1.5 with its register banks clock gated (section 6.6), signed off
 with its own configuration (``signoff/penkridge_cfr_16.toml``). It takes release 1.5's

@@ -9,8 +9,10 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Routed block of release 1.6, registers coloured by unit](runs/layout.png)
 
-**State: release 1.7 laid out and signed off on the development build; its release run
-from a clean checkout is recorded in run 1203.** Release 1.7 is release 1.6's RTL,
+**State: release 1.7 laid out and signed off; its release run is not finished.** One
+`make signoff` from a clean checkout of commit 6d0b77e gave SIGNOFF PASS for all eight
+releases, each with its record, but the session ended before its last own checks,
+`--release` and the hand-off of that build (run 1203), so it must be made again. Release 1.7 is release 1.6's RTL,
 unchanged (a byte compare runs in `make signoff`), laid out afresh at 983.04 MHz
 (1,017.3 ps) in release 1.6's outline, pins, M7 bands, macro places, grid and spares, so
 that it takes release 1.6's place at a top whose path runs the stream faster. It is the
@@ -22,7 +24,8 @@ mW for both. Its clock tree is release 1.6's with the loader's window gate split
 leaf copies beside the ingress, a latency for each gate at placement from the tree, and
 a stop after the tree on each gate's check and on the steady part's power (specification,
 section 12.9); one root buffer a pipeline, the plan's first form, was laid out four times
-and left out on power (run 1201). Release 1.7's commit is that of run 1203.
+and left out on power (run 1201). The release run's DEF and netlist of release 1.7 are
+byte for byte the development build's.
 
 **Release 1.6, signed off.** Release 1.6 is release 1.5's function, bit for bit
 and cycle for cycle, with 79 more clock gates, so that 12,027 of its 12,800 flip-flops
@@ -91,7 +94,7 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 29,932 um2 | 1.12% | 52.3% | 901, 902 |
 | 1.5 | `signoff/penkridge_cfr_15.toml` | 758e01a | 860.16 MHz | +53.7 ps | +9.9 ps | 39.7 mW | 0.86% | 60,807, and 912 spares | 26,161 um2 | 0.31% | 52.2% | 1001 to 1004 |
 | 1.6 | `signoff/penkridge_cfr_16.toml` | ed400be | 860.16 MHz | +53.4 ps | +9.4 ps | 30.7 mW | 0.86% | 61,003, and 912 spares | 26,161 um2 | 1.31% | 52.6% | 1101 to 1104 |
-| 1.7 | `signoff/penkridge_cfr_17.toml` | run 1203 | 983.04 MHz | +30.5 ps | +9.9 ps | 33.2 mW | 0.92% | 61,579, and 912 spares | 26,161 um2 | 1.71% | 53.3% | 1201 to 1203 |
+| 1.7 | `signoff/penkridge_cfr_17.toml` | 6d0b77e, release run unfinished | 983.04 MHz | +30.5 ps | +9.9 ps | 33.2 mW | 0.92% | 61,579, and 912 spares | 26,161 um2 | 1.71% | 53.3% | 1201 to 1203 |
 
 Cells are the synthesized count of the configuration's RTL; the spare cells of
 releases 1.3 and 1.5 are placed with the design and counted apart. Release 1.5's
