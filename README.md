@@ -360,6 +360,10 @@ Release 1.7:
 - The steady part is 34.64 mW against 35.0 mW: a layout that moves it by the 0.2 mW seen
   between placements can fail the own check.
 - CI runs release 1.7's synthesis, placement and early sign-off only.
+- In `make signoff`, release 1.7's layout holds a layout slot while its post-tree power
+  run waits for a sign-off slot (about 85 minutes in run 1203), and `make r17-final`
+  runs the post-tree power simulation again on every call, up to date or not.
+- The release run (run 1203) did not end within its session.
 
 Release 1.6:
 
