@@ -1206,7 +1206,9 @@ module cfr_solver #(
     always_ff @(posedge clk) begin
         if (reset_n_q) begin
             single_read: assert (!(result_read_enable && running && op_ready && op_reads_ram));
-            queue_room: assert ({1'b0, queue_count} + {1'b0, push_count} <= 4'(QUEUE_DEPTH));
+            // Occupancy after this cycle: the entry that leaves is read in the cycle in
+            // which its slot may be written again, so the pop counts.
+            queue_room: assert ({1'b0, queue_count} + {1'b0, push_count} - 4'(queue_pop) <= 4'(QUEUE_DEPTH));
             queue_pushes: assert (!(push_valid[LANES] && (|push_valid[LANES-1:0])) && !(residual_any && running && pick_valid));
             results_not_in_use: assert (!(result_read_enable && running && result_read_address[3] == area && pick_present != 8'd0));
             read_not_written: assert (!(solver_read_enable && ram_write_enable && op_address == ram_write_address));
