@@ -104,8 +104,10 @@ output, minimum   0             0             every output
 
 In ``func``, 523 ps of input delay leave 639.6 ps to the first register, less the
 setup uncertainty, and 465 ps of output delay leave 697.6 ps from the last one.
-Every input is sampled by a register and every output comes from one, so only a
-port buffer and a wire lie on these paths.
+Every input but ``scan_en`` is sampled by a register and every output comes from one,
+so only a port buffer and a wire lie on these paths. ``scan_en`` drives the scan enables
+of the flops and the test enables of the clock gates, and is held by case analysis in
+each mode (section 6).
 
 5 Constraints in the layout flow
 ================================

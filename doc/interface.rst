@@ -41,8 +41,9 @@ A cycle carries at most one beat. A beat with TUSER low is a sample, with I in b
 and Q in bits 31:16, and its TLAST is ignored. A beat with TUSER high is a configuration
 word. The sender puts configuration beats in the cycles that carry no sample.
 
-The sender keeps to at most four samples in any seven consecutive cycles. A sample that
-breaks this rule is dropped and counted (Penkridge-CFR Block Specification, section 4.3).
+The sender keeps to at most four samples in any seven consecutive cycles. A sample is
+dropped and counted when four samples were accepted in the six cycles before it
+(Penkridge-CFR Block Specification, section 4.3).
 
 2.2 Configuration packets
 -------------------------
@@ -57,9 +58,16 @@ Item   Name       Data words   Data word content
 ====== ========== ============ ===============================================================
 0x01   threshold  1            bits 15:0, magnitude T in sample LSBs, other bits ignored
 0x02   budget     1            bits 31:0, unsigned pick budget, valid from 1 to 8
-0x03   kernel     256          word d is ``{RQ[d], RI[d]}``, each Q2.14
-0x04   pulse      48           word t holds ``gI[t]`` in bits 13:0 and ``gQ[t]`` in bits 27:14
+0x03   kernel     256          word d is ``{RQ[d], RI[d]}``, each Q2.14, the pulse's
+                               ``g[24 + d] / g[24]`` for d from 0 to 23 and 0 from 24 on
+0x04   pulse      48           word t holds ``gI[t]`` in bits 13:0 and ``gQ[t]`` in bits
+                               27:14, bits 31:28 ignored
 ====== ========== ============ ===============================================================
+
+The kernel entries are the pulse normalized to its centre tap, and the pulse must be
+conjugate-symmetric about tap 24 (``g[24 - d] = conj(g[24 + d])``). Only then do the lanes'
+update and the re-fit match what the pulse adder removes from the samples. A table of the
+pulse's autocorrelation leaves the picked peaks away from the threshold.
 
 A packet with another item, another number of data words, or a budget outside 1 to 8
 is a packet error. Its handling is given below.
@@ -71,7 +79,8 @@ threshold or budget error  ignored, the old value stays, PACKET_ERROR flagged
 kernel of wrong length     entries 0 to 255 of a long packet are written, the table stays
                            unconfigured, PACKET_ERROR flagged
 pulse of wrong length      staging words are overwritten, any armed commit is cancelled,
-                           the pulse table becomes unconfigured, PACKET_ERROR flagged
+                           the pulse table becomes unconfigured at the packet's last beat,
+                           PACKET_ERROR flagged
 unknown item               all its beats ignored, PACKET_ERROR flagged
 reset inside a packet      beats dropped up to and including the first TLAST after reset
 ========================== ===================================================================
@@ -133,7 +142,7 @@ leave unchanged in every release, and TUSER, TLAST and the beat timing are the s
 Release             Sample part     Rule
 =================== =============== =======================================================
 1.0, 1.1, 1.2, 1.3  -32768 to 32767 full range
-1.4                 -32767 to 32767 symmetric: a part that would leave as -32768 (0x8000)
+1.4 to 1.7          -32767 to 32767 symmetric: a part that would leave as -32768 (0x8000)
                                     leaves as -32767 (0x8001), in corrected and
                                     uncorrected windows alike
 =================== =============== =======================================================

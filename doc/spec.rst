@@ -108,7 +108,7 @@ listed below. Predistortion after the block negates and conjugates the samples, 
 Release             Output range    Rule
 =================== =============== =======================================================
 1.0, 1.1, 1.2, 1.3  -32768 to 32767 full range, every part leaves as computed
-1.4                 -32767 to 32767 symmetric, a part of -32768 (0x8000) leaves as -32767
+1.4 to 1.7          -32767 to 32767 symmetric, a part of -32768 (0x8000) leaves as -32767
                                     (0x8001)
 =================== =============== =======================================================
 
@@ -387,7 +387,7 @@ cycles apart, so the read-modify-write pipeline forwards its own results.
 8.2 Uncorrected windows
 -----------------------
 
-A window passes uncorrected, with its samples unchanged (in release 1.4 within the output
+A window passes uncorrected, with its samples unchanged (from release 1.4 within the output
 range of section 3.3) and its status flags set, when:
 
 - the threshold or the budget was unconfigured at its first sample, or the kernel table
@@ -431,6 +431,11 @@ beat arrives.
 9.3 Kernel table
 ----------------
 
+Entry ``R[d]`` holds the pulse normalized to its centre tap, ``g[24 + d] / g[24]`` in Q2.14,
+for ``d`` from 0 to 23, and 0 from 24 on. The pulse must be conjugate-symmetric about tap
+24. Only then do the update of section 5.2 and the re-fit of section 6 remove from each
+candidate what the pulse adder of section 8.1 removes from its sample.
+
 The kernel table is written straight into the kernel RAMs. It is unconfigured from the
 header of a kernel packet until the last beat of a kernel packet of the right length.
 Words beyond entry 255 of a long packet are not written. A window whose pursuit slot
@@ -448,7 +453,8 @@ right length arms a commit. At the next boundary the staging registers are copie
 the pulse RAM, one tap a cycle from the first cycle of the slot, and the window that
 starts correction in that slot passes uncorrected (PULSE_WRITE). The pulse table is
 configured from that commit on. The header of a new pulse packet cancels an armed
-commit, and a pulse packet of the wrong length makes the pulse table unconfigured. A
+commit, and a pulse packet of the wrong length makes the pulse table unconfigured at its
+last beat. Until then a window whose correction slot starts uses the table in force. A
 packet that starts during a commit overwrites each staging word only after the copy has
 read it.
 
