@@ -4,17 +4,18 @@
 
 SIM_THREADS ?= 2
 
-# $(call four_state_run,WORK,TOP,ARGUMENTS): one shell command that compiles
-# and runs TOP from the unknown state in WORK, with its log in WORK/sim.log.
+# $(call four_state_run,WORK,TOPS,ARGUMENTS): one shell command that compiles
+# and runs TOPS (one top, or several with monitors beside the testbench) from
+# the unknown state in WORK, with its log in WORK/sim.log.
 # Timing paths and checks of the cell models are off, so that the netlist
 # runs with zero delay. The exit code is 1 on $fatal or a failed assertion.
 four_state_run = mkdir -p $(1) && cd $(1) && TMPDIR=/tmp poppy sim -nospecify $(3) \
-                 --top $(2) --seed 1 --threads $(SIM_THREADS) > $(1)/sim.log 2>&1
+                 $(addprefix --top ,$(2)) --seed 1 --threads $(SIM_THREADS) > $(1)/sim.log 2>&1
 
-# $(call four_state_cases,WORK,TOP,ARGUMENTS,RUNS): one shell command that
-# compiles TOP once with four_state_run's options and runs it from the current
-# folder once for each line of the file RUNS, which holds a run's name and
-# then its plusargs. SIM_JOBS runs go at once, each for at most
+# $(call four_state_cases,WORK,TOPS,ARGUMENTS,RUNS): one shell command that
+# compiles TOPS once with four_state_run's options and runs them from the
+# current folder once for each line of the file RUNS, which holds a run's name
+# and then its plusargs. SIM_JOBS runs go at once, each for at most
 # SIM_CASE_SECONDS. Run NAME leaves its output in WORK/NAME.log, the build's
 # messages first, and its exit code in WORK/NAME.status (124 after a
 # time-out, "unknown" for an end the simulator names otherwise). A run that
@@ -26,7 +27,7 @@ SIM_CASE_SECONDS ?= 300
 four_state_cases = ( mkdir -p $(1) && rm -rf $(1)/batch && cut -d ' ' -f 2- $(4) > $(1)/batch.runs \
                      && TMPDIR=/tmp poppy batch --plain --lanes $(1)/batch.runs --out $(1)/batch \
                             -j $(SIM_JOBS) --timeout $(SIM_CASE_SECONDS) -nospecify $(3) \
-                            --top $(2) --seed 1 --threads $(SIM_THREADS) > $(1)/batch.log 2>&1; \
+                            $(addprefix --top ,$(2)) --seed 1 --threads $(SIM_THREADS) > $(1)/batch.log 2>&1; \
                      batch_status=$$?; row=0; \
                      while read -r run_name run_plusargs; do \
                          cat $(1)/batch/rows/$$row/stderr $(1)/batch/rows/$$row/stdout > $(1)/$$run_name.log 2>&1; \
@@ -39,6 +40,13 @@ four_state_cases = ( mkdir -p $(1) && rm -rf $(1)/batch && cut -d ' ' -f 2- $(4)
                          row=$$((row + 1)); \
                      done < $(4); \
                      [ $$batch_status -eq 0 ] )
+
+# $(call four_state_assertions,LOG): one shell command that prints the label
+# of the immediate assertion behind each failure in the log of a four-state
+# run, one line a failure, so that a caller reads no message of the simulator.
+four_state_assertions = awk '/\[ProcAssertFail\]/ { failed = 1; next } \
+                             failed && /Scope:/ { label = $$NF; sub(/.*\./, "", label); print label } \
+                             { failed = 0 }' $(1)
 
 # $(call two_state_run,LOG,SEED,MODULE,TOP,ARGUMENTS): one shell command that
 # compiles and runs TOP in two states from the current folder, with every
