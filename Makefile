@@ -16,7 +16,8 @@ all: test
 test: model-test cases-check reset-random bench bench-eco bench-r14 reset-random-r14 compare-r14 compare-r14-selftest \
       bench-r15 cases-r15 reset-random-r15 \
       bench-r16 cases-r16 reset-random-r16 reset-phases-r16 reset-phases-r16-selftest egress-hold-r16 \
-      egress-hold-r16-selftest checks-r16 checks-r16-selftest reset-random-r16-checked
+      egress-hold-r16-selftest checks-r16 checks-r16-selftest reset-random-r16-checked \
+      cases-lanes3 cases-lanes3-selftest
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -v

@@ -1959,6 +1959,312 @@ def check_phases(name, stimulus, outputs, windows, release):
     return claims
 
 
+# ============================================================================
+# Three lanes: trains of peaks at the input rate
+# ============================================================================
+
+# Cases for a block built with LANES = 3 (make cases-lanes3). The lane count
+# does not change the function, so they are computed with release 1.6's.
+# Every window is a train of peaks 2 to 4 samples apart over the whole
+# window, and every window makes eight picks. Candidates follow the peaks'
+# magnitudes into the file, so the picks fall on neighbouring file entries
+# and up to three Gram entries of a pick leave the lanes in one stream cycle.
+LANES_THRESHOLD = 3000
+LANES_MAGNITUDES = (5000, 46000)
+LANES_QUIET = (1000, 2800)
+LANES_STREAM = 3
+
+# A reset is sampled in one of these slot cycles of a train window's
+# pursuit, while its picks run with three lanes (from about slot cycle 51 to
+# 163 for 13 entries, and 62 to 198 for 24).
+LANES_RESET_SLOT = 120
+LANES_PICK_SLOTS = (70, 150)
+
+TRAIN_SPACINGS = [(3,), (2,), (4,), (2, 3, 4), (4, 2), (3, 3, 2), (2, 4, 3, 3)]
+TRAIN_ORDERS = ("rising", "falling", "shuffled", "alternating", "middle", "edges")
+TRAIN_ANGLES = ("zero", "diagonal", "turning", "random", "opposite")
+
+# Files of 13 to 21 entries. With three lanes a row write of the solver
+# falls in the second cycle of pick 7's Gram entries only where each lane
+# streams five entries (13 to 15 loaded), as simulated with make
+# cases-lanes3, so the crowded picks of those files are counted apart.
+SHORT_FILES = range(13, 22)
+FIVE_CYCLE_FILES = range(13, 16)
+
+# Least counts of windows whose pick 7 brings its seven Gram entries in
+# three stream cycles: (any file, a file of 13 to 15 entries)
+FULL_FILES_CROWDED = (8, 0)
+SHORT_FILES_CROWDED = (20, 12)
+RANDOM_FILES_CROWDED = (20, 8)
+RANDOM_TRAINS = 55
+
+
+def train_positions(spacings, first):
+    """Peak positions from first on, the gaps taken from spacings in turn."""
+    positions = [first]
+    while True:
+        step = spacings[(len(positions) - 1) % len(spacings)]
+        if positions[-1] + step >= model.WINDOW:
+            return positions
+        positions.append(positions[-1] + step)
+
+
+def train_magnitudes(rng, count, order):
+    low, high = LANES_MAGNITUDES
+    rising = [float(m) for m in np.linspace(low, high, count)]
+    if order == "rising":
+        return rising
+    if order == "falling":
+        return rising[::-1]
+    if order == "shuffled":
+        return [rising[int(i)] for i in rng.permutation(count)]
+    if order == "alternating":
+        return [rising[count - 1 - i // 2] if i % 2 == 0 else rising[i // 2] for i in range(count)]
+    if order in ("middle", "edges"):
+        # largest peaks nearest the middle, or nearest the edges
+        ranks = sorted(range(count), key=lambda i: (abs(2 * i - (count - 1)), i))
+        magnitudes = [0.0] * count
+        for rank, i in enumerate(ranks):
+            magnitudes[i] = rising[count - 1 - rank] if order == "middle" else rising[rank]
+        return magnitudes
+    if order == "uniform":
+        return [float(rng.uniform(low, high)) for _ in range(count)]
+    raise ValueError("unknown order %s" % order)
+
+
+def train_angles(rng, count, rule):
+    if rule == "zero":
+        return [0.0] * count
+    if rule == "diagonal":
+        return [np.pi / 4] * count
+    if rule == "turning":
+        return [0.7 * i for i in range(count)]
+    if rule == "random":
+        return [float(rng.uniform(0, 2 * np.pi)) for _ in range(count)]
+    if rule == "opposite":
+        return [np.pi * (i % 2) for i in range(count)]
+    raise ValueError("unknown angle rule %s" % rule)
+
+
+def train_window(rng, spacings, first, order, rule, found=None, block=None, background=None):
+    """A train of peaks, each part clipped to 16 bits. With found given, that many
+    peaks are candidates, as one block from that peak on or spread over the window
+    with no block, and the others stay below the threshold."""
+    positions = train_positions(spacings, first)
+    chosen = list(range(len(positions)))
+    if found is not None:
+        if found > len(positions):
+            raise ValueError("a train of %d peaks has no %d candidates" % (len(positions), found))
+        if block is None:
+            chosen = [i * len(positions) // found for i in range(found)]
+        else:
+            start = min(block, len(positions) - found)
+            chosen = list(range(start, start + found))
+    magnitudes = dict(zip(chosen, train_magnitudes(rng, len(chosen), order)))
+    angles = train_angles(rng, len(positions), rule)
+
+    window = flat(model.WINDOW, 40) if background is None else list(background)
+    for index, position in enumerate(positions):
+        magnitude = magnitudes.get(index)
+        if magnitude is None:
+            magnitude = float(rng.uniform(*LANES_QUIET))
+        i, q = polar(magnitude, angles[index])
+        window[position] = (int(np.clip(i, -32767, 32767)), int(np.clip(q, -32767, 32767)))
+    return window
+
+
+def stream_crowding(picks, cycles, lanes=LANES_STREAM):
+    """Most Gram entries of one pick that leave the lanes within that many stream cycles."""
+    most = 0
+    for k in range(1, len(picks)):
+        stream = [entry // lanes for entry in picks[:k]]
+        for first in stream:
+            most = max(most, sum(1 for s in stream if first <= s < first + cycles))
+    return most
+
+
+def trains_stimulus(crowded):
+    stimulus = Stimulus()
+    stimulus.start()
+    configure(stimulus, LANES_THRESHOLD, 8)
+    stimulus.files = []
+    stimulus.resets = []
+    stimulus.crowded = crowded
+    return stimulus
+
+
+def stream_trains(stimulus, trains):
+    """Streams (window, found) pairs; found None stands for a full file."""
+    stimulus.stream([x for window, _ in trains for x in window])
+    if not stimulus.files or len(stimulus.files) == len(stimulus.resets):
+        stimulus.files.append([])
+    stimulus.files[-1].extend(found for _, found in trains)
+
+
+def reset_in_picks(stimulus, trains, following, slot):
+    """Streams the trains and resets in the given slot cycle of the last one's
+    pursuit; the three windows in flight are dropped, and the block is configured
+    again."""
+    stream_trains(stimulus, trains)
+    boundary = len(stimulus.cycles) - 1
+    first_low = boundary + RESET_SLOT_OFFSET + slot
+    stimulus.stream_until(following, first_low)
+    stimulus.reset()
+    epoch = len(stimulus.resets)
+    stimulus.resets.append({"epoch": epoch, "window": len(stimulus.files[-1]) - 1,
+                            "first_low": first_low, "slot": slot})
+    del stimulus.files[-1][-3:]
+    stimulus.config(1, 0)
+    configure(stimulus, LANES_THRESHOLD, 8)
+
+
+def run_full_files():
+    rng = np.random.default_rng(35)
+    stimulus = trains_stimulus(FULL_FILES_CROWDED)
+    shapes = [(spacings, order) for spacings in TRAIN_SPACINGS for order in TRAIN_ORDERS]
+
+    def trains(epoch):
+        return [(train_window(rng, spacings, (index + epoch) % 4, order,
+                              TRAIN_ANGLES[(index + epoch) % len(TRAIN_ANGLES)]), None)
+                for index, (spacings, order) in enumerate(shapes)]
+
+    later = trains(1)
+    reset_in_picks(stimulus, trains(0), later[0][0], LANES_RESET_SLOT)
+    stream_trains(stimulus, later)
+    stimulus.stream(padding(rng))
+    stimulus.finish()
+    return stimulus
+
+
+def run_short_files():
+    rng = np.random.default_rng(37)
+    stimulus = trains_stimulus(SHORT_FILES_CROWDED)
+    trains = []
+    index = 0
+    for found in SHORT_FILES:
+        for order in TRAIN_ORDERS:
+            spacings = TRAIN_SPACINGS[index % len(TRAIN_SPACINGS)]
+            block = None if index % 2 else 4 * (index % 5)
+            trains.append((train_window(rng, spacings, index % 4, order,
+                                        TRAIN_ANGLES[index % len(TRAIN_ANGLES)], found, block), found))
+            index += 1
+    stream_trains(stimulus, trains)
+    stimulus.stream(padding(rng))
+    stimulus.finish()
+    return stimulus
+
+
+def run_random_files():
+    rng = np.random.default_rng(36)
+    stimulus = trains_stimulus(RANDOM_FILES_CROWDED)
+    orders = TRAIN_ORDERS + ("uniform",) * len(TRAIN_ORDERS)
+
+    def trains(count):
+        made = []
+        for _ in range(count):
+            weights = rng.dirichlet((1.0, 1.0, 1.0))
+            spacings = tuple(int(s) for s in rng.choice((2, 3, 4), size=model.WINDOW, p=weights))
+            order = orders[int(rng.integers(0, len(orders)))]
+            rule = TRAIN_ANGLES[int(rng.integers(0, len(TRAIN_ANGLES)))]
+            background = noise(rng, model.WINDOW, float(rng.uniform(0, 300)))
+            kind = int(rng.integers(0, 3))
+            found = None if kind == 0 else int(rng.choice(FIVE_CYCLE_FILES if kind == 1
+                                                          else SHORT_FILES))
+            block = int(rng.integers(0, 40)) if rng.random() < 0.5 else None
+            made.append((train_window(rng, spacings, int(rng.integers(0, 4)), order, rule,
+                                      found, block, background), found))
+        return made
+
+    later = trains(RANDOM_TRAINS)
+    slot = int(rng.integers(LANES_PICK_SLOTS[0], LANES_PICK_SLOTS[1] + 1))
+    reset_in_picks(stimulus, trains(RANDOM_TRAINS), later[0][0], slot)
+    stream_trains(stimulus, later)
+    stimulus.stream(padding(rng))
+    stimulus.finish()
+    return stimulus
+
+
+def check_trains(name, stimulus, outputs, windows, release):
+    """Fails unless every train window drains corrected with its file and eight picks,
+    each reset falls in the picks of a train window, and enough windows crowd pick 7's
+    Gram entries into three stream cycles; returns the lines of all three."""
+
+    def require(condition, text):
+        if not condition:
+            raise ValueError("%s: %s" % (name, text))
+
+    require(len(stimulus.resets) + 1 == len(stimulus.files), "one file list per epoch")
+    require({w["epoch"] for w in windows} == set(range(len(stimulus.files))),
+            "%d epochs" % len(stimulus.files))
+    beats = {}
+    for beat in outputs:
+        key = (beat["epoch"], beat["window"])
+        beats[key] = beats.get(key, 0) + 1
+
+    claims = []
+    crowded = [0, 0]
+    for epoch, files in enumerate(stimulus.files):
+        own = {w["number"]: w for w in windows if w["epoch"] == epoch}
+        for number, found in enumerate(files):
+            window = own.get(number)
+            require(window is not None and window["drain_start"] is not None
+                    and beats.get((epoch, number)) == model.WINDOW + 3,
+                    "window %d of epoch %d is not drained in full" % (number, epoch))
+            require(window["flags"] == 0, "window %d of epoch %d has flags %#x"
+                    % (number, epoch, window["flags"]))
+            result = window["result"]
+            entries = file_order(result["kept"])
+            picks = [entries.index(pick[0]) for pick in result["picks"]]
+            if found is None:
+                fits = result["found"] >= model.FILE_SIZE and len(entries) == model.FILE_SIZE
+                wanted = "at least %d" % model.FILE_SIZE
+            else:
+                fits = result["found"] == found
+                wanted = "%d" % found
+            require(fits and result["count"] == 8, "window %d of epoch %d has %d found and %d "
+                    "picks, not %s and 8" % (number, epoch, result["found"], result["count"],
+                                             wanted))
+            two, three = stream_crowding(picks, 2), stream_crowding(picks, 3)
+            if three == 7:
+                crowded[0] += 1
+                crowded[1] += len(entries) in FIVE_CYCLE_FILES
+            claims.append("epoch %d window %3d  found %2d  L %2d  K %d  entries %-24s  "
+                          "most Gram entries of a pick in two and three stream cycles %d, %d"
+                          % (epoch, number, result["found"], len(entries), result["count"],
+                             " ".join("%d" % entry for entry in picks), two, three))
+    require(crowded[0] >= stimulus.crowded[0] and crowded[1] >= stimulus.crowded[1],
+            "%d windows, %d of them with 13 to 15 entries, bring pick 7's seven Gram entries "
+            "in three stream cycles, not %d and %d or more"
+            % (crowded[0], crowded[1], stimulus.crowded[0], stimulus.crowded[1]))
+    claims.append("%d windows, %d of them with 13 to 15 entries, bring pick 7's seven Gram "
+                  "entries in three stream cycles" % tuple(crowded))
+
+    for number, reset in enumerate(stimulus.resets):
+        epoch = reset["epoch"]
+        own = {w["number"]: w for w in windows if w["epoch"] == epoch}
+        target = reset["window"]
+        window = own.get(target)
+        require(window is not None and target + 1 not in own,
+                "reset %d is not in the pursuit slot of window %d of epoch %d"
+                % (number, target, epoch))
+        slot = reset["first_low"] - window["boundary"] - RESET_SLOT_OFFSET
+        require(slot == reset["slot"] and LANES_PICK_SLOTS[0] <= slot <= LANES_PICK_SLOTS[1],
+                "reset %d is sampled in slot cycle %d, not %d within %d to %d"
+                % (number, slot, reset["slot"], LANES_PICK_SLOTS[0], LANES_PICK_SLOTS[1]))
+        require(len(stimulus.files[epoch]) == target - 2, "epoch %d drains %d train windows, "
+                "not %d" % (epoch, len(stimulus.files[epoch]), target - 2))
+        result = model.process_window(window["in_samples"], window["threshold"],
+                                      window["budget"], window["kernel"], STANDARD_TAPS)
+        require(window["settings_ready"] and window["kernel_ready"] and result["count"] == 8,
+                "window %d of epoch %d is not a configured window with eight picks"
+                % (target, epoch))
+        claims.append("reset %d  port cycles %d to %d  slot cycle %d of window %d of epoch %d "
+                      "(found %d, K %d)" % (number, reset["first_low"],
+                                            reset["first_low"] + model.RESET_MINIMUM - 1, slot,
+                                            target, epoch, result["found"], result["count"]))
+    return claims
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1983,13 +2289,17 @@ DIRECTED = {
     "kernel_mid_solve": (run_kernel_mid_solve, check_plan),
     "reset_mid_solve": (run_reset_mid_solve, check_resets),
     "reset_phases": (run_reset_phases, check_phases),
+    "full_files": (run_full_files, check_trains),
+    "short_files": (run_short_files, check_trains),
+    "random_files": (run_random_files, check_trains),
 }
 
 # The case sets: releases 1.0 to 1.3 share the locked cases in the case folder,
 # release 1.4 has every locked case again with its own output range, and its
 # directed case, in the subfolder r14. Release 1.5 adds directed cases of the
 # solver's schedule in the subfolder r15, and release 1.6 resets in the phases
-# of its gated units in the subfolder r16.
+# of its gated units in the subfolder r16. The set lanes holds trains of
+# peaks for a block built with three lanes.
 CASE_SETS = {
     "locked": {"folder": "", "release": model.DEFAULT_RELEASE, "runs": list(RUNS),
                "header": HEADER},
@@ -2001,6 +2311,9 @@ CASE_SETS = {
             "header": "// generated by model/gen_cases.py --release 1.5, do not edit"},
     "r16": {"folder": "r16", "release": POWER_RELEASES["1.6"], "runs": ["reset_phases"],
             "header": "// generated by model/gen_cases.py --release 1.6, do not edit"},
+    "lanes": {"folder": "lanes", "release": POWER_RELEASES["1.6"],
+              "runs": ["full_files", "short_files", "random_files"],
+              "header": "// generated by model/gen_cases.py --set lanes, do not edit"},
 }
 RELEASE_CHOICES = model.RELEASES + tuple(SCHEDULE_RELEASES) + tuple(POWER_RELEASES)
 
@@ -2094,13 +2407,19 @@ def main():
                         help="write or check one release's cases: 1.0 to 1.3 the locked "
                              "cases, 1.4 those of r14, 1.5 those of r15, 1.6 those of r16 "
                              "(default: the locked cases, and with --check every set)")
+    parser.add_argument("--set", choices=list(CASE_SETS),
+                        help="write or check one case set by name, such as lanes")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing")
     parser.add_argument("--verbose", action="store_true",
                         help="list the beats that each directed case is built for")
     args = parser.parse_args()
 
-    if args.release:
+    if args.release and args.set:
+        parser.error("--release and --set both name a case set")
+    if args.set:
+        sets = [args.set]
+    elif args.release:
         sets = [case_set(args.release)]
     else:
         sets = list(CASE_SETS) if args.check else ["locked"]

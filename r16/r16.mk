@@ -90,3 +90,4 @@ include $(PROJECT_ROOT)/r16/layout.mk
 include $(PROJECT_ROOT)/r16/verify.mk
 include $(PROJECT_ROOT)/r16/cases.mk
 include $(PROJECT_ROOT)/r16/proof.mk
+include $(PROJECT_ROOT)/r16/lanes.mk

@@ -394,6 +394,17 @@ Release 1.6:
   changes the output only between a reset and the first beat, where the data is not
   defined; the egress's `issue_read` held at 1 is killed by the new output hold check,
   which fixes behaviour that the interface does not state.
+- Three lanes are run on the RTL of releases 1.5 and 1.6 only, by the locked testbench,
+  whose iteration bound is the two-lane one (10 + ceil(L / 2)). The three-lane bound
+  (10 + ceil(L / 3)) is held only by the pursuit controller's own assertion.
+- With three lanes the write queue reached six entries only with files of 13 to 21
+  entries, and the form of `queue_room` before the cycle's pop was counted failed only
+  with 13 to 15. Full files of 24 entries, with which the fault was first reported, peak
+  at five, because the solver's row writes never fall in the second cycle of pick 7's
+  stream there (`lanes/full_files`, `make cases-lanes3`).
+- One lane overruns the pursuit slot. With LANES = 1 all 21 cases of `make cases-lanes3`
+  fail on both releases, 17 of them on `pursuit_within_slot` and the other four on the
+  bench's two-lane iteration bound, so that build is not part of `make test`.
 
 Release 1.5:
 
@@ -508,7 +519,7 @@ Releases 1.0 to 1.4:
 | `doc/` | specification, interface, design review, constraints, floorplan, integration notes |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/`, `macros/` | SystemVerilog RTL, one module per file; simulation models of the macros |
-| `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases (release 1.4's in `r14/`, release 1.5's own in `r15/`, release 1.6's in `r16/`); the long-run benches, the solver's schedule monitor, release 1.6's gate checks, phase monitor and output hold check |
+| `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases (release 1.4's in `r14/`, release 1.5's own in `r15/`, release 1.6's in `r16/`, trains for three lanes in `lanes/`); the long-run benches, the solver's schedule monitor, release 1.6's gate checks, phase monitor and output hold check, the write queue's monitor |
 | `tests/fixtures/` | fixture tops that read the hand-off views (integration notes, section 8), of 46 bands and, for release 1.5, 43 |
 | `constraints/` | SDC for the `func` and `shift` modes; the grade's in `constraints/penkridge_cfr_983/` |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and check scripts |
@@ -535,7 +546,8 @@ programs listed with their versions in `tools/README.rst`.
                        # release 1.4's bench, reset runs and case comparison, and
                        # release 1.5's bench, own cases on 1.4 and 1.5, and reset runs,
                        # and release 1.6's bench, cases, reset runs, phase and output
-                       # hold checks and gate checks with their self-tests
+                       # hold checks and gate checks with their self-tests, and
+                       # releases 1.5 and 1.6 built with three lanes and its self-test
     make reset-random  # the three reset cases from random register and memory values, six seeds
     make flow-ci       # synthesis, floorplan, global placement, checks, equivalence, early sign-off
     make r16-flow-ci   # the same on release 1.6, as CI runs it
@@ -586,6 +598,8 @@ programs listed with their versions in `tools/README.rst`.
     make register-duty # each register's load duty, flops and clock gate (release 1.5)
     make checks-r16    # release 1.6 against release 1.5 in lockstep on 18 cases
     make proof-r16     # release 1.6's registers proved against release 1.5's
+    make cases-lanes3  # releases 1.5 and 1.6 with LANES = 3 on every case of 1.4 to 1.6 and
+                       # the trains of tests/cases/lanes, with the write queue's monitor
     make enable-mutants-r16  # each new gate's enable one cycle late and cut short
     make r16-changed   # mutants and coverage of release 1.6's changed units
     make signoff       # every release from the sources to GDS, the sign-off command,
