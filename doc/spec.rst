@@ -304,15 +304,23 @@ lane.
 6.4.2 Release 1.5 writes
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The RAM's single write port takes the Gram entries of both lanes, the residuals, the
+The RAM's single write port takes the Gram entries of the lanes, the residuals, the
 picks' words, the rows of ``L`` and the final amplitudes. The solver's own results (rows
 of ``L`` and amplitudes) come out of its pipeline and always take the port. The other
-writes wait in a queue of six entries, filled by up to two lanes a cycle and emptied one
-a cycle whenever the port is free. Pick ``k`` brings at most ``k`` off-diagonal Gram
-entries, at most two a cycle, and the solver's results take at most one cycle in five
-while rows run, so the queue never holds more than five entries. The diagonal entry
-``G[k][k]`` goes straight into ``inv[k]``'s register, which holds it until the pivot replaces
-it.
+writes wait in a queue of six entries, filled by up to one Gram entry a lane and cycle
+and emptied one a cycle whenever the port is free. Pick ``k`` brings exactly ``k``
+off-diagonal Gram entries, and the solver's results take at most one cycle in five while
+rows run. A pick's word and the residuals never arrive in a cycle with a Gram entry.
+
+The largest occupancy after a cycle follows from pick 7's seven entries. Two lanes
+deliver them in four cycles and three lanes in three, and the queue gives one entry in
+each later cycle but one. The bound is therefore five entries with two lanes and six,
+the full queue, with three. The entry that leaves in a cycle is read before its slot can
+be written again at the clock edge, so a full queue may take an entry and give one in
+the same cycle. The assertion ``queue_room`` holds the occupancy after each cycle,
+pushes and pop included, to six. Both bounds were reached and never passed in run 1301.
+The diagonal entry ``G[k][k]`` goes straight into ``inv[k]``'s register, which holds it until
+the pivot replaces it.
 
 6.4.3 Release 1.5 tail
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -507,9 +515,10 @@ Module                    Function
 ``cfr_clock_gate``        wrapper of the integrated clock gate, test enable on scan_en
 ========================= ============================================================
 
-The parameter ``LANES`` (1 to 3, default 2) sets the number of lanes, of kernel copies and
+The parameter ``LANES`` (2 or 3, default 2) sets the number of lanes, of kernel copies and
 of entries per lane (``24 / LANES``). The iteration bound is ``10 + 24 / LANES`` with a full
-file.
+file. One lane cannot finish a full file's pursuit within the 448-cycle slot, and the
+controller's assertion ``pursuit_within_slot`` stops it.
 
 11 Memories
 ===========
