@@ -41,7 +41,8 @@ EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET  ?= 1800
 
 # EQUIV_CLONED_GATES=allow lets the proof pair registers behind copies of one
-# clock gate (release 1.7's split window gate).
+# clock gate. No release sets it: release 1.7's copies of its split window
+# gate are merged back onto the gate before its proof (EQUIV_MERGE_GATES).
 EQUIV_CLONED_GATES ?= refuse
 
 # $(call check_equivalence,WORK,NETLIST,SYNTH_DIR[,scan]): exit 0 only if equal
