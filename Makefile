@@ -190,6 +190,7 @@ signoff-lane-r17:
 	$(wait_r16_final); \
 	$(LANE) r17-signoff-run || status=1; \
 	$(LANE) -k r17-signoff-checks || status=1; \
+	$(LANE) r17-merge-gates-selftest || status=1; \
 	$(LANE) r17-equivalence-final FINAL_GIVEN=1 || status=1; \
 	$(LANE) netlist-cases-r17 netlist-cases-r17-selftest || status=1; \
 	exit $$status

@@ -385,9 +385,18 @@ equivalence-gp: $(GP_DEF)
 equivalence-place: $(PLACED_DEF)
 	$(call check_equivalence,$(EQUIVALENCE_WORK)/place,$(PLACED_DEF:.def=.v),$(SYNTH_RESULTS),scan)
 
-# The routed netlist, with the tree, the memory leaves and the repairs
+# The routed netlist, with the tree, the memory leaves and the repairs.
+# Where the tree plan split clock gates into copies (EQUIV_MERGE_GATES, the
+# gates' instance names), the copies are first merged back onto each gate in
+# a copy of the netlist, which is then proved instead. The merge refuses a
+# copy whose cell, enable, scan enable or clock source differs from its gate's.
+EQUIV_MERGE_GATES ?=
+FINAL_PROVED_NETLIST = $(if $(strip $(EQUIV_MERGE_GATES)),$(EQUIVALENCE_WORK)/final/merged.v,$(ORFS_RESULTS)/6_final.v)
+
 equivalence-final: $(FINAL_ODB)
-	$(call check_equivalence,$(EQUIVALENCE_WORK)/final,$(ORFS_RESULTS)/6_final.v,$(SYNTH_RESULTS),scan)
+	$(if $(strip $(EQUIV_MERGE_GATES)),mkdir -p $(EQUIVALENCE_WORK)/final && python3 $(PROJECT_ROOT)/scripts/merge_gate_copies.py \
+	    $(ORFS_RESULTS)/6_final.v $(FINAL_PROVED_NETLIST) $(EQUIV_MERGE_GATES))
+	$(call check_equivalence,$(EQUIVALENCE_WORK)/final,$(FINAL_PROVED_NETLIST),$(SYNTH_RESULTS),scan)
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing, and the CI sequence

@@ -5,6 +5,12 @@
 R17_FLOORPLAN  = $(PROJECT_ROOT)/r16/floorplan.mk
 R17_CONSTRAINTS = $(PROJECT_ROOT)/constraints/penkridge_cfr_983
 
+# The gates that the tree plan splits into copies (TREE_SPLIT_GATES of
+# r17/config.mk). The full proof of the routed netlist merges their copies
+# back onto each gate first, so that it pairs one gate with one, as at
+# placement, and cloned gates stay refused.
+R17_MERGE_GATES = u_loader.u_window_gate.u_icg
+
 # Release 1.6's context with the grade's constraints, configuration and
 # sign-off configuration. The abstract's pin table stays release 1.5's,
 # which release 1.6's LEF equals, and is shown under release 1.5's name.
@@ -17,7 +23,7 @@ R17_CONTEXT = FLOW_BUILD=$(R17_BUILD) RTL_FILES="$(R17_RTL_FILES)" \
               VIEWS_DESIGN_FILE=$(R17_DESIGN) PIN_TABLE=$(PROJECT_ROOT)/doc/pin_table_15.rst \
               PIN_TABLE_SHOWN=build/r15/handoff/penkridge_cfr.lef XCHECK_EGRESS=$(R17_BUILD)/rtl/cfr_egress.sv \
               READIN_TOP_NETLIST=$(PROJECT_ROOT)/tests/fixtures/cfr_path_top_43.v \
-              EQUIV_CLONED_GATES=allow
+              EQUIV_MERGE_GATES="$(R17_MERGE_GATES)"
 
 R17_KEEP ?=
 

@@ -109,3 +109,54 @@ netlist-cases-r17-selftest: $(R17_CELL_MODELS)
 	grep -q '^MISMATCH' $(R17_SELFTEST)/synth/$(notdir $(R17_SELFTEST_CASE))_changed.log \
 	    || { echo "netlist-cases-r17-selftest: the changed copy failed without a mismatch"; exit 1; }
 	@echo "netlist-cases-r17-selftest: the changed expected word failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Merge of the split gate's copies
+# ----------------------------------------------------------------------------
+
+.PHONY: r17-merge-gates-selftest
+
+R17_MERGE          ?= python3 $(PROJECT_ROOT)/scripts/merge_gate_copies.py
+R17_MERGE_NETLIST  ?= $(R17_BUILD)/flow/results/asap7/penkridge_cfr/base/6_final.v
+R17_MERGE_SELFTEST  = $(R17_BUILD)/equivalence/merge-selftest
+R17_MERGE_NOCOPY    = u_ingress.u_window_gate.u_icg
+R17_MERGE_ABSENT    = u_loader.u_window_gate.u_absent
+R17_MERGE_FAULTS    = enable:"ENA reaches .*, the gate's ENA reaches" \
+                      polarity:"ENA reaches .* with the opposite polarity" \
+                      test:"SE reaches .*, the gate's SE reaches" \
+                      clock:"CLK reaches .* (driven by ICG" \
+                      inverted:"CLK reaches .* (driven by INV" \
+                      cell:"is AND2x2_ASAP7_75t_L, not a clock gate" \
+                      load:"drives pin D of" \
+                      nocopy:"has no copies" \
+                      absent:"no instance"
+
+# The merge must refuse, with one line and exit status 1, seven broken
+# copies of the routed netlist and two wrong gate names. In each copy the
+# gate's last copy is broken in one way: its ENA on another gate's enable,
+# its ENA through one more inverter, its SE on the enable, its CLK on another
+# gate's output, its CLK through an inverter, an AND gate in its place, and
+# its output on a register's D pin. The names are a gate without copies and
+# one that does not exist. On the routed netlist itself the merge must pass.
+r17-merge-gates-selftest:
+	test -s $(R17_MERGE_NETLIST) || { echo "r17-merge-gates-selftest: no $(R17_MERGE_NETLIST)"; exit 1; }
+	rm -rf $(R17_MERGE_SELFTEST)
+	mkdir -p $(R17_MERGE_SELFTEST)
+	$(R17_MERGE) --break $(R17_MERGE_NETLIST) $(R17_MERGE_SELFTEST) $(R17_MERGE_GATES)
+	for pair in $(R17_MERGE_FAULTS); do \
+	    fault=$${pair%%:*}; message=$${pair#*:}; \
+	    netlist=$(R17_MERGE_SELFTEST)/$$fault.v; gates="$(R17_MERGE_GATES)"; \
+	    case $$fault in \
+	        nocopy) netlist=$(R17_MERGE_NETLIST); gates=$(R17_MERGE_NOCOPY) ;; \
+	        absent) netlist=$(R17_MERGE_NETLIST); gates=$(R17_MERGE_ABSENT) ;; \
+	    esac; \
+	    log=$(R17_MERGE_SELFTEST)/$$fault.log; output=$(R17_MERGE_SELFTEST)/$$fault.merged.v; \
+	    status=0; $(R17_MERGE) $$netlist $$output $$gates > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] || [ -e $$output ]; then cat $$log; echo "merge passed the $$fault case"; exit 1; fi; \
+	    if [ $$status -ne 1 ] || [ $$(wc -l < $$log) -ne 1 ] \
+	        || ! grep -q "^merge gate copies: REFUSED, .*$$message" $$log; then \
+	        cat $$log; echo "merge failed on the $$fault case without naming it (exit status $$status)"; exit 1; fi; \
+	    echo "$$fault: $$(cat $$log)"; \
+	done
+	$(R17_MERGE) $(R17_MERGE_NETLIST) $(R17_MERGE_SELFTEST)/merged.v $(R17_MERGE_GATES)
+	@echo "r17-merge-gates-selftest: 9 cases refused, the routed netlist merged"
