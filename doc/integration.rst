@@ -809,12 +809,20 @@ Fault                 Broken view                                   Part that fa
 =========
 
 Release 1.7 is release 1.6's RTL at 983.04 MHz (section 6.7), signed off with its own
-configuration (``signoff/penkridge_cfr_17.toml``) on the development build (run 1202).
-It is the 983.04 MHz grade for a top on release 1.5's footprint; release 1.2, with the
-full-range output and no spares, stays only for a top on release 1.4's. One ``make
-signoff`` of all eight releases from a clean checkout of commit 6d0b77e gave SIGNOFF PASS
-for each, with its record, but did not end within its session, so release 1.7's release
-run is still to be made (run 1203).
+configuration (``signoff/penkridge_cfr_17.toml``). It is the 983.04 MHz grade for a top
+on release 1.5's footprint; release 1.2, with the full-range output and no spares, stays
+only for a top on release 1.4's. One ``make signoff`` of all eight releases from a clean
+checkout of commit 1991a46 gave SIGNOFF PASS for each, with its record, in 175 minutes
+(run 1301). Every own check and full proof passed on that build, release 1.7's full proof
+once the split window gate's copies were merged back onto the gate (commit 7dd2ea3).
+On the same build the release bars passed on releases 1.5, 1.6 and 1.7, and ``make
+handoff RELEASE=1.7`` delivered its views and spare list with the read-in at 983.04 MHz
+(slow -1.8 ps, fast -1.7 ps, tolerance 5.0 ps).
+
+From commit 1991a46 the solver's assertion ``queue_room`` in releases 1.5 to 1.7 counts
+the entry that leaves the write queue in the same cycle, so that it holds with three
+lanes. Assertions are not synthesized, and the netlists and layouts of the three
+releases are those of their release commits (run 1301).
 
 Release 1.6 is release 1.5 with its register banks clock gated (section 6.6), signed off
 with its own configuration (``signoff/penkridge_cfr_16.toml``). It takes release 1.5's

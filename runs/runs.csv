@@ -67,3 +67,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 1201,2026-12-26,09d149f,trials,25.5,0,,,,,,release 1.6 at 983.04 MHz misses setup by 100.0 ps; release 1.6's flow at the grade meets it (+45.2) at 34.54 mW steady; nine tree forms tried; pipeline roots put the post-tree estimate at 35.07 to 35.15 mW over the 35.0 stop; the window gate split into leaf copies took the ingress-to-loader hold buffers from 917 to 115; release 1.6 at the grade's clock 33.25 and 34.65 mW
 1202,2026-12-26,6d0b77e,signoff,30.5,0,9.9,,0,10935,61579,release 1.7 development build: SIGNOFF PASS 29 checks with --record; power 33.21 mW (own run 33.23 whole and 34.64 steady); 2042 hold buffers (0.77 mW); tree and hold buffers 3.83 mW; skew 89.9 ps; read-in at 983.04 MHz slow -1.8 fast -1.7 ps; own full proof without an answer on the split gate's copies
 1203,2026-12-26,6d0b77e,release,30.5,0,9.9,,0,10935,61579,release run started from a clean checkout and not ended in the session: SIGNOFF PASS for all eight releases with their records; full proofs of 1.0 to 1.6 exit 0; release 1.7's DEF and netlist byte for byte the development build's; memory peak 38.6 GB by 05:10; own checks of 1.7 in this build --release and handoff not reached
+1301,2026-12-26,1991a46,release,30.5,0,9.9,,0,10935,61579,queue_room counts the cycle's pop (releases 1.5 to 1.7); make signoff of a clean checkout: SIGNOFF PASS for all eight with records in 175 min and exit 2 on release 1.7's own full proof; with the split gate's copies merged (7dd2ea3) that proof exit 0 on the same build; --release passed on 1.5 1.6 1.7; make handoff RELEASE=1.7 read-in at 983.04 MHz slow -1.8 fast -1.7 ps; make cases-lanes3 42 of 42 and its self-test; netlists and layouts of 1.5 to 1.7 byte for byte unchanged; memory peak 39.3 GB

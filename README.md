@@ -9,10 +9,22 @@ block, `penkridge_cfr`, on ASAP7 with eight SRAM macros.
 
 ![Routed block of release 1.6, registers coloured by unit](runs/layout.png)
 
-**State: release 1.7 laid out and signed off; its release run is not finished.** One
-`make signoff` from a clean checkout of commit 6d0b77e gave SIGNOFF PASS for all eight
-releases, each with its record, but the session ended before its last own checks,
-`--release` and the hand-off of that build (run 1203), so it must be made again. Release 1.7 is release 1.6's RTL,
+**State: releases 1.0 to 1.7 signed off again after a mend of the solver's write-queue
+assertion.** `queue_room` in releases 1.5 to 1.7 now counts the entry that leaves the
+queue in the same cycle, so that it holds with three lanes as with two (commit 1991a46),
+and `make cases-lanes3` runs both RTL releases with `LANES = 3` (run 1301). Assertions are
+not synthesized: the synthesized netlists of releases 1.5, 1.6 and 1.7 are byte for byte
+those of the commit before, and their final DEFs and netlists those of their earlier
+builds. One `make signoff` from a
+clean checkout of 1991a46 gave SIGNOFF PASS for all eight releases with their records in
+175 minutes, and every own check and full proof passed but release 1.7's full proof of
+its routed netlist, which had no answer. With the split window gate's copies merged back
+onto the gate first (commit 7dd2ea3), that proof passed on the same build. On that build
+the release bars passed on releases 1.5, 1.6 and 1.7, and `make handoff RELEASE=1.7`
+delivered its views with the read-in at 983.04 MHz, slow -1.8 ps and fast -1.7 ps
+(run 1301).
+
+Release 1.7 is release 1.6's RTL,
 unchanged (a byte compare runs in `make signoff`), laid out afresh at 983.04 MHz
 (1,017.3 ps) in release 1.6's outline, pins, M7 bands, macro places, grid and spares, so
 that it takes release 1.6's place at a top whose path runs the stream faster. It is the
@@ -24,8 +36,8 @@ mW for both. Its clock tree is release 1.6's with the loader's window gate split
 leaf copies beside the ingress, a latency for each gate at placement from the tree, and
 a stop after the tree on each gate's check and on the steady part's power (specification,
 section 12.9); one root buffer a pipeline, the plan's first form, was laid out four times
-and left out on power (run 1201). The release run's DEF and netlist of release 1.7 are
-byte for byte the development build's.
+and left out on power (run 1201). The release builds' DEF and netlist of release 1.7 are
+byte for byte the development build's (runs 1203 and 1301).
 
 **Release 1.6, signed off.** Release 1.6 is release 1.5's function, bit for bit
 and cycle for cycle, with 79 more clock gates, so that 12,027 of its 12,800 flip-flops
@@ -94,8 +106,10 @@ The releases are listed below with their sign-off configuration and main figures
 | 1.4 | `signoff/penkridge_cfr_14.toml` | b73d376 | 860.16 MHz | +51.8 ps | +9.6 ps | 39.7 mW | 0.98% | 70,549, and 936 spares, 29 used | 29,932 um2 | 1.12% | 52.3% | 901, 902 |
 | 1.5 | `signoff/penkridge_cfr_15.toml` | 758e01a | 860.16 MHz | +53.7 ps | +9.9 ps | 39.7 mW | 0.86% | 60,807, and 912 spares | 26,161 um2 | 0.31% | 52.2% | 1001 to 1004 |
 | 1.6 | `signoff/penkridge_cfr_16.toml` | ed400be | 860.16 MHz | +53.4 ps | +9.4 ps | 30.7 mW | 0.86% | 61,003, and 912 spares | 26,161 um2 | 1.31% | 52.6% | 1101 to 1104 |
-| 1.7 | `signoff/penkridge_cfr_17.toml` | 6d0b77e, release run unfinished | 983.04 MHz | +30.5 ps | +9.9 ps | 33.2 mW | 0.92% | 61,579, and 912 spares | 26,161 um2 | 1.71% | 53.3% | 1201 to 1203 |
+| 1.7 | `signoff/penkridge_cfr_17.toml` | 6d0b77e; release run on 1991a46 | 983.04 MHz | +30.5 ps | +9.9 ps | 33.2 mW | 0.92% | 61,579, and 912 spares | 26,161 um2 | 1.71% | 53.3% | 1201 to 1203, 1301 |
 
+The RTL of releases 1.5 to 1.7 has carried the mended `queue_room` since commit 1991a46,
+and their netlists and layouts are those of the commits in the table (run 1301).
 Cells are the synthesized count of the configuration's RTL; the spare cells of
 releases 1.3 and 1.5 are placed with the design and counted apart. Release 1.5's
 utilization is that of its routed core (51.1% at placement), and releases 1.0 to 1.4
@@ -203,7 +217,7 @@ parentheses where it differs.
 | Scan | eight chains, every flop | eight chains of 1,600, shift passes | 1202 own checks |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 80% | 1202 (`mutants`) |
 | RTL coverage | 90% lines and branches | 99.4%, 95.1% | 1202 (`coverage`) |
-| Routed netlist against the RTL | full proof | the sign-off's `equiv` proves every register; the own full proof ends without an answer (exit 2) on the split gate's copies | 1202 |
+| Routed netlist against the RTL | full proof | equivalent (exit 0), with the split gate's copies merged back onto the gate first | 1301 |
 | Views read at a top | link, timing within 5.0 ps, routing over the block, GDS merge | pass at both corners at 983.04 MHz, slow -1.8 ps, fast -1.7 ps | 1202 |
 
 ### Release 1.6
@@ -337,12 +351,17 @@ could shrink, with their cost in that slot.
 
 Release 1.7:
 
-- The own full proof of the routed netlist (the equivalence program's job) ends without
-  an answer (exit 2): the 13 copies of the split window gate have no partner among the
-  synthesized registers, with the job's pairing of cloned gates and again with the
-  library gates read as enables (a copy of the job on the development build, run 1202),
-  and 7,144 registers of the reference stay unrelated. The sign-off's `equiv` check proves all 12,813 registers' next states and
-  clocks equal to the synthesized netlist, and `rtl` passes.
+- The full proof of the routed netlist runs on a copy in which the split window gate's 13
+  copies are merged back onto the gate (`scripts/merge_gate_copies.py`). The merge rests on
+  the script's structural checks, not on the proof: it knows buffers, inverters, clock
+  gates and flops by the kit's cell names, allows inverter pairs on the copies' enable and
+  scan enable (repair put them there), and takes only buffer and inverter outputs as
+  drivers. Its self-test breaks only the last of the 13 copies. The merged netlist keeps
+  the router's header, so the proof's report names the router as its source. Without the
+  merge the proof has no answer (exit 2), as in the release run of run 1301.
+- The release run of run 1301 ran on commit 1991a46, whose release 1.7 lane failed on
+  that proof; the merge (7dd2ea3) was run on the same build afterwards, and a full `make
+  signoff` of 7dd2ea3 was not made.
 - One root buffer a pipeline, which findings 24 and 27 asked for, was laid out in four
   forms and left out: each put the steady part after the tree at 35.07 to 35.15 mW,
   over the stop at 35.0 mW, although the estimate reads 0.22 to 0.24 mW above the routed
@@ -363,7 +382,6 @@ Release 1.7:
 - In `make signoff`, release 1.7's layout holds a layout slot while its post-tree power
   run waits for a sign-off slot (about 85 minutes in run 1203), and `make r17-final`
   runs the post-tree power simulation again on every call, up to date or not.
-- The release run (run 1203) did not end within its session.
 
 Release 1.6:
 
@@ -593,6 +611,7 @@ programs listed with their versions in `tools/README.rst`.
     make handoff RELEASE=1.7  # release 1.7's views and spare list into build/r17/handoff
     make netlist-cases-r17    # the locked cases of 1.4 to 1.6 on release 1.7's netlists
     make r17-gate-check-selftest  # the tree step's judgement fails on six broken records
+    make r17-merge-gates-selftest # the merge of the split gate's copies refuses nine broken inputs
     make power-window  # power by group, unit and clock branch of a routed block over the
                        # whole run and the steady part of three cases (RELEASE=1.6)
     make register-duty # each register's load duty, flops and clock gate (release 1.5)
