@@ -157,4 +157,6 @@ The views of releases 1.5 and 1.6 were not delivered again in this build.
 ====
 
 ``.ci/run`` with an empty home folder on a clean clone of commit b1b5020, beside the
-release run, passed in 1,272 s.
+release run, passed in 1,272 s, and on a clean clone of 438c533, which holds the merge
+and this record, in 1,277 s. Both ran ``make test`` with the three-lane runs and their
+self-test, ``make r16-flow-ci`` and ``make r17-ci``.
